@@ -1,0 +1,135 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it (ordinary operation, limits, errors and
+mode changes, and budgets). Every fault below was fixed in the plan, and no
+requirement was eased. The last column names the testbench run
+(``+test=NAME``) or the script that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With one write buffer per stub lane, every fetch cycle costs a write
+       cycle. At 120 stubs on each of layers 1 to 3, lane A needs
+       361 + 42 = 403 cycles per 378-cycle event, the buffer sits at its
+       threshold, a fetch waits after dispatch while the fit can't stall,
+       and the lanes multiply stale coordinates.
+     - Six layer buffers of 16 entries. The fetch read always wins, dispatch
+       holds while a draining buffer holds 15 or more entries, and a buffer
+       blocked by an unreleased slot never holds dispatch.
+     - ``workload`` and ``contract`` (full events, a 120-stub burst on one
+       layer, 42 tracks per event, exact output compare)
+   * - R2
+     - serious
+     - With the core in reset alone, the bus slave waits for an acknowledge
+       that never comes and hangs the bus. After the reset the write counters
+       restart mid-event, so tracks address wrong rows, and a track offered on
+       the reset edge is lost.
+     - The core reset is synchronized into the fabric domain, and accesses to
+       the core end with ERROR while it is in reset or the crossing is busy.
+       Either reset clears its half of the handshake. Store and queue discard
+       each stream through its first end-of-event marker after a core reset,
+       and ``trk_in_ready`` is gated by the synchronized reset.
+     - ``core_reset`` and ``fab_reset`` (reset alone in mid-traffic and
+       mid-access, an access in the first cycle after each release)
+   * - R3
+     - serious
+     - A lost or doubled end-of-event marker on one stream either stalls
+       dispatch for good (matching by tag) or mixes layers of two events from
+       then on (counting), and tracks of two events meet in the duplicate
+       window.
+     - Each stream checks every marker's tag against its expected event.
+       Skipped events are closed, counted and flagged, stale markers are
+       dropped, and dispatch waits only for markers that can still arrive.
+     - ``markers`` (a lost marker on each stream and a doubled one)
+   * - R4
+     - serious
+     - A pointer to row 120 (the dropped 121st stub) or above a short layer's
+       count reads unwritten or stale rows, which is unknown in four-state
+       simulation and reaches ``trk_out_valid``. A slot released at dispatch
+       can be overwritten before the last track's reads.
+     - Each read compares the pointer with the layer's write count, removes
+       the layer from the mask, sets ``LAYER_MISSING`` and counts. A slot is
+       released after the last track's reads.
+     - ``pointers``, and the four-state simulation with no unknown control
+       output after reset
+   * - R5
+     - serious
+     - Reloading a class takes 64 bus writes, longer than three events, and
+       the SRAM has no write mask, so tracks of that class mix old and new
+       constants, or two halves of one word.
+     - A 64-bit staging register written whole, and a per-class enable bit
+       that software clears during a reload. Tracks of a disabled class are
+       flagged ``CLASS_OFF``.
+     - ``reload``
+   * - R6
+     - serious
+     - After output backpressure two duplicate tracks enter the two-stage
+       compare in consecutive cycles, the second compares against a window
+       without the first, and both are sent.
+     - The buffer passes a track to the compare at most once every two
+       cycles.
+     - ``duplicates`` (output held back, then a duplicate pair released back
+       to back)
+   * - R7
+     - serious
+     - With two stub slots and full events back to back, event E's last
+       dispatch comes about 8 cycles before event E+2's first stub needs E's
+       slot, so a track stream 20 cycles late flags good tracks in every
+       event.
+     - Writes of a new event wait in the layer buffers until the slot is
+       released. The specification derives, and the integration notes state,
+       the latest arrival of E's end-of-event word relative to E+2's first
+       stub.
+     - ``contract`` (at the limit, exact compare) and ``contract_late``
+       (20 cycles past it, stubs dropped and flagged, no hang)
+   * - R8
+     - serious
+     - A clock trunk fed from the west end makes lane A's port registers 30
+       to 95 ps early and lane B's as late against the mean arrival, beyond
+       the ASAP7 port-register window.
+     - The clock runs untapped from the west pin to the centre, then in equal
+       east and west branches with delay-matched taps. The spread of the port
+       registers is budgeted at 30 ps.
+     - the clock skew script on the routed tree, and sign-off's clocks check
+       (open until the first routed run)
+   * - R9
+     - minor
+     - The constant SRAMs can't give II = ceil(108/N) at 9 lanes (one SRAM
+       would feed 36 multiplies from 32 constants) or at 16 lanes (31 words
+       need 8 reads).
+     - The plan lists the reachable II for each lane count: 14, 13, 11, 10,
+       9, 9, 8, 8, 8 for 8 to 16 lanes.
+     - ``model/schedule.py --check`` for every lane count, which fails on a
+       bad schedule
+   * - R10
+     - minor
+     - The floorplan text made the queue SRAM 42 um tall. It is 16.7 x
+       21.6 um, so centre logic area would have been lost.
+     - Corrected. The area below the queue SRAM is centre logic area.
+     - the floorplan check script (macro sizes and keep-outs)
+   * - R11
+     - minor
+     - The duplicate outcome depended on arrival order. With held H1
+       (chi-square 5) and H2 (1), a new N (3) that matches both was dropped
+       and H1 kept, while the order N, H1, H2 leaves only H2.
+     - Every matching held track worse than the new track is removed, even
+       when the new track is dropped.
+     - ``duplicates`` (the three-track case in all six orders)
+
+The review also recomputed, and found consistent, the latency table (28
+of 32 cycles), the 12-lane reservation, the constant capacity (124 of 128
+per class), the credits, the event-end flush at II = 9, the SRAM areas, the
+outline estimate (about 339 x 68 um), the pin counts per edge, the port and
+bus budgets and the Vt plan (RVT flops give about 21% of cells before any
+swap).

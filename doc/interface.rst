@@ -1,0 +1,179 @@
+====================================
+Neodesha-TRF sector slice: interface
+====================================
+
+This document gives what is seen at the ports and registers of
+``trf_slice``, fully enough to verify the block from. The behaviour behind it
+is in ``doc/specification.rst``.
+
+Ports
+=====
+
+=================== ===== ===== ======= ===========================================
+port                dir   width clock   function
+=================== ===== ===== ======= ===========================================
+clk_core            in    1             core clock, 841.7 MHz
+rst_core_n          in    1     async   core reset, active low
+clk_fab             in    1             fabric clock, 240.5 MHz
+rst_fab_n           in    1     async   fabric reset, active low
+stub_a_valid        in    1     core    stub lane A word valid (layers 1 to 3)
+stub_a_data         in    40    core    stub lane A word
+stub_b_valid        in    1     core    stub lane B word valid (layers 4 to 6)
+stub_b_data         in    40    core    stub lane B word
+trk_in_valid        in    1     core    track word valid
+trk_in_data         in    64    core    track word
+trk_in_ready        out   1     core    track word accepted when valid and ready
+trk_out_valid       out   1     core    output word valid
+trk_out_data        out   96    core    output word
+trk_out_ready       in    1     core    output word taken when valid and ready
+ahb_hsel            in    1     fab     AHB-Lite slave select
+ahb_haddr           in    16    fab     byte address
+ahb_htrans          in    2     fab     transfer type
+ahb_hwrite          in    1     fab     write
+ahb_hsize           in    3     fab     transfer size, only 2 (word) is legal
+ahb_hburst          in    3     fab     ignored
+ahb_hprot           in    4     fab     ignored
+ahb_hwdata          in    32    fab     write data
+ahb_hready          in    1     fab     previous transfer complete
+ahb_hreadyout       out   1     fab     transfer done
+ahb_hrdata          out   32    fab     read data
+ahb_hresp           out   1     fab     0 OKAY, 1 ERROR
+scan_en             in    1             scan shift enable, 0 in func
+scan_mode           in    1             test mode, 0 in func
+scan_in             in    16            scan chain inputs
+scan_out            out   16            scan chain outputs
+=================== ===== ===== ======= ===========================================
+
+Every output comes from a flop, ``trk_in_ready`` through one gate with the
+synchronized reset, and no input reaches an output through logic.
+
+Stub word
+=========
+
+========= ====== ===========================================================
+bits      field  meaning
+========= ====== ===========================================================
+39:38     code   0, 1, 2: layer of the lane (lane A layers 1-3, B 4-6); 3: marker
+37:30     tag    marker only: event tag
+33:17     phi    stub only: raw phi, 17-bit signed
+16:0      z      stub only: raw z, 17-bit signed
+========= ====== ===========================================================
+
+Bits 37:34 of a stub and bits 29:0 of a marker are ignored. Stubs of one
+layer get indices 0, 1, 2 and so on in arrival order within their event, and
+a track points at a stub by that index.
+
+Track input word
+================
+
+========= ======== ==========================================================
+bits      field    meaning
+========= ======== ==========================================================
+63:62     \-       ignored
+61        last     the event ends after this word
+60:53     tag      event tag
+52:48     class    fit class, 0 to 31
+47:42     mask     layer mask, bit l for layer l+1; all zero: marker only
+41:0      pointers stub index of layer l+1 in bits 7l+6:7l
+========= ======== ==========================================================
+
+A word with an empty mask carries no track. It must have ``last`` set and
+ends an event without tracks; one with ``last`` clear is taken and dropped.
+
+Output word
+===========
+
+========= ======== ==========================================================
+bits      field    meaning
+========= ======== ==========================================================
+95:80     p0       curvature, 16-bit signed
+79:64     p1       phi0, 16-bit signed
+63:48     p2       cot(theta), 16-bit signed
+47:32     p3       z0, 16-bit signed
+31:28     bin_phi  chi-square bin, r-phi plane
+27:24     bin_z    chi-square bin, r-z plane
+23:18     mask     final stub mask; all zero: end-of-event word
+17:13     class    fit class
+12:8      quality  CHI2_CUT, INCOMPLETE, LAYER_MISSING, CLASS_OFF, STUB_LOST (bit 8 first)
+7:0       tag      event tag
+========= ======== ==========================================================
+
+Registers
+=========
+
+The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word addresses;
+``ahb_haddr[1:0]`` is ignored. Other sizes get the two-cycle ERROR response.
+IDLE and BUSY transfers get a zero-wait OKAY. Addresses in the table marked
+*fabric* are answered in the fabric domain with no wait state, even while the
+core is in reset. All others cross into the core domain and are answered
+with wait states. Unmapped addresses read as zero, and writes to them and to
+read-only registers are ignored, with an OKAY response.
+
+====== ================ ====== ========= ===========================================
+offset name             access reset     fields
+====== ================ ====== ========= ===========================================
+0x000  ID               R      0x54524601 fabric; block identifier
+0x004  STATUS           R      \-        fabric; bit 0 core in reset, bit 1 crossing busy
+0x010  DUP_THRESHOLD    RW     3         2:0 shared stubs that make a duplicate; 0 off
+0x014  CHI2_CUT_PHI     RW     0xFFFFF   19:0 r-phi chi-square cut
+0x018  CHI2_CUT_Z       RW     0xFFFFF   19:0 r-z chi-square cut
+0x01C  BIN_SHIFT        RW     0         2:0 r-phi shift, 6:4 r-z shift
+0x020  CLASS_ENABLE     RW     0         31:0 one enable bit per class
+0x040  ORIGIN_PHI_1     RW     0         16:0 layer 1 phi origin, signed; layer l at 0x040 + 8(l-1)
+0x044  ORIGIN_Z_1       RW     0         16:0 layer 1 z origin, signed; layer l at 0x044 + 8(l-1)
+0x080  CONST_ADDR       RW     0         9:8 SRAM, 7:0 word address (class x 8 + word)
+0x084  CONST_WDATA_LO   RW     0         31:0 staging, constant bits 31:0
+0x088  CONST_WDATA_HI   RW     0         31:0 constant bits 63:32; a write stores the word
+0x08C  CONST_RDATA_LO   R      \-        31:0 reads the word at CONST_ADDR, returns bits 31:0
+0x090  CONST_RDATA_HI   R      0         31:0 bits 63:32 of the last word read
+0x0C0  TRACKS_IN        R/clr  0         15:0 track words accepted with a track
+0x0C4  TRACKS_OUT       R/clr  0         15:0 track words sent (end words excluded)
+0x0C8  DUPLICATES       R/clr  0         15:0 duplicate decisions that removed a track
+0x0CC  STUBS_DROPPED_A  R/clr  0         15:0 stubs dropped on lane A
+0x0D0  STUBS_DROPPED_B  R/clr  0         15:0 stubs dropped on lane B
+0x0D4  POINTER_MISSES   R/clr  0         15:0 tracks that lost a layer to the pointer check
+0x0D8  MARKER_ERRORS_A  R/clr  0         15:0 mismatching markers on lane A
+0x0DC  MARKER_ERRORS_B  R/clr  0         15:0 mismatching markers on lane B
+0x0E0  MARKER_ERRORS_T  R/clr  0         15:0 mismatching tags on the track input
+0x0E4  EMPTY_TRACKS     R/clr  0         15:0 tracks dropped with an empty mask
+====== ================ ====== ========= ===========================================
+
+Counters saturate at 0xFFFF, and a write of any value clears one. A write of
+CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
+increments CONST_ADDR by one, so a class loads with 16 writes per SRAM.
+
+Where requests meet
+===================
+
+============================================ ==================================================
+case                                         outcome
+============================================ ==================================================
+stub write and fetch read on one stub SRAM   the read wins; the write waits in the layer buffer
+bus write or read and a track's constant reads the bus waits for the end of the track's 8 reads,
+                                             then takes one cycle and delays the next dispatch
+                                             by one cycle; a track sees the old or the new word
+                                             whole, never half of each
+register write and dispatch in one cycle     the dispatch uses the old value of CLASS_ENABLE
+counter increment and clearing write         the write wins; the increment of that cycle is lost
+two tracks decided in consecutive cycles     impossible: the window takes a track at most every
+                                             two cycles
+new track and held track with equal          the held track wins and the new one is dropped
+chi-square
+core reset during a bus access to the core   ERROR response, two cycles
+core reset during a stub or track transfer   the word is lost; ``trk_in_ready`` is low from the
+                                             assertion on
+first bus access after core reset release    ERROR until the crossing is idle, then normal
+first bus access after fabric reset release  normal; it waits for the crossing to be idle
+first stream word after core reset release   discarded up to the stream's first end-of-event
+                                             marker
+============================================ ==================================================
+
+Integration notes
+=================
+
+* The track-stream timing contract: event E's end-of-event track word must be
+  accepted at ``trk_in`` no later than the cycle of event E+2's first stub on
+  either lane, with no other track of E waiting, or stubs of a bursting layer
+  may be dropped.
+* Pin order on the long edges and the bump positions are given with the
+  floorplan in ``doc/specification.rst``.

@@ -1,0 +1,415 @@
+=====================================
+Neodesha-TRF sector slice: specification
+=====================================
+
+Neodesha-TRF (level ``trf_slice``) is one of the 18 sector slices of the
+level-1 trigger correlator's track input stage. Each slice receives the stubs
+and the tracks of one event every 18 bunch crossings, which is 378 core
+cycles. It stores the stubs of two events, queues the tracks, fetches the six
+stubs of each track, refits the track with the linearized fit of its class,
+removes duplicate tracks and sends the survivors to the regionizer. The fit
+and the duplicate rule follow the linearized per-sector fit and the
+duplicate-track removal described in *The Fast TracKer: a hardware track
+finder for the ATLAS trigger* (sections on the track fitter and on duplicate
+removal).
+
+The block is flat, on ASAP7 with RVT and LVT cells only, with 11 SRAMs and
+about 50,000 standard-cell instances. Port, register and timing details that
+a testbench needs are in ``doc/interface.rst``.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks, resets and modes
+========================
+
+=========== ============ ================== ============ ====================
+clock port  SDC clock    func period        shift period domain
+=========== ============ ================== ============ ====================
+clk_core    clk_core     1.188 ns (841.7 MHz) 10.0 ns    everything but the bus slave
+clk_fab     clk_fab      4.158 ns (240.5 MHz) 10.0 ns    AHB-Lite slave
+=========== ============ ================== ============ ====================
+
+The core clock is the bunch clock times 21, so an event period of 18 bunch
+crossings is 378 core cycles. The two clocks are asynchronous.
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_fab_n``). A
+reset is asserted asynchronously and released through a two-stage reset
+synchronizer. Every other flop uses a synchronous reset from the synchronized
+signal, so that every flop except the four synchronizer flops has a scan
+twin. The modes are ``func`` and ``shift``. In ``shift`` both clock ports run
+at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1; ``scan_mode`` also
+takes the reset pins straight past the synchronizers. There are 16 scan
+chains and no chain mixes the two domains. Every register group sits behind a
+clock-gate wrapper around the kit's ICG cell, whose test enable is
+``scan_en``.
+
+Event framing
+=============
+
+Three streams carry an event: stub lane A (layers 1 to 3), stub lane B
+(layers 4 to 6) and the track input. Each stream ends an event with a marker
+that carries an 8-bit event tag, and tags count up by one per event, modulo
+256.
+
+* On a stub lane the marker is a word with layer code 3 and the tag in bits
+  37:30.
+* On the track input the marker is the ``last`` flag of the event's last
+  track word. An event without tracks is ended by a word with an empty layer
+  mask and ``last`` set.
+
+Each stream keeps an expected tag E. For a marker (or a track word) with tag
+T, let d = (T - E) mod 256.
+
+* d = 0 is the normal case.
+* 1 <= d <= 127 means that markers were lost. On a stub lane, the stubs since
+  the last accepted marker stay in the store slot of E, and the events E to T
+  are closed as incomplete. On the track input, events E to T - 1 are closed
+  as incomplete before the word is taken as a word of event T; each closed
+  event still produces its end-of-event output word. In both cases the
+  stream's marker error counter counts one and E becomes T + 1 (stub lane)
+  or T (track input, then advanced by the word's own ``last``).
+* 128 <= d <= 255 is a stale or doubled marker (or track word). It is
+  dropped and counted, and E is unchanged.
+
+Every track of an event that any stream closed as incomplete carries the
+``INCOMPLETE`` quality bit, and so does that event's end-of-event word. The
+store remembers the most recent skipped range of each stream, which is
+enough with two events in flight.
+
+A stream is said to have passed event X when it is synchronized and
+1 <= (E - X) mod 256 <= 127. A track (or an end-of-event word) of event X is
+dispatched only after both stub lanes have passed X. Dispatch therefore waits
+only for markers that can still arrive: a lane that skipped X, or that
+synchronized past X after a reset, has passed it.
+
+After a core reset every stream is unsynchronized. The stub store and the
+track queue discard each stream up to and including its first end-of-event
+marker, because pointers of an event that a reset cut in two would address
+the wrong rows. That marker sets E to its tag plus one.
+
+Stub store
+==========
+
+Two stub lanes of 40-bit words arrive with a valid and no backpressure. A
+stub word has a 2-bit layer code (0 to 2 for the three layers of its lane, 3
+for the marker) and 17-bit signed raw phi and z. Six 256 x 34 SRAMs
+(``fakeram7_256x34``), one per layer, hold the stubs. Address bit 7 is the
+slot (the event tag's parity) and bits 6:0 the stub index, so each SRAM holds
+up to 120 stubs for each of two events in flight.
+
+Each layer has a write buffer of 16 entries in front of its SRAM. A stub that
+arrives is appended to its layer's buffer, and the buffer writes one stub per
+cycle into the SRAM at row (slot, count), where count is the layer's write
+count for that slot. The fetch read always wins the SRAM's single port, so
+the buffer catches up in the following cycles.
+
+A slot serves one event at a time. A lane that writes or closes event Y takes
+slot Y mod 2 if the slot is free, proceeds if the slot already serves Y, and
+otherwise holds Y's stubs in the write buffers until the slot is released. A
+slot is released after the reads of its event's last track, which happen when
+the event's end-of-event token is dispatched, and a release clears the slot's
+write counts and lost flags.
+
+Stubs are dropped and counted (``STUBS_DROPPED_A`` or ``_B``), and the layer's
+lost flag for that event is set, in three cases:
+
+* the layer already holds 120 stubs of the event,
+* the layer's write buffer is full when the stub arrives,
+* the slot serves a later event than the stub's (possible only after a reset
+  that leaves the streams out of step).
+
+A track of event X that uses a layer with the lost flag set carries the
+``STUB_LOST`` quality bit.
+
+**Write buffer depth.** With the fetch read winning, one layer SRAM needs at
+most 120 writes and 42 reads in a 378-cycle event. Dispatch holds while a
+draining layer buffer holds 15 or more of its 16 entries, so a read never
+waits after dispatch and no stub is lost in normal traffic. At II = 9 a burst
+of 120 stubs on one layer peaks at 14 entries, because the buffer gains one
+entry in each of the cycles that carry a fetch read, which is one in nine,
+and then drains. A buffer whose head waits for an unreleased slot never holds
+dispatch, because only dispatch can release that slot.
+
+**Track-stream timing contract.** With full events back to back, event E's
+last track is dispatched about 8 cycles before event E+2's first stub needs
+E's slot. The stubs of E+2 then wait in the layer buffers until the slot is
+released. The contract is: event E's end-of-event track word must be
+accepted at ``trk_in`` no later than the cycle in which event E+2's first stub
+arrives on either lane, with no other track of E still waiting in the queue.
+The release then follows within 13 cycles (input register 1, dispatch window
+alignment up to 8, dispatch and reads 3, release 1), before a 16-stub burst on
+one layer fills its buffer. A later end-of-event word is legal but can make a
+bursting layer drop stubs of E+2, whose tracks then carry ``STUB_LOST``.
+
+Track queue and dispatch
+========================
+
+The track input is a 64-bit valid/ready word: class, event tag, the ``last``
+flag, a 6-bit layer mask and one 7-bit stub pointer per layer. An input
+register takes the word, and a 128 x 64 SRAM (``fakeram7_128x64``) holds up to
+128 words behind it, with an empty bypass so that a word reaches dispatch
+two cycles after it was accepted on an idle block. A dispatch read of the
+queue SRAM drops ``trk_in_ready`` for that cycle. ``trk_in_ready`` also drops
+as soon as the core reset is asserted, because it is gated by the
+synchronized reset, so no word is taken while the core is in reset.
+
+Dispatch issues one token every II cycles at most. A token is a track, or an
+end-of-event token for an event without tracks or closed by a skip. A track
+with ``last`` set carries its event's end with it. Dispatch issues the head
+token of event X when
+
+* both stub lanes have passed X,
+* no draining layer buffer holds 15 or more entries,
+* no bus write or read of a constant SRAM is waiting (it takes one cycle
+  between two tracks' read bursts),
+* it holds a credit for the 4-entry buffer ahead of the duplicate window, and
+* at least II cycles have passed since the previous dispatch.
+
+The token leaves with the quality bits known at dispatch: ``INCOMPLETE`` if a
+stream closed X by a skip, and ``CLASS_OFF`` if the class's enable bit in
+``CLASS_ENABLE`` is clear.
+
+Stub fetch
+==========
+
+At dispatch, one read per layer fetches the track's stubs from the six SRAMs
+in the same cycle. The pointer of each layer in the mask is compared with
+that layer's write count for the slot, and a pointer at or above the count
+removes the layer from the mask, sets ``LAYER_MISSING`` and counts one in
+``POINTER_MISSES`` per track. So no unwritten row is ever used. A track whose
+mask becomes empty is dropped and counted in ``EMPTY_TRACKS``; if it carried
+``last`` it still ends its event.
+
+The raw coordinates are converted to sector-local ones:
+phi = sat16(phi_raw - ORIGIN_PHI[layer]) and
+z = sat16(z_raw - ORIGIN_Z[layer]), where the origins are 17-bit signed
+registers and sat16 clamps to [-32768, 32767]. The 12 coordinates are
+x[2l] = phi and x[2l+1] = z of layer l (l = 0 for layer 1). A masked layer's
+coordinates are zero.
+
+Fit engine
+==========
+
+Arithmetic
+----------
+
+All coordinates and constants are 16-bit two's complement. A class has these
+124 constants, all from the constant SRAMs:
+
+============ ======= =====================================================
+constant     count   use
+============ ======= =====================================================
+A[j][i]      48      parameter j from coordinate i (4 x 12 matrix)
+a[j]         4       parameter offsets
+B[i][j]      48      prediction of coordinate i from parameter j (12 x 4)
+b[i]         12      prediction offsets
+w[i]         12      square-root weight of coordinate i
+============ ======= =====================================================
+
+With rnd(v, k) = (v + 2^(k-1)) >>> k (arithmetic shift, so halves round up)
+and sat16 as above, the fit computes, for j = 0..3 and i = 0..11:
+
+* p[j] = sat16(rnd(sum_i A[j][i] * x[i] + a[j] * 2^12, 12))
+* pred[i] = sat16(rnd(sum_j B[i][j] * p[j] + b[i] * 2^12, 12))
+* r[i] = x[i] - pred[i] (17 bits)
+* s[i] = sat16(rnd(w[i] * r[i], 8)), and s[i] = 0 where layer i/2 is masked
+* chi2_phi = min(2^20 - 1, (sum over even i of s[i]^2) >> 10)
+* chi2_z = min(2^20 - 1, (sum over odd i of s[i]^2) >> 10)
+
+Products are 32 bits and sums are kept in 36 bits, which never overflow. The
+parameters are, in order, curvature (q/pT), phi0, cot(theta) and z0, in the
+units that the class's constants define.
+
+Lanes and schedule
+------------------
+
+The fit is 108 multiply-accumulates: 48 for the parameters, 48 for the
+predictions and 12 for the weighting. ``N_LANES`` MAC lanes (a parameter
+from 8 to 16, 12 in this design) follow a modulo schedule with an initiation
+interval II. Each multiply takes two pipeline stages. The schedule for every
+lane count is a table written by ``model/schedule.py``, which also checks it:
+every operation once, no lane used twice in one slot, each constant SRAM
+feeding its own lanes at most one word per cycle and at most 32 constants
+per class, and every operand ready before use.
+
+At 12 lanes, lane k serves coordinate k, and the reservation by slot mod 9
+is: parameters in slots 0 to 3 (lane k multiplies A[j][k] x[k] in slot j),
+the weighting of the track before in slot 4, predictions in slots 5 to 8
+(lane k multiplies B[k][j] p[j] in slot 5+j). A parameter is back at the
+lanes five cycles after its products start (multiply 2, tree 2, broadcast 1),
+so p[0] is ready for slot 5 and p[3] for slot 8. A track's weighting falls in
+slot 13, the next window's slot 4.
+
+The constant SRAMs bound the interval, because each of the four SRAMs holds
+32 constants of a class and gives one 64-bit word (four constants) a cycle
+to its own lanes:
+
+========= === === === === === === === === ===
+N_LANES   8   9   10  11  12  13  14  15  16
+II        14  13  11  10  9   9   8   8   8
+========= === === === === === === === === ===
+
+At 9 lanes one SRAM feeds three lanes, which can't take 36 of its 32
+constants, and at 16 lanes a track's 31 words need 8 reads. With 12 lanes
+the interval is 9 cycles, which is 42 tracks per 378-cycle event.
+
+Constant store
+--------------
+
+Four 256 x 64 SRAMs (``fakeram_256x64``) hold the constants of 32 classes.
+SRAM m feeds lanes 3m to 3m+2 and holds 8 words per class at address
+class x 8 + word. A word carries three coefficients, one for each of its
+lanes, and one side constant:
+
+====== ============================ ================================
+word   bits 47:0, lanes 3m+2..3m    bits 63:48, side constant
+====== ============================ ================================
+0..3   A[word][3m+2], A[word][3m+1], A[word][3m]   0: a[m]; 1..3: b[3m+word-1]
+4..7   B[3m+2][word-4], B[3m+1][word-4], B[3m][word-4]   4..6: w[3m+word-4]; 7: unused
+====== ============================ ================================
+
+Lane bits 15:0 carry lane 3m, bits 31:16 lane 3m+1 and bits 47:32 lane
+3m+2. A track's constants are read in 8 consecutive cycles, so at II = 9 one
+cycle in nine is free for the bus. A bus write assembles a 64-bit word from
+two register writes and writes it whole, waiting for the end of the current
+track's read burst and holding the next dispatch for one cycle, so every
+constant word is atomic. Reloading a class takes 64 bus writes, far longer
+than a track, so each class has an enable bit in ``CLASS_ENABLE``. Software
+clears it before a reload and sets it after, and tracks of a disabled class
+are sent with ``CLASS_OFF`` set.
+
+Track quality
+=============
+
+Each fitted track gets its chi-square bins and quality bits:
+
+* bin_phi = min(15, bit length of (chi2_phi >> BIN_SHIFT.PHI)), and bin_z
+  likewise, where the bit length of 0 is 0;
+* ``CHI2_CUT`` is set if chi2_phi > CHI2_CUT_PHI or chi2_z > CHI2_CUT_Z.
+
+Quality bits of the output word:
+
+=== ============== ===================================================
+bit name           set when
+=== ============== ===================================================
+0   CHI2_CUT       a plane's chi-square is above its cut
+1   INCOMPLETE     a stream closed the event by a skip
+2   LAYER_MISSING  a pointer was at or above its layer's write count
+3   CLASS_OFF      the class was disabled at dispatch
+4   STUB_LOST      a stub of the event on one of the track's layers was dropped
+=== ============== ===================================================
+
+Duplicate removal
+=================
+
+The duplicate window holds up to 8 fitted tracks of one event, in arrival
+order. Two tracks share a stub on a layer where both final masks are set and
+both pointers are equal. A new track N matches a held track H when they share
+at least ``DUP_THRESHOLD`` stubs (1 to 6; 0 turns removal off and 7 never
+matches). The chi-square of a track is chi2_phi + chi2_z. For a new track N:
+
+1. every matching H with chi-square higher than N's is removed;
+2. N is dropped if any matching H has a chi-square lower than or equal to
+   N's;
+3. otherwise N enters at the newest end, and if 9 tracks are then held the
+   oldest is sent.
+
+Rule 1 applies whether or not N is dropped, so the survivors don't depend on
+arrival order. For example, with held H1 (chi-square 5) and H2 (1) and a new
+N (3) that matches both, H1 is removed and N is dropped; in the order N, H1,
+H2 the same H2 alone survives. A decision that drops or removes any track
+counts one in ``DUPLICATES``.
+
+At an event's end every held track is sent in arrival order, and then the
+event's end-of-event word, before the next event's first track enters. The
+compare is two register stages without forwarding, so the buffer ahead of it
+passes a track at most once every two cycles. That costs nothing, since II is
+at least 8, and after output backpressure it keeps a burst from comparing
+against a window that lacks the track before.
+
+Output
+======
+
+The output is a 96-bit valid/ready word from a register. A track word holds
+the four parameters, the two chi-square bins, the final stub mask, the class,
+the quality bits and the event tag. Each event ends with exactly one
+end-of-event word, which has an empty stub mask, zero parameters, bins and
+class, the event tag, and ``INCOMPLETE`` if the event was closed by a skip.
+A track with an empty mask is never sent, so an empty mask marks the end of
+an event.
+
+**Flow control.** The fit pipeline never stalls. Dispatch issues a token only
+with a credit for the 4-entry buffer ahead of the duplicate window, and the
+credit returns when the window takes the token. So output backpressure stops
+the window, then dispatch, then the queue and finally ``trk_in_ready``.
+
+Resets
+======
+
+================ ==========================================================
+reset            effect
+================ ==========================================================
+core alone       Every core register returns to its reset value, including
+                 the configuration registers and the class enable bits. The
+                 SRAMs keep their contents. Events in flight are lost and no
+                 output word is sent for them. ``trk_in_ready`` falls as the
+                 reset is asserted. After release each stream is discarded up
+                 to and including its first end-of-event marker. The bus
+                 slave ends every access to a core register with the
+                 two-cycle ERROR response while the core is in reset and
+                 until the crossing is idle again.
+fabric alone     The bus slave and its half of the crossing return to idle.
+                 An access in flight is either completed in the core or
+                 not, never twice. The configuration is unchanged because it
+                 lives in the core domain. The core keeps processing events.
+================ ==========================================================
+
+The core reset's assertion is synchronized into the fabric domain. Either
+reset clears its own half of the crossing handshake, and the other half then
+returns to idle before it starts another access.
+
+Latency
+=======
+
+On an idle block with 12 lanes, a track accepted at ``trk_in`` enters the
+duplicate window at most 32 core cycles later. The budget is:
+
+============================================ ====== =======
+step                                         cycles ends at
+============================================ ====== =======
+input register, queue bypass, dispatch       2      2
+SRAM address and read, output register       2      4
+conversion to sector-local coordinates       2      6
+lane slots 0 to 13, weighting in slot 13     14     20
+weighting multiply                           1      21
+squaring and plane trees                     4      25
+cuts, bins, quality                          1      26
+duplicate compare and window entry           2      28
+============================================ ====== =======
+
+That leaves 4 cycles for what placement may demand. The entry cycle isn't
+visible at the ports, so the testbench measures the output latency L of a
+lone track that carries its event's ``last`` flag: the number of clock edges
+from the edge that accepts it at ``trk_in`` (valid and ready both high) to
+the edge that loads it into the output register, after which
+``trk_out_valid`` is high with it. The window entry is the edge that writes
+the track into the window, and the flush at the end of an event loads the
+oldest held track into an idle output register exactly FLUSH_DELAY = 2 edges
+after that entry, so the window latency is L - 2. The testbench prints it as ``FIGURE window_latency``.
+
+Throughput
+==========
+
+At 12 lanes the block takes one track every 9 core cycles, 42 tracks in a
+378-cycle event. The testbench's workload offers full events back to back
+(120 stubs on some layers, 42 or more tracks per event with the track input
+held valid) and prints ``FIGURE track_interval``, the core cycles per
+accepted track over the sustained part of the run.
+
+Floorplan and clocking
+======================
+
+*To be completed with the trial synthesis: outline derivation, macro and pin
+placement, power grid, clock structure and Vt plan.*
