@@ -90,7 +90,8 @@ requirement was eased. The last column names the testbench run
      - Writes of a new event wait in the layer buffers until the slot is
        released. The specification derives, and the integration notes state,
        the latest arrival of E's end-of-event word relative to E+2's first
-       stub.
+       stub: 16 cycles ahead of it, because a layer buffer that starts a
+       120-stub burst with any backlog can't catch up.
      - ``contract`` (at the limit, exact compare) and ``contract_late``
        (20 cycles past it, stubs dropped and flagged, no hang)
    * - R8
@@ -124,7 +125,10 @@ requirement was eased. The last column names the testbench run
        (chi-square 5) and H2 (1), a new N (3) that matches both was dropped
        and H1 kept, while the order N, H1, H2 leaves only H2.
      - Every matching held track worse than the new track is removed, even
-       when the new track is dropped.
+       when the new track is dropped. Working the six orders through the
+       reference model showed that this alone leaves H1 and H2 both in the
+       orders H2, N, H1 and N, H2, H1, so dropped and removed tracks now stay
+       in the window as dead entries that later tracks are compared with.
      - ``duplicates`` (the three-track case in all six orders)
 
 The review also recomputed, and found consistent, the latency table (28

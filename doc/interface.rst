@@ -157,7 +157,7 @@ register write and dispatch in one cycle     the dispatch uses the old value of 
 counter increment and clearing write         the write wins; the increment of that cycle is lost
 two tracks decided in consecutive cycles     impossible: the window takes a track at most every
                                              two cycles
-new track and held track with equal          the held track wins and the new one is dropped
+new track and held or dead entry with equal  the entry wins and the new one is dropped
 chi-square
 core reset during a bus access to the core   ERROR response, two cycles
 core reset during a stub or track transfer   the word is lost; ``trk_in_ready`` is low from the
@@ -172,7 +172,7 @@ Integration notes
 =================
 
 * The track-stream timing contract: event E's end-of-event track word must be
-  accepted at ``trk_in`` no later than the cycle of event E+2's first stub on
+  accepted at ``trk_in`` at least 16 cycles before event E+2's first stub on
   either lane, with no other track of E waiting, or stubs of a bursting layer
   may be dropped.
 * Pin order on the long edges and the bump positions are given with the

@@ -73,9 +73,13 @@ T, let d = (T - E) mod 256.
 * 128 <= d <= 255 is a stale or doubled marker (or track word). It is
   dropped and counted, and E is unchanged.
 
-Every track of an event that any stream closed as incomplete carries the
-``INCOMPLETE`` quality bit, and so does that event's end-of-event word. The
-store remembers the most recent skipped range of each stream, which is
+The end-of-event word of an event that any stream closed by a skip carries
+the ``INCOMPLETE`` quality bit, and so does every track of that event that is
+dispatched after the skip was seen. A skip on a stub lane is seen before the
+event's tracks can be dispatched, because dispatch waits for both lanes. On
+the track input a lost ``last`` flag is seen only at the next event's first
+word, so tracks of the event that were dispatched before it are not flagged.
+The store remembers the most recent skipped range of each stream, which is
 enough with two events in flight.
 
 A stream is said to have passed event X when it is synchronized and
@@ -120,8 +124,8 @@ lost flag for that event is set, in three cases:
 * the slot serves a later event than the stub's (possible only after a reset
   that leaves the streams out of step).
 
-A track of event X that uses a layer with the lost flag set carries the
-``STUB_LOST`` quality bit.
+A track of event X whose final mask (after the pointer check) holds a layer
+with the lost flag set carries the ``STUB_LOST`` quality bit.
 
 **Write buffer depth.** With the fetch read winning, one layer SRAM needs at
 most 120 writes and 42 reads in a 378-cycle event. Dispatch holds while a
@@ -134,14 +138,16 @@ dispatch, because only dispatch can release that slot.
 
 **Track-stream timing contract.** With full events back to back, event E's
 last track is dispatched about 8 cycles before event E+2's first stub needs
-E's slot. The stubs of E+2 then wait in the layer buffers until the slot is
-released. The contract is: event E's end-of-event track word must be
-accepted at ``trk_in`` no later than the cycle in which event E+2's first stub
-arrives on either lane, with no other track of E still waiting in the queue.
-The release then follows within 13 cycles (input register 1, dispatch window
-alignment up to 8, dispatch and reads 3, release 1), before a 16-stub burst on
-one layer fills its buffer. A later end-of-event word is legal but can make a
-bursting layer drop stubs of E+2, whose tracks then carry ``STUB_LOST``.
+E's slot. Until the slot is released the stubs of E+2 wait in the layer
+buffers, and a buffer that starts a 120-stub burst with a backlog can't catch
+up, because the burst fills it as fast as it drains and each fetch read adds
+one entry. So the slot must be free when the first stub of E+2 arrives. The
+contract is: event E's end-of-event track word must be accepted at
+``trk_in`` at least 16 cycles before event E+2's first stub arrives on either
+lane, with no other track of E still waiting in the queue. The release then
+comes in time (input register 1, dispatch window alignment up to 8, dispatch,
+reads and release 4). A later end-of-event word is legal, but a bursting
+layer can then drop stubs of E+2, whose tracks carry ``STUB_LOST``.
 
 Track queue and dispatch
 ========================
@@ -304,25 +310,32 @@ bit name           set when
 Duplicate removal
 =================
 
-The duplicate window holds up to 8 fitted tracks of one event, in arrival
-order. Two tracks share a stub on a layer where both final masks are set and
-both pointers are equal. A new track N matches a held track H when they share
-at least ``DUP_THRESHOLD`` stubs (1 to 6; 0 turns removal off and 7 never
-matches). The chi-square of a track is chi2_phi + chi2_z. For a new track N:
+The duplicate window holds 8 entries of one event in arrival order. An entry
+is a fitted track that is either live or dead: a dropped or removed track
+stays in the window as a dead entry, so that tracks arriving later are still
+compared with it. Two tracks share a stub on a layer where both final masks
+are set and both pointers are equal. A new track N matches an entry when they
+share at least ``DUP_THRESHOLD`` stubs (1 to 6; 0 turns removal off and 7
+never matches). The chi-square of a track is chi2_phi + chi2_z. For a new
+track N:
 
-1. every matching H with chi-square higher than N's is removed;
-2. N is dropped if any matching H has a chi-square lower than or equal to
-   N's;
-3. otherwise N enters at the newest end, and if 9 tracks are then held the
-   oldest is sent.
+1. every matching live entry with a chi-square higher than N's is made dead
+   (removed);
+2. N is dropped if any matching entry, live or dead, has a chi-square lower
+   than or equal to N's;
+3. N enters at the newest end, dead if it was dropped, and if 9 entries are
+   then held the oldest leaves the window and is sent if it is live.
 
-Rule 1 applies whether or not N is dropped, so the survivors don't depend on
-arrival order. For example, with held H1 (chi-square 5) and H2 (1) and a new
-N (3) that matches both, H1 is removed and N is dropped; in the order N, H1,
-H2 the same H2 alone survives. A decision that drops or removes any track
-counts one in ``DUPLICATES``.
+So a track survives when no matching track of the event within the window
+has a lower chi-square (a tie keeps the earlier one), and the survivors don't
+depend on the arrival order. For example, take H1 (chi-square 5) and H2 (1)
+that don't match each other and N (3) that matches both. In the order H1,
+H2, N, the track N removes H1 and is dropped. In the order N, H2, H1, H2
+removes N, and H1 is then dropped against the dead N. Every one of the six
+orders leaves H2 alone. A decision that drops or removes any track counts
+one in ``DUPLICATES``.
 
-At an event's end every held track is sent in arrival order, and then the
+At an event's end every live entry is sent in arrival order, and then the
 event's end-of-event word, before the next event's first track enters. The
 compare is two register stages without forwarding, so the buffer ahead of it
 passes a track at most once every two cycles. That costs nothing, since II is
