@@ -126,7 +126,7 @@ offset name             access reset     fields
 0x088  CONST_WDATA_HI   RW     0         31:0 constant bits 63:32; a write stores the word
 0x08C  CONST_RDATA_LO   R      \-        31:0 reads the word at CONST_ADDR, returns bits 31:0
 0x090  CONST_RDATA_HI   R      0         31:0 bits 63:32 of the last word read
-0x0C0  TRACKS_IN        R/clr  0         15:0 track words accepted with a track
+0x0C0  TRACKS_IN        R/clr  0         15:0 track words accepted with a non-empty mask
 0x0C4  TRACKS_OUT       R/clr  0         15:0 track words sent (end words excluded)
 0x0C8  DUPLICATES       R/clr  0         15:0 duplicate decisions that removed a track
 0x0CC  STUBS_DROPPED_A  R/clr  0         15:0 stubs dropped on lane A
@@ -175,5 +175,11 @@ Integration notes
   accepted at ``trk_in`` at least 16 cycles before event E+2's first stub on
   either lane, with no other track of E waiting, or stubs of a bursting layer
   may be dropped.
+* A core reset must be applied so that the stub lanes and the track input
+  restart at the same event. The block does not recover when the track input
+  resynchronizes to a later event than the stub lanes.
+* At full load a stub lane must not end an event with a single-layer burst of
+  more than 8 stubs unless as many idle cycles as the excess follow the
+  marker.
 * Pin order on the long edges and the bump positions are given with the
   floorplan in ``doc/specification.rst``.

@@ -83,7 +83,9 @@ The store remembers the most recent skipped range of each stream, which is
 enough with two events in flight.
 
 A stream is said to have passed event X when it is synchronized and
-1 <= (E - X) mod 256 <= 127. A track (or an end-of-event word) of event X is
+1 <= (E - X) mod 256 <= 127. A stub lane has passed X only once its layer
+buffers hold no stub of X either, so a fetch never reads a stub that is
+still buffered. A track (or an end-of-event word) of event X is
 dispatched only after both stub lanes have passed X. Dispatch therefore waits
 only for markers that can still arrive: a lane that skipped X, or that
 synchronized past X after a reset, has passed it.
@@ -91,7 +93,14 @@ synchronized past X after a reset, has passed it.
 After a core reset every stream is unsynchronized. The stub store and the
 track queue discard each stream up to and including its first end-of-event
 marker, because pointers of an event that a reset cut in two would address
-the wrong rows. That marker sets E to its tag plus one.
+the wrong rows. That marker sets E to its tag plus one. Discarded words are
+not counted as stubs or marker errors.
+
+A reset that the three streams see in the same event brings them back in
+step. If the track input synchronizes to a later event than the stub lanes,
+the slots of the earlier events are never released and the store waits. This
+case is not handled, and integration must apply the core reset so that every
+stream restarts at the same event (see the integration notes).
 
 Stub store
 ==========
@@ -149,13 +158,22 @@ comes in time (input register 1, dispatch window alignment up to 8, dispatch,
 reads and release 4). A later end-of-event word is legal, but a bursting
 layer can then drop stubs of E+2, whose tracks carry ``STUB_LOST``.
 
+The stub side has a matching rule. A lane that ends event E with a burst on
+one layer leaves up to 14 stubs buffered behind its marker, and E's tracks
+are dispatched only after they are written, so E's slot is released up to 14
+cycles later. At full load the slot of E is then not free in time for E+2,
+and if E+2 also starts with a burst its stubs are dropped. So at full load a
+lane must not end an event with a single-layer burst of more than 8 stubs
+unless as many idle cycles as the excess follow its marker. Interleaving the
+layers, as a track finder's module order does, meets the rule.
+
 Track queue and dispatch
 ========================
 
 The track input is a 64-bit valid/ready word: class, event tag, the ``last``
 flag, a 6-bit layer mask and one 7-bit stub pointer per layer. An input
-register takes the word, and a 128 x 64 SRAM (``fakeram7_128x64``) holds up to
-128 words behind it, with an empty bypass so that a word reaches dispatch
+register and a skid register take the word, and a 128 x 64 SRAM
+(``fakeram7_128x64``) holds up to 128 words behind them (131 words in all), with an empty bypass so that a word reaches dispatch
 two cycles after it was accepted on an idle block. A dispatch read of the
 queue SRAM drops ``trk_in_ready`` for that cycle. ``trk_in_ready`` also drops
 as soon as the core reset is asserted, because it is gated by the
@@ -174,8 +192,10 @@ token of event X when
 * at least II cycles have passed since the previous dispatch.
 
 The token leaves with the quality bits known at dispatch: ``INCOMPLETE`` if a
-stream closed X by a skip, and ``CLASS_OFF`` if the class's enable bit in
-``CLASS_ENABLE`` is clear.
+stream closed X by a skip, and, on tracks only, ``CLASS_OFF`` if the class's
+enable bit in ``CLASS_ENABLE`` is clear. Every token takes a credit, end
+tokens and dropped tracks included, and the duplicate window returns one
+credit for each token it takes.
 
 Stub fetch
 ==========

@@ -454,6 +454,8 @@ class TrackStream:
 
     def feed(self, word):
         track = TrackIn.unpack(word)
+        if track.mask:
+            self.tracks_in += 1
         if not self.synchronized:
             if track.last:
                 self.synchronized = True
@@ -472,7 +474,6 @@ class TrackStream:
             self.expected += distance
 
         if track.mask:
-            self.tracks_in += 1
             self.tokens.append(Token(self.expected, track, track.last))
         elif track.last:
             self.tokens.append(Token(self.expected, None, True))
