@@ -175,6 +175,10 @@ Integration notes
   accepted at ``trk_in`` at least 16 cycles before event E+2's first stub on
   either lane, with no other track of E waiting, or stubs of a bursting layer
   may be dropped.
+* ``rst_core_n`` must be held low for at least two fabric clock cycles, so
+  that the bus slave sees the core reset. A shorter pulse is safe for the
+  crossing, but a bus access waiting at that moment then completes on the
+  freshly reset registers with an OKAY response.
 * A core reset must be applied so that the stub lanes and the track input
   restart at the same event. The block does not recover when the track input
   resynchronizes to a later event than the stub lanes.

@@ -116,6 +116,7 @@ module trf_slice
   );
 
   cdc_handshake u_crossing (
+    .test_enable    (scan_en),
     .fab_clk        (clk_fab),
     .fab_rst_n      (fab_rst_n),
     .fab_request    (fab_request),
