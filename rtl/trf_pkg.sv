@@ -1,19 +1,7 @@
 package trf_pkg;
 
-  // fit lanes and their initiation interval
+  // fit lanes
   localparam int N_LANES_DEFAULT = 12;
-
-  function automatic int interval_for_lanes(input int lanes);
-    case (lanes)
-      8:       return 14;
-      9:       return 13;
-      10:      return 11;
-      11:      return 10;
-      12:      return 9;
-      13:      return 9;
-      default: return 8;
-    endcase
-  endfunction
 
   // stream and store sizes
   localparam int LAYERS          = 6;

@@ -48,7 +48,7 @@ module trf_slice
   output logic [15:0] scan_out
 );
 
-  localparam int INTERVAL = interval_for_lanes(N_LANES);
+  localparam int INTERVAL = fit_schedule_pkg::interval(N_LANES);
 
   // resets
   logic core_rst_n;

@@ -1,0 +1,173 @@
+# Neodesha-TRF sector slice
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/trf_slice.toml
+JOBS ?= 8
+
+.PHONY: all cases schedule schedule-check model-test lint bench ci signoff clean
+
+all: bench
+
+# reference model, schedule and test cases
+schedule:
+	$(PYTHON) model/schedule.py --output rtl/fit_schedule_pkg.sv
+
+# the committed schedule package must be the generator's output
+schedule-check:
+	@mkdir -p build/schedule
+	$(PYTHON) model/schedule.py --output build/schedule/fit_schedule_pkg.sv
+	$(PYTHON) model/schedule.py --load tests/cases/schedule_bad_lane_conflict.json; test $$? -eq 1
+	cmp rtl/fit_schedule_pkg.sv build/schedule/fit_schedule_pkg.sv
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module trf_slice \
+	  $$($(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))') \
+	  tb/macros/fakeram7_128x64.sv
+
+# testbench, coverage and mutants through sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+clean:
+	rm -rf build/*
+
+# ---------------------------------------------------------------------------
+# Physical design: platform copy, synthesis, floorplan, placement, picture
+# ---------------------------------------------------------------------------
+# Each stage reruns when the content of its inputs changes. A stage's stamp
+# holds the hash of its inputs and is rewritten only when that hash changes,
+# so make's dates follow content.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/base
+FLOW_REPORTS := build/reports
+STAMPS := build/stamps
+PLATFORM_COPY := build/platform/asap7
+SYNTH_DIR := build/synth
+SYNTH_THREADS := 8
+
+include tools/tools.mk
+
+.PHONY: platform synth floorplan place picture check-vt check-floorplan check-cases layout-ci FORCE
+FORCE:
+
+# $(call content_stamp,INPUT FILES,EXTRA TEXT)
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# RTL sources: the design's file list, packages first
+RTL_LIST ?= $(SYNTH_DIR)/files.txt
+RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
+
+$(SYNTH_DIR)/files.txt: FORCE
+	@mkdir -p $(dir $@)
+	@if [ -f design.json ]; then \
+	  $(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))'; \
+	else \
+	  ls $(abspath rtl)/*_pkg.sv; ls $(abspath rtl)/*.sv | grep -v '_pkg.sv$$'; \
+	fi > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SLVT-free platform copy
+$(STAMPS)/platform.hash: scripts/platform_copy.tcl FORCE
+	$(call content_stamp,scripts/platform_copy.tcl,$(shell find $(FLOW_HOME)/platforms/asap7 -printf '%P %s\n' | sort | sha256sum))
+
+$(PLATFORM_COPY)/config.mk: $(STAMPS)/platform.hash
+	tclsh scripts/platform_copy.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
+	touch $@
+
+platform: $(PLATFORM_COPY)/config.mk
+
+# Synthesis
+SYNTH_SDC := constraints/trf_slice.func.sdc
+
+$(STAMPS)/synth.hash: $(RTL_LIST) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(SYNTH_DIR)/trf_slice.v: $(STAMPS)/synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(RTL_LIST)),$(abspath $(SYNTH_SDC)),$(abspath $(SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/run/trf_slice.v $@
+	tclsh scripts/vt_mix.tcl $@ | tee $(SYNTH_DIR)/vt_mix.txt
+
+synth: $(SYNTH_DIR)/trf_slice.v
+
+# Floorplan: outline, SRAM row, pins, scan flops, taps, power grid
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SYNTH_SDC)
+
+$(STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) $(SYNTH_DIR)/trf_slice.v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS) $(SYNTH_DIR)/trf_slice.v $(STAMPS)/platform.hash)
+
+$(FLOW_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[1-9]_*
+	cp $(SYNTH_DIR)/trf_slice.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call orfs_run,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_2.log
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+# Placement: scan stitching, timing-driven global placement, repair, legal
+# placement, setup repair on the legal placement, and the slow-corner timing
+# with scan in
+PLACE_INPUTS := flow/config.mk flow/place.mk flow/dont_use.tcl flow/scan_stitch.tcl flow/report_place.tcl
+
+$(STAMPS)/place.hash: $(PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.def FORCE
+	$(call content_stamp,$(PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.def)
+
+$(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash
+	rm -f $(FLOW_RESULTS)/[3-9]_*
+	$(call orfs_run,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_3.log
+	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_DIR=$(FLOW_REPORTS)/place $(call pnr_script,flow/report_place.tcl) > $(FLOW_WORK)/report_place.log \
+	  || { tail -3 $(FLOW_WORK)/report_place.log; exit 1; }
+	@if grep -i "not found" $(FLOW_WORK)/report_place.log; then echo "constraints name objects that the design lacks"; exit 1; fi
+	tclsh scripts/vt_mix.tcl $@ | tee $(FLOW_REPORTS)/place/vt_mix.txt
+	cat $(FLOW_REPORTS)/place/summary_slow.rpt $(FLOW_REPORTS)/place/units_slow.rpt
+
+place: $(FLOW_RESULTS)/3_place.def
+
+# Placement picture for doc/
+PICTURE_LEFS = $(addprefix $(abspath $(PLATFORM_COPY))/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	fakeram7_256x34.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+$(STAMPS)/picture.hash: flow/picture.tcl $(FLOW_RESULTS)/3_place.def FORCE
+	$(call content_stamp,flow/picture.tcl $(FLOW_RESULTS)/3_place.def)
+
+doc/placement.png: $(STAMPS)/picture.hash
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(abspath $@) \
+	  $(call view_script,flow/picture.tcl) > $(FLOW_WORK)/picture.log 2>&1
+
+picture: doc/placement.png
+
+# Checks of the placed design against the floorplan, scan and Vt targets
+check-vt: $(FLOW_RESULTS)/3_place.def
+	tclsh scripts/vt_mix.tcl $<
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_LEFS="$(PICTURE_LEFS)" FLOW_CONFIG=flow/config.mk \
+	  $(call pnr_script,flow/check_floorplan.tcl)
+
+# Each check must refuse its bad case.
+check-cases: $(PLATFORM_COPY)/config.mk
+	! tclsh scripts/vt_mix.tcl tests/cases/vt_slvt_netlist.v
+	! LAYOUT_DEF=tests/cases/floorplan_bad.def LAYOUT_LEFS="$(PICTURE_LEFS)" FLOW_CONFIG=tests/cases/floorplan_bad.mk \
+	  $(call pnr_script,flow/check_floorplan.tcl)
+
+layout-ci: place check-floorplan check-vt check-cases
