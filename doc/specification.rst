@@ -281,6 +281,25 @@ At 9 lanes one SRAM feeds three lanes, which can't take 36 of its 32
 constants, and at 16 lanes a track's 31 words need 8 reads. With 12 lanes
 the interval is 9 cycles, which is 42 tracks per 378-cycle event.
 
+The table is a bound. Our datapath keeps each coordinate's four predictions,
+its prediction offset and its weighting on one lane, and the parameter tree
+takes one parameter a cycle. That reaches the bound at 12 and 13 lanes, the
+counts that meet the throughput target, but not at the others:
+
+=============== === === === === === === === === ===
+N_LANES         8   9   10  11  12  13  14  15  16
+II reached      17  16  14  13  9   9   9   9   9
+=============== === === === === === === === === ===
+
+Reaching the bound at the other counts would need prediction sums that cross
+lanes and constant SRAMs. The dispatch interval is taken from the generated
+table, so every lane count from 8 to 16 works at its reached interval.
+
+A track's weighting normally runs in the next window's slot 4. When a bus
+access delays a dispatch, so that the next track starts 10 to 13 cycles
+later, the weighting waits for that slot, and the track reaches the window
+up to 4 cycles later than on an idle block.
+
 Constant store
 --------------
 
