@@ -1,0 +1,65 @@
+include = "signoff/trf_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trf_slice.v"
+def = "build/final/trf_slice.def"
+gds = "build/final/trf_slice.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trf_slice.shift.sdc"]
+
+# SRAMs; the kit ships no model of the 128x64 one
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# ports the bus slave does not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "AHB-Lite beats are decoded one at a time, so burst and protection carry no information here, and the registers are word-addressed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "scan mode takes the reset pins past the synchronizers, and the tester holds them high during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_n", "u_crossing.request_level", "u_crossing.armed_echo", "u_crossing.core_armed", "u_crossing.core_free", "u_crossing.core_ack"]
+reason = "core reset into the fabric domain, and the four-phase request, echo, armed, free and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_write", "u_crossing.held_address", "u_crossing.held_write_data", "u_crossing.held_read_data"]
+reason = "request fields and read data are held stable while the synchronized request or acknowledge level is up"

@@ -1,0 +1,1400 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of trf_slice, one scenario per run (+test=NAME)
+module trf_slice_tb;
+  import trf_tb_pkg::*;
+
+  localparam int  MAX_STUB_LINES   = 32768;
+  localparam int  MAX_TRACK_WORDS  = 4096;
+  localparam int  MAX_OUTPUT_WORDS = 4096;
+  localparam int  MAX_WRITES       = 2048;
+  localparam int  MAX_EVENTS       = 256;
+  localparam real FAB_PERIOD_NS    = 4.158;
+  localparam real FAB_PHASE_NS     = 1.373;
+  localparam int  BUS_TIMEOUT      = 256;
+  localparam int  DRAIN_CYCLES     = 3000;
+  localparam int  QUIET_CYCLES     = 200;
+  localparam int  REPORT_LIMIT     = 5;
+  localparam int  FAILURE_LIMIT    = 30;
+  localparam int  FLUSH_DELAY      = 2;
+  localparam int  LATENCY_LIMIT    = 32;
+  localparam real INTERVAL_LIMIT   = 9.0;
+  localparam int  PAIR_RELEASE_CYCLES = 40;
+  localparam int  CORE_RESET_CYCLES = 20;
+
+  // clocks
+  real  core_period_ns = 1.188;
+  logic clk_core = 1'b0;
+  logic clk_fab  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(FAB_PHASE_NS);
+    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
+  end
+
+  // block ports
+  logic        rst_core_n = 1'b1;
+  logic        rst_fab_n  = 1'b1;
+  logic        stub_a_valid = 1'b0;
+  logic [39:0] stub_a_data  = '0;
+  logic        stub_b_valid = 1'b0;
+  logic [39:0] stub_b_data  = '0;
+  logic        trk_in_valid = 1'b0;
+  logic [63:0] trk_in_data  = '0;
+  logic        trk_in_ready;
+  logic        trk_out_valid;
+  logic [95:0] trk_out_data;
+  logic        trk_out_ready = 1'b1;
+  logic        ahb_hsel   = 1'b0;
+  logic [15:0] ahb_haddr  = '0;
+  logic [1:0]  ahb_htrans = HTRANS_IDLE;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize  = HSIZE_WORD;
+  logic [2:0]  ahb_hburst = '0;
+  logic [3:0]  ahb_hprot  = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        scan_en   = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in   = '0;
+  logic [15:0] scan_out;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  trf_slice dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_fab      (clk_fab),
+    .rst_fab_n    (rst_fab_n),
+    .stub_a_valid (stub_a_valid),
+    .stub_a_data  (stub_a_data),
+    .stub_b_valid (stub_b_valid),
+    .stub_b_data  (stub_b_data),
+    .trk_in_valid (trk_in_valid),
+    .trk_in_data  (trk_in_data),
+    .trk_in_ready (trk_in_ready),
+    .trk_out_valid(trk_out_valid),
+    .trk_out_data (trk_out_data),
+    .trk_out_ready(trk_out_ready),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hburst   (ahb_hburst),
+    .ahb_hprot    (ahb_hprot),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hresp    (ahb_hresp),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failures and end of run
+
+  int failures = 0;
+  int mismatches = 0;
+  bit checks_on = 1'b0;
+
+  bit run_over = 1'b0;
+
+  function automatic void fail(string text);
+    if (run_over) return;
+    failures++;
+    if (failures <= FAILURE_LIMIT)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (run_over) return;
+    run_over = 1'b1;
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks", failures);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scenario files
+
+  string       test_name = "workload";
+  int          seed = 1;
+  string       case_dir;
+  logic [31:0] case_counts [0:5];
+  logic [47:0] config_writes [MAX_WRITES];
+  logic [47:0] register_writes [MAX_WRITES];
+  logic [47:0] reload_writes [MAX_WRITES];
+  logic [83:0] stub_lines [MAX_STUB_LINES];
+  logic [95:0] track_lines [MAX_TRACK_WORDS];
+  logic [95:0] expected_words [MAX_OUTPUT_WORDS];
+  logic [95:0] expected2_words [MAX_OUTPUT_WORDS];
+  logic [31:0] model_counters [0:COUNTERS-1];
+  int          stub_count = 0;
+  int          track_count = 0;
+  int          expected_count = 0;
+  int          config_count = 0;
+  int          reload_count = 0;
+  int          register_count = 0;
+
+  function automatic int checked_count(int index, int limit, string file);
+    if (case_counts[index] === 32'hFFFF_FFFF) begin
+      fail($sformatf("%scounts.hex could not be read", case_dir));
+      return 0;
+    end
+    if (case_counts[index] > limit) begin
+      fail($sformatf("%s%s has %0d lines, more than the testbench holds (%0d)",
+                     case_dir, file, case_counts[index], limit));
+      return 0;
+    end
+    return int'(case_counts[index]);
+  endfunction
+
+  task automatic load_case(string name);
+    case_dir = {"tests/cases/", name, "/"};
+    foreach (case_counts[index]) case_counts[index] = 32'hFFFF_FFFF;
+    foreach (model_counters[index]) model_counters[index] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "counts.hex"}, case_counts);
+    stub_count     = checked_count(0, MAX_STUB_LINES, "stub.hex");
+    track_count    = checked_count(1, MAX_TRACK_WORDS, "tracks.hex");
+    expected_count = checked_count(2, MAX_OUTPUT_WORDS, "expected.hex");
+    config_count   = checked_count(3, MAX_WRITES, "config.hex");
+    reload_count   = checked_count(4, MAX_WRITES, "reload.hex");
+    register_count = checked_count(5, MAX_WRITES, "config_regs.hex");
+    if (failures != 0) finish_run();
+
+    if (stub_count > 0)     $readmemh({case_dir, "stub.hex"}, stub_lines);
+    if (track_count > 0)    $readmemh({case_dir, "tracks.hex"}, track_lines);
+    if (expected_count > 0) $readmemh({case_dir, "expected.hex"}, expected_words);
+    if (config_count > 0)   $readmemh({case_dir, "config.hex"}, config_writes);
+    if (register_count > 0) $readmemh({case_dir, "config_regs.hex"}, register_writes);
+    if (reload_count > 0) begin
+      $readmemh({case_dir, "reload.hex"}, reload_writes);
+      $readmemh({case_dir, "expected2.hex"}, expected2_words);
+    end
+    $readmemh({case_dir, "counters.hex"}, model_counters);
+    if (model_counters[COUNTERS-1] === 32'hFFFF_FFFF)
+      fail($sformatf("%scounters.hex could not be read", case_dir));
+    note($sformatf("scenario %s: %0d stub lines, %0d track words, %0d output words, %0d bus writes",
+                   name, stub_count, track_count, expected_count, config_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master: single NONSEQ transfers, each started right after a
+  // clk_fab edge and ended at the edge that samples hreadyout high
+
+  logic bus_address_taken = 1'b0;
+
+  task automatic bus_transfer(input logic write, input logic [15:0] address,
+                              input logic [31:0] write_data, input logic [2:0] size,
+                              output logic [31:0] read_data, output bus_result_e result);
+    int  waits;
+    logic error_first;
+
+    read_data = '0;
+    bus_address_taken = 1'b0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+
+    // address phase
+    waits = 0;
+    do begin
+      @(posedge clk_fab);
+      if (!rst_fab_n) begin
+        bus_idle();
+        result = BUS_ABORTED;
+        return;
+      end
+      if (++waits > BUS_TIMEOUT) begin
+        bus_idle();
+        result = BUS_HUNG;
+        return;
+      end
+    end while (!ahb_hready);
+    bus_address_taken = 1'b1;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwdata <= write ? write_data : 32'h0;
+
+    // data phase
+    waits = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge clk_fab);
+      if (!rst_fab_n) begin
+        bus_idle();
+        result = BUS_ABORTED;
+        return;
+      end
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail($sformatf("hreadyout or hresp unknown in the data phase of 0x%03h", address));
+      if (ahb_hreadyout) break;
+      error_first = ahb_hresp;
+      if (++waits > BUS_TIMEOUT) begin
+        bus_idle();
+        result = BUS_HUNG;
+        return;
+      end
+    end
+
+    bus_address_taken = 1'b0;
+    if (ahb_hresp) begin
+      if (!error_first)
+        fail($sformatf("ERROR response to 0x%03h without its first cycle (hreadyout low, hresp high)",
+                       address));
+      result = BUS_ERROR;
+    end else begin
+      result = BUS_OKAY;
+      if (!write) begin
+        read_data = ahb_hrdata;
+        if ($isunknown(read_data))
+          fail($sformatf("read data of 0x%03h unknown: %h", address, read_data));
+      end
+    end
+  endtask
+
+  task automatic bus_idle();
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize  <= HSIZE_WORD;
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bus_result_e result;
+    @(posedge clk_fab);
+    bus_transfer(1'b1, address, data, HSIZE_WORD, ignored, result);
+    if (result != BUS_OKAY)
+      fail($sformatf("write of 0x%08h to 0x%03h: %s, expected OKAY", data, address,
+                     bus_result_name(result)));
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data);
+    bus_result_e result;
+    @(posedge clk_fab);
+    bus_transfer(1'b0, address, 32'h0, HSIZE_WORD, data, result);
+    if (result != BUS_OKAY)
+      fail($sformatf("read of 0x%03h: %s, expected OKAY", address, bus_result_name(result)));
+  endtask
+
+  task automatic bus_check(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    bus_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
+  endtask
+
+  task automatic apply_config();
+    for (int index = 0; index < config_count; index++)
+      bus_write(config_writes[index][47:32], config_writes[index][31:0]);
+  endtask
+
+  task automatic apply_register_config();
+    for (int index = 0; index < register_count; index++)
+      bus_write(register_writes[index][47:32], register_writes[index][31:0]);
+  endtask
+
+  // Register values that config_regs.hex leaves, for read-back
+  task automatic check_register_config();
+    for (int index = 0; index < register_count; index++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = register_writes[index][47:32];
+      data = register_writes[index][31:0] & register_mask(address);
+      bus_check(address, data, "configuration register");
+    end
+  endtask
+
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    case (address)
+      REG_DUP_THRESHOLD:                   return 32'h7;
+      REG_CHI2_CUT_PHI, REG_CHI2_CUT_Z:    return 32'hF_FFFF;
+      REG_BIN_SHIFT:                       return 32'h77;
+      REG_CLASS_ENABLE:                    return 32'hFFFF_FFFF;
+      REG_CONST_ADDR:                      return 32'h3FF;
+      REG_CONST_WDATA_LO:                  return 32'hFFFF_FFFF;
+      default:
+        if (address >= REG_ORIGIN_BASE && address < REG_ORIGIN_BASE + 16'd48) return 32'h1_FFFF;
+        else return 32'h0;
+    endcase
+  endfunction
+
+  task automatic check_counters(input bit skip_duplicates);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (skip_duplicates && index == 2) continue;
+      bus_check(counter_address(index), model_counters[index], counter_name(index));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stream drivers and output control, in one process so that they share the
+  // cycle count without races
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM} ready_mode_e;
+
+  logic        traffic_on = 1'b0;
+  logic        traffic_hold = 1'b0;
+  int          traffic_cycle = 0;
+  int          track_next = 0;
+  int          tracks_accepted = 0;
+  ready_mode_e ready_mode = READY_ALWAYS;
+  logic [31:0] ready_state = 32'h1;
+  int          ready_low_left = 0;
+  int          ready_release_word = -1;
+  logic [7:0]  flush_tag = '0;
+  bit          flush_watch = 1'b0;
+  bit          flush_seen = 1'b0;
+  bit          flush_hold_started = 1'b0;
+  int          refused_run = 0;
+  bit          input_held_off = 1'b0;
+  int          measure_start_cycle = -1;
+  int          measure_start_count = 0;
+  int          last_accept_cycle = 0;
+  int          latency_word = -1;
+  realtime     latency_accept_time = 0;
+  int          contract_worst = -1000000;
+  int          reset_trigger_cycle = -1;
+  bit          reset_trigger_seen = 1'b0;
+
+  // cycle of event E+2's first stub, for the last word of each event E
+  int          contract_late_limit [MAX_TRACK_WORDS];
+
+  // expected counters of the hand-made streams in the registers run
+  int          counter_expected [COUNTERS];
+  logic [31:0] pattern_list [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+
+  always @(posedge clk_core) begin : traffic
+    logic [83:0] line;
+    logic [63:0] word;
+
+    if (trk_in_valid && trk_in_ready) begin
+      word = track_lines[track_next][63:0];
+      track_accepted(track_next, word, traffic_cycle - 1);
+      track_next = track_next + 1;
+    end
+    refused_run = (trk_in_valid && !trk_in_ready && rst_core_n) ? refused_run + 1 : 0;
+    if (refused_run >= 3) input_held_off = 1'b1;
+
+    if (traffic_on) begin
+      if (traffic_cycle == reset_trigger_cycle) reset_trigger_seen = 1'b1;
+
+      // stub lanes
+      if (!traffic_hold && traffic_cycle < stub_count) begin
+        line = stub_lines[traffic_cycle];
+        stub_a_valid <= line[81];
+        stub_a_data  <= line[79:40];
+        stub_b_valid <= line[80];
+        stub_b_data  <= line[39:0];
+      end else begin
+        stub_a_valid <= 1'b0;
+        stub_b_valid <= 1'b0;
+      end
+
+      // track input: a word stays offered until taken
+      if (track_next < track_count && int'(track_lines[track_next][95:64]) <= traffic_cycle) begin
+        trk_in_valid <= 1'b1;
+        trk_in_data  <= track_lines[track_next][63:0];
+      end else begin
+        trk_in_valid <= 1'b0;
+      end
+
+      if (!traffic_hold) traffic_cycle = traffic_cycle + 1;
+    end else begin
+      stub_a_valid <= 1'b0;
+      stub_b_valid <= 1'b0;
+      trk_in_valid <= 1'b0;
+    end
+
+    // output backpressure
+    if (flush_seen && !flush_hold_started) begin
+      flush_hold_started = 1'b1;
+      ready_low_left = 1000000;
+      note($sformatf("flush of event %0d seen, output held off", flush_tag));
+    end
+    if (ready_low_left > 0) begin
+      ready_low_left = ready_low_left - 1;
+      trk_out_ready <= 1'b0;
+    end else if (ready_mode == READY_RANDOM) begin
+      ready_state = xorshift(ready_state);
+      if (ready_state[15:8] == 8'h00) begin
+        ready_low_left = 20 + int'(ready_state[20:16]);
+        trk_out_ready <= 1'b0;
+      end else begin
+        trk_out_ready <= ready_state[7:0] >= 8'd80;
+      end
+    end else begin
+      trk_out_ready <= 1'b1;
+    end
+  end
+
+  function automatic void track_accepted(int index, logic [63:0] word, int cycle);
+    if (track_mask(word) != '0) begin
+      tracks_accepted++;
+      if (input_held_off && measure_start_cycle < 0) begin
+        measure_start_cycle = cycle;
+        measure_start_count = tracks_accepted;
+      end
+      last_accept_cycle = cycle;
+    end
+    if (index == latency_word) latency_accept_time = $realtime;
+    if (index == ready_release_word && flush_hold_started) begin
+      ready_low_left = PAIR_RELEASE_CYCLES;
+      note($sformatf("second word of the duplicate pair taken, output released in %0d cycles",
+                     PAIR_RELEASE_CYCLES));
+    end
+    if (track_last(word) && contract_late_limit[index] >= 0 &&
+        cycle - contract_late_limit[index] > contract_worst)
+      contract_worst = cycle - contract_late_limit[index];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+
+  typedef enum int {COMPARE_EXACT, COMPARE_RELOAD, COMPARE_FRAMING} compare_mode_e;
+
+  compare_mode_e compare_mode = COMPARE_EXACT;
+  int            expected_index = 0;
+  int            received_count = 0;
+  realtime       first_valid_time = 0;
+  bit            first_valid_seen = 1'b0;
+  logic          held_valid = 1'b0;
+  logic [95:0]   held_word;
+  logic          core_reset_before = 1'b1;
+  realtime       flush_word_time = -1000.0;
+  bit            stub_lost_seen = 1'b0;
+  int            framing_tracks = 0;
+  logic [31:0]   reload_classes = '0;
+  bit            reload_new_seen [32];
+  bit            reload_last_new [32];
+  int            reload_old_words = 0;
+  int            reload_new_words = 0;
+  int            reload_off_words = 0;
+
+  always @(posedge clk_core) begin : output_monitor
+    // stability while the receiver holds off
+    if (held_valid && rst_core_n && core_reset_before) begin
+      if (!trk_out_valid)
+        fail("trk_out_valid fell while trk_out_ready was low");
+      else if (trk_out_data !== held_word)
+        fail($sformatf("trk_out_data changed while trk_out_ready was low: %h to %h",
+                       held_word, trk_out_data));
+    end
+    held_valid = trk_out_valid && !trk_out_ready;
+    held_word  = trk_out_data;
+    core_reset_before = rst_core_n;
+
+    if (trk_out_valid && !first_valid_seen && latency_accept_time > 0) begin
+      first_valid_seen = 1'b1;
+      first_valid_time = $realtime;
+    end
+
+    if (checks_on && trk_out_valid && trk_out_ready) begin
+      received_count++;
+      if (flush_watch && out_tag(trk_out_data) == flush_tag) begin
+        if ($realtime - flush_word_time < 4.5 * core_period_ns) flush_seen <= 1'b1;
+        flush_word_time = $realtime;
+      end
+      case (compare_mode)
+        COMPARE_EXACT:   check_exact(trk_out_data);
+        COMPARE_RELOAD:  check_reload(trk_out_data);
+        default:         check_framing(trk_out_data);
+      endcase
+    end
+  end
+
+  function automatic void report_mismatch(logic [95:0] actual, string reason);
+    mismatches++;
+    fail($sformatf("output word %0d %s\n    actual   %h  %s\n    expected %h  %s (expected.hex line %0d)\n%s",
+                   received_count, reason, actual, describe_output(actual),
+                   expected_words[expected_index], describe_output(expected_words[expected_index]),
+                   expected_index + 1, field_differences(actual, expected_words[expected_index])));
+  endfunction
+
+  function automatic bit unexpected_word(logic [95:0] actual);
+    if (expected_index < expected_count) return 1'b0;
+    mismatches++;
+    fail($sformatf("output word %0d beyond the %0d words of expected.hex: %h  %s",
+                   received_count, expected_count, actual, describe_output(actual)));
+    return 1'b1;
+  endfunction
+
+  function automatic void check_exact(logic [95:0] actual);
+    if (unexpected_word(actual)) return;
+    if (actual !== expected_words[expected_index]) report_mismatch(actual, "differs");
+    expected_index++;
+  endfunction
+
+  // Either constant set is right, and a disabled class gives any fit result
+  function automatic void check_reload(logic [95:0] actual);
+    logic [95:0] old_word;
+    logic [95:0] new_word;
+    logic [95:0] fields;
+    logic [4:0]  quality;
+    int          track_class;
+
+    if (unexpected_word(actual)) return;
+    old_word = expected_words[expected_index];
+    new_word = expected2_words[expected_index];
+    track_class = out_class(actual);
+    quality = out_quality(actual);
+
+    if (out_mask(actual) != '0 && quality[Q_CLASS_OFF] && !old_word[8 + Q_CLASS_OFF]) begin
+      fields = 96'h0000_0000_0000_0000_00FF_E0FF;
+      if (!reload_classes[track_class])
+        report_mismatch(actual, "carries CLASS_OFF for a class that the reload leaves enabled");
+      else if (((actual ^ old_word) & fields) != '0 ||
+               ((quality ^ old_word[12:8]) & ~(5'b1 << Q_CLASS_OFF) & ~(5'b1 << Q_CHI2_CUT)) != '0)
+        report_mismatch(actual, "with CLASS_OFF differs outside the fit result");
+      reload_off_words++;
+    end else if (!reload_classes[track_class] || out_mask(actual) == '0) begin
+      if (actual !== old_word || old_word !== new_word)
+        report_mismatch(actual, "of a class that the reload leaves alone differs");
+    end else if (actual === old_word) begin
+      reload_last_new[track_class] = 1'b0;
+      if (old_word !== new_word) begin
+        reload_old_words++;
+        if (reload_new_seen[track_class])
+          report_mismatch(actual, "uses the old constants after a track of its class used the new ones");
+      end
+    end else if (actual === new_word) begin
+      reload_new_words++;
+      reload_new_seen[track_class] = 1'b1;
+      reload_last_new[track_class] = 1'b1;
+    end else begin
+      mismatches++;
+      fail($sformatf("output word %0d matches neither constant set\n    actual   %h  %s\n    old      %h  %s\n    new      %h  %s (line %0d)\n%s",
+                     received_count, actual, describe_output(actual), old_word,
+                     describe_output(old_word), new_word, describe_output(new_word),
+                     expected_index + 1, field_differences(actual, new_word)));
+    end
+    expected_index++;
+  endfunction
+
+  // Past the contract only the event framing is compared: every track word
+  // carries the tag of the next end word, and the end words match exactly
+  function automatic void check_framing(logic [95:0] actual);
+    if (expected_index >= expected_count) begin
+      void'(unexpected_word(actual));
+      return;
+    end
+    while (expected_index < expected_count && out_mask(expected_words[expected_index]) != '0)
+      expected_index++;
+    if (out_mask(actual) != '0) begin
+      framing_tracks++;
+      if (out_quality(actual) & (5'b1 << Q_STUB_LOST)) stub_lost_seen = 1'b1;
+      if (out_tag(actual) != out_tag(expected_words[expected_index]))
+        report_mismatch(actual, "belongs to another event than the next end word");
+    end else begin
+      if (actual !== expected_words[expected_index]) report_mismatch(actual, "end word differs");
+      expected_index++;
+    end
+  endfunction
+
+  always @(posedge clk_core)
+    if (mismatches >= REPORT_LIMIT || failures >= FAILURE_LIMIT) begin
+      $display("stopping after %0d failed checks", failures);
+      finish_run();
+    end
+
+  // ---------------------------------------------------------------------------
+  // Protocol checks
+
+  always @(posedge clk_core) begin
+    if (checks_on && !rst_core_n && trk_in_ready)
+      fail("trk_in_ready high while rst_core_n is low");
+    if (checks_on && !rst_core_n && trk_in_valid && trk_in_ready)
+      fail("track word accepted while rst_core_n is low");
+    if (checks_on && rst_core_n) begin
+      if ($isunknown({trk_in_ready, trk_out_valid}))
+        fail($sformatf("unknown control output: trk_in_ready %b trk_out_valid %b",
+                       trk_in_ready, trk_out_valid));
+      if (trk_out_valid && $isunknown(trk_out_data))
+        fail($sformatf("unknown bits in a valid output word: %h", trk_out_data));
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    #0.001;
+    if (checks_on && trk_in_ready !== 1'b0) fail("trk_in_ready did not fall as rst_core_n was asserted");
+  end
+
+  always @(posedge clk_fab)
+    if (checks_on && rst_fab_n && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("unknown bus response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+
+  realtime watchdog_limit = 0;
+
+  always @(posedge clk_core)
+    if (watchdog_limit > 0 && $realtime > watchdog_limit) begin
+      fail($sformatf("watchdog: run still busy; %0d of %0d track words taken, %0d of %0d output words seen, stub line %0d of %0d",
+                     track_next, track_count, received_count, expected_count,
+                     traffic_cycle, stub_count));
+      finish_run();
+    end
+
+  function automatic void arm_watchdog(int core_cycles);
+    watchdog_limit = $realtime + core_cycles * core_period_ns;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequences shared by the runs
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  task automatic power_on_reset();
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    wait_core(20);
+    #(core_period_ns / 4.0);
+    rst_fab_n = 1'b1;
+    wait_core(3);
+    #(core_period_ns / 4.0);
+    rst_core_n = 1'b1;
+    wait_core(4);
+    wait_fab(4);
+    checks_on = 1'b1;
+  endtask
+
+  // Bus writes run at about 8 fabric cycles each, far below this bound
+  task automatic configure(bit full);
+    arm_watchdog(int'(64.0 * (config_count + 8) * FAB_PERIOD_NS / core_period_ns));
+    if (full) apply_config();
+    else apply_register_config();
+  endtask
+
+  task automatic start_traffic();
+    traffic_cycle = 0;
+    track_next = 0;
+    expected_index = 0;
+    received_count = 0;
+    arm_watchdog(stub_count + 20 * track_count + DRAIN_CYCLES + 40000);
+    @(posedge clk_core);
+    traffic_on = 1'b1;
+  endtask
+
+  // Wait for every output word, then for a quiet spell without extras
+  task automatic wait_traffic_done();
+    wait (traffic_cycle >= stub_count && track_next >= track_count && expected_index >= expected_count);
+    wait_core(QUIET_CYCLES);
+    if (expected_index != expected_count)
+      fail($sformatf("%0d output words checked, expected.hex has %0d", expected_index, expected_count));
+    traffic_on = 1'b0;
+  endtask
+
+  // Index of the first expected word of the event with a given tag
+  function automatic int first_word_of_event(logic [7:0] tag, int from);
+    for (int index = from; index < expected_count; index++)
+      if (out_tag(expected_words[index]) == tag) return index;
+    return expected_count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: latency of a lone track, then full events back to back
+
+  task automatic run_workload();
+    real interval;
+    int  latency;
+    int  window_latency;
+
+    load_case("workload_sustained");
+    configure(1'b1);
+
+    // the word after the synchronizing end word is the lone track
+    latency_word = 1;
+    if (track_count < 2 || track_mask(track_lines[1][63:0]) == '0 || !track_last(track_lines[1][63:0]))
+      fail("workload: track word 1 is not a lone track with last");
+
+    start_traffic();
+    wait_traffic_done();
+
+    if (!first_valid_seen || latency_accept_time == 0) begin
+      fail("workload: the lone track was not seen at the output");
+    end else begin
+      latency = int'((first_valid_time - latency_accept_time) / core_period_ns + 0.5) - 1;
+      window_latency = latency - FLUSH_DELAY;
+      note($sformatf("lone track: output register loaded %0d edges after the accepting edge", latency));
+      $display("FIGURE window_latency %0d", window_latency);
+      if (window_latency > LATENCY_LIMIT)
+        fail($sformatf("window latency %0d cycles, limit %0d", window_latency, LATENCY_LIMIT));
+    end
+
+    // Only while the queue holds the input off does the accepted-track
+    // interval measure the block rather than the earliest cycles of the words
+    if (measure_start_cycle < 0) begin
+      fail("workload: the track input was never held off for 3 cycles, so the interval would follow the stimulus; no figure");
+    end else if (tracks_accepted - measure_start_count < 100) begin
+      fail($sformatf("workload: only %0d tracks in the sustained part", tracks_accepted - measure_start_count));
+    end else begin
+      interval = real'(last_accept_cycle - measure_start_cycle) / real'(tracks_accepted - measure_start_count);
+      note($sformatf("sustained part: tracks %0d to %0d, cycles %0d to %0d",
+                     measure_start_count, tracks_accepted, measure_start_cycle, last_accept_cycle));
+      $display("FIGURE track_interval %0.2f", interval);
+      if (interval > INTERVAL_LIMIT)
+        fail($sformatf("track interval %0.3f cycles, limit %0.1f", interval, INTERVAL_LIMIT));
+    end
+
+    check_counters(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs that compare every output word: duplicates, markers, pointers,
+  // contract, random
+
+  task automatic run_exact(string name);
+    load_case(name);
+    configure(1'b1);
+    start_traffic();
+    wait_traffic_done();
+    check_counters(1'b0);
+  endtask
+
+  // The output is held off from the flush of the event before the pair's
+  // until the pair waits in the buffer ahead of the window, so that the pair
+  // reaches the compare back to back when it is released
+  task automatic run_duplicates();
+    int pair_word;
+    int previous_word;
+    load_case("duplicates_backpressure");
+    pair_word = find_duplicate_pair();
+    previous_word = pair_word < 0 ? -1 : last_word_before_event(pair_word);
+    if (previous_word < 0) begin
+      fail("duplicates: no duplicate pair after another event in tracks.hex");
+    end else begin
+      flush_tag = track_tag(track_lines[previous_word][63:0]);
+      flush_watch = 1'b1;
+      ready_release_word = pair_word + 1;
+      note($sformatf("duplicate pair at track words %0d and %0d, output held off at the flush of event %0d",
+                     pair_word, pair_word + 1, flush_tag));
+    end
+    configure(1'b1);
+    start_traffic();
+    wait_traffic_done();
+    if (!flush_hold_started) fail("duplicates: the flush before the duplicate pair was not seen");
+    check_counters(1'b0);
+  endtask
+
+  function automatic int shared_stubs(logic [63:0] first, logic [63:0] second);
+    int count;
+    count = 0;
+    for (int layer = 0; layer < 6; layer++)
+      if (track_mask(first)[layer] && track_mask(second)[layer] &&
+          track_pointer(first, layer) == track_pointer(second, layer))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int find_duplicate_pair();
+    for (int index = 1; index + 1 < track_count; index++)
+      if (track_tag(track_lines[index][63:0]) == track_tag(track_lines[index + 1][63:0]) &&
+          shared_stubs(track_lines[index][63:0], track_lines[index + 1][63:0]) >= 4)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int last_word_before_event(int index);
+    logic [7:0] tag;
+    tag = track_tag(track_lines[index][63:0]);
+    for (int earlier = index - 1; earlier >= 0; earlier--)
+      if (track_tag(track_lines[earlier][63:0]) != tag) return earlier;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // reload: constants of a class rewritten under traffic
+
+  task automatic run_reload();
+    logic [31:0] enable_before;
+    logic [31:0] enable_during;
+
+    load_case("reload");
+    if (reload_count == 0) fail("reload: reload.hex is empty");
+    enable_before = '0;
+    for (int index = 0; index < config_count; index++)
+      if (config_writes[index][47:32] == REG_CLASS_ENABLE) enable_before = config_writes[index][31:0];
+    enable_during = enable_before;
+    for (int index = 0; index < reload_count; index++)
+      if (reload_writes[index][47:32] == REG_CLASS_ENABLE) begin
+        enable_during = reload_writes[index][31:0];
+        break;
+      end
+    reload_classes = enable_before & ~enable_during;
+    foreach (reload_new_seen[index]) begin
+      reload_new_seen[index] = 1'b0;
+      reload_last_new[index] = 1'b0;
+    end
+    compare_mode = COMPARE_RELOAD;
+
+    configure(1'b1);
+    start_traffic();
+    wait (traffic_cycle >= stub_count / 5);
+    note($sformatf("reload of classes %h starts at traffic cycle %0d", reload_classes, traffic_cycle));
+    for (int index = 0; index < reload_count; index++)
+      bus_write(reload_writes[index][47:32], reload_writes[index][31:0]);
+    note($sformatf("reload done at traffic cycle %0d", traffic_cycle));
+    wait_traffic_done();
+
+    note($sformatf("reload: %0d tracks with the old constants, %0d with CLASS_OFF, %0d with the new",
+                   reload_old_words, reload_off_words, reload_new_words));
+    if (reload_old_words == 0 || reload_new_words == 0)
+      fail("reload: the run did not see both constant sets, so the reload was not exercised");
+    for (int index = 0; index < 32; index++)
+      if (reload_classes[index] && !reload_last_new[index])
+        fail($sformatf("reload: the last track of class %0d does not use the new constants", index));
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // contract and contract_late: the end word of event E offered at event
+  // E+2's first stub, and 20 cycles after it
+
+  task automatic mark_contract_words();
+    int first_stub [MAX_EVENTS];
+    int events;
+    int event_index;
+    logic in_event;
+
+    // first stub cycle of each event on either lane
+    events = 0;
+    in_event = 1'b0;
+    for (int cycle = 0; cycle < stub_count && events < MAX_EVENTS; cycle++) begin
+      logic [83:0] line;
+      line = stub_lines[cycle];
+      if (!in_event && ((line[81] && !stub_is_marker(line[79:40])) ||
+                        (line[80] && !stub_is_marker(line[39:0])))) begin
+        first_stub[events] = cycle;
+        in_event = 1'b1;
+      end
+      if (in_event && line[81] && stub_is_marker(line[79:40])) begin
+        in_event = 1'b0;
+        events++;
+      end
+    end
+
+    // event 0 is the synchronizing one and has no stubs
+    event_index = 0;
+    foreach (contract_late_limit[index]) contract_late_limit[index] = -1;
+    for (int index = 1; index < track_count; index++)
+      if (track_last(track_lines[index][63:0])) begin
+        if (event_index + 2 < events)
+          contract_late_limit[index] = first_stub[event_index + 2];
+        event_index++;
+      end
+  endtask
+
+  task automatic run_contract(bit late);
+    logic [31:0] dropped_a;
+    logic [31:0] dropped_b;
+
+    load_case(late ? "contract_late" : "contract");
+    mark_contract_words();
+    if (late) compare_mode = COMPARE_FRAMING;
+    configure(1'b1);
+    start_traffic();
+    wait_traffic_done();
+    note($sformatf("latest end word taken %0d cycles after event E+2's first stub", contract_worst));
+
+    if (!late) begin
+      if (contract_worst > 0)
+        fail($sformatf("an end word was taken %0d cycles after event E+2's first stub, past the contract",
+                       contract_worst));
+      check_counters(1'b0);
+    end else begin
+      bus_read(REG_STUBS_DROPPED_A, dropped_a);
+      bus_read(REG_STUBS_DROPPED_B, dropped_b);
+      note($sformatf("past the contract: STUBS_DROPPED_A %0d, STUBS_DROPPED_B %0d, STUB_LOST seen %0d",
+                     dropped_a, dropped_b, stub_lost_seen));
+      if (!stub_lost_seen && dropped_a == 0 && dropped_b == 0)
+        fail("contract_late: no stub was dropped and no track carries STUB_LOST");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core_reset: the core reset alone, in the middle of an event
+
+  task automatic run_core_reset();
+    int          cut_event;
+    logic [7:0]  cut_tag;
+    int          first_word;
+    int          errors;
+    logic [31:0] data;
+    logic [31:0] status;
+    bus_result_e result;
+    bus_result_e flight_result;
+
+    load_case("core_reset");
+    choose_reset_point(cut_event, cut_tag);
+    configure(1'b1);
+    start_traffic();
+
+    wait (reset_trigger_seen);
+    if (track_next >= track_count || track_tag(track_lines[track_next][63:0]) != cut_tag)
+      fail($sformatf("core_reset: the track stream is not at the start of event %0d at the reset", cut_tag));
+
+    // a read of a core register in flight as the reset is asserted
+    bus_address_taken = 1'b0;
+    fork
+      begin
+        @(posedge clk_fab);
+        bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, flight_result);
+      end
+      begin
+        wait (bus_address_taken);
+        @(posedge clk_core);
+        #(core_period_ns / 4.0);
+        rst_core_n = 1'b0;
+        note($sformatf("rst_core_n asserted in event %0d at traffic cycle %0d", cut_tag, traffic_cycle));
+      end
+    join
+    if (flight_result != BUS_ERROR)
+      fail($sformatf("core_reset: read in flight at the reset ended %s, expected ERROR",
+                     bus_result_name(flight_result)));
+
+    // the core is in reset
+    bus_read(REG_STATUS, status);
+    if (!status[0]) fail($sformatf("core_reset: STATUS 0x%08h does not show the core in reset", status));
+    @(posedge clk_fab);
+    bus_transfer(1'b0, REG_CHI2_CUT_PHI, 32'h0, HSIZE_WORD, data, result);
+    if (result != BUS_ERROR)
+      fail($sformatf("core_reset: read of a core register during the reset ended %s, expected ERROR",
+                     bus_result_name(result)));
+    wait_core(CORE_RESET_CYCLES);
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+    traffic_hold = 1'b1;
+    rst_core_n = 1'b1;
+
+    // Core register reads from the first fabric cycle on: ERROR while the
+    // release crosses and the handshake settles, then OKAY from then on
+    errors = 0;
+    @(posedge clk_fab);
+    forever begin
+      bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, result);
+      if (result == BUS_OKAY) break;
+      if (result != BUS_ERROR) begin
+        fail($sformatf("core_reset: read after the release ended %s", bus_result_name(result)));
+        break;
+      end
+      if (++errors > 16) begin
+        fail("core_reset: core register reads still end with ERROR 16 reads after the release");
+        break;
+      end
+    end
+    note($sformatf("after the release: %0d ERROR responses, then OKAY", errors));
+    if (result == BUS_OKAY && data !== 32'd3)
+      fail($sformatf("core_reset: DUP_THRESHOLD reads %0d after the core reset, reset value 3", data));
+    bus_read(REG_STATUS, status);
+    if (status[1:0] != 2'b00) fail($sformatf("core_reset: STATUS 0x%08h after the release, expected 0", status));
+    bus_check(REG_CLASS_ENABLE, 32'h0, "CLASS_ENABLE after the core reset");
+
+    // The traffic waits until the configuration is back, so that events
+    // after the reset see it
+    apply_register_config();
+    check_register_config();
+    first_word = first_word_of_event(cut_tag + 8'd1, 0);
+    note($sformatf("events from tag %0d on are compared, from expected.hex line %0d", cut_tag + 8'd1, first_word + 1));
+    expected_index = first_word;
+    traffic_hold = 1'b0;
+    wait_traffic_done();
+    print_counters();
+  endtask
+
+  // Counters after a reset differ from the model's, so they are only printed
+  task automatic print_counters();
+    logic [31:0] value;
+    string text;
+    text = "counters:";
+    for (int index = 0; index < COUNTERS; index++) begin
+      bus_read(counter_address(index), value);
+      text = {text, $sformatf(" %s %0d", counter_name(index), value)};
+    end
+    note(text);
+  endtask
+
+  // Reset point: a few cycles into the stubs of an event with enough stubs
+  // left on both lanes, after the tracks of the event before
+  task automatic choose_reset_point(output int cut_event, output logic [7:0] cut_tag);
+    int   first_a [MAX_EVENTS];
+    int   first_b [MAX_EVENTS];
+    int   marker_a [MAX_EVENTS];
+    int   marker_b [MAX_EVENTS];
+    int   events_a;
+    int   events_b;
+    int   start;
+
+    events_a = 0;
+    events_b = 0;
+    foreach (first_a[index]) begin
+      first_a[index] = -1;
+      first_b[index] = -1;
+    end
+    for (int cycle = 0; cycle < stub_count; cycle++) begin
+      logic [83:0] line;
+      line = stub_lines[cycle];
+      if (line[81] && events_a < MAX_EVENTS) begin
+        if (stub_is_marker(line[79:40])) marker_a[events_a++] = cycle;
+        else if (first_a[events_a] < 0) first_a[events_a] = cycle;
+      end
+      if (line[80] && events_b < MAX_EVENTS) begin
+        if (stub_is_marker(line[39:0])) marker_b[events_b++] = cycle;
+        else if (first_b[events_b] < 0) first_b[events_b] = cycle;
+      end
+    end
+
+    cut_event = -1;
+    for (int index = 3; index + 2 < events_a && index + 2 < events_b; index++) begin
+      start = (first_a[index] > first_b[index] ? first_a[index] : first_b[index]) + 4;
+      if (first_a[index] >= 0 && first_b[index] >= 0 &&
+          marker_a[index] - start > 2 * CORE_RESET_CYCLES + 20 &&
+          marker_b[index] - start > 2 * CORE_RESET_CYCLES + 20) begin
+        cut_event = index;
+        reset_trigger_cycle = start;
+        break;
+      end
+    end
+    if (cut_event < 0) begin
+      fail("core_reset: no event leaves room for a reset in the middle of its stubs");
+      finish_run();
+    end
+    cut_tag = stub_marker_tag(stub_lines[marker_a[cut_event]][79:40]);
+    note($sformatf("core reset planned in event %0d (tag %0d) at traffic cycle %0d",
+                   cut_event, cut_tag, reset_trigger_cycle));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fab_reset: the fabric reset alone, in the data phase of a write that
+  // stores a constant word and moves CONST_ADDR on by one
+
+  localparam logic [9:0] SPARE_CONST_ADDRESS = 10'h3FF;
+
+  task automatic run_fab_reset();
+    logic [31:0] data;
+    logic [31:0] const_address;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    bus_result_e result;
+
+    load_case("fab_reset");
+    configure(1'b1);
+    start_traffic();
+    wait (traffic_cycle >= stub_count / 2);
+
+    bus_write(REG_CONST_ADDR, {22'h0, SPARE_CONST_ADDRESS});
+    bus_write(REG_CONST_WDATA_LO, 32'h1357_9BDF);
+    bus_address_taken = 1'b0;
+    fork
+      begin
+        @(posedge clk_fab);
+        bus_transfer(1'b1, REG_CONST_WDATA_HI, 32'h2468_ACE0, HSIZE_WORD, data, result);
+      end
+      begin
+        wait (bus_address_taken);
+        #(FAB_PERIOD_NS / 4.0);
+        rst_fab_n = 1'b0;
+        note($sformatf("rst_fab_n asserted in the data phase of a CONST_WDATA_HI write, traffic cycle %0d",
+                       traffic_cycle));
+      end
+    join
+    if (result != BUS_ABORTED && result != BUS_OKAY)
+      fail($sformatf("fab_reset: write in flight ended %s", bus_result_name(result)));
+    wait_fab(3);
+    #(FAB_PERIOD_NS / 2.0);
+    rst_fab_n = 1'b1;
+
+    // The two-stage synchronizer holds the slave for two more edges, so the
+    // first address phase is sampled at the third edge after the release
+    wait_fab(2);
+    bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, result);
+    if (result != BUS_OKAY)
+      fail($sformatf("fab_reset: first access after the release ended %s, expected OKAY",
+                     bus_result_name(result)));
+
+    // configuration unchanged, the interrupted write done once or not at all
+    check_register_config();
+    bus_read(REG_CONST_ADDR, const_address);
+    if (const_address == {22'h0, SPARE_CONST_ADDRESS}) begin
+      note("the interrupted write was not completed in the core");
+    end else if (const_address == 32'h0) begin
+      note("the interrupted write was completed in the core once");
+      bus_write(REG_CONST_ADDR, {22'h0, SPARE_CONST_ADDRESS});
+      bus_read(REG_CONST_RDATA_LO, low_word);
+      bus_read(REG_CONST_RDATA_HI, high_word);
+      if ({high_word, low_word} != 64'h2468_ACE0_1357_9BDF)
+        fail($sformatf("fab_reset: the interrupted write stored %h%h", high_word, low_word));
+    end else begin
+      fail($sformatf("fab_reset: CONST_ADDR reads 0x%03h after the interrupted write from 0x%03h",
+                     const_address, SPARE_CONST_ADDRESS));
+    end
+
+    wait_traffic_done();
+    check_counters(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers: reset values, access types, constant read-back, transfer
+  // types and sizes, counters
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    int          kind;
+    string       name;
+  } register_row_t;
+
+  localparam int KIND_RW  = 0;
+  localparam int KIND_R   = 1;
+  localparam int KIND_CLR = 2;
+
+  register_row_t register_rows [$];
+
+  function automatic void add_row(logic [15:0] address, logic [31:0] reset_value, int kind, string name);
+    register_row_t row;
+    row.address = address;
+    row.reset_value = reset_value;
+    row.mask = kind == KIND_RW ? register_mask(address) : 32'h0;
+    row.kind = kind;
+    row.name = name;
+    register_rows.push_back(row);
+  endfunction
+
+  function automatic void build_register_rows();
+    add_row(REG_ID, ID_VALUE, KIND_R, "ID");
+    add_row(REG_STATUS, 32'h0, KIND_R, "STATUS");
+    add_row(REG_DUP_THRESHOLD, 32'd3, KIND_RW, "DUP_THRESHOLD");
+    add_row(REG_CHI2_CUT_PHI, 32'hF_FFFF, KIND_RW, "CHI2_CUT_PHI");
+    add_row(REG_CHI2_CUT_Z, 32'hF_FFFF, KIND_RW, "CHI2_CUT_Z");
+    add_row(REG_BIN_SHIFT, 32'h0, KIND_RW, "BIN_SHIFT");
+    add_row(REG_CLASS_ENABLE, 32'h0, KIND_RW, "CLASS_ENABLE");
+    for (int layer = 0; layer < 6; layer++) begin
+      add_row(origin_phi_address(layer), 32'h0, KIND_RW, $sformatf("ORIGIN_PHI_%0d", layer + 1));
+      add_row(origin_z_address(layer), 32'h0, KIND_RW, $sformatf("ORIGIN_Z_%0d", layer + 1));
+    end
+    add_row(REG_CONST_ADDR, 32'h0, KIND_RW, "CONST_ADDR");
+    add_row(REG_CONST_WDATA_LO, 32'h0, KIND_RW, "CONST_WDATA_LO");
+    add_row(REG_CONST_RDATA_HI, 32'h0, KIND_R, "CONST_RDATA_HI");
+    for (int index = 0; index < COUNTERS; index++)
+      add_row(counter_address(index), 32'h0, KIND_CLR, counter_name(index));
+  endfunction
+
+  task automatic bus_expect(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size, input bus_result_e expected, input string what);
+    logic [31:0] read_data;
+    bus_result_e result;
+    @(posedge clk_fab);
+    bus_transfer(write, address, data, size, read_data, result);
+    if (result != expected)
+      fail($sformatf("%s: %s, expected %s", what, bus_result_name(result), bus_result_name(expected)));
+  endtask
+
+  // An IDLE or BUSY transfer must leave hreadyout high and hresp low
+  task automatic bus_idle_transfer(input logic [1:0] kind);
+    @(posedge clk_fab);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= kind;
+    ahb_haddr  <= REG_DUP_THRESHOLD;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= HSIZE_WORD;
+    @(posedge clk_fab);
+    bus_idle();
+    ahb_hwdata <= 32'h7;
+    repeat (2) begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("%s transfer: hreadyout %b hresp %b, expected a zero-wait OKAY",
+                       kind == HTRANS_IDLE ? "IDLE" : "BUSY", ahb_hreadyout, ahb_hresp));
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [15:0] unmapped [5];
+
+    load_case("registers");
+    arm_watchdog(200000);
+    build_register_rows();
+
+    // reset values
+    foreach (register_rows[index])
+      bus_check(register_rows[index].address, register_rows[index].reset_value,
+                {register_rows[index].name, " after reset"});
+    bus_check(REG_CONST_WDATA_HI, 32'h0, "CONST_WDATA_HI after reset");
+
+    // read-write fields, and writes to read-only registers ignored
+    foreach (register_rows[index]) begin
+      if (register_rows[index].kind == KIND_CLR) continue;
+      foreach (pattern_list[step]) begin
+        pattern = pattern_list[step];
+        bus_write(register_rows[index].address, pattern);
+        bus_check(register_rows[index].address,
+                  register_rows[index].kind == KIND_RW ? pattern & register_rows[index].mask
+                                                       : register_rows[index].reset_value,
+                  {register_rows[index].name, " after a write"});
+      end
+      if (register_rows[index].kind == KIND_RW)
+        bus_write(register_rows[index].address, register_rows[index].reset_value);
+    end
+
+    // byte address bits are ignored
+    bus_write(REG_DUP_THRESHOLD | 16'h3, 32'h6);
+    bus_check(REG_DUP_THRESHOLD | 16'h2, 32'h6, "DUP_THRESHOLD through byte address 0x012");
+
+    // unmapped addresses
+    unmapped = '{16'h008, 16'h024, 16'h094, 16'h0E8, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      bus_write(unmapped[index], 32'hFFFF_FFFF);
+      bus_check(unmapped[index], 32'h0, "unmapped address");
+    end
+
+    // transfer sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == HSIZE_WORD) continue;
+      bus_expect(1'b1, REG_DUP_THRESHOLD, 32'h1, 3'(size), BUS_ERROR,
+                 $sformatf("write with hsize %0d", size));
+      bus_expect(1'b0, REG_ID, 32'h0, 3'(size), BUS_ERROR, $sformatf("read of ID with hsize %0d", size));
+    end
+    bus_check(REG_DUP_THRESHOLD, 32'h6, "DUP_THRESHOLD after writes of other sizes");
+
+    // IDLE and BUSY transfers
+    bus_idle_transfer(HTRANS_IDLE);
+    bus_idle_transfer(HTRANS_BUSY);
+    bus_check(REG_DUP_THRESHOLD, 32'h6, "DUP_THRESHOLD after IDLE and BUSY transfers");
+
+    // the scenario's configuration and its constant word
+    apply_config();
+    check_register_config();
+    bus_check(REG_CONST_ADDR, 32'h2A6, "CONST_ADDR after a constant write");
+    check_constant(10'h2A5, 64'h0123_4567_89AB_CDEF);
+    for (int sram = 0; sram < 4; sram++)
+      write_and_check_constant({2'(sram), 8'(8'h11 + 8'(37 * sram))},
+                               {16'(16'h1000 * sram + 16'h0F0F), 16'hBEEF, 32'(32'hC0DE_0000 + sram)});
+    bus_check(REG_CONST_RDATA_HI, 32'h3F0F_BEEF, "CONST_RDATA_HI keeps the last word read");
+
+    // counters count, then clear on a write
+    run_counter_events();
+    for (int index = 0; index < COUNTERS; index++) begin
+      bus_check(counter_address(index), 32'(counter_expected[index]), counter_name(index));
+      bus_write(counter_address(index), 32'h1234);
+      bus_check(counter_address(index), 32'h0, {counter_name(index), " after a clearing write"});
+    end
+  endtask
+
+  task automatic check_constant(input logic [9:0] address, input logic [63:0] expected);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    bus_write(REG_CONST_ADDR, {22'h0, address});
+    bus_read(REG_CONST_RDATA_LO, low_word);
+    bus_read(REG_CONST_RDATA_HI, high_word);
+    if ({high_word, low_word} !== expected)
+      fail($sformatf("constant word 0x%03h reads %h_%h, expected %h", address, high_word, low_word, expected));
+    bus_check(REG_CONST_ADDR, {22'h0, address}, "CONST_ADDR after a constant read");
+  endtask
+
+  task automatic write_and_check_constant(input logic [9:0] address, input logic [63:0] value);
+    bus_write(REG_CONST_ADDR, {22'h0, address});
+    bus_write(REG_CONST_WDATA_LO, value[31:0]);
+    bus_write(REG_CONST_WDATA_HI, value[63:32]);
+    bus_check(REG_CONST_ADDR, {22'h0, address + 10'd1}, "CONST_ADDR after a constant write");
+    check_constant(address, value);
+  endtask
+
+  // Hand-made streams with one of each framing fault. Expected, from the
+  // framing rules: lane A skips from tag 1 to 5, lane B sees a stale tag 0,
+  // the track input a stale end word; the one track of event 1 finds no
+  // stubs, so it is dropped empty and only the end word of event 1 is sent,
+  // flagged INCOMPLETE.
+  task automatic run_counter_events();
+    stub_count = 0;
+    track_count = 0;
+    add_stub_line(1'b1, {2'd3, 8'd0, 30'h0}, 1'b1, {2'd3, 8'd0, 30'h0});
+    add_track(0, {2'b00, 1'b1, 8'd0, 5'd0, 6'd0, 42'd0});
+    repeat (10) add_stub_line(1'b0, '0, 1'b0, '0);
+    add_stub_line(1'b1, {2'd3, 8'd5, 30'h0}, 1'b1, {2'd3, 8'd1, 30'h0});
+    add_stub_line(1'b0, '0, 1'b1, {2'd3, 8'd0, 30'h0});
+    repeat (20) add_stub_line(1'b0, '0, 1'b0, '0);
+    add_track(30, {2'b00, 1'b1, 8'd1, 5'd0, 6'h3F, 42'h0});
+    add_track(31, {2'b00, 1'b1, 8'd0, 5'd0, 6'd0, 42'd0});
+    repeat (50) add_stub_line(1'b0, '0, 1'b0, '0);
+
+    expected_count = 1;
+    expected_words[0] = {56'h0, 4'h0, 4'h0, 6'h0, 5'h0, 5'b00010, 8'd1};
+    counter_expected = '{1, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+    start_traffic();
+    wait_traffic_done();
+  endtask
+
+  function automatic void add_stub_line(logic a_valid, logic [39:0] a_data, logic b_valid, logic [39:0] b_data);
+    stub_lines[stub_count++] = {2'b00, a_valid, b_valid, a_data, b_data};
+  endfunction
+
+  function automatic void add_track(int earliest, logic [63:0] word);
+    track_lines[track_count++] = {32'(earliest), word};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    foreach (contract_late_limit[index]) contract_late_limit[index] = -1;
+    note($sformatf("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns",
+                   test_name, seed, core_period_ns, FAB_PERIOD_NS));
+
+    power_on_reset();
+
+    case (test_name)
+      "workload":      run_workload();
+      "duplicates":    run_duplicates();
+      "markers":       run_exact("markers");
+      "pointers":      run_exact("pointers");
+      "reload":        run_reload();
+      "contract":      run_contract(1'b0);
+      "contract_late": run_contract(1'b1);
+      "core_reset":    run_core_reset();
+      "fab_reset":     run_fab_reset();
+      "registers":     run_registers();
+      "random": begin
+        ready_mode = READY_RANDOM;
+        ready_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
+        run_exact($sformatf("random_%0d", seed));
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
