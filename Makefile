@@ -100,7 +100,7 @@ $(SYNTH_DIR)/trf_slice.v: $(STAMPS)/synth.hash | $(PLATFORM_COPY)/config.mk
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(RTL_LIST)),$(abspath $(SYNTH_SDC)),$(abspath $(SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_DIR)/run/trf_slice.v $@
-	tclsh scripts/vt_mix.tcl $@ | tee $(SYNTH_DIR)/vt_mix.txt
+	set -o pipefail; tclsh scripts/vt_mix.tcl $@ | tee $(SYNTH_DIR)/vt_mix.txt
 
 synth: $(SYNTH_DIR)/trf_slice.v
 
@@ -137,7 +137,7 @@ $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash
 	  REPORT_DIR=$(FLOW_REPORTS)/place $(call pnr_script,flow/report_place.tcl) > $(FLOW_WORK)/report_place.log \
 	  || { tail -3 $(FLOW_WORK)/report_place.log; exit 1; }
 	@if grep -i "not found" $(FLOW_WORK)/report_place.log; then echo "constraints name objects that the design lacks"; exit 1; fi
-	tclsh scripts/vt_mix.tcl $@ | tee $(FLOW_REPORTS)/place/vt_mix.txt
+	set -o pipefail; tclsh scripts/vt_mix.tcl $@ | tee $(FLOW_REPORTS)/place/vt_mix.txt
 	cat $(FLOW_REPORTS)/place/summary_slow.rpt $(FLOW_REPORTS)/place/units_slow.rpt
 
 place: $(FLOW_RESULTS)/3_place.def

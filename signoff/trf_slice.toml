@@ -63,3 +63,29 @@ reason = "core reset into the fabric domain, and the four-phase request, echo, a
 scheme = "qualified"
 from = ["u_crossing.held_write", "u_crossing.held_address", "u_crossing.held_write_data", "u_crossing.held_read_data"]
 reason = "request fields and read data are held stable while the synchronized request or acknowledge level is up"
+
+# Budgets of ports in the mode where they carry no traffic. Scan ports keep
+# the core budget in func, and the functional ports keep theirs in shift, so
+# that no port is left without a delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "stub_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,5 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+floorplan-1,a3284a1,floorplan,,,,,,9858,first synthesis of the full design: 62053 cells; core 376.1 x 75.1 um at 54%
+place-1,a3284a1,place (legal placement),-0.093,-0.389,0.019,0.099,,11415,11 endpoints in u_fit_engine/u_param_tree miss; no repair after legal placement
+place-2,a3284a1,place (post-placement repair),0.038,0.000,0.021,0.099,,11272,rejected: the repair step used barred cells (1171 LVT scan flops and xp gates)
+place-3,a3284a1,place (post-placement repair),0.022,0.000,0.018,0.099,,11521,cell bar set in the repair step; floorplan and scan checks pass

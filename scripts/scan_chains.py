@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a flat netlist from scan_out back to scan_in.
+
+Writes one line per chain for the shift testbench, "LENGTH INVERSIONS" in
+hexadecimal, and fails on a chain that meets anything but buffers, inverters
+and scan flops, or on a scan flop that no chain holds.
+"""
+import argparse
+import re
+import sys
+
+CHAINS = 16
+STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+
+def output_pins(model_files):
+    outputs = {}
+    module = None
+    for path in model_files:
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace("(", " ( ").replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "module":
+                    module = words[1]
+                    outputs.setdefault(module, set())
+                elif words[0] == "output" and module:
+                    outputs[module].add(words[-2])
+    return outputs
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
+    instances = {}
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or statement.split()[0] in ("input", "output", "wire", "inout"):
+            continue
+        if statement.startswith("assign"):
+            sys.exit(f"scan chains: assignments are not traced: {statement[:80]}")
+        match = STATEMENT.match(statement)
+        if not match:
+            sys.exit(f"scan chains: unparsed statement: {statement[:80]}")
+        cell, name, pins = match.groups()
+        instances[name.strip()] = (cell, {pin: net.strip() for pin, net in CONNECTION.findall(pins)})
+    return instances
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--table", required=True)
+    arguments = parser.parse_args()
+
+    outputs = output_pins(arguments.models)
+    instances = read_netlist(arguments.netlist)
+
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in outputs:
+            sys.exit(f"scan chains: no model of {cell} ({name})")
+        for pin, net in pins.items():
+            if pin in outputs[cell] and net:
+                drivers[net] = (name, cell, pin)
+
+    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
+    chained = set()
+    rows = []
+    problems = []
+    for index in range(CHAINS):
+        net = f"scan_out[{index}]"
+        source = f"scan_in[{index}]"
+        length = 0
+        inversions = 0
+        while net != source:
+            if net not in drivers:
+                problems.append(f"chain {index}: net {net} has no driver after {length} flops")
+                break
+            name, cell, pin = drivers[net]
+            if cell.startswith("SDF") and pin == "QN":
+                if name in chained:
+                    problems.append(f"chain {index}: {name} is already on a chain")
+                    break
+                chained.add(name)
+                length += 1
+                inversions += 1
+                net = instances[name][1]["SI"]
+            elif cell.startswith(("BUF", "HB")) and pin == "Y":
+                net = instances[name][1]["A"]
+            elif cell.startswith(("INV", "CKINV")) and pin == "Y":
+                inversions += 1
+                net = instances[name][1]["A"]
+            else:
+                problems.append(f"chain {index}: net {net} comes from {cell} {name} pin {pin}")
+                break
+        rows.append((length, inversions))
+        print(f"chain {index:2d}: {length:5d} flops, {inversions:5d} inversions")
+
+    left = scan_flops - chained
+    if left:
+        problems.append(f"{len(left)} scan flops on no chain, first {sorted(left)[0]}")
+    for problem in problems:
+        print(f"scan chains: {problem}", file=sys.stderr)
+    if problems:
+        sys.exit(1)
+
+    with open(arguments.table, "w") as handle:
+        for length, inversions in rows:
+            handle.write(f"{length:08x} {inversions:08x}\n")
+    print(f"{len(chained)} scan flops on {CHAINS} chains")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,86 @@
+#!/usr/bin/env tclsh
+# Vt mix of a netlist (.v) or a placed design (.def): SLVT instances must be
+# zero, registers and clock gates RVT; RVT share of the standard cells,
+# filler, tap and decap excluded.
+# Usage: tclsh scripts/vt_mix.tcl [-min_rvt PERCENT] FILE
+
+set min_rvt ""
+if {[lindex $argv 0] eq "-min_rvt"} {
+    set argv [lassign $argv -> min_rvt]
+}
+if {[llength $argv] != 1} {
+    puts stderr "usage: vt_mix.tcl \[-min_rvt PERCENT\] NETLIST.v|LAYOUT.def"
+    exit 2
+}
+set path [lindex $argv 0]
+set channel [open $path r]
+set text [read $channel]
+close $channel
+
+# Masters of all instances
+set masters {}
+if {[string match *.def $path]} {
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < 0} {
+        puts stderr "vt_mix: $path has no COMPONENTS section"
+        exit 2
+    }
+    foreach {-> master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} [string range $text $start $end]] {
+        lappend masters $master
+    }
+} else {
+    foreach {-> master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S+\s*\(} $text] {
+        lappend masters $master
+    }
+}
+
+set counts(R) 0
+set counts(L) 0
+set counts(SL) 0
+set counts(other) 0
+set physical 0
+set lvt_registers 0
+foreach master $masters {
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} continue
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+        incr physical
+        continue
+    }
+    if {$flavour eq "L" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+        incr lvt_registers
+    }
+    if {[info exists counts($flavour)]} {
+        incr counts($flavour)
+    } else {
+        incr counts(other)
+    }
+}
+
+set cells [expr {$counts(R) + $counts(L) + $counts(SL) + $counts(other)}]
+if {$cells == 0} {
+    puts stderr "vt_mix: no standard cells in $path"
+    exit 2
+}
+set rvt_share [expr {100.0 * $counts(R) / $cells}]
+puts [format "vt_mix: %d standard cells (%d filler, tap and decap left out): RVT %d, LVT %d, SLVT %d, other %d; RVT share %.1f%%" \
+    $cells $physical $counts(R) $counts(L) $counts(SL) $counts(other) $rvt_share]
+
+set failed 0
+if {$counts(SL) > 0} {
+    puts "vt_mix: FAIL, $counts(SL) SLVT instances"
+    set failed 1
+}
+if {$counts(other) > 0} {
+    puts "vt_mix: FAIL, $counts(other) instances of neither RVT nor LVT"
+    set failed 1
+}
+if {$lvt_registers > 0} {
+    puts "vt_mix: FAIL, $lvt_registers LVT flops, latches or clock gates; registers stay RVT"
+    set failed 1
+}
+if {$min_rvt ne "" && $rvt_share < $min_rvt} {
+    puts [format "vt_mix: FAIL, RVT share %.1f%% under %s%%" $rvt_share $min_rvt]
+    set failed 1
+}
+exit $failed
