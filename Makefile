@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench ci signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci signoff clean
 
 all: bench
 
@@ -34,6 +34,16 @@ lint:
 # testbench, coverage and mutants through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+
+# constraints and taps of the placed design in every mode and corner
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out build/signoff/early
+
+# the test command of the README
+ci: model-test schedule-check bench-ci layout-ci early
 
 clean:
 	rm -rf build/*
