@@ -43,7 +43,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out build/signoff/early
 
 # the test command of the README
-ci: model-test schedule-check bench-ci layout-ci early
+ci: model-test schedule-check bench-ci layout-ci xcheck scan-shift equiv checks-cases early
 
 clean:
 	rm -rf build/*
@@ -65,6 +65,7 @@ SYNTH_DIR := build/synth
 SYNTH_THREADS := 8
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: platform synth floorplan place picture check-vt check-floorplan check-cases layout-ci FORCE
 FORCE:

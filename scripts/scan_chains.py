@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a flat netlist from scan_out back to scan_in.
-
-Writes one line per chain for the shift testbench, "LENGTH INVERSIONS" in
-hexadecimal, and fails on a chain that meets anything but buffers, inverters
-and scan flops, or on a scan flop that no chain holds.
-"""
+"""Scan chain lengths and inversion counts of a flat netlist, from scan_out back to scan_in."""
 import argparse
 import re
 import sys
@@ -20,14 +15,14 @@ def output_pins(model_files):
     for path in model_files:
         with open(path) as handle:
             for line in handle:
-                words = line.replace("(", " ( ").replace(";", " ; ").split()
+                words = re.findall(r"[A-Za-z_]\w*", line)
                 if not words:
                     continue
                 if words[0] == "module":
                     module = words[1]
                     outputs.setdefault(module, set())
                 elif words[0] == "output" and module:
-                    outputs[module].add(words[-2])
+                    outputs[module].add(words[-1])
     return outputs
 
 
