@@ -45,7 +45,11 @@ scan_out            out   16            scan chain outputs
 =================== ===== ===== ======= ===========================================
 
 Every output comes from a flop, ``trk_in_ready`` through one gate with the
-synchronized reset, and no input reaches an output through logic.
+synchronized reset, and no input reaches an output through logic. The resets
+of those flops are synchronous, so the outputs are defined from the first
+clock edge with the reset asserted, and the neighbours must ignore
+``trk_out_valid`` and the bus outputs while the reset of their domain is
+asserted.
 
 Stub word
 =========
