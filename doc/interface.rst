@@ -183,9 +183,11 @@ Integration notes
   that the bus slave sees the core reset. A shorter pulse is safe for the
   crossing, but a bus access waiting at that moment then completes on the
   freshly reset registers with an OKAY response.
-* A core reset must be applied so that the stub lanes and the track input
-  restart at the same event. The block does not recover when the track input
-  resynchronizes to a later event than the stub lanes.
+* After a core reset each stream restarts at the event after its first
+  end-of-event marker. Events before the latest of those restarts produce no
+  tracks, and at full load the first events after a restart in which the
+  streams disagree can lose stubs. Apply the reset so that the three streams
+  see it in the same event.
 * At full load a stub lane must not end an event with a single-layer burst of
   more than 8 stubs unless as many idle cycles as the excess follow the
   marker.

@@ -97,10 +97,14 @@ the wrong rows. That marker sets E to its tag plus one. Discarded words are
 not counted as stubs or marker errors.
 
 A reset that the three streams see in the same event brings them back in
-step. If the track input synchronizes to a later event than the stub lanes,
-the slots of the earlier events are never released and the store waits. This
-case is not handled, and integration must apply the core reset so that every
-stream restarts at the same event (see the integration notes).
+step. A stub lane whose marker falls inside the reset synchronizes one event
+later than the track input, and the tracks of that event then find no stubs:
+they lose every layer and are dropped, and only the event's end-of-event
+word is sent. In the other direction, when the track input synchronizes to a
+later event than the stub lanes, the slot of the event that no track will
+release is freed by the next release, because a release frees every slot of
+its event or an older one. At full load the event two after it can lose stubs
+while it waits for that slot.
 
 Stub store
 ==========

@@ -476,6 +476,9 @@ module trf_slice_tb;
 
   compare_mode_e compare_mode = COMPARE_EXACT;
   int            expected_index = 0;
+  bit            skip_early_events = 1'b0;
+  logic [7:0]    resume_tag;
+  int            skipped_words = 0;
   int            received_count = 0;
   realtime       first_valid_time = 0;
   bit            first_valid_seen = 1'b0;
@@ -541,6 +544,13 @@ module trf_slice_tb;
   endfunction
 
   function automatic void check_exact(logic [95:0] actual);
+    logic [7:0] behind;
+    // after a core reset, events before the resynchronization are not compared
+    behind = resume_tag - out_tag(actual);
+    if (skip_early_events && behind != 8'd0 && behind < 8'd128) begin
+      skipped_words++;
+      return;
+    end
     if (unexpected_word(actual)) return;
     if (actual !== expected_words[expected_index]) report_mismatch(actual, "differs");
     expected_index++;
@@ -1020,13 +1030,30 @@ module trf_slice_tb;
 
     // The traffic waits until the configuration is back, so that events
     // after the reset see it
+    // Each stream is discarded through its first end-of-event marker after
+    // the release, so the first event compared is the one after the latest of
+    // those markers. A marker that fell inside the reset moves it on.
+    resume_tag = cut_tag + 8'd1;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int cycle = traffic_cycle; cycle < stub_count; cycle++) begin
+        logic [39:0] word;
+        word = lane == 0 ? stub_lines[cycle][79:40] : stub_lines[cycle][39:0];
+        if (stub_lines[cycle][81 - lane] && stub_is_marker(word)) begin
+          if (8'(stub_marker_tag(word) + 8'd1 - resume_tag) < 8'd128)
+            resume_tag = stub_marker_tag(word) + 8'd1;
+          break;
+        end
+      end
+    end
     apply_register_config();
     check_register_config();
-    first_word = first_word_of_event(cut_tag + 8'd1, 0);
-    note($sformatf("events from tag %0d on are compared, from expected.hex line %0d", cut_tag + 8'd1, first_word + 1));
+    first_word = first_word_of_event(resume_tag, 0);
+    note($sformatf("events from tag %0d on are compared, from expected.hex line %0d", resume_tag, first_word + 1));
     expected_index = first_word;
+    skip_early_events = 1'b1;
     traffic_hold = 1'b0;
     wait_traffic_done();
+    note($sformatf("%0d output words of events before tag %0d were not compared", skipped_words, resume_tag));
     print_counters();
   endtask
 
