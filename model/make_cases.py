@@ -630,6 +630,19 @@ def markers():
                           "lane A loses two markers")
 
     plain(start)
+    start += period
+
+    # An event without track words is closed by the next event's first word.
+    # Its stubs are all in by then and the queue is empty, so its end token
+    # is dispatched in the cycle that the skip is seen.
+    skipped = scenario.new_event()
+    skipped.finish([int(scenario.rng.integers(4, 12)) for _ in range(N_LAYERS)])
+    scenario.emit(skipped, start, start)
+    start += period
+    following, following_plans = planned()
+    end = scenario.emit(following, start, start)
+    scenario.emit_tracks(following, following_plans, end + 4)
+    scenario.notes.append(f"tag {skipped.tag:02x}: no track words, closed by the next event's first word")
     return scenario
 
 

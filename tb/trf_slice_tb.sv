@@ -18,6 +18,7 @@ module trf_slice_tb;
   localparam int  FAILURE_LIMIT    = 30;
   localparam int  FLUSH_DELAY      = 2;
   localparam int  LATENCY_LIMIT    = 32;
+  localparam int  LATENCY_BUDGET   = 28;
   localparam real INTERVAL_LIMIT   = 9.0;
   localparam int  PAIR_RELEASE_CYCLES = 40;
   localparam int  CORE_RESET_CYCLES = 20;
@@ -758,6 +759,11 @@ module trf_slice_tb;
       $display("FIGURE window_latency %0d", window_latency);
       if (window_latency > LATENCY_LIMIT)
         fail($sformatf("window latency %0d cycles, limit %0d", window_latency, LATENCY_LIMIT));
+      // The RTL must meet the step budget itself, because the 4 cycles up to
+      // the limit are kept for placement
+      else if (window_latency > LATENCY_BUDGET)
+        fail($sformatf("window latency %0d cycles, over the %0d cycles of the latency budget table",
+                       window_latency, LATENCY_BUDGET));
     end
 
     // Only while the queue holds the input off does the accepted-track
@@ -1055,6 +1061,85 @@ module trf_slice_tb;
     wait_traffic_done();
     note($sformatf("%0d output words of events before tag %0d were not compared", skipped_words, resume_tag));
     print_counters();
+
+    pulse_core_reset();
+    run_slot_events();
+  endtask
+
+  // Core reset between runs of traffic, held until core registers answer again
+  task automatic pulse_core_reset();
+    logic [31:0] data;
+    bus_result_e result;
+
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+    rst_core_n = 1'b0;
+    wait_core(CORE_RESET_CYCLES);
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+    rst_core_n = 1'b1;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      @(posedge clk_fab);
+      bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, result);
+      if (result != BUS_ERROR) break;
+    end
+    if (result != BUS_OKAY)
+      fail($sformatf("core register read after a core reset ended %s", bus_result_name(result)));
+  endtask
+
+  // Hand-made streams for the two drops that need a slot held by another
+  // event. Expected, from the stub store rules:
+  // * Lane A synchronizes at tag 10 and closes 11, so the slots serve 12 and
+  //   13. Lane B synchronizes at tag 9, two events behind, and the slot of its
+  //   event 10 serves the later event 12, so its three stubs of 10 (one per
+  //   layer) are dropped. Event 12 is then sent.
+  // * The end word of event 13 is held back while 17 stubs of event 15 reach
+  //   every layer. Slot 1 still serves 13, so 16 stubs wait in each layer
+  //   buffer and the 17th is dropped. After the release the 16 are written,
+  //   and a track of 15 pointing at index 16 on every layer is dropped empty.
+  task automatic run_slot_events();
+    logic [39:0] stub;
+
+    stub_count = 0;
+    track_count = 0;
+    skip_early_events = 1'b0;
+
+    add_stub_line(1'b1, {2'd3, 8'd10, 30'h0}, 1'b0, '0);
+    add_stub_line(1'b1, {2'd3, 8'd11, 30'h0}, 1'b0, '0);
+    repeat (10) add_stub_line(1'b0, '0, 1'b0, '0);
+    add_stub_line(1'b0, '0, 1'b1, {2'd3, 8'd9, 30'h0});
+    for (int code = 0; code < 3; code++)
+      add_stub_line(1'b0, '0, 1'b1, {2'(code), 4'h0, 17'(100 + code), 17'h1000});
+    repeat (10) add_stub_line(1'b0, '0, 1'b0, '0);
+    add_stub_line(1'b0, '0, 1'b1, {2'd3, 8'd10, 30'h0});
+    add_stub_line(1'b0, '0, 1'b1, {2'd3, 8'd11, 30'h0});
+    add_stub_line(1'b1, {2'd3, 8'd12, 30'h0}, 1'b1, {2'd3, 8'd12, 30'h0});
+    add_track(0, {2'b00, 1'b1, 8'd11, 5'd0, 6'd0, 42'd0});
+    add_track(stub_count + 4, {2'b00, 1'b1, 8'd12, 5'd0, 6'd0, 42'd0});
+
+    repeat (10) add_stub_line(1'b0, '0, 1'b0, '0);
+    add_stub_line(1'b1, {2'd3, 8'd13, 30'h0}, 1'b1, {2'd3, 8'd13, 30'h0});
+    add_stub_line(1'b1, {2'd3, 8'd14, 30'h0}, 1'b1, {2'd3, 8'd14, 30'h0});
+    for (int index = 0; index < 17; index++)
+      for (int code = 0; code < 3; code++) begin
+        stub = {2'(code), 4'h0, 17'(index), 17'(code)};
+        add_stub_line(1'b1, stub, 1'b1, stub);
+      end
+    add_stub_line(1'b1, {2'd3, 8'd15, 30'h0}, 1'b1, {2'd3, 8'd15, 30'h0});
+    add_track(stub_count + 8, {2'b00, 1'b1, 8'd13, 5'd0, 6'd0, 42'd0});
+    add_track(stub_count + 8, {2'b00, 1'b1, 8'd14, 5'd0, 6'd0, 42'd0});
+    add_track(stub_count + 8, {2'b00, 1'b1, 8'd15, 5'd0, 6'h3F, {6{7'd16}}});
+    repeat (50) add_stub_line(1'b0, '0, 1'b0, '0);
+
+    expected_count = 0;
+    for (int tag = 12; tag <= 15; tag++)
+      expected_words[expected_count++] = {64'h0, 4'h0, 4'h0, 6'h0, 5'h0, 5'h0, 8'(tag)};
+    counter_expected = '{1, 0, 0, 3, 6, 1, 0, 0, 0, 1};
+    note("streams out of step after a core reset, then a layer buffer overrun on every layer");
+    start_traffic();
+    wait_traffic_done();
+    for (int index = 0; index < COUNTERS; index++)
+      bus_check(counter_address(index), 32'(counter_expected[index]), counter_name(index));
   endtask
 
   // Counters after a reset differ from the model's, so they are only printed
@@ -1186,6 +1271,52 @@ module trf_slice_tb;
 
     wait_traffic_done();
     check_counters(1'b0);
+    scan_mode_fab_reset();
+  endtask
+
+  // In scan mode rst_fab_n goes straight past its synchronizer, so the first
+  // clk_fab edge with it low must abort a core read in its data phase and
+  // leave the slave idle (hreadyout high, OKAY)
+  task automatic scan_mode_fab_reset();
+    logic [31:0] data;
+    bus_result_e result;
+
+    @(negedge clk_fab);
+    scan_mode = 1'b1;
+    bus_address_taken = 1'b0;
+    fork
+      begin
+        @(posedge clk_fab);
+        bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, result);
+      end
+      begin
+        wait (bus_address_taken);
+        #(FAB_PERIOD_NS / 4.0);
+        rst_fab_n = 1'b0;
+        note("rst_fab_n asserted with scan_mode high, in the data phase of a core register read");
+        @(posedge clk_fab);
+        #(FAB_PERIOD_NS / 8.0);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("scan mode: hreadyout %b hresp %b at the first clk_fab edge of the fabric reset, expected an idle slave (1, 0)",
+                         ahb_hreadyout, ahb_hresp));
+      end
+    join
+    if (result != BUS_ABORTED)
+      fail($sformatf("scan mode: the core read ended %s before the fabric reset reached it",
+                     bus_result_name(result)));
+
+    // The synchronizer flops were cleared with the pin, so leaving scan mode
+    // before the release does not pulse the reset again
+    wait_fab(2);
+    scan_mode = 1'b0;
+    #(FAB_PERIOD_NS / 2.0);
+    rst_fab_n = 1'b1;
+    wait_fab(2);
+    bus_transfer(1'b0, REG_DUP_THRESHOLD, 32'h0, HSIZE_WORD, data, result);
+    if (result != BUS_OKAY)
+      fail($sformatf("scan mode: first access after the fabric reset ended %s, expected OKAY",
+                     bus_result_name(result)));
+    check_register_config();
   endtask
 
   // ---------------------------------------------------------------------------
