@@ -467,5 +467,95 @@ accepted track over the sustained part of the run.
 Floorplan and clocking
 ======================
 
-*To be completed with the trial synthesis: outline derivation, macro and pin
-placement, power grid, clock structure and Vt plan.*
+Outline
+-------
+
+The block is a strip of about 5:1 between its two neighbours: the track
+finder abuts the north long edge and the regionizer the south one. The core
+area is the synthesized standard-cell area plus the SRAM area, over the
+starting utilization of 54%:
+
+============================== ===================================
+item                           area
+============================== ===================================
+standard cells (synthesis)     9,858 um2 (62,053 cells)
+6 stub SRAMs, 8.93 x 42.0 um   2,250 um2
+4 constant SRAMs, 16.72 x 42.0 2,809 um2
+1 queue SRAM, 16.72 x 21.6     361 um2
+core at 54%                    28,294 um2, 376.1 x 75.1 um
+============================== ===================================
+
+Scan flops, clock gates, hold buffers and repair then bring the placed
+utilization to about 61%. The outline follows synthesis until RTL freeze and
+never grows after it.
+
+SRAM row and channels
+---------------------
+
+The 11 SRAMs stand in one row along the north edge, tops on the core's edge
+and origins on the 0.048 um M4 track grid (off it the router finds no access
+to their pins). West to east the row is: layer 1, constant SRAM 0, layer 2,
+constant SRAM 1, layer 3, the queue SRAM at the centre, layer 4, constant
+SRAM 2, layer 5, constant SRAM 3 and layer 6. Every SRAM has its pins on one
+M4 side edge, so the west group is mirrored (MY) and the east group kept (R0)
+and all pins face the centre. Each SRAM has a logic channel on its pin side
+(about 19 um in the west group and 24 um in the east group), and 2 um beyond
+the row cut on the pin side stays free of cells for the pins' vias and hold
+buffers. The west end keeps 24 um free for the bus slave, registers and
+crossings, and the band below the row holds the lanes under their SRAMs, with
+the parameter tree's root, the chi-square trees and the output register near
+the centre.
+
+Pins
+----
+
+======== ======= ==============================================================
+edge     layer   pins
+======== ======= ==============================================================
+north    M5      ``stub_a_*`` above layers 1 to 3, ``trk_in_*`` above the queue
+                 SRAM, ``stub_b_*`` above layers 4 to 6
+south    M5      ``trk_out_*`` at the centre
+west     M4      clocks, resets, ``ahb_*``, ``scan_*``
+======== ======= ==============================================================
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps (pitch 5.4 um) and M6 straps (5.4 um)
+join them to M7 landing straps (21.6 um), and M8 (13.5 um) and M9 (27 um)
+form the power-only mesh whose M9 straps are the block's supply pins. Each
+SRAM gets denser M5 straps over its M4 supply pins, landing on the M6 straps.
+Vias from M6 to M7 and from M8 to M9 keep the deck's cut spacing (cut pitch
+0.078 and 0.114 um), which is wider than the technology LEF's. Static drop is
+at most 3% on each rail with 1.5 mW for each SRAM, fed at the bump positions
+that the integration notes give.
+
+Clock structure
+---------------
+
+The core clock enters on the west edge and runs without taps on M6 and M7,
+at double width and spacing, to the centre of the strip. From there equal
+east and west branches feed 16 taps, one for each slice of 23.5 um, and the
+tree builder works below the taps. Every clock gate is copied once for each
+group of at most 16 of its registers within one slice, so every gated branch
+stays in its slice. The taps are then matched to the median tap's delay with
+delay buffers and sizing. The SRAM clock pins are taken off the clock before
+the tree is built and hung on the nearest ungated leaf afterwards. The
+fabric clock has its own small tree at the west end.
+
+The registers that capture ``stub_*`` and ``trk_in_*`` or launch
+``trk_out_*`` must arrive within 30 ps of their mean, which a trunk fed from
+one end can't meet (review finding R8); the project's clock report checks it
+at every corner.
+
+Vt and scan
+-----------
+
+Synthesis uses the RVT and LVT libraries of a platform copy that leaves out
+every SLVT view. Flops, clock gates and clock buffers are RVT. After routing,
+LVT cells with slack are swapped back to RVT until RVT is at least 30% of the
+standard cells (filler, tap and decap excluded). Scan flops are swapped in
+after the floorplan and stitched by location after a first global placement
+into 16 chains: chain 0 holds the 110 fabric-clock flops, and chains 1 to 15
+about 1,035 core flops each. The four reset-synchronizer flops stay off the
+chains.
