@@ -53,7 +53,9 @@ clean:
 # ---------------------------------------------------------------------------
 # Each stage reruns when the content of its inputs changes. A stage's stamp
 # holds the hash of its inputs and is rewritten only when that hash changes,
-# so make's dates follow content.
+# so make's dates follow content. A stage removes only its own results: make
+# has read the dates of the later ones already, and a stage whose inputs
+# come out the same keeps them.
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
@@ -123,7 +125,7 @@ $(STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) $(SYNTH_DIR)/trf_slice.v FORCE
 
 $(FLOW_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[1-9]_*
+	rm -f $(FLOW_RESULTS)/[12]_*
 	cp $(SYNTH_DIR)/trf_slice.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
@@ -140,7 +142,7 @@ $(STAMPS)/place.hash: $(PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.def FORCE
 	$(call content_stamp,$(PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.def)
 
 $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash
-	rm -f $(FLOW_RESULTS)/[3-9]_*
+	rm -f $(FLOW_RESULTS)/3_*
 	$(call orfs_run,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing)
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_3.log
@@ -182,3 +184,123 @@ check-cases: $(PLATFORM_COPY)/config.mk
 	  $(call pnr_script,flow/check_floorplan.tcl)
 
 layout-ci: place check-floorplan check-vt check-cases
+
+# ---------------------------------------------------------------------------
+# Physical design: clock tree, routing, Vt recovery, fill and GDS
+# ---------------------------------------------------------------------------
+# Each stage saves its database and DEF, and reruns when its scripts or the
+# DEF of the stage before it change.
+
+FINAL_DIR := build/final
+LAYOUT_LIBS = $(abspath $(PLATFORM_COPY))
+
+.PHONY: cts route vt final check-clock check-clock-case check-vt-final layout-picture
+
+# Clock tree, then setup and hold repair with the built tree
+CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_repair.tcl $(SYNTH_SDC)
+
+$(STAMPS)/cts.hash: $(CTS_INPUTS) $(FLOW_RESULTS)/3_place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS) $(FLOW_RESULTS)/3_place.def)
+
+$(FLOW_RESULTS)/4_cts.def: $(STAMPS)/cts.hash
+	rm -f $(FLOW_RESULTS)/4_*
+	$(call orfs_run,do-4_1_cts do-4_cts)
+	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_4.log
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_DIR=$(FLOW_REPORTS)/cts $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/report_cts.log \
+	  || echo "cts: the clock report failed, see $(FLOW_WORK)/report_cts.log"
+	cat $(FLOW_REPORTS)/cts/clock.rpt $(FLOW_REPORTS)/cts/summary.rpt
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+# Global and detailed routing, antennas and filler cells
+ROUTE_INPUTS := flow/route.mk flow/grt_scan_free.tcl flow/grt_scan_held.tcl flow/fill_keepouts.tcl
+
+$(STAMPS)/route.hash: $(ROUTE_INPUTS) $(FLOW_RESULTS)/4_cts.def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS) $(FLOW_RESULTS)/4_cts.def)
+
+$(FLOW_RESULTS)/5_3_fillcell.def: $(STAMPS)/route.hash
+	rm -f $(FLOW_RESULTS)/5_[123]_*
+	$(call orfs_run,do-5_1_grt do-5_2_route do-5_3_fillcell)
+	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_5.log
+
+route: $(FLOW_RESULTS)/5_3_fillcell.def
+
+# LVT cells with slack back to RVT; the routed database for the last stage.
+# The specification asks for at least 30% RVT.
+VT_MIN_RVT := 30
+VT_INPUTS := flow/vt_recover.tcl scripts/vt_mix.tcl $(SYNTH_SDC)
+
+$(STAMPS)/vt.hash: $(VT_INPUTS) $(FLOW_RESULTS)/5_3_fillcell.def FORCE
+	$(call content_stamp,$(VT_INPUTS) $(FLOW_RESULTS)/5_3_fillcell.def)
+
+$(FLOW_RESULTS)/5_route.def: $(STAMPS)/vt.hash
+	rm -f $(FLOW_RESULTS)/5_route.*
+	mkdir -p $(FLOW_REPORTS)/route
+	PLATFORM_DIR=$(LAYOUT_LIBS) STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb STAGE_SDC=$(SYNTH_SDC) \
+	  STAGE_OUT=$(FLOW_RESULTS)/5_route.odb VT_MIN_RVT=$(VT_MIN_RVT) $(call pnr_script,flow/vt_recover.tcl) > $(FLOW_WORK)/vt_recover.log \
+	  || { tail -5 $(FLOW_WORK)/vt_recover.log; exit 1; }
+	grep '^vt:' $(FLOW_WORK)/vt_recover.log
+	$(call orfs_run,do-5_route.sdc)
+	STAGE_DB=$(FLOW_RESULTS)/5_route.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/write_def_5_route.log
+	set -o pipefail; tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) $@ | tee $(FLOW_REPORTS)/route/vt_mix.txt
+
+vt: $(FLOW_RESULTS)/5_route.def
+
+# Final report, GDS merge, and the files that sign-off reads
+$(STAMPS)/final.hash: flow/final.mk flow/final_rc.tcl $(FLOW_RESULTS)/5_route.def FORCE
+	$(call content_stamp,flow/final.mk flow/final_rc.tcl $(FLOW_RESULTS)/5_route.def)
+
+$(FINAL_DIR)/trf_slice.def: $(STAMPS)/final.hash
+	rm -f $(FLOW_RESULTS)/6_* $(FINAL_DIR)/trf_slice.*
+	$(call orfs_run,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/trf_slice.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(FLOW_REPORTS)/final $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/report_final.log \
+	  || echo "final: the clock report failed, see $(FLOW_WORK)/report_final.log"
+	cat $(FLOW_REPORTS)/final/clock.rpt $(FLOW_REPORTS)/final/summary.rpt
+
+final: $(FINAL_DIR)/trf_slice.def
+
+# Clock budgets of the final layout, and the check's bad case
+check-clock: $(FINAL_DIR)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(FLOW_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/check_clock.log; exit 1; }
+	cat $(FLOW_REPORTS)/check_clock/clock.rpt
+
+# The clock report must refuse a port register clocked ahead of the tree.
+check-clock-case: $(FLOW_RESULTS)/4_cts.def
+	! PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_EDIT=tests/cases/clock_port_register_early.tcl REPORT_DIR=$(FLOW_REPORTS)/clock_case \
+	  $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/clock_case.log
+	grep "port register .* from the mean" $(FLOW_WORK)/clock_case.log
+
+# Vt targets of the final layout
+check-vt-final: $(FINAL_DIR)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) $<
+
+# Routed layout picture for doc/
+$(STAMPS)/layout_picture.hash: flow/layout_picture.tcl $(FINAL_DIR)/trf_slice.def FORCE
+	$(call content_stamp,flow/layout_picture.tcl $(FINAL_DIR)/trf_slice.def)
+
+doc/layout.png: $(STAMPS)/layout_picture.hash
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FINAL_DIR)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
+	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/layout_picture.log 2>&1
+
+layout-picture: doc/layout.png
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the
+# project's own checks. One run at a time: it needs up to 36 GB.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv
+SIGNOFF_ARGS ?=
+
+signoff: final
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice.log 2>&1; echo $$? > build/signoff/trf_slice.rc
+	tail -3 build/signoff/trf_slice.log
+	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice.rc)" = 0 && test $$checks = 0

@@ -70,7 +70,7 @@ set planned [setting CORE_UTILIZATION]
 result utilization [expr {$planned ne "" && abs($planned - 54) <= 1 && $utilization <= 75}] \
     [format "floorplan at %s%%, placed %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $planned $utilization $cell_area $macro_area $core_area]
 
-# SRAM row: order, orientation and the north edge
+# SRAM row: order, orientation and the north edge, to within one M4 track
 proc by_master {macros master} {
     set found {}
     foreach inst $macros {
@@ -91,7 +91,7 @@ if {[llength $macros] != 11 || "" in $row} {
     foreach inst $row orientation $orientations {
         set box [$inst getBBox]
         if {[$inst getOrient] ne $orientation} { lappend problems "[$inst getName] is [$inst getOrient], not $orientation" }
-        if {abs([um [$box yMax]] - $core_uy) > 0.01} { lappend problems "[$inst getName] is off the north edge" }
+        if {abs([um [$box yMax]] - $core_uy) > 0.05} { lappend problems "[$inst getName] is off the north edge" }
         if {[$box xMin] <= $previous_x} { lappend problems "[$inst getName] is out of order" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$inst getName] is not fixed" }
         set previous_x [$box xMin]

@@ -55,7 +55,10 @@ proc macro_height {inst} {
 proc place_sram {inst x orientation top} {
     set dbu [[$inst getBlock] getDefUnits]
     set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-    set y [expr {$top - [macro_height $inst]}]
+    # The signal pins lie 0.012 um above a multiple of 0.048 in the macro, so
+    # an origin on that grid puts them on the M4 tracks; off them the router
+    # finds no access to any pin.
+    set y [expr {floor(($top - [macro_height $inst]) / 0.048 + 1e-6) * 0.048}]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus LOCKED
@@ -130,6 +133,23 @@ proc bus_bits {name width} {
     return $bits
 }
 
+# An M5 pin on the long edges must keep clear of the M5 supply straps,
+# whose VSS and VDD pair covers 0.24 to 0.552 um of every 5.4 um (pdn.tcl):
+# a pin in line with a strap end breaks the M5 spacing. The pin's centre
+# keeps 0.096 um from the pair, which leaves room for the snap to a track.
+proc clear_of_straps {x} {
+    set base [expr {$x - fmod($x, 5.4)}]
+    set phase [expr {$x - $base}]
+    if {$phase > 0.144 && $phase < 0.648} {
+        if {$phase < 0.396} {
+            set x [expr {floor(($base + 0.144) / 0.048) * 0.048}]
+        } else {
+            set x [expr {ceil(($base + 0.648) / 0.048) * 0.048}]
+        }
+    }
+    return $x
+}
+
 proc spread_pins {pins layer edge from to} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDefUnits]
@@ -142,8 +162,8 @@ proc spread_pins {pins layer edge from to} {
     foreach pin $pins {
         set along [expr {$from + ($index + 0.5) * $step}]
         switch $edge {
-            north { set location [list [snap $along 0.048] $die_uy] }
-            south { set location [list [snap $along 0.048] $die_ly] }
+            north { set location [list [clear_of_straps [snap $along 0.048]] $die_uy] }
+            south { set location [list [clear_of_straps [snap $along 0.048]] $die_ly] }
             west  { set location [list $die_lx [snap $along 0.048]] }
         }
         place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary

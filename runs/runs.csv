@@ -6,3 +6,11 @@ place-3,a3284a1,place (post-placement repair),0.022,0.000,0.018,0.099,,11521,cel
 synth-lanes-8,a3284a1,synth,,,,,,,N_LANES=8: 56234 cells; interval 17
 synth-lanes-10,a3284a1,synth,,,,,,,N_LANES=10: 59842 cells; interval 14
 synth-lanes-13,a3284a1,synth,,,,,,,N_LANES=13 and 16: 62053 cells (same netlist as 12)
+cts-1,7b0390f,cts (stopped in hold repair),,,,,,,taps and 288 gated nets built one by one: registers 440.6 ps apart; hold repair hit 14918 buffers
+cts-3,7b0390f,cts (repair with the tree),0.005,0.000,0.010,,,12170,clock gates copied per slice (at most 16 registers each) and taps delay-matched: skew 49/26 ps; port registers 14/9 ps from the mean
+route-1,7b0390f,global route (stopped),,,,,,12083,DRT-0073: 1166 SRAM pins off the M4 tracks; SRAM origins now on the 0.048 um grid
+route-2,7b0390f,final (GDS),0.029,0.000,0.008,3255,4,12466,4 M5 spacing markers at north pins in line with supply straps; port registers 23.8 ps from the mean; RVT 79.7% with no swap
+route-3,7b0390f,final (GDS),0.023,0.000,0.006,2079,0,12383,pins clear of straps and SRAM clocks on buffers of their own: skew 39/22 ps; port registers 19.0/9.6 ps; RVT 75.2% with no swap
+signoff-1,7b0390f,sign-off (route-3),0.023,0.000,0.001,2079,0,12378,SIGNOFF FAIL: instance and net names shared (netlist unreadable); 44 n-wells without tap in the channel between two SRAM pin edges; scan enable slew 448 ps; no record row
+route-4,7b0390f,final (GDS),0.020,0.000,0.006,2123,0,12392,names apart; filler in the pin keep-outs; scan enable repaired free at global route: skew 40/24 ps; port registers 17.7/8.5 ps; RVT 76.3% with no swap
+signoff-2,7b0390f,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF FAIL: 25 passed; drop 4.29% VDD and 5.18% VSS with one row of bumps; 3 unread inputs not listed; rst_core_n reaches clock gate enables (RTL)

@@ -6,6 +6,59 @@ synth = "build/synth/trf_slice.v"
 def = "build/final/trf_slice.def"
 gds = "build/final/trf_slice.gds"
 
+# Supply bumps in two rows, at y = 30 and 62 um, alternating VDD and VSS
+# about 54 um apart along each row, the nets the other way round in the
+# north row. Each bump
+# sits over an M9 strap of its net, and its 16 um pad joins the strap at
+# three points (doc/interface.rst, Integration notes).
+[power]
+sources.VDD = [
+    ["M9", 34.2, 23.0],
+    ["M9", 34.2, 30.0],
+    ["M9", 34.2, 37.0],
+    ["M9", 142.2, 23.0],
+    ["M9", 142.2, 30.0],
+    ["M9", 142.2, 37.0],
+    ["M9", 250.2, 23.0],
+    ["M9", 250.2, 30.0],
+    ["M9", 250.2, 37.0],
+    ["M9", 358.2, 23.0],
+    ["M9", 358.2, 30.0],
+    ["M9", 358.2, 37.0],
+    ["M9", 88.2, 55.0],
+    ["M9", 88.2, 62.0],
+    ["M9", 88.2, 69.0],
+    ["M9", 196.2, 55.0],
+    ["M9", 196.2, 62.0],
+    ["M9", 196.2, 69.0],
+    ["M9", 304.2, 55.0],
+    ["M9", 304.2, 62.0],
+    ["M9", 304.2, 69.0],
+]
+sources.VSS = [
+    ["M9", 85.0, 23.0],
+    ["M9", 85.0, 30.0],
+    ["M9", 85.0, 37.0],
+    ["M9", 193.0, 23.0],
+    ["M9", 193.0, 30.0],
+    ["M9", 193.0, 37.0],
+    ["M9", 301.0, 23.0],
+    ["M9", 301.0, 30.0],
+    ["M9", 301.0, 37.0],
+    ["M9", 31.0, 55.0],
+    ["M9", 31.0, 62.0],
+    ["M9", 31.0, 69.0],
+    ["M9", 139.0, 55.0],
+    ["M9", 139.0, 62.0],
+    ["M9", 139.0, 69.0],
+    ["M9", 247.0, 55.0],
+    ["M9", 247.0, 62.0],
+    ["M9", 247.0, 69.0],
+    ["M9", 355.0, 55.0],
+    ["M9", 355.0, 62.0],
+    ["M9", 355.0, 69.0],
+]
+
 # modes
 [[mode]]
 name = "func"
@@ -40,6 +93,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]"]
 reason = "AHB-Lite beats are decoded one at a time, so burst and protection carry no information here, and the registers are word-addressed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "trk_in_data[62]", "trk_in_data[63]"]
+reason = "the slave takes a transfer whenever htrans[1] is set, since it treats NONSEQ and SEQ alike and IDLE and BUSY alike, and bits 63:62 of a track word carry nothing (doc/interface.rst)"
 
 # clock-domain crossings
 [[crossing]]

@@ -1,0 +1,3 @@
+# Scan enable and test mode held again, as the functional constraints hold them
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]

@@ -1,0 +1,16 @@
+# Routing
+# Clock nets above the leaves, the trunk and branches among them, route on
+# M6 and M7. Signals keep to M2 to M7 (config.mk).
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Global routing repairs slew, setup and hold once more on its own wires,
+# with the cts margins, then antennas. The scan enable is free for its
+# repairs, so that the slew of its tree is repaired too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_free.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_held.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Filler cells, also in the SRAM pin keep-outs
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill_keepouts.tcl
