@@ -193,20 +193,21 @@ Integration notes
   marker.
 * Pin order on the long edges is given with the floorplan in
   ``doc/specification.rst``.
-* The block is fed from two rows of supply bumps, 18.75 um above the south
-  edge and 18.75 um below the north edge. Along each row the bumps alternate
-  VDD and VSS about 54 um apart (twice the pitch of the M9 straps), and the
-  north row has the nets the other way round, so that every bump has bumps
-  of the other net beside it and across. Each bump's 16 um pad must land on an M9 strap of
-  its own net, at the x below. The block's static drop is analysed from these
-  bumps down, so the drop in the package and the chip grid above them must
-  fit in what is left of the rail's budget.
+* The block is fed from two rows of supply bumps, 30 um and 62 um above the
+  south edge of the die. Along each row the bumps alternate VDD and VSS
+  about 54 um apart (twice the pitch of the M9 straps), and the upper row has
+  the nets the other way round, so that every bump has bumps of the other
+  net beside it and across. Each bump's 16 um pad must land on an M9 strap
+  of its own net, at the x below. The block's static drop is analysed from
+  these bumps down (2.7% at most, on VSS at the queue SRAM), so the drop in
+  the package and the chip grid above them must fit in what is left of the
+  rail's budget.
 
-===== ===== ====================
-net   row   x (um)
-===== ===== ====================
-VDD   south 34.2, 142.2, 250.2, 358.2
-VSS   south 85.0, 193.0, 301.0
-VDD   north 88.2, 196.2, 304.2
-VSS   north 31.0, 139.0, 247.0, 355.0
-===== ===== ====================
+===== ====== ====================
+net   y (um) x (um)
+===== ====== ====================
+VDD   30     34.2, 142.2, 250.2, 358.2
+VSS   30     85.0, 193.0, 301.0
+VDD   62     88.2, 196.2, 304.2
+VSS   62     31.0, 139.0, 247.0, 355.0
+===== ====== ====================

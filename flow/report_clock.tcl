@@ -33,8 +33,10 @@ set_propagated_clock [all_clocks]
 
 set out $::env(REPORT_DIR)
 file mkdir $out
-set budget 30.0
 set failures {}
+
+# The specification's bound on the port registers around the mean, in ps
+set budget 30.0
 
 # Clock arrival at a register pin, midway between early and late, in ps
 proc arrival {pin clock corner} {

@@ -32,22 +32,36 @@ The drop came from one row of seven bumps on the centre line, so each rail
 had a bump only every 108 um, and the worst points lay between two bumps
 (the queue SRAM for VDD) or beyond the last one (the east end for VSS). The
 bumps are now two rows of seven, with the nets the other way round in the
-north row, so that every point has a bump of each net within about 35 um.
+upper row. Two runs of the power and drop checks alone on the same layout
+placed the rows:
 
-========================== =========== ====================================
-figure                     signoff-2   note
-========================== =========== ====================================
-setup slack                +41.4 ps    slow corner
-hold slack                 +3.8 ps     fast corner
-clock latency              519 ps      slow corner, mean of the registers
-clock skew                 38.2 ps
-port register skew         17.3 ps     30 ps allowed
-clock slew at registers    43.2 ps     60 ps allowed
-power                      59.1 mW     typical corner, bench workload
-drop, VDD / VSS            4.29 / 5.18 % one row of bumps; 3% allowed
-cell area                  12,387 um2  63.6% of the core with the SRAMs
-router and DRC markers     0 / 0
-========================== =========== ====================================
+=================== =========== =========== ====================================
+rows at y           VDD drop    VSS drop    worst point
+=================== =========== =========== ====================================
+37.5 (one row)      4.29%       5.18%       queue SRAM (VDD), stub SRAM 5 (VSS)
+18.75 and 56.25     under 3%    3.25%       queue SRAM, 45 um from a VSS bump
+30 and 62           2.19%       2.74%       queue SRAM, on both rails
+=================== =========== =========== ====================================
+
+About 9 mV of the drop at the queue SRAM lies between its pins and the grid
+around it, because no M7 strap of the 21.6 um pitch crosses that macro. The
+rows at 30 and 62 um bring a bump of each net within 35 um of it.
+
+======================= ============ ==================================
+figure                  signoff-2    note
+======================= ============ ==================================
+setup slack             +41.4 ps     slow corner
+hold slack              +3.8 ps      fast corner
+clock latency           519 ps       slow corner, mean of the registers
+clock skew              38.2 ps
+port register skew      17.3 ps      30 ps allowed
+clock slew at registers 43.2 ps      60 ps allowed
+power                   59.1 mW      typical corner, bench workload
+drop, VDD / VSS         4.29 / 5.18% one row of bumps, 3% allowed
+drop, final bumps       2.19 / 2.74% power and drop checks alone
+cell area               12,387 um2   63.6% of the core with the SRAMs
+router and DRC markers  0 / 0
+======================= ============ ==================================
 
 This run recorded ``runs/signoff.csv``. Power and drop rest on the SRAM
 figure of the specification (1.5 mW each) and the typical-only SRAM views,
