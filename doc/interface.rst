@@ -113,34 +113,34 @@ core is in reset. All others cross into the core domain and are answered
 with wait states. Unmapped addresses read as zero, and writes to them and to
 read-only registers are ignored, with an OKAY response.
 
-====== ================ ====== ========= ===========================================
-offset name             access reset     fields
-====== ================ ====== ========= ===========================================
+====== ================ ====== ========== ===========================================
+offset name             access reset      fields
+====== ================ ====== ========== ===========================================
 0x000  ID               R      0x54524601 fabric; block identifier
-0x004  STATUS           R      \-        fabric; bit 0 core in reset, bit 1 crossing busy
-0x010  DUP_THRESHOLD    RW     3         2:0 shared stubs that make a duplicate; 0 off
-0x014  CHI2_CUT_PHI     RW     0xFFFFF   19:0 r-phi chi-square cut
-0x018  CHI2_CUT_Z       RW     0xFFFFF   19:0 r-z chi-square cut
-0x01C  BIN_SHIFT        RW     0         2:0 r-phi shift, 6:4 r-z shift
-0x020  CLASS_ENABLE     RW     0         31:0 one enable bit per class
-0x040  ORIGIN_PHI_1     RW     0         16:0 layer 1 phi origin, signed; layer l at 0x040 + 8(l-1)
-0x044  ORIGIN_Z_1       RW     0         16:0 layer 1 z origin, signed; layer l at 0x044 + 8(l-1)
-0x080  CONST_ADDR       RW     0         9:8 SRAM, 7:0 word address (class x 8 + word)
-0x084  CONST_WDATA_LO   RW     0         31:0 staging, constant bits 31:0
-0x088  CONST_WDATA_HI   RW     0         31:0 constant bits 63:32; a write stores the word
-0x08C  CONST_RDATA_LO   R      \-        31:0 reads the word at CONST_ADDR, returns bits 31:0
-0x090  CONST_RDATA_HI   R      0         31:0 bits 63:32 of the last word read
-0x0C0  TRACKS_IN        R/clr  0         15:0 track words accepted with a non-empty mask
-0x0C4  TRACKS_OUT       R/clr  0         15:0 track words sent (end words excluded)
-0x0C8  DUPLICATES       R/clr  0         15:0 duplicate decisions that removed a track
-0x0CC  STUBS_DROPPED_A  R/clr  0         15:0 stubs dropped on lane A
-0x0D0  STUBS_DROPPED_B  R/clr  0         15:0 stubs dropped on lane B
-0x0D4  POINTER_MISSES   R/clr  0         15:0 tracks that lost a layer to the pointer check
-0x0D8  MARKER_ERRORS_A  R/clr  0         15:0 mismatching markers on lane A
-0x0DC  MARKER_ERRORS_B  R/clr  0         15:0 mismatching markers on lane B
-0x0E0  MARKER_ERRORS_T  R/clr  0         15:0 mismatching tags on the track input
-0x0E4  EMPTY_TRACKS     R/clr  0         15:0 tracks dropped with an empty mask
-====== ================ ====== ========= ===========================================
+0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy
+0x010  DUP_THRESHOLD    RW     3          2:0 shared stubs that make a duplicate; 0 off
+0x014  CHI2_CUT_PHI     RW     0xFFFFF    19:0 r-phi chi-square cut
+0x018  CHI2_CUT_Z       RW     0xFFFFF    19:0 r-z chi-square cut
+0x01C  BIN_SHIFT        RW     0          2:0 r-phi shift, 6:4 r-z shift
+0x020  CLASS_ENABLE     RW     0          31:0 one enable bit per class
+0x040  ORIGIN_PHI_1     RW     0          16:0 layer 1 phi origin, signed; layer l at 0x040 + 8(l-1)
+0x044  ORIGIN_Z_1       RW     0          16:0 layer 1 z origin, signed; layer l at 0x044 + 8(l-1)
+0x080  CONST_ADDR       RW     0          9:8 SRAM, 7:0 word address (class x 8 + word)
+0x084  CONST_WDATA_LO   RW     0          31:0 staging, constant bits 31:0
+0x088  CONST_WDATA_HI   RW     0          31:0 constant bits 63:32; a write stores the word
+0x08C  CONST_RDATA_LO   R      \-         31:0 reads the word at CONST_ADDR, returns bits 31:0
+0x090  CONST_RDATA_HI   R      0          31:0 bits 63:32 of the last word read
+0x0C0  TRACKS_IN        R/clr  0          15:0 track words accepted with a non-empty mask
+0x0C4  TRACKS_OUT       R/clr  0          15:0 track words sent (end words excluded)
+0x0C8  DUPLICATES       R/clr  0          15:0 duplicate decisions that removed a track
+0x0CC  STUBS_DROPPED_A  R/clr  0          15:0 stubs dropped on lane A
+0x0D0  STUBS_DROPPED_B  R/clr  0          15:0 stubs dropped on lane B
+0x0D4  POINTER_MISSES   R/clr  0          15:0 tracks that lost a layer to the pointer check
+0x0D8  MARKER_ERRORS_A  R/clr  0          15:0 mismatching markers on lane A
+0x0DC  MARKER_ERRORS_B  R/clr  0          15:0 mismatching markers on lane B
+0x0E0  MARKER_ERRORS_T  R/clr  0          15:0 mismatching tags on the track input
+0x0E4  EMPTY_TRACKS     R/clr  0          15:0 tracks dropped with an empty mask
+====== ================ ====== ========== ===========================================
 
 Counters saturate at 0xFFFF, and a write of any value clears one. A write of
 CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
@@ -153,7 +153,7 @@ Where requests meet
 case                                         outcome
 ============================================ ==================================================
 stub write and fetch read on one stub SRAM   the read wins; the write waits in the layer buffer
-bus write or read and a track's constant reads the bus waits for the end of the track's 8 reads,
+bus access and a track's constant reads      the bus waits for the end of the track's 8 reads,
                                              then takes one cycle and delays the next dispatch
                                              by one cycle; a track sees the old or the new word
                                              whole, never half of each

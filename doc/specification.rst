@@ -1,6 +1,6 @@
-=====================================
+========================================
 Neodesha-TRF sector slice: specification
-=====================================
+========================================
 
 Neodesha-TRF (level ``trf_slice``) is one of the 18 sector slices of the
 level-1 trigger correlator's track input stage. Each slice receives the stubs
@@ -24,12 +24,12 @@ a testbench needs are in ``doc/interface.rst``.
 Clocks, resets and modes
 ========================
 
-=========== ============ ================== ============ ====================
-clock port  SDC clock    func period        shift period domain
-=========== ============ ================== ============ ====================
-clk_core    clk_core     1.188 ns (841.7 MHz) 10.0 ns    everything but the bus slave
-clk_fab     clk_fab      4.158 ns (240.5 MHz) 10.0 ns    AHB-Lite slave
-=========== ============ ================== ============ ====================
+=========== ============ ==================== ============ ============================
+clock port  SDC clock    func period          shift period domain
+=========== ============ ==================== ============ ============================
+clk_core    clk_core     1.188 ns (841.7 MHz) 10.0 ns      everything but the bus slave
+clk_fab     clk_fab      4.158 ns (240.5 MHz) 10.0 ns      AHB-Lite slave
+=========== ============ ==================== ============ ============================
 
 The core clock is the bunch clock times 21, so an event period of 18 bunch
 crossings is 378 core cycles. The two clocks are asynchronous.
@@ -312,12 +312,12 @@ SRAM m feeds lanes 3m to 3m+2 and holds 8 words per class at address
 class x 8 + word. A word carries three coefficients, one for each of its
 lanes, and one side constant:
 
-====== ============================ ================================
-word   bits 47:0, lanes 3m+2..3m    bits 63:48, side constant
-====== ============================ ================================
-0..3   A[word][3m+2], A[word][3m+1], A[word][3m]   0: a[m]; 1..3: b[3m+word-1]
-4..7   B[3m+2][word-4], B[3m+1][word-4], B[3m][word-4]   4..6: w[3m+word-4]; 7: unused
-====== ============================ ================================
+====== ================================================== ==============================
+word   bits 47:0, lanes 3m+2 to 3m                        bits 63:48, side constant
+====== ================================================== ==============================
+0..3   A[word][3m+2], A[word][3m+1], A[word][3m]          0: a[m]; 1..3: b[3m+word-1]
+4..7   B[3m+2][word-4], B[3m+1][word-4], B[3m][word-4]    4..6: w[3m+word-4]; 7: unused
+====== ================================================== ==============================
 
 Lane bits 15:0 carry lane 3m, bits 31:16 lane 3m+1 and bits 47:32 lane
 3m+2. A track's constants are read in 8 consecutive cycles, so at II = 9 one

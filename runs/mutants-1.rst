@@ -1,6 +1,6 @@
-==================================================
+====================================================
 mutants-1 and mutants-2: surviving mutants and tests
-==================================================
+====================================================
 
 The first mutant run (``--only lock,design,bench,coverage,mutants`` at commit
 ``a3284a1`` plus the core-reset testbench fix) passed its bars with eight

@@ -14,3 +14,4 @@ route-3,7b0390f,final (GDS),0.023,0.000,0.006,2079,0,12383,pins clear of straps 
 signoff-1,7b0390f,sign-off (route-3),0.023,0.000,0.001,2079,0,12378,SIGNOFF FAIL: instance and net names shared (netlist unreadable); 44 n-wells without tap in the channel between two SRAM pin edges; scan enable slew 448 ps; no record row
 route-4,7b0390f,final (GDS),0.020,0.000,0.006,2123,0,12392,names apart; filler in the pin keep-outs; scan enable repaired free at global route: skew 40/24 ps; port registers 17.7/8.5 ps; RVT 76.3% with no swap
 signoff-2,7b0390f,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF FAIL: 25 passed; drop 4.29% VDD and 5.18% VSS with one row of bumps; 3 unread inputs not listed; rst_core_n reaches clock gate enables (RTL)
+signoff-3,a53c53d,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF OPEN: 28 passed; bumps in two rows at y 30 and 62 um: drop 2.19% VDD and 2.74% VSS; open: rst_core_n reaches clock gate enables (RTL); own checks pass

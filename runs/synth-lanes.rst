@@ -1,6 +1,6 @@
-=========================================
+==========================================
 synth-lanes: trial synthesis by lane count
-=========================================
+==========================================
 
 The plan sizes the block at about 50,000 instances and lets the lane count
 move between 8 and 16 after trial synthesis. We synthesized the design at
