@@ -45,7 +45,7 @@ scan_out            out   16            scan chain outputs
 =================== ===== ===== ======= ===========================================
 
 Every output comes from a flop, ``trk_in_ready`` through one gate with the
-synchronized reset, and no input reaches an output through logic. The resets
+registered reset, and no input reaches an output through logic. The resets
 of those flops are synchronous, so the outputs are defined from the first
 clock edge with the reset asserted, and the neighbours must ignore
 ``trk_out_valid`` and the bus outputs while the reset of their domain is
@@ -162,10 +162,10 @@ counter increment and clearing write         the write wins; the increment of th
 two tracks decided in consecutive cycles     impossible: the window takes a track at most every
                                              two cycles
 new track and held or dead entry with equal  the entry wins and the new one is dropped
-chi-square
+rank (class enable, then chi-square)
 core reset during a bus access to the core   ERROR response, two cycles
 core reset during a stub or track transfer   the word is lost; ``trk_in_ready`` is low from the
-                                             assertion on
+                                             first clock edge after the assertion
 first bus access after core reset release    ERROR until the crossing is idle, then normal
 first bus access after fabric reset release  normal; it waits for the crossing to be idle
 first stream word after core reset release   discarded up to the stream's first end-of-event
@@ -176,9 +176,12 @@ Integration notes
 =================
 
 * The track-stream timing contract: event E's end-of-event track word must be
-  accepted at ``trk_in`` at least 16 cycles before event E+2's first stub on
-  either lane, with no other track of E waiting, or stubs of a bursting layer
-  may be dropped.
+  accepted at ``trk_in`` no later than 3 cycles after event E+2's first stub
+  on either lane, with no other track of E waiting, or stubs of a bursting
+  layer may be dropped.
+* Every output word carries its event tag in bits 7:0, and every event,
+  with or without tracks, ends with one end-of-event word (empty mask). The
+  regionizer must assign words to events by the tag, not by arrival time.
 * ``rst_core_n`` must be held low for at least two fabric clock cycles, so
   that the bus slave sees the core reset. A shorter pulse is safe for the
   crossing, but a bus access waiting at that moment then completes on the
@@ -188,9 +191,6 @@ Integration notes
   tracks, and at full load the first events after a restart in which the
   streams disagree can lose stubs. Apply the reset so that the three streams
   see it in the same event.
-* At full load a stub lane must not end an event with a single-layer burst of
-  more than 8 stubs unless as many idle cycles as the excess follow the
-  marker.
 * Pin order on the long edges is given with the floorplan in
   ``doc/specification.rst``.
 * The block is fed from two rows of supply bumps, 30 um and 62 um above the

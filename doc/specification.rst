@@ -35,10 +35,16 @@ The core clock is the bunch clock times 21, so an event period of 18 bunch
 crossings is 378 core cycles. The two clocks are asynchronous.
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_fab_n``). A
-reset is asserted asynchronously and released through a two-stage reset
-synchronizer. Every other flop uses a synchronous reset from the synchronized
-signal, so that every flop except the four synchronizer flops has a scan
-twin. The modes are ``func`` and ``shift``. In ``shift`` both clock ports run
+reset is asserted asynchronously into a two-stage reset synchronizer and
+released through it. The synchronizer's output is registered once more in a
+flop without a clear, and that flop gives the synchronous reset of every
+other flop in the domain and, in the core, the gate of ``trk_in_ready``. So
+the logic enters reset and ``trk_in_ready`` falls on the same clock edge,
+the first one after the pin falls, and no asynchronous edge reaches a port
+or a clock-gate enable. Release follows three clock edges after the pin
+rises. A metastable sample in that flop resolves within a cycle, as in a
+synchronizer's second stage, and the reset is held for many cycles. Every
+flop except the four synchronizer flops has a scan twin. The modes are ``func`` and ``shift``. In ``shift`` both clock ports run
 at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1; ``scan_mode`` also
 takes the reset pins straight past the synchronizers. There are 16 scan
 chains and no chain mixes the two domains. Every register group sits behind a
@@ -79,6 +85,10 @@ dispatched after the skip was seen. A skip on a stub lane is seen before the
 event's tracks can be dispatched, because dispatch waits for both lanes. On
 the track input a lost ``last`` flag is seen only at the next event's first
 word, so tracks of the event that were dispatched before it are not flagged.
+They were fitted with their own event's stubs, because every track word
+carries its tag and is checked before it is queued. A word of E+1 that
+arrives while E is expected is never fetched from E's slot: it waits, like
+every track of E+1, until both stub lanes have passed E+1.
 The store remembers the most recent skipped range of each stream, which is
 enough with two events in flight.
 
@@ -116,7 +126,7 @@ for the marker) and 17-bit signed raw phi and z. Six 256 x 34 SRAMs
 slot (the event tag's parity) and bits 6:0 the stub index, so each SRAM holds
 up to 120 stubs for each of two events in flight.
 
-Each layer has a write buffer of 16 entries in front of its SRAM. A stub that
+Each layer has a write buffer of 32 entries in front of its SRAM. A stub that
 arrives is appended to its layer's buffer, and the buffer writes one stub per
 cycle into the SRAM at row (slot, count), where count is the layer's write
 count for that slot. The fetch read always wins the SRAM's single port, so
@@ -140,36 +150,37 @@ lost flag for that event is set, in three cases:
 A track of event X whose final mask (after the pointer check) holds a layer
 with the lost flag set carries the ``STUB_LOST`` quality bit.
 
-**Write buffer depth.** With the fetch read winning, one layer SRAM needs at
-most 120 writes and 42 reads in a 378-cycle event. Dispatch holds while a
-draining layer buffer holds 15 or more of its 16 entries, so a read never
-waits after dispatch and no stub is lost in normal traffic. At II = 9 a burst
-of 120 stubs on one layer peaks at 14 entries, because the buffer gains one
-entry in each of the cycles that carry a fetch read, which is one in nine,
-and then drains. A buffer whose head waits for an unreleased slot never holds
-dispatch, because only dispatch can release that slot.
+**Write buffer depth.** The depth pays for two things: the reads that take
+the port from a burst, and a slot that is released after the next event on
+it has begun. With the fetch read winning, one layer SRAM needs at most 120
+writes and 42 reads in a 378-cycle event. At II = 9 a burst of 120 stubs on
+one layer gains one entry in each of the cycles that carry a fetch read, one
+in nine, so it peaks at 14 entries when its slot is free. When the slot is
+released L cycles after the burst's first stub, the buffer first gains L
+entries and then about (120 - L) / 9 more, which is 28 for L = 16. Dispatch
+holds while a draining layer buffer holds 31 or more of its 32 entries, so
+a read never waits after dispatch, and a release at most 16 cycles late
+loses no stub and never holds dispatch. A buffer whose head waits for an
+unreleased slot never holds dispatch, because only dispatch can release
+that slot.
 
 **Track-stream timing contract.** With full events back to back, event E's
-last track is dispatched about 8 cycles before event E+2's first stub needs
-E's slot. Until the slot is released the stubs of E+2 wait in the layer
-buffers, and a buffer that starts a 120-stub burst with a backlog can't catch
-up, because the burst fills it as fast as it drains and each fetch read adds
-one entry. So the slot must be free when the first stub of E+2 arrives. The
-contract is: event E's end-of-event track word must be accepted at
-``trk_in`` at least 16 cycles before event E+2's first stub arrives on either
-lane, with no other track of E still waiting in the queue. The release then
-comes in time (input register 1, dispatch window alignment up to 8, dispatch,
-reads and release 4). A later end-of-event word is legal, but a bursting
-layer can then drop stubs of E+2, whose tracks carry ``STUB_LOST``.
+slot is needed again at event E+2's first stub, and it is released after the
+reads of E's last track. The release may come up to 16 cycles after that
+stub. The contract is: event E's end-of-event track word must be accepted at
+``trk_in`` no later than 3 cycles after event E+2's first stub arrives on
+either lane, with no other track of E still waiting in the queue. The
+release then comes at most 13 cycles after the acceptance (input register 1,
+dispatch window alignment up to 8, dispatch, reads and release 4). A later
+end-of-event word is legal, but a bursting layer can then drop stubs of
+E+2, whose tracks carry ``STUB_LOST``.
 
-The stub side has a matching rule. A lane that ends event E with a burst on
-one layer leaves up to 14 stubs buffered behind its marker, and E's tracks
-are dispatched only after they are written, so E's slot is released up to 14
-cycles later. At full load the slot of E is then not free in time for E+2,
-and if E+2 also starts with a burst its stubs are dropped. So at full load a
-lane must not end an event with a single-layer burst of more than 8 stubs
-unless as many idle cycles as the excess follow its marker. Interleaving the
-layers, as a track finder's module order does, meets the rule.
+The stub side needs no rule of its own. A lane that ends event E with a
+burst on one layer leaves at most 14 stubs buffered behind its marker, and
+E's tracks are dispatched only after they are written. At full load, with
+E's tracks offered from E's first stub on, E's last track is dispatched
+about 8 cycles before E+2's first stub, so a 14-cycle delay brings its
+release at most 6 cycles late, within what the buffers absorb.
 
 Track queue and dispatch
 ========================
@@ -177,11 +188,12 @@ Track queue and dispatch
 The track input is a 64-bit valid/ready word: class, event tag, the ``last``
 flag, a 6-bit layer mask and one 7-bit stub pointer per layer. An input
 register and a skid register take the word, and a 128 x 64 SRAM
-(``fakeram7_128x64``) holds up to 128 words behind them (131 words in all), with an empty bypass so that a word reaches dispatch
-two cycles after it was accepted on an idle block. A dispatch read of the
-queue SRAM drops ``trk_in_ready`` for that cycle. ``trk_in_ready`` also drops
-as soon as the core reset is asserted, because it is gated by the
-synchronized reset, so no word is taken while the core is in reset.
+(``fakeram7_128x64``) holds up to 128 words behind them (131 words in all),
+with an empty bypass so that a word reaches dispatch two cycles after it was
+accepted on an idle block. A dispatch read of the queue SRAM drops
+``trk_in_ready`` for that cycle. ``trk_in_ready`` is also gated by the
+registered reset, so it falls on the clock edge at which the core enters
+reset and no word is taken while the core is in reset.
 
 Dispatch issues one token every II cycles at most. A token is a track, or an
 end-of-event token for an event without tracks or closed by a skip. A track
@@ -189,7 +201,7 @@ with ``last`` set carries its event's end with it. Dispatch issues the head
 token of event X when
 
 * both stub lanes have passed X,
-* no draining layer buffer holds 15 or more entries,
+* no draining layer buffer holds 31 or more entries,
 * no bus write or read of a constant SRAM is waiting (it takes one cycle
   between two tracks' read bursts),
 * it holds a credit for the 4-entry buffer ahead of the duplicate window, and
@@ -359,23 +371,28 @@ stays in the window as a dead entry, so that tracks arriving later are still
 compared with it. Two tracks share a stub on a layer where both final masks
 are set and both pointers are equal. A new track N matches an entry when they
 share at least ``DUP_THRESHOLD`` stubs (1 to 6; 0 turns removal off and 7
-never matches). The chi-square of a track is chi2_phi + chi2_z. For a new
-track N:
+never matches). Tracks are ranked by ``CLASS_OFF`` first and then by their
+chi-square, chi2_phi + chi2_z. A track of a disabled class ranks worse than
+every track of an enabled class, whatever its chi-square, because its fit may
+have used constants that were half loaded. For a new track N:
 
-1. every matching live entry with a chi-square higher than N's is made dead
+1. every matching live entry that ranks worse than N is made dead
    (removed);
-2. N is dropped if any matching entry, live or dead, has a chi-square lower
-   than or equal to N's;
+2. N is dropped if any matching entry, live or dead, ranks better than N or
+   equal to it;
 3. N enters at the newest end, dead if it was dropped, and if 9 entries are
    then held the oldest leaves the window and is sent if it is live.
 
 So a track survives when no matching track of the event within the window
-has a lower chi-square (a tie keeps the earlier one), and the survivors don't
-depend on the arrival order. For example, take H1 (chi-square 5) and H2 (1)
+ranks better (a tie keeps the earlier one), and the survivors don't depend on
+the arrival order. For example, take H1 (chi-square 5) and H2 (1)
 that don't match each other and N (3) that matches both. In the order H1,
 H2, N, the track N removes H1 and is dropped. In the order N, H2, H1, H2
 removes N, and H1 is then dropped against the dead N. Every one of the six
-orders leaves H2 alone. A decision that drops or removes any track counts
+orders leaves H2 alone. A chain works the same way. With A (1), B (2) and
+C (3), where A matches B and B matches C but A and C don't match, B is
+dropped against A and C against B, so A alone is sent in every order, also
+when B was dropped before C arrived. A decision that drops or removes any track counts
 one in ``DUPLICATES``.
 
 At an event's end every live entry is sent in arrival order, and then the
@@ -394,7 +411,11 @@ the quality bits and the event tag. Each event ends with exactly one
 end-of-event word, which has an empty stub mask, zero parameters, bins and
 class, the event tag, and ``INCOMPLETE`` if the event was closed by a skip.
 A track with an empty mask is never sent, so an empty mask marks the end of
-an event.
+an event. The regionizer assigns every word to an event by its tag, and an
+event without tracks still gives its end-of-event word. For example, event
+5 with two tracks, event 6 with none and event 7 with one give the words
+(5, track), (5, track), (5, end), (6, end), (7, track), (7, end), whatever
+the backpressure.
 
 **Flow control.** The fit pipeline never stalls. Dispatch issues a token only
 with a credit for the 4-entry buffer ahead of the duplicate window, and the
@@ -410,9 +431,10 @@ reset            effect
 core alone       Every core register returns to its reset value, including
                  the configuration registers and the class enable bits. The
                  SRAMs keep their contents. Events in flight are lost and no
-                 output word is sent for them. ``trk_in_ready`` falls as the
-                 reset is asserted. After release each stream is discarded up
-                 to and including its first end-of-event marker. The bus
+                 output word is sent for them. ``trk_in_ready`` falls on the
+                 first clock edge after the assertion, with the logic.
+                 After release each stream is discarded up to and
+                 including its first end-of-event marker. The bus
                  slave ends every access to a core register with the
                  two-cycle ERROR response while the core is in reset and
                  until the crossing is idle again.

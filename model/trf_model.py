@@ -489,6 +489,12 @@ class FittedTrack:
     pointers: list
     chi2: int
 
+    @property
+    def rank(self):
+        # A track of a disabled class was fitted with constants that may be
+        # half loaded, so it ranks below every track of an enabled class.
+        return (bool(self.out.quality & CLASS_OFF), self.chi2)
+
 
 def shared_stubs(first, second):
     common = first.out.mask & second.out.mask
@@ -512,8 +518,8 @@ class DuplicateWindow:
     def offer(self, new):
         """Decide one new track; return the tracks sent by eviction."""
         matching = [entry for entry in self.entries if self.matches(new, entry[0])]
-        worse = [entry for entry in matching if entry[1] and entry[0].chi2 > new.chi2]
-        dropped = any(entry[0].chi2 <= new.chi2 for entry in matching)
+        worse = [entry for entry in matching if entry[1] and entry[0].rank > new.rank]
+        dropped = any(entry[0].rank <= new.rank for entry in matching)
         if worse or dropped:
             self.duplicates += 1
         for entry in worse:
