@@ -1,7 +1,7 @@
 // Duplicate removal over the tracks of one event. Tokens wait in a 4-entry
 // buffer until decided. Stage 1 compares the head token with every entry of
-// the window, live or dead (shared stubs against the threshold, chi-square
-// order), and stage 2 kills the beaten live entries and shifts the new track
+// the window, live or dead (shared stubs against the threshold, rank by class
+// enable and then chi-square), and stage 2 kills the beaten live entries and shifts the new track
 // in, dead if it was beaten. Live entries leave through the send register when
 // the window overflows and at the event end, followed by the end-of-event word.
 module dup_window
@@ -129,6 +129,9 @@ module dup_window
   logic [WINDOW_DEPTH-1:0] match;
   logic [WINDOW_DEPTH-1:0] held_higher;
 
+  // A track of a disabled class ranks below every enabled one, since its
+  // constants may have been half loaded.
+
   assign candidate       = buffer_valid[0] ? head.track : incoming.track;
   assign candidate_track = buffer_valid[0] ? head.is_track : incoming.is_track;
   assign candidate_mask  = candidate.word[MASK_LSB +: LAYERS];
@@ -149,7 +152,8 @@ module dup_window
                & candidate_track
                & (dup_threshold != 3'd0)
                & (shared_count[i] >= dup_threshold);
-      held_higher[i] = window[i].chi2 > candidate.chi2;
+      held_higher[i] = {window[i].word[QUALITY_LSB + Q_CLASS_OFF], window[i].chi2}
+                     > {candidate.word[QUALITY_LSB + Q_CLASS_OFF], candidate.chi2};
     end
   end
 

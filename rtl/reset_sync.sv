@@ -1,4 +1,4 @@
-// Asynchronous assertion, release after two clock edges; scan mode takes the pin directly
+// Asynchronous assertion, release after three clock edges; scan mode takes the pin directly
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic stage3_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,6 +20,12 @@ module reset_sync (
     end
   end
 
-  assign rst_sync_n = scan_mode ? rst_n : stage2_n;
+  // The logic and the ports take their reset from a flop without a clear, so
+  // that the assertion reaches them on a clock edge and not mid-cycle.
+  always_ff @(posedge clk) begin
+    stage3_n <= stage2_n;
+  end
+
+  assign rst_sync_n = scan_mode ? rst_n : stage3_n;
 
 endmodule

@@ -93,9 +93,12 @@ module stub_buffer
   logic [33:0]             entry_data [BUFFER_DEPTH];
   logic [7:0]              entry_tag [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0] entry_lost;
-  logic [3:0]              write_index;
-  logic [3:0]              read_index;
-  logic [4:0]              occupancy;
+  localparam int INDEX_BITS = $clog2(BUFFER_DEPTH);
+  localparam int COUNT_BITS = INDEX_BITS + 1;
+
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [COUNT_BITS-1:0]   occupancy;
   logic [6:0]              arrival_count;
   logic                    arrival_lost;
   logic [6:0]              write_count [2];
@@ -121,10 +124,10 @@ module stub_buffer
   logic        write_slot;
   logic        write_lost;
 
-  assign empty = occupancy == 5'd0;
+  assign empty = occupancy == '0;
   assign head_data = entry_data[read_index];
   assign head_lost = entry_lost[read_index];
-  assign tail_tag = entry_tag[write_index - 4'd1];
+  assign tail_tag = entry_tag[write_index - 1'b1];
 
   // head of the buffer
   assign head_serves = !empty && slot_serves(seen_valid, seen_tag, head_tag);
@@ -134,7 +137,7 @@ module stub_buffer
   assign pop = head_write || stale_drop;
 
   // arriving stub
-  assign room = occupancy != 5'(BUFFER_DEPTH) || pop;
+  assign room = occupancy != COUNT_BITS'(BUFFER_DEPTH) || pop;
   assign accept = arrival_valid && arrival_count != 7'(STUBS_PER_LAYER) && room;
   assign arrival_drop = arrival_valid && !accept;
   assign arrival_serves = slot_serves(seen_valid, seen_tag, lane_event);
@@ -163,7 +166,7 @@ module stub_buffer
 
     clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (push && write_index == 4'(i)),
+      .enable     (push && write_index == INDEX_BITS'(i)),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
@@ -177,9 +180,9 @@ module stub_buffer
     assign entry_tag[i] = tag;
 
     always_ff @(posedge clk) begin
-      if (push && write_index == 4'(i)) begin
+      if (push && write_index == INDEX_BITS'(i)) begin
         entry_lost[i] <= arrival_lost;
-      end else if (tail_mark && write_index - 4'd1 == 4'(i)) begin
+      end else if (tail_mark && write_index - 1'b1 == INDEX_BITS'(i)) begin
         entry_lost[i] <= 1'b1;
       end
     end
@@ -190,8 +193,8 @@ module stub_buffer
   logic [7:0] next_head_tag;
 
   always_comb begin
-    if (pop && occupancy != 5'd1) begin
-      next_head_tag = entry_tag[read_index + 4'd1];
+    if (pop && occupancy != COUNT_BITS'(1)) begin
+      next_head_tag = entry_tag[read_index + 1'b1];
     end else if (push && (empty || pop)) begin
       next_head_tag = lane_event;
     end else begin
@@ -210,12 +213,12 @@ module stub_buffer
     end else begin
       head_tag <= next_head_tag;
       if (push) begin
-        write_index <= write_index + 4'd1;
+        write_index <= write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 4'd1;
+        read_index <= read_index + 1'b1;
       end
-      occupancy <= occupancy + 5'(push) - 5'(pop);
+      occupancy <= occupancy + COUNT_BITS'(push) - COUNT_BITS'(pop);
       stale_waiting <= head_later && !pop;
     end
   end
@@ -298,7 +301,7 @@ module stub_buffer
       hold <= 1'b0;
     end else begin
       oldest_event <= empty ? lane_event : head_tag;
-      hold <= occupancy >= 5'(BUFFER_HOLD) && head_serves;
+      hold <= occupancy >= COUNT_BITS'(BUFFER_HOLD) && head_serves;
     end
   end
 

@@ -6,8 +6,8 @@ package trf_pkg;
   // stream and store sizes
   localparam int LAYERS          = 6;
   localparam int STUBS_PER_LAYER = 120;
-  localparam int BUFFER_DEPTH    = 16;
-  localparam int BUFFER_HOLD     = 15;
+  localparam int BUFFER_DEPTH    = 32;
+  localparam int BUFFER_HOLD     = 31;
   localparam int WINDOW_DEPTH    = 8;
   localparam int OUTPUT_CREDITS  = 4;
 

@@ -104,7 +104,7 @@ reason = "the slave takes a transfer whenever htrans[1] is set, since it treats 
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizers"
+reason = "asynchronous assertion into the two-stage reset synchronizers and release through them; the logic takes the reset from a third, plain flop"
 
 [[crossing]]
 scheme = "other"
@@ -114,7 +114,7 @@ reason = "scan mode takes the reset pins past the synchronizers, and the tester 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2_n", "u_crossing.request_level", "u_crossing.armed_echo", "u_crossing.core_armed", "u_crossing.core_free", "u_crossing.core_ack"]
+from = ["u_core_reset.stage3_n", "u_crossing.request_level", "u_crossing.armed_echo", "u_crossing.core_armed", "u_crossing.core_free", "u_crossing.core_ack"]
 reason = "core reset into the fabric domain, and the four-phase request, echo, armed, free and acknowledge levels"
 
 [[crossing]]
