@@ -292,6 +292,37 @@ doc/layout.png: $(STAMPS)/layout_picture.hash
 
 layout-picture: doc/layout.png
 
+# Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, the
+# mode SDCs, and Liberty at each corner. The Liberty views are timed from an
+# SDC without the input driving cell, which would otherwise be counted into
+# every arc at the top, and each corner has a session of its own.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff
+
+handoff: $(FINAL_DIR)/trf_slice.def
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	cp $(FINAL_DIR)/trf_slice.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
+	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/trf_slice.spef
+	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(HANDOFF_DIR)/
+	grep -v '^set_driving_cell' constraints/trf_slice.func.sdc > $(HANDOFF_DIR)/work/timing_model.sdc
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/write_netlist.tcl) > $(HANDOFF_DIR)/work/netlist.log
+	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice.lef \
+	  $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lef.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/work/timing_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice_$$corner.lib \
+	    $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lib_$$corner.log || exit 1; \
+	done
+	for view in gds lef v spef func.sdc shift.sdc SS.lib TT.lib FF.lib; do \
+	  ls $(HANDOFF_DIR)/trf_slice*$$view > /dev/null || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
+
 # Whole sign-off: the layout to GDS, the sign-off command, then the
 # project's own checks. One run at a time: it needs up to 36 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
