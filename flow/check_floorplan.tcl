@@ -65,10 +65,21 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result outline [expr {$aspect >= 4.5 && $aspect <= 5.5}] [format "die %.1f x %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]
-set planned [setting CORE_UTILIZATION]
-result utilization [expr {$planned ne "" && abs($planned - 54) <= 1 && $utilization <= 75}] \
-    [format "floorplan at %s%%, placed %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $planned $utilization $cell_area $macro_area $core_area]
+# The outline frozen at RTL freeze, die and core, in um
+set frozen_die {0 0 376.127 75.225}
+set frozen_core {0 0 376.11 75.06}
+proc same_box {box values} {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] expected $values {
+        if {abs([um $value] - $expected) > 0.001} { return 0 }
+    }
+    return 1
+}
+set frozen [expr {[same_box $die $frozen_die] && [same_box $core $frozen_core]
+                  && [setting DIE_AREA] eq $frozen_die && [setting CORE_AREA] eq $frozen_core}]
+result outline [expr {$frozen && $aspect >= 4.5 && $aspect <= 5.5}] \
+    [format "die %.3f x %.3f um, %.2f to 1, frozen outline %s" [um [$die dx]] [um [$die dy]] $aspect [expr {$frozen ? "kept" : "NOT kept"}]]
+result utilization [expr {$utilization <= 75}] \
+    [format "placed %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 
 # SRAM row: order, orientation and the north edge, to within one M4 track
 proc by_master {macros master} {
