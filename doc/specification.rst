@@ -507,9 +507,12 @@ standard cells (synthesis)     9,858 um2 (62,053 cells)
 core at 54%                    28,294 um2, 376.1 x 75.1 um
 ============================== ===================================
 
-Scan flops, clock gates, hold buffers and repair then bring the placed
-utilization to about 61%. The outline follows synthesis until RTL freeze and
-never grows after it.
+Scan flops, clock gates, hold buffers and repair then brought the placed
+utilization to about 61%. The outline followed synthesis until RTL freeze
+and never grows after it. The 32-entry layer buffers that came after freeze
+(review finding R14) add about 4,100 flops, so synthesis now gives
+11,513 um2 (69,800 cells), which fills the same core to 60% and to about 68%
+once placed and repaired.
 
 SRAM row and channels
 ---------------------

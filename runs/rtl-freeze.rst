@@ -25,3 +25,27 @@ core    376.11       75.06
 
 The die's lower left corner is at the origin, with no margin between die and
 core.
+
+Changes after freeze
+====================
+
+A second review of the plan and the open reset item of sign-off (signoff-3)
+changed the RTL at ``2e27b2e``:
+
+============================== ============================================
+change                         reason
+============================== ============================================
+third reset flop, without a    the reset crossing check (1,509 clock-gate
+clear, for the logic and       enables reached by the asynchronous
+``trk_in_ready``               assertion), review finding R16
+layer buffers of 32 entries,   review finding R14: a slot released after
+dispatch hold at 31            the next event's first stub
+``CLASS_OFF`` ranks below      review finding R15
+every enabled track in the
+duplicate compare
+============================== ============================================
+
+The outline stays as frozen. Since this change the flow sets it by die and
+core area (``flow/floorplan.mk``) and the floorplan check compares the layout
+with it. Synthesis grew from 62,053 to 69,800 cells, and the frozen core is
+filled to 60% at the floorplan instead of 54%.
