@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench scenarios in tests/cases/ from the reference model."""
 
+import itertools
 import math
 import os
 import sys
@@ -15,9 +16,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import geometry  # noqa: E402
 from trf_model import (CHI2_CUT_PHI, CHI2_CUT_Z, BIN_SHIFT, CLASS_ENABLE, CONST_ADDR,  # noqa: E402
-                       CONST_WDATA_HI, CONST_WDATA_LO, DUP_THRESHOLD, N_LAYERS, Registers,
-                       TrackIn, TrackOut, fit, local_coordinates, origin_phi_address,
-                       origin_z_address, pack_marker, pack_stub, run_slice)
+                       CONST_WDATA_HI, CONST_WDATA_LO, DUP_THRESHOLD, INCOMPLETE, N_LAYERS,
+                       ClassConstants, Registers, TrackIn, TrackOut, fit,
+                       local_coordinates, origin_phi_address, origin_z_address, pack_marker,
+                       pack_stub, run_slice)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -302,12 +304,18 @@ def write_hex(path, values, digits):
 
 # Track helpers
 
-def chi2_of(plan, event, registers):
-    """Chi-square sum of a planned track, from the model's own fit."""
-    stubs = [event.stubs[layer][event.pointer(plan.handles[layer])]
+def fit_of(plan, event, registers, stubs_from=None):
+    """The model's fit of a planned track, with the stubs of another event if given."""
+    source = stubs_from or event
+    stubs = [source.stubs[layer][event.pointer(plan.handles[layer])]
              if (plan.mask >> layer) & 1 else None for layer in range(N_LAYERS)]
     x = local_coordinates(stubs, plan.mask, registers)
-    result = fit(constants(plan.cls), x, plan.mask)
+    return fit(constants(plan.cls), x, plan.mask)
+
+
+def chi2_of(plan, event, registers):
+    """Chi-square sum of a planned track, from the model's own fit."""
+    result = fit_of(plan, event, registers)
     return result.chi2_phi + result.chi2_z
 
 
@@ -432,12 +440,12 @@ def workload():
     return scenario
 
 
-# end-of-event word lead over event E+2's first stub, from the specification
-CONTRACT_LEAD = 16
+# latest acceptance of event E's end word after event E+2's first stub
+CONTRACT_LIMIT = 3
 
 
-def contract(name, lateness):
-    scenario = Scenario(name, [8, 16], 3, seed=13 + max(lateness, 0), cut_phi=64, cut_z=64)
+def contract(name, lateness, seed):
+    scenario = Scenario(name, [8, 16], 3, seed=seed, cut_phi=64, cut_z=64)
     first = 10
     for index in range(8):
         start = first + index * EVENT_PERIOD
@@ -527,6 +535,119 @@ def duplicates():
     end = scenario.emit(event, start, start)
     scenario.emit_tracks(event, plans, end + 4)
     scenario.notes.append(f"tag {event.tag:02x}: duplicate pair in track words 5 and 6")
+    return scenario
+
+
+def events_out(expected):
+    """Output words by event tag: ([track words], end word)."""
+    events = {}
+    for word in expected:
+        out = TrackOut.unpack(word)
+        tracks, _ = events.setdefault(out.tag, ([], None))
+        if out.is_end:
+            events[out.tag] = (tracks, out)
+        else:
+            tracks.append(out)
+    return events
+
+
+def check_survivors(scenario, wanted):
+    """The model sends exactly the wanted tracks, as (class, parameters), per tag."""
+    expected, _ = scenario.run_model()
+    events = events_out(expected)
+    for tag, tracks in wanted.items():
+        sent = [(out.cls, out.params) for out in events[tag][0]]
+        assert sent == tracks, f"{scenario.name}: tag {tag:02x} sends {sent}, not {tracks}"
+
+
+def chain_event(scenario, start, order, survivors):
+    """A shares layers 1 to 3 with B, and B layers 4 to 6 with C; A and C share none."""
+    registers = geometry_registers()
+    while True:
+        event = scenario.new_event()
+        helix = geometry.random_helix(scenario.rng, 1, 0.1)
+        x, good = event.add_particle(helix)
+        inner = [event.add_displaced(x, layer, 8.0) for layer in range(3)]
+        outer = [event.add_displaced(x, layer, 5.0) for layer in range(3, 6)]
+        event.finish([8] * N_LAYERS)
+        tracks = {
+            "A": TrackPlan(8, good),
+            "B": TrackPlan(8, good[:3] + outer),
+            "C": TrackPlan(8, inner + outer),
+        }
+        chi2 = {name: chi2_of(plan, event, registers) for name, plan in tracks.items()}
+        if chi2["A"] < chi2["B"] < chi2["C"]:
+            break
+        scenario.number -= 1
+    plans = [tracks[name] for name in order]
+    close_event(event, plans)
+    end = scenario.emit(event, start, start)
+    scenario.emit_tracks(event, plans, end + 4)
+    survivors[event.tag] = [(8, fit_of(tracks["A"], event, registers).params)]
+    scenario.notes.append(f"tag {event.tag:02x}: order {' '.join(order)}, chi-square "
+                          + " ".join(f"{name} {chi2[name]}" for name in "ABC"))
+
+
+def dup_chain():
+    scenario = Scenario("dup_chain", [8], 20, seed=22)
+    survivors = {}
+    start = 10
+    for order in itertools.permutations("ABC"):
+        chain_event(scenario, start, order, survivors)
+        start += 250
+    check_survivors(scenario, survivors)
+    return scenario
+
+
+# Disabled class in the duplicate compare: class 5 is loaded with zero
+# weights, so its chi-square is always 0, and left disabled
+OFF_CLASS = 5
+ON_CLASS = 6
+
+
+def without_weights(values):
+    return ClassConstants(values.A, values.a, values.B, values.b, [0] * 12)
+
+
+def rank_event(scenario, start, order, survivors):
+    """X of an enabled class, and Y and Z of the disabled one. Y shares layers
+    1 to 4 with X, and Z shares layers 1 to 3 with Y."""
+    registers = geometry_registers()
+    while True:
+        event = scenario.new_event()
+        helix = geometry.random_helix(scenario.rng, 0, 0.1)
+        x, good = event.add_particle(helix)
+        displaced = [event.add_displaced(x, layer, 6.0) for layer in range(3)]
+        other = [event.add_displaced(x, layer, -4.0) for layer in (3, 5)]
+        event.finish([8] * N_LAYERS)
+        tracks = {
+            "X": TrackPlan(ON_CLASS, displaced + good[3:]),
+            "Y": TrackPlan(OFF_CLASS, displaced + good[3:]),
+            "Z": TrackPlan(OFF_CLASS, displaced + [other[0], good[4], other[1]]),
+        }
+        chi2_x = chi2_of(tracks["X"], event, registers)
+        if chi2_x >= 20:
+            break
+        scenario.number -= 1
+    plans = [tracks[name] for name in order]
+    close_event(event, plans)
+    end = scenario.emit(event, start, start)
+    scenario.emit_tracks(event, plans, end + 4)
+    # X wins whenever it is there, and of Y and Z, both at chi-square 0, the earlier
+    best = "X" if "X" in order else order[0]
+    survivors[event.tag] = [(tracks[best].cls, fit_of(tracks[best], event, registers).params)]
+    scenario.notes.append(f"tag {event.tag:02x}: order {' '.join(order)}, X chi-square {chi2_x}")
+
+
+def class_off():
+    scenario = Scenario("class_off", [ON_CLASS], 150, seed=23)
+    scenario.config[-1:-1] = constant_writes(OFF_CLASS, without_weights(constants(OFF_CLASS)))
+    survivors = {}
+    start = 10
+    for order in (("X", "Y"), ("Y", "X"), ("Y", "Z"), ("Z", "Y"), ("Y", "X", "Z")):
+        rank_event(scenario, start, order, survivors)
+        start += 250
+    check_survivors(scenario, survivors)
     return scenario
 
 
@@ -646,6 +767,65 @@ def markers():
     return scenario
 
 
+def framing():
+    """Event 5 with two tracks, 6 with none and 7 with one, close together."""
+    scenario = Scenario("framing", [8], 5, seed=25)
+    start = 10
+    for particles in (2, 0, 1):
+        small_event(scenario, start, [8], particles, (4, 10))
+        start += 60
+    expected, _ = scenario.run_model()
+    words = [(out.tag, "end" if out.is_end else "track") for out in map(TrackOut.unpack, expected)]
+    assert words == [(5, "track"), (5, "track"), (5, "end"), (6, "end"), (7, "track"),
+                     (7, "end")], words
+    return scenario
+
+
+def lost_last():
+    """Event E loses its last flag, and every track word of E+1 comes before
+    E+1's stubs. Its pointers are below E's write counts, so a fetch from E's
+    slot would give valid stubs and another fit."""
+    scenario = Scenario("lost_last", [8], 170, seed=27)
+    registers = geometry_registers()
+    start = 10
+    small_event(scenario, start, [8], 3, (6, 12))
+    start += 200
+
+    lost = scenario.new_event()
+    lost_plans = standard_event(scenario, lost, [8], 4, duplicates=1)
+    lost.finish([24] * N_LAYERS)
+    following = scenario.new_event()
+    following_plans = standard_event(scenario, following, [8], 4, duplicates=1)
+    following.finish([16] * N_LAYERS)
+    close_event(following, following_plans)
+
+    # E's markers come late, so that all of E's tracks are dispatched after
+    # E+1's first word has closed E
+    scenario.put(0, start, lost.lane_words(0))
+    scenario.put(1, start, lost.lane_words(1))
+    scenario.put(0, start + 150, [scenario.marker(lost)])
+    scenario.put(1, start + 150, [scenario.marker(lost)])
+    scenario.emit_tracks(lost, lost_plans, start + 4)
+    scenario.emit_tracks(following, following_plans, start + 60)
+    scenario.emit(following, start + 250, start + 250)
+    scenario.notes.append(f"tag {lost.tag:02x}: last flag lost; tag {following.tag:02x}: "
+                          "track words before its stubs")
+    start += 500
+    small_event(scenario, start, [8], 3, (6, 12))
+
+    for plan in following_plans:
+        own = fit_of(plan, following, registers).params
+        assert own != fit_of(plan, following, registers, stubs_from=lost).params
+    expected, block = scenario.run_model()
+    events = events_out(expected)
+    assert events[lost.tag][1].quality == INCOMPLETE
+    assert all(out.quality & INCOMPLETE for out in events[lost.tag][0])
+    assert events[following.tag][0] and not any(out.quality & INCOMPLETE
+                                                 for out in events[following.tag][0])
+    assert block.counters()["MARKER_ERRORS_T"] == 1
+    return scenario
+
+
 def pointers():
     scenario = Scenario("pointers", [8, 9], 200, seed=41)
     rng = scenario.rng
@@ -737,11 +917,23 @@ def reload():
     return scenario, expected2
 
 
-def reset_traffic(name, seed):
+def reset_traffic(name, seed, track_spacing=None):
+    """Six small events. With a spacing, each event's track words are offered
+    from its fifth stub cycle on, one every track_spacing cycles, so that the
+    track input is busy while the stubs arrive."""
     scenario = Scenario(name, [8, 16], 60, seed=seed, cut_phi=64, cut_z=64)
     start = 10
     for _ in range(6):
-        small_event(scenario, start, [8, 16], 5, (10, 30), duplicates=1, fakes=1)
+        if track_spacing is None:
+            small_event(scenario, start, [8, 16], 5, (10, 30), duplicates=1, fakes=1)
+        else:
+            event = scenario.new_event()
+            plans = standard_event(scenario, event, [8, 16], 5, duplicates=1, fakes=1)
+            event.finish([int(scenario.rng.integers(10, 30)) for _ in range(N_LAYERS)])
+            scenario.emit(event, start, start)
+            close_event(event, plans)
+            for index, plan in enumerate(plans):
+                scenario.offer(start + 4 + track_spacing * index, plan.word(event))
         start += EVENT_PERIOD
     return scenario
 
@@ -784,10 +976,13 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     summary = []
 
-    scenarios = [workload(), duplicates(), markers(), pointers()]
+    scenarios = [workload(), duplicates(), dup_chain(), class_off(), markers(), lost_last(),
+                 framing(), pointers()]
     reload_scenario, expected2 = reload()
-    scenarios += [contract("contract", -CONTRACT_LEAD), contract("contract_late", 20),
-                  reset_traffic("core_reset", 71), reset_traffic("fab_reset", 72), registers(),
+    scenarios += [contract("contract", CONTRACT_LIMIT, 13),
+                  contract("contract_late", CONTRACT_LIMIT + 20, 33),
+                  reset_traffic("core_reset", 71, track_spacing=3), reset_traffic("fab_reset", 72),
+                  registers(),
                   random_case("random_1", 81, [9, 16], 2, 48, 0x10),
                   random_case("random_2", 82, [8, 23], 4, 0xFFFFF, 0x01)]
 
@@ -807,6 +1002,10 @@ def main():
     target = next(index for index, word in enumerate(words) if not TrackOut.unpack(word).is_end)
     words[target] ^= 1 << 80
     write_hex(os.path.join(CASES, "corrupted_expected.hex"), words, 24)
+
+    # the testbench's own variants of the workload and duplicates
+    import bench_cases
+    bench_cases.main()
 
     build = os.path.join(ROOT, "build", "model")
     os.makedirs(build, exist_ok=True)

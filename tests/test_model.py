@@ -1,5 +1,6 @@
 """Self-check of the reference model (pytest, or python3 tests/test_model.py)."""
 
+import itertools
 import os
 import sys
 
@@ -149,6 +150,39 @@ def test_r11_six_orders():
     assert survivors(["N", "H2", "H1"]) == (["H2"], 2)
 
 
+def test_chain_six_orders():
+    # A matches B and B matches C, A and C apart: B falls to A and C to B in every order
+    tracks = {"A": fitted(1, [1, 1, 1, 2, 2, 2], 1),
+              "B": fitted(2, [1, 1, 1, 3, 3, 3], 2),
+              "C": fitted(3, [4, 4, 4, 3, 3, 3], 3)}
+    for order in itertools.permutations("ABC"):
+        window = DuplicateWindow(3)
+        sent = []
+        for name in order:
+            sent += window.offer(tracks[name])
+        sent += window.flush()
+        assert sent == [tracks["A"]], order
+
+
+def test_disabled_class_ranks_last():
+    enabled = fitted(1, [1, 2, 3, 4, 5, 6], 40)
+    disabled = fitted(2, [1, 2, 3, 4, 0, 0], 0)
+    disabled.out.quality = model.CLASS_OFF
+    for order in ([enabled, disabled], [disabled, enabled]):
+        window = DuplicateWindow(3)
+        for track in order:
+            window.offer(track)
+        assert window.flush() == [enabled]
+
+    # between two disabled tracks the chi-square decides, and a tie keeps the earlier
+    other = fitted(3, [1, 2, 3, 0, 0, 0], 0)
+    other.out.quality = model.CLASS_OFF
+    window = DuplicateWindow(3)
+    window.offer(other)
+    window.offer(disabled)
+    assert window.flush() == [other]
+
+
 def test_threshold_and_ties():
     assert survivors(["H1", "H2", "N"], threshold=0) == (["H1", "H2", "N"], 0)
     assert survivors(["H1", "H2", "N"], threshold=4) == (["H1", "H2", "N"], 0)
@@ -258,8 +292,9 @@ def mismatches(expected, actual):
     return lines
 
 
-SCENARIOS = ["workload", "duplicates", "markers", "pointers", "reload", "contract",
-             "contract_late", "core_reset", "fab_reset", "registers", "random_1", "random_2"]
+SCENARIOS = ["workload", "duplicates", "dup_chain", "class_off", "markers", "lost_last", "framing",
+             "pointers", "reload", "contract", "contract_late", "core_reset", "fab_reset",
+             "registers", "random_1", "random_2"]
 
 
 def test_scenario_files_match_model():
