@@ -67,16 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=duplicates",
-      "+test=markers",
+      "+test=dup_chain,class_off",
+      "+test=framing",
+      "+test=markers,lost_last",
       "+test=pointers",
       "+test=reload",
-      "+test=contract",
-      "+test=contract_late",
+      "+test=contract,contract_late",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random_1,random_2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking testbench of trf_slice, one scenario per run (+test=NAME)
+// Self-checking testbench of trf_slice, scenarios chosen by +test=NAME[,NAME]
 module trf_slice_tb;
   import trf_tb_pkg::*;
 
@@ -22,20 +22,36 @@ module trf_slice_tb;
   localparam real INTERVAL_LIMIT   = 9.0;
   localparam int  PAIR_RELEASE_CYCLES = 40;
   localparam int  CORE_RESET_CYCLES = 20;
+  localparam real CORE_RESET_PHASE = 0.3;
+  localparam int  CONTRACT_LIMIT = 3;
+  localparam int  CONTRACT_LATE_EXTRA = 20;
+  localparam int  BUFFER_DEPTH = 32;
 
   // clocks
-  real  core_period_ns = 1.188;
-  logic clk_core = 1'b0;
-  logic clk_fab  = 1'b0;
+  real     core_period_ns = 1.188;
+  logic    clk_core = 1'b0;
+  logic    clk_fab  = 1'b0;
+  realtime core_edge_time = -1.0;
+  realtime fab_edge_time  = -1.0;
 
+  // The edge time is set before the clock rises, so that every process the
+  // edge wakes already sees it
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!clk_core) core_edge_time = $realtime;
+      clk_core = ~clk_core;
+    end
   end
 
   initial begin
     #(FAB_PHASE_NS);
-    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
+    forever begin
+      #(FAB_PERIOD_NS / 2.0);
+      if (!clk_fab) fab_edge_time = $realtime;
+      clk_fab = ~clk_fab;
+    end
   end
 
   // block ports
@@ -70,6 +86,15 @@ module trf_slice_tb;
 
   // one slave on the bus
   assign ahb_hready = ahb_hreadyout;
+
+  // The time is kept with the pin, so that a check on the same edge can't
+  // see one without the other
+  realtime core_reset_time = 0.0;
+
+  task automatic assert_core_reset();
+    core_reset_time = $realtime;
+    rst_core_n = 1'b0;
+  endtask
 
   trf_slice dut (
     .clk_core     (clk_core),
@@ -170,6 +195,8 @@ module trf_slice_tb;
   endfunction
 
   task automatic load_case(string name);
+    int failures_before;
+    failures_before = failures;
     case_dir = {"tests/cases/", name, "/"};
     foreach (case_counts[index]) case_counts[index] = 32'hFFFF_FFFF;
     foreach (model_counters[index]) model_counters[index] = 32'hFFFF_FFFF;
@@ -180,7 +207,7 @@ module trf_slice_tb;
     config_count   = checked_count(3, MAX_WRITES, "config.hex");
     reload_count   = checked_count(4, MAX_WRITES, "reload.hex");
     register_count = checked_count(5, MAX_WRITES, "config_regs.hex");
-    if (failures != 0) finish_run();
+    if (failures != failures_before) finish_run();
 
     if (stub_count > 0)     $readmemh({case_dir, "stub.hex"}, stub_lines);
     if (track_count > 0)    $readmemh({case_dir, "tracks.hex"}, track_lines);
@@ -353,7 +380,7 @@ module trf_slice_tb;
   // Stream drivers and output control, in one process so that they share the
   // cycle count without races
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM} ready_mode_e;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE} ready_mode_e;
 
   logic        traffic_on = 1'b0;
   logic        traffic_hold = 1'b0;
@@ -375,12 +402,14 @@ module trf_slice_tb;
   int          last_accept_cycle = 0;
   int          latency_word = -1;
   realtime     latency_accept_time = 0;
-  int          contract_worst = -1000000;
+  int          contract_offset_min = 0;
+  int          contract_offset_max = 0;
+  int          contract_words = 0;
   int          reset_trigger_cycle = -1;
   bit          reset_trigger_seen = 1'b0;
 
   // cycle of event E+2's first stub, for the last word of each event E
-  int          contract_late_limit [MAX_TRACK_WORDS];
+  int          contract_first_stub [MAX_TRACK_WORDS];
 
   // expected counters of the hand-made streams in the registers run
   int          counter_expected [COUNTERS];
@@ -437,6 +466,8 @@ module trf_slice_tb;
     if (ready_low_left > 0) begin
       ready_low_left = ready_low_left - 1;
       trk_out_ready <= 1'b0;
+    end else if (ready_mode == READY_TOGGLE) begin
+      trk_out_ready <= !trk_out_ready;
     end else if (ready_mode == READY_RANDOM) begin
       ready_state = xorshift(ready_state);
       if (ready_state[15:8] == 8'h00) begin
@@ -465,9 +496,16 @@ module trf_slice_tb;
       note($sformatf("second word of the duplicate pair taken, output released in %0d cycles",
                      PAIR_RELEASE_CYCLES));
     end
-    if (track_last(word) && contract_late_limit[index] >= 0 &&
-        cycle - contract_late_limit[index] > contract_worst)
-      contract_worst = cycle - contract_late_limit[index];
+    if (track_last(word) && contract_first_stub[index] >= 0)
+      contract_taken(word, cycle - contract_first_stub[index]);
+  endfunction
+
+  function automatic void contract_taken(logic [63:0] word, int offset);
+    note($sformatf("end word of event %0d taken %0d cycles after event %0d's first stub",
+                   track_tag(word), offset, 8'(track_tag(word) + 8'd2)));
+    if (contract_words == 0 || offset < contract_offset_min) contract_offset_min = offset;
+    if (contract_words == 0 || offset > contract_offset_max) contract_offset_max = offset;
+    contract_words++;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -489,6 +527,7 @@ module trf_slice_tb;
   realtime       flush_word_time = -1000.0;
   bit            stub_lost_seen = 1'b0;
   int            framing_tracks = 0;
+  int            output_stalls = 0;
   logic [31:0]   reload_classes = '0;
   bit            reload_new_seen [32];
   bit            reload_last_new [32];
@@ -507,6 +546,7 @@ module trf_slice_tb;
     end
     held_valid = trk_out_valid && !trk_out_ready;
     held_word  = trk_out_data;
+    if (checks_on && rst_core_n && held_valid) output_stalls++;
     core_reset_before = rst_core_n;
 
     if (trk_out_valid && !first_valid_seen && latency_accept_time > 0) begin
@@ -632,11 +672,20 @@ module trf_slice_tb;
   // ---------------------------------------------------------------------------
   // Protocol checks
 
+  // trk_in_ready falls on the first clk_core edge after rst_core_n falls, with
+  // the logic. A word taken on that edge is lost, and none is taken after it.
+  // An edge at the very time of the assertion is not after it.
+  int core_reset_edges = 0;
+
   always @(posedge clk_core) begin
-    if (checks_on && !rst_core_n && trk_in_ready)
-      fail("trk_in_ready high while rst_core_n is low");
-    if (checks_on && !rst_core_n && trk_in_valid && trk_in_ready)
-      fail("track word accepted while rst_core_n is low");
+    if (rst_core_n) begin
+      core_reset_edges = 0;
+    end else if ($realtime > core_reset_time) begin
+      if (checks_on && core_reset_edges > 0 && trk_in_ready)
+        fail($sformatf("trk_in_ready high at clk_core edge %0d after rst_core_n fell; it falls at the first",
+                       core_reset_edges + 1));
+      core_reset_edges++;
+    end
     if (checks_on && rst_core_n) begin
       if ($isunknown({trk_in_ready, trk_out_valid}))
         fail($sformatf("unknown control output: trk_in_ready %b trk_out_valid %b",
@@ -646,14 +695,89 @@ module trf_slice_tb;
     end
   end
 
-  always @(negedge rst_core_n) begin
-    #0.001;
-    if (checks_on && trk_in_ready !== 1'b0) fail("trk_in_ready did not fall as rst_core_n was asserted");
-  end
-
   always @(posedge clk_fab)
     if (checks_on && rst_fab_n && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail($sformatf("unknown bus response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+
+  // Outputs change only at a rising edge of their clock, in reset too. What
+  // happens before a clock's first edge is the start-up value.
+  logic        seen_in_ready;
+  logic        seen_out_valid;
+  logic [95:0] seen_out_data;
+  logic        seen_hreadyout;
+  logic [31:0] seen_hrdata;
+  logic        seen_hresp;
+
+  function automatic string changed_ports(bit [2:0] changed, string first, string second, string third);
+    string text;
+    text = "";
+    if (changed[2]) text = {text, " ", first};
+    if (changed[1]) text = {text, " ", second};
+    if (changed[0]) text = {text, " ", third};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  always @(trk_in_ready or trk_out_valid or trk_out_data) begin
+    if (core_edge_time >= 0.0 && $realtime != core_edge_time)
+      fail($sformatf("%s changed %0.3f ns after the last clk_core edge, not on an edge",
+                     changed_ports({trk_in_ready !== seen_in_ready, trk_out_valid !== seen_out_valid,
+                                    trk_out_data !== seen_out_data},
+                                   "trk_in_ready", "trk_out_valid", "trk_out_data"),
+                     $realtime - core_edge_time));
+    seen_in_ready  = trk_in_ready;
+    seen_out_valid = trk_out_valid;
+    seen_out_data  = trk_out_data;
+  end
+
+  always @(ahb_hreadyout or ahb_hrdata or ahb_hresp) begin
+    if (fab_edge_time >= 0.0 && $realtime != fab_edge_time)
+      fail($sformatf("%s changed %0.3f ns after the last clk_fab edge, not on an edge",
+                     changed_ports({ahb_hreadyout !== seen_hreadyout, ahb_hrdata !== seen_hrdata,
+                                    ahb_hresp !== seen_hresp},
+                                   "ahb_hreadyout", "ahb_hrdata", "ahb_hresp"),
+                     $realtime - fab_edge_time));
+    seen_hreadyout = ahb_hreadyout;
+    seen_hrdata    = ahb_hrdata;
+    seen_hresp     = ahb_hresp;
+  end
+
+  // Event framing of the output words, in every run. The track words of an
+  // event come before its end word, the end words count up by one, and an
+  // empty mask marks an end word with no fit result. A core reset loses the
+  // events in flight, so the count starts again after it.
+  bit         frame_known = 1'b0;
+  logic [7:0] frame_tag;
+  int         frame_words = 0;
+
+  always @(posedge clk_core) begin : framing_monitor
+    if (!rst_core_n)
+      frame_known = 1'b0;
+    else if (checks_on && trk_out_valid && trk_out_ready)
+      check_frame(trk_out_data);
+  end
+
+  function automatic void check_frame(logic [95:0] word);
+    frame_words++;
+    if ($isunknown(out_tag(word))) begin
+      fail($sformatf("framing: output word %h has no valid tag", word));
+      return;
+    end
+    if (out_mask(word) != '0) begin
+      if (frame_known && out_tag(word) != frame_tag)
+        fail($sformatf("framing: track word of event %0d while event %0d is open: %s",
+                       out_tag(word), frame_tag, describe_output(word)));
+      frame_tag = out_tag(word);
+      frame_known = 1'b1;
+    end else begin
+      if (word[95:24] != '0 || out_class(word) != '0 || out_quality(word) & ~(5'b1 << Q_INCOMPLETE))
+        fail($sformatf("framing: word %h has an empty mask and a fit result, a track with an empty mask",
+                       word));
+      if (frame_known && out_tag(word) != frame_tag)
+        fail($sformatf("framing: end word of event %0d while event %0d is open", out_tag(word), frame_tag));
+      frame_tag = out_tag(word) + 8'd1;
+      frame_known = 1'b1;
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Watchdog
@@ -685,7 +809,7 @@ module trf_slice_tb;
 
   task automatic power_on_reset();
     #0.5;
-    rst_core_n = 1'b0;
+    assert_core_reset();
     rst_fab_n  = 1'b0;
     wait_core(20);
     #(core_period_ns / 4.0);
@@ -788,9 +912,9 @@ module trf_slice_tb;
   // Runs that compare every output word: duplicates, markers, pointers,
   // contract, random
 
-  task automatic run_exact(string name);
+  task automatic run_exact(string name, bit load_constants = 1'b1);
     load_case(name);
-    configure(1'b1);
+    configure(load_constants);
     start_traffic();
     wait_traffic_done();
     check_counters(1'b0);
@@ -892,8 +1016,10 @@ module trf_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // contract and contract_late: the end word of event E offered at event
-  // E+2's first stub, and 20 cycles after it
+  // contract and contract_late: the end word of event E taken at the latest
+  // cycle that the contract allows after event E+2's first stub, and 20
+  // cycles past it. Each acceptance is measured, since a queue read cycle
+  // could delay it.
 
   task automatic mark_contract_words();
     int first_stub [MAX_EVENTS];
@@ -920,11 +1046,11 @@ module trf_slice_tb;
 
     // event 0 is the synchronizing one and has no stubs
     event_index = 0;
-    foreach (contract_late_limit[index]) contract_late_limit[index] = -1;
+    foreach (contract_first_stub[index]) contract_first_stub[index] = -1;
     for (int index = 1; index < track_count; index++)
       if (track_last(track_lines[index][63:0])) begin
         if (event_index + 2 < events)
-          contract_late_limit[index] = first_stub[event_index + 2];
+          contract_first_stub[index] = first_stub[event_index + 2];
         event_index++;
       end
   endtask
@@ -932,6 +1058,7 @@ module trf_slice_tb;
   task automatic run_contract(bit late);
     logic [31:0] dropped_a;
     logic [31:0] dropped_b;
+    int          offset;
 
     load_case(late ? "contract_late" : "contract");
     mark_contract_words();
@@ -939,12 +1066,17 @@ module trf_slice_tb;
     configure(1'b1);
     start_traffic();
     wait_traffic_done();
-    note($sformatf("latest end word taken %0d cycles after event E+2's first stub", contract_worst));
+
+    offset = late ? CONTRACT_LIMIT + CONTRACT_LATE_EXTRA : CONTRACT_LIMIT;
+    note($sformatf("%0d end words taken %0d to %0d cycles after event E+2's first stub, contract limit %0d",
+                   contract_words, contract_offset_min, contract_offset_max, CONTRACT_LIMIT));
+    if (contract_words == 0)
+      fail("contract: no end word with an event E+2 after it was taken");
+    else if (contract_offset_min != offset || contract_offset_max != offset)
+      fail($sformatf("end words taken %0d to %0d cycles after event E+2's first stub, the scenario needs exactly %0d",
+                     contract_offset_min, contract_offset_max, offset));
 
     if (!late) begin
-      if (contract_worst > 0)
-        fail($sformatf("an end word was taken %0d cycles after event E+2's first stub, past the contract",
-                       contract_worst));
       check_counters(1'b0);
     end else begin
       bus_read(REG_STUBS_DROPPED_A, dropped_a);
@@ -968,6 +1100,7 @@ module trf_slice_tb;
     logic [31:0] status;
     bus_result_e result;
     bus_result_e flight_result;
+    int          tries;
 
     load_case("core_reset");
     choose_reset_point(cut_event, cut_tag);
@@ -978,7 +1111,8 @@ module trf_slice_tb;
     if (track_next >= track_count || track_tag(track_lines[track_next][63:0]) != cut_tag)
       fail($sformatf("core_reset: the track stream is not at the start of event %0d at the reset", cut_tag));
 
-    // a read of a core register in flight as the reset is asserted
+    // A read of a core register is in flight, and a track word is offered
+    // with trk_in_ready high, as the reset is asserted between two edges
     bus_address_taken = 1'b0;
     fork
       begin
@@ -987,10 +1121,17 @@ module trf_slice_tb;
       end
       begin
         wait (bus_address_taken);
-        @(posedge clk_core);
-        #(core_period_ns / 4.0);
-        rst_core_n = 1'b0;
-        note($sformatf("rst_core_n asserted in event %0d at traffic cycle %0d", cut_tag, traffic_cycle));
+        tries = 0;
+        do begin
+          @(posedge clk_core);
+          #(CORE_RESET_PHASE * core_period_ns);
+          tries++;
+        end while (!(trk_in_valid && trk_in_ready) && tries < 16);
+        if (!(trk_in_valid && trk_in_ready))
+          fail("core_reset: no track word offered with trk_in_ready high at the reset point");
+        assert_core_reset();
+        note($sformatf("rst_core_n asserted in event %0d at traffic cycle %0d, %0.1f of a period after a clk_core edge, with a track word offered",
+                       cut_tag, traffic_cycle, CORE_RESET_PHASE));
       end
     join
     if (flight_result != BUS_ERROR)
@@ -1062,18 +1203,21 @@ module trf_slice_tb;
     note($sformatf("%0d output words of events before tag %0d were not compared", skipped_words, resume_tag));
     print_counters();
 
-    pulse_core_reset();
+    pulse_core_reset(1'b0);
     run_slot_events();
   endtask
 
-  // Core reset between runs of traffic, held until core registers answer again
-  task automatic pulse_core_reset();
+  // Core reset between runs of traffic, held until core registers answer
+  // again. The reset that separates the scenarios of one run is asserted on a
+  // clock edge, so that it tests nothing of its own; core_reset asserts it
+  // between edges.
+  task automatic pulse_core_reset(bit on_edge);
     logic [31:0] data;
     bus_result_e result;
 
     @(posedge clk_core);
-    #(core_period_ns / 4.0);
-    rst_core_n = 1'b0;
+    if (!on_edge) #(core_period_ns / 4.0);
+    assert_core_reset();
     wait_core(CORE_RESET_CYCLES);
     @(posedge clk_core);
     #(core_period_ns / 4.0);
@@ -1093,10 +1237,10 @@ module trf_slice_tb;
   //   13. Lane B synchronizes at tag 9, two events behind, and the slot of its
   //   event 10 serves the later event 12, so its three stubs of 10 (one per
   //   layer) are dropped. Event 12 is then sent.
-  // * The end word of event 13 is held back while 17 stubs of event 15 reach
-  //   every layer. Slot 1 still serves 13, so 16 stubs wait in each layer
-  //   buffer and the 17th is dropped. After the release the 16 are written,
-  //   and a track of 15 pointing at index 16 on every layer is dropped empty.
+  // * The end word of event 13 is held back while 33 stubs of event 15 reach
+  //   every layer. Slot 1 still serves 13, so 32 stubs wait in each layer
+  //   buffer and the 33rd is dropped. After the release the 32 are written,
+  //   and a track of 15 pointing at index 32 on every layer is dropped empty.
   task automatic run_slot_events();
     logic [39:0] stub;
 
@@ -1120,7 +1264,7 @@ module trf_slice_tb;
     repeat (10) add_stub_line(1'b0, '0, 1'b0, '0);
     add_stub_line(1'b1, {2'd3, 8'd13, 30'h0}, 1'b1, {2'd3, 8'd13, 30'h0});
     add_stub_line(1'b1, {2'd3, 8'd14, 30'h0}, 1'b1, {2'd3, 8'd14, 30'h0});
-    for (int index = 0; index < 17; index++)
+    for (int index = 0; index < BUFFER_DEPTH + 1; index++)
       for (int code = 0; code < 3; code++) begin
         stub = {2'(code), 4'h0, 17'(index), 17'(code)};
         add_stub_line(1'b1, stub, 1'b1, stub);
@@ -1128,7 +1272,7 @@ module trf_slice_tb;
     add_stub_line(1'b1, {2'd3, 8'd15, 30'h0}, 1'b1, {2'd3, 8'd15, 30'h0});
     add_track(stub_count + 8, {2'b00, 1'b1, 8'd13, 5'd0, 6'd0, 42'd0});
     add_track(stub_count + 8, {2'b00, 1'b1, 8'd14, 5'd0, 6'd0, 42'd0});
-    add_track(stub_count + 8, {2'b00, 1'b1, 8'd15, 5'd0, 6'h3F, {6{7'd16}}});
+    add_track(stub_count + 8, {2'b00, 1'b1, 8'd15, 5'd0, 6'h3F, {6{7'(BUFFER_DEPTH)}}});
     repeat (50) add_stub_line(1'b0, '0, 1'b0, '0);
 
     expected_count = 0;
@@ -1522,21 +1666,78 @@ module trf_slice_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Run selection
+  // framing: events 5, 6 and 7 with two, no and one track, first with the
+  // output always ready, then with trk_out_ready toggling every cycle. The
+  // constant SRAMs keep their contents through the core reset between the
+  // two, so the second pass writes the registers alone.
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    foreach (contract_late_limit[index]) contract_late_limit[index] = -1;
-    note($sformatf("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns",
-                   test_name, seed, core_period_ns, FAB_PERIOD_NS));
+  task automatic run_framing();
+    run_exact("framing");
+    restart_scenario();
+    ready_mode = READY_TOGGLE;
+    run_exact("framing", 1'b0);
+    note($sformatf("toggling trk_out_ready held a valid word for %0d cycles", output_stalls));
+    if (output_stalls == 0) fail("framing: trk_out_ready never held a valid word back");
+  endtask
 
-    power_on_reset();
+  // ---------------------------------------------------------------------------
+  // Run selection. +test takes one scenario or a comma-separated list, run
+  // one after the other with a core reset between them.
 
-    case (test_name)
+  string scenario_names [$];
+
+  function automatic void split_names(string list);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (index > first) scenario_names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  // Core reset, and the bench state that the scenario before leaves behind
+  task automatic restart_scenario();
+    traffic_on = 1'b0;
+    pulse_core_reset(1'b1);
+    traffic_hold = 1'b0;
+    traffic_cycle = 0;
+    track_next = 0;
+    expected_index = 0;
+    received_count = 0;
+    skipped_words = 0;
+    compare_mode = COMPARE_EXACT;
+    skip_early_events = 1'b0;
+    ready_mode = READY_ALWAYS;
+    ready_low_left = 0;
+    output_stalls = 0;
+    stub_lost_seen = 1'b0;
+    flush_watch = 1'b0;
+    flush_seen = 1'b0;
+    flush_hold_started = 1'b0;
+    ready_release_word = -1;
+    latency_word = -1;
+    reset_trigger_cycle = -1;
+    reset_trigger_seen = 1'b0;
+    foreach (contract_first_stub[index]) contract_first_stub[index] = -1;
+    contract_words = 0;
+  endtask
+
+  task automatic run_random(int random_seed);
+    ready_mode = READY_RANDOM;
+    ready_state = 32'h9E37_79B9 ^ 32'(random_seed * 7919);
+    run_exact($sformatf("random_%0d", random_seed));
+  endtask
+
+  task automatic run_scenario(string name);
+    case (name)
       "workload":      run_workload();
       "duplicates":    run_duplicates();
+      "dup_chain":     run_exact("dup_chain");
+      "class_off":     run_exact("class_off");
       "markers":       run_exact("markers");
+      "lost_last":     run_exact("lost_last");
+      "framing":       run_framing();
       "pointers":      run_exact("pointers");
       "reload":        run_reload();
       "contract":      run_contract(1'b0);
@@ -1544,13 +1745,35 @@ module trf_slice_tb;
       "core_reset":    run_core_reset();
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
-      "random": begin
-        ready_mode = READY_RANDOM;
-        ready_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
-        run_exact($sformatf("random_%0d", seed));
-      end
-      default: fail($sformatf("unknown test %s", test_name));
+      "random":        run_random(seed);
+      "random_1":      run_random(1);
+      "random_2":      run_random(2);
+      default:         fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int failures_before;
+    int frames_before;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    foreach (contract_first_stub[index]) contract_first_stub[index] = -1;
+    note($sformatf("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns",
+                   test_name, seed, core_period_ns, FAB_PERIOD_NS));
+    split_names(test_name);
+    if (scenario_names.size() == 0) fail($sformatf("+test=%s names no scenario", test_name));
+
+    power_on_reset();
+
+    foreach (scenario_names[index]) begin
+      if (index > 0) restart_scenario();
+      failures_before = failures;
+      frames_before = frame_words;
+      run_scenario(scenario_names[index]);
+      note($sformatf("scenario %s done: %0d failed checks, %0d output words through the framing monitor",
+                     scenario_names[index], failures - failures_before, frame_words - frames_before));
+    end
 
     finish_run();
   end
