@@ -45,11 +45,13 @@ scan_out            out   16            scan chain outputs
 =================== ===== ===== ======= ===========================================
 
 Every output comes from a flop, ``trk_in_ready`` through one gate with the
-registered reset, and no input reaches an output through logic. The resets
-of those flops are synchronous, so the outputs are defined from the first
-clock edge with the reset asserted, and the neighbours must ignore
-``trk_out_valid`` and the bus outputs while the reset of their domain is
-asserted.
+registered reset, and no input reaches an output through logic. A reset pin
+that falls between clock edges reaches the outputs on edges of their own
+clock only. ``trk_in_ready`` is low from the first edge after the pin falls.
+From the second edge on, ``trk_out_valid`` is low, and ``ahb_hreadyout`` is
+high with ``ahb_hresp`` at OKAY, as AHB-Lite asks of a slave in reset, until
+the reset is released. Before the second edge the neighbours must ignore
+``trk_out_valid`` and the bus outputs.
 
 Stub word
 =========

@@ -39,9 +39,10 @@ reset is asserted asynchronously into a two-stage reset synchronizer and
 released through it. The synchronizer's output is registered once more in a
 flop without a clear, and that flop gives the synchronous reset of every
 other flop in the domain and, in the core, the gate of ``trk_in_ready``. So
-the logic enters reset and ``trk_in_ready`` falls on the same clock edge,
-the first one after the pin falls, and no asynchronous edge reaches a port
-or a clock-gate enable. Release follows three clock edges after the pin
+the synchronous resets are asserted and ``trk_in_ready`` falls on the same
+clock edge, the first one after the pin falls, the registers take their
+reset values on the next edge, and no asynchronous edge reaches a port or a
+clock-gate enable. Release follows three clock edges after the pin
 rises. A metastable sample in that flop resolves within a cycle, as in a
 synchronizer's second stage, and the reset is held for many cycles. Every
 flop except the four synchronizer flops has a scan twin. The modes are ``func`` and ``shift``. In ``shift`` both clock ports run
