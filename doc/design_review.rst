@@ -24,9 +24,10 @@ requirement was eased. The last column names the testbench run
        361 + 42 = 403 cycles per 378-cycle event, the buffer sits at its
        threshold, a fetch waits after dispatch while the fit can't stall,
        and the lanes multiply stale coordinates.
-     - Six layer buffers of 16 entries. The fetch read always wins, dispatch
-       holds while a draining buffer holds 15 or more entries, and a buffer
-       blocked by an unreleased slot never holds dispatch.
+     - Six layer buffers of 16 entries (32 since R14). The fetch read
+       always wins, dispatch holds while a draining buffer is one entry
+       short of full, and a buffer blocked by an unreleased slot never holds
+       dispatch.
      - ``workload`` and ``contract`` (full events, a 120-stub burst on one
        layer, 42 tracks per event, exact output compare)
    * - R2
@@ -90,8 +91,8 @@ requirement was eased. The last column names the testbench run
      - Writes of a new event wait in the layer buffers until the slot is
        released. The specification derives, and the integration notes state,
        the latest arrival of E's end-of-event word relative to E+2's first
-       stub: 16 cycles ahead of it, because a layer buffer that starts a
-       120-stub burst with any backlog can't catch up.
+       stub. With 16-entry buffers that was 16 cycles ahead of it, and with
+       32 entries (R14) it is 3 cycles after it.
      - ``contract`` (at the limit, exact compare) and ``contract_late``
        (20 cycles past it, stubs dropped and flagged, no hang)
    * - R8
@@ -137,3 +138,82 @@ per class), the credits, the event-end flush at II = 9, the SRAM areas, the
 outline estimate (about 339 x 68 um), the pin counts per edge, the port and
 bus budgets and the Vt plan (RVT flops give about 21% of cells before any
 swap).
+
+Second review
+=============
+
+A second review worked six more cases through the plan and the
+requirements. Each held for the plan as written. Three of them (R12, R13 and
+R17) had already been settled in the specification before the RTL was
+written, and a directed run now shows each. The other three changed the RTL
+after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12
+     - serious
+     - A (chi-square 1), B (2) and C (3), where A matches B and B matches C
+       but A and C don't match. In the order A, B, C the plan drops B on
+       arrival, so C meets only A and both A and C are sent. In the order A,
+       C, B only A is sent.
+     - Dropped and removed tracks stay in the window as dead entries that
+       later tracks are compared with (the fix of R11), so C is dropped
+       against B in every order.
+     - ``dup_chain`` (all six orders)
+   * - R13
+     - serious
+     - The plan's output word has no event tag and no end-of-event word, so
+       with event 5 of two tracks, event 6 of none and event 7 of one, the
+       regionizer can't tell which event the third track belongs to.
+     - Every output word carries its event's tag, and every event, with or
+       without tracks, ends with one end-of-event word.
+     - ``framing``, and the bench's framing monitor in every run
+   * - R14
+     - serious
+     - With full events back to back and E+2 starting with 120 layer-1
+       stubs, a slot released 8 cycles after E+2's first stub leaves 8
+       entries waiting, the reads of E+1 add one every 9 cycles, and the
+       16-entry buffer fills at about cycle 70. Dispatch holds and the
+       lateness grows each event until stubs are dropped.
+     - Layer buffers of 32 entries with the dispatch hold at 31, and a
+       contract that releases E's slot at most 16 cycles after E+2's first
+       stub (E's end-of-event word accepted at most 3 cycles after it).
+     - ``contract`` (at the limit, exact compare) and ``contract_late``
+   * - R15
+     - serious
+     - Class 5 is disabled for a reload and its weights read as zero. A
+       class-5 track Y with chi-square 0 matches a valid class-6 track X
+       (chi-square 20), and the chi-square compare removes X.
+     - The duplicate compare ranks a track with ``CLASS_OFF`` below every
+       track of an enabled class, and then by chi-square.
+     - ``class_off`` (both orders, and two disabled tracks)
+   * - R16
+     - serious
+     - The reset synchronizer's asynchronous assertion gates ``trk_in_ready``
+       directly, so a reset just before a clock edge changes it inside the
+       track finder's setup window, and some of its flops may see the
+       transfer while others don't.
+     - A third flop without a clear registers the synchronizer's output and
+       gives both the synchronous resets and the gate of ``trk_in_ready``,
+       so both change on one clock edge. It also takes the asynchronous
+       edge off every clock-gate enable.
+     - ``core_reset`` with the reset asserted between clock edges, the
+       bench's check that every output changes only at a rising edge of
+       its clock, and sign-off's crossings check
+   * - R17
+     - serious
+     - The track stream loses E's end marker. If only the marker were
+       checked, E+1's tracks would be fetched from E's slot at once and up
+       to 34 of them sent with wrong stubs and no flag before E+1's marker
+       showed the mismatch.
+     - Every track word carries its tag and is checked before it is queued.
+       E+1's first word closes E as incomplete, and E+1's tracks wait for
+       E+1's stubs.
+     - ``lost_last`` (E+1's tracks offered before E+1's stubs)

@@ -15,3 +15,5 @@ signoff-1,7b0390f,sign-off (route-3),0.023,0.000,0.001,2079,0,12378,SIGNOFF FAIL
 route-4,7b0390f,final (GDS),0.020,0.000,0.006,2123,0,12392,names apart; filler in the pin keep-outs; scan enable repaired free at global route: skew 40/24 ps; port registers 17.7/8.5 ps; RVT 76.3% with no swap
 signoff-2,7b0390f,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF FAIL: 25 passed; drop 4.29% VDD and 5.18% VSS with one row of bumps; 3 unread inputs not listed; rst_core_n reaches clock gate enables (RTL)
 signoff-3,a53c53d,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF OPEN: 28 passed; bumps in two rows at y 30 and 62 um: drop 2.19% VDD and 2.74% VSS; open: rst_core_n reaches clock gate enables (RTL); own checks pass
+place-4,2e27b2e,place (post-placement repair),0.053,0.000,0.016,0.099,,13562,32-entry layer buffers and the third reset flop: 69800 cells; first run grew the outline to 396.0 x 79.2 um by utilization and was thrown away; outline now set by die and core area (67.7% placed)
+route-5,2e27b2e,final (GDS),0.027,0.000,0.005,2191,0,14597,same outline at 71% after repair: skew 55/35 ps; port registers 13.6/8.9 ps; RVT 80.7% with no swap; router 0 markers after 5 iterations
