@@ -90,10 +90,16 @@ module trf_slice_tb;
   // The time is kept with the pin, so that a check on the same edge can't
   // see one without the other
   realtime core_reset_time = 0.0;
+  realtime fab_reset_time = 0.0;
 
   task automatic assert_core_reset();
     core_reset_time = $realtime;
     rst_core_n = 1'b0;
+  endtask
+
+  task automatic assert_fab_reset();
+    fab_reset_time = $realtime;
+    rst_fab_n = 1'b0;
   endtask
 
   trf_slice dut (
@@ -672,26 +678,72 @@ module trf_slice_tb;
   // ---------------------------------------------------------------------------
   // Protocol checks
 
-  // trk_in_ready falls on the first clk_core edge after rst_core_n falls, with
-  // the logic. A word taken on that edge is lost, and none is taken after it.
-  // An edge at the very time of the assertion is not after it.
+  // Outputs in reset, in every run from the power-on reset on. trk_in_ready
+  // falls on the first edge of its clock after the pin falls, with the logic,
+  // so a word taken on that edge is lost and none is taken after it. From the
+  // second edge on trk_out_valid is low and the slave is idle (hreadyout
+  // high, OKAY). An edge at the very time of the assertion is not after it.
+  //
+  // The outputs sampled at an edge were set by the edge before, so the count
+  // moves on after the check, and the last edge with the pin low is still
+  // checked at the first edge after the release.
+  localparam int RESET_EDGES_CHECKED = 2;
+
   int core_reset_edges = 0;
+  int fab_reset_edges = 0;
+  bit core_reset_failed = 1'b0;
+  bit fab_reset_failed = 1'b0;
+  int core_resets_checked = 0;
+  int fab_resets_checked = 0;
 
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
-      core_reset_edges = 0;
-    end else if ($realtime > core_reset_time) begin
-      if (checks_on && core_reset_edges > 0 && trk_in_ready)
-        fail($sformatf("trk_in_ready high at clk_core edge %0d after rst_core_n fell; it falls at the first",
-                       core_reset_edges + 1));
-      core_reset_edges++;
+    if (!core_reset_failed && core_reset_edges >= 1 && trk_in_ready !== 1'b0) begin
+      core_reset_failed = 1'b1;
+      fail($sformatf("trk_in_ready %b after clk_core edge %0d of the core reset; it is low from the first",
+                     trk_in_ready, core_reset_edges));
     end
+    if (!core_reset_failed && core_reset_edges >= 2 && trk_out_valid !== 1'b0) begin
+      core_reset_failed = 1'b1;
+      fail($sformatf("trk_out_valid %b after clk_core edge %0d of the core reset; it is low from the second",
+                     trk_out_valid, core_reset_edges));
+    end
+
+    if (!rst_core_n) begin
+      if ($realtime > core_reset_time) core_reset_edges++;
+    end else if (core_reset_edges > 0) begin
+      if (core_reset_edges < RESET_EDGES_CHECKED)
+        fail($sformatf("rst_core_n released after %0d clk_core edges, too early to check the outputs in reset",
+                       core_reset_edges));
+      core_resets_checked++;
+      core_reset_edges = 0;
+      core_reset_failed = 1'b0;
+    end
+
     if (checks_on && rst_core_n) begin
       if ($isunknown({trk_in_ready, trk_out_valid}))
         fail($sformatf("unknown control output: trk_in_ready %b trk_out_valid %b",
                        trk_in_ready, trk_out_valid));
       if (trk_out_valid && $isunknown(trk_out_data))
         fail($sformatf("unknown bits in a valid output word: %h", trk_out_data));
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (!fab_reset_failed && fab_reset_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fab_reset_failed = 1'b1;
+      fail($sformatf("hreadyout %b hresp %b after clk_fab edge %0d of the fabric reset; the slave is idle (1, OKAY) from the second",
+                     ahb_hreadyout, ahb_hresp, fab_reset_edges));
+    end
+
+    if (!rst_fab_n) begin
+      if ($realtime > fab_reset_time) fab_reset_edges++;
+    end else if (fab_reset_edges > 0) begin
+      if (fab_reset_edges < RESET_EDGES_CHECKED)
+        fail($sformatf("rst_fab_n released after %0d clk_fab edges, too early to check the outputs in reset",
+                       fab_reset_edges));
+      fab_resets_checked++;
+      fab_reset_edges = 0;
+      fab_reset_failed = 1'b0;
     end
   end
 
@@ -810,7 +862,7 @@ module trf_slice_tb;
   task automatic power_on_reset();
     #0.5;
     assert_core_reset();
-    rst_fab_n  = 1'b0;
+    assert_fab_reset();
     wait_core(20);
     #(core_period_ns / 4.0);
     rst_fab_n = 1'b1;
@@ -1377,8 +1429,11 @@ module trf_slice_tb;
       begin
         wait (bus_address_taken);
         #(FAB_PERIOD_NS / 4.0);
-        rst_fab_n = 1'b0;
-        note($sformatf("rst_fab_n asserted in the data phase of a CONST_WDATA_HI write, traffic cycle %0d",
+        if (ahb_hreadyout !== 1'b0)
+          fail($sformatf("fab_reset: hreadyout %b as rst_fab_n falls, expected the write in its wait states",
+                         ahb_hreadyout));
+        assert_fab_reset();
+        note($sformatf("rst_fab_n asserted in a wait state of a CONST_WDATA_HI write, traffic cycle %0d",
                        traffic_cycle));
       end
     join
@@ -1436,7 +1491,7 @@ module trf_slice_tb;
       begin
         wait (bus_address_taken);
         #(FAB_PERIOD_NS / 4.0);
-        rst_fab_n = 1'b0;
+        assert_fab_reset();
         note("rst_fab_n asserted with scan_mode high, in the data phase of a core register read");
         @(posedge clk_fab);
         #(FAB_PERIOD_NS / 8.0);
@@ -1775,6 +1830,7 @@ module trf_slice_tb;
                      scenario_names[index], failures - failures_before, frame_words - frames_before));
     end
 
+    note($sformatf("outputs checked through %0d core and %0d fabric resets", core_resets_checked, fab_resets_checked));
     finish_run();
   end
 
