@@ -49,9 +49,10 @@ registered reset, and no input reaches an output through logic. A reset pin
 that falls between clock edges reaches the outputs on edges of their own
 clock only. ``trk_in_ready`` is low from the first edge after the pin falls.
 From the second edge on, ``trk_out_valid`` is low, and ``ahb_hreadyout`` is
-high with ``ahb_hresp`` at OKAY, as AHB-Lite asks of a slave in reset, until
-the reset is released. Before the second edge the neighbours must ignore
-``trk_out_valid`` and the bus outputs.
+high with ``ahb_hresp`` at OKAY, as AHB-Lite asks of a slave in reset. The
+outputs keep these values until at least the third edge after the pin
+rises, when the synchronized reset is released. Before the second edge the
+neighbours must ignore ``trk_out_valid`` and the bus outputs.
 
 Stub word
 =========

@@ -45,10 +45,16 @@ reset values on the next edge, and no asynchronous edge reaches a port or a
 clock-gate enable. Release follows three clock edges after the pin
 rises. A metastable sample in that flop resolves within a cycle, as in a
 synchronizer's second stage, and the reset is held for many cycles. Every
-flop except the four synchronizer flops has a scan twin. The modes are ``func`` and ``shift``. In ``shift`` both clock ports run
-at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1; ``scan_mode`` also
-takes the reset pins straight past the synchronizers. There are 16 scan
-chains and no chain mixes the two domains. Every register group sits behind a
+flop except the four synchronizer flops has a scan twin.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. With ``scan_mode`` set,
+the third reset flop loads the reset pin instead of the synchronizer's
+output, so a tester controls every synchronous reset from the pin, one clock
+edge later. The select sits in front of that flop and not behind it, because
+synthesis may build a select with a redundant term that gives the pin a
+path to the logic even with ``scan_mode`` at 0. There are 16 scan chains and
+no chain mixes the two domains. Every register group sits behind a
 clock-gate wrapper around the kit's ICG cell, whose test enable is
 ``scan_en``.
 
