@@ -21,7 +21,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeram7_128x64}]
 
 # Shift: every scan flop takes its scan input, every clock gate is open and
-# the reset synchronizers pass the reset ports straight through.
+# the last flop of each reset synchronizer loads its reset port.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -55,9 +55,9 @@ set_input_delay {*}$fab_tester -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htra
 set_output_delay {*}$fab_tester -max 2000 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$fab_tester -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 
-# With scan_mode at 1 the reset ports reach the registers' reset logic
-# directly. The tester holds them during shift, so half a shift cycle bounds
-# them and hold does not apply.
+# With scan_mode at 1 the reset ports reach the last flop of each reset
+# synchronizer directly. The tester holds them during shift, so half a shift
+# cycle bounds them and hold does not apply.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 

@@ -1,4 +1,4 @@
-// Asynchronous assertion, release after three clock edges; scan mode takes the pin directly
+// Asynchronous assertion, release after three clock edges; scan mode loads the pin into the last flop
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -21,11 +21,13 @@ module reset_sync (
   end
 
   // The logic and the ports take their reset from a flop without a clear, so
-  // that the assertion reaches them on a clock edge and not mid-cycle.
+  // that the assertion reaches them on a clock edge and not mid-cycle. The
+  // test-mode select sits in front of that flop, because a select behind it
+  // left the pin a path to every clock-gate enable after synthesis.
   always_ff @(posedge clk) begin
-    stage3_n <= stage2_n;
+    stage3_n <= scan_mode ? rst_n : stage2_n;
   end
 
-  assign rst_sync_n = scan_mode ? rst_n : stage3_n;
+  assign rst_sync_n = stage3_n;
 
 endmodule

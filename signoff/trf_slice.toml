@@ -110,7 +110,7 @@ reason = "asynchronous assertion into the two-stage reset synchronizers and rele
 scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["shift"]
-reason = "scan mode takes the reset pins past the synchronizers, and the tester holds them high during shift"
+reason = "in scan mode the last flop of each reset synchronizer loads the reset pin, and the tester holds the pins high during shift"
 
 [[crossing]]
 scheme = "synchroniser"
