@@ -1473,9 +1473,10 @@ module trf_slice_tb;
     scan_mode_fab_reset();
   endtask
 
-  // In scan mode rst_fab_n goes straight past its synchronizer, so the first
-  // clk_fab edge with it low must abort a core read in its data phase and
-  // leave the slave idle (hreadyout high, OKAY)
+  // With scan_mode set the last synchronizer flop loads rst_fab_n, so the
+  // reset reaches the slave on the same edges as in functional mode. A core
+  // read caught in its wait states is cut off by the first clk_fab edge, and
+  // the slave must be idle (hreadyout high, OKAY) from the second.
   task automatic scan_mode_fab_reset();
     logic [31:0] data;
     bus_result_e result;
@@ -1491,12 +1492,15 @@ module trf_slice_tb;
       begin
         wait (bus_address_taken);
         #(FAB_PERIOD_NS / 4.0);
+        if (ahb_hreadyout !== 1'b0)
+          fail($sformatf("scan mode: hreadyout %b as rst_fab_n falls, expected the core read in its wait states",
+                         ahb_hreadyout));
         assert_fab_reset();
-        note("rst_fab_n asserted with scan_mode high, in the data phase of a core register read");
-        @(posedge clk_fab);
+        note("rst_fab_n asserted with scan_mode high, in a wait state of a core register read");
+        wait_fab(2);
         #(FAB_PERIOD_NS / 8.0);
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-          fail($sformatf("scan mode: hreadyout %b hresp %b at the first clk_fab edge of the fabric reset, expected an idle slave (1, 0)",
+          fail($sformatf("scan mode: hreadyout %b hresp %b after the second clk_fab edge of the fabric reset, expected an idle slave (1, 0)",
                          ahb_hreadyout, ahb_hresp));
       end
     join
@@ -1504,8 +1508,8 @@ module trf_slice_tb;
       fail($sformatf("scan mode: the core read ended %s before the fabric reset reached it",
                      bus_result_name(result)));
 
-    // The synchronizer flops were cleared with the pin, so leaving scan mode
-    // before the release does not pulse the reset again
+    // The first two synchronizer flops were cleared with the pin, so the last
+    // one keeps the reset asserted when scan mode is left before the release
     wait_fab(2);
     scan_mode = 1'b0;
     #(FAB_PERIOD_NS / 2.0);
