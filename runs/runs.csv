@@ -17,3 +17,6 @@ signoff-2,7b0390f,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF FAIL
 signoff-3,a53c53d,sign-off (route-4),0.041,0.000,0.004,2123,0,12387,SIGNOFF OPEN: 28 passed; bumps in two rows at y 30 and 62 um: drop 2.19% VDD and 2.74% VSS; open: rst_core_n reaches clock gate enables (RTL); own checks pass
 place-4,2e27b2e,place (post-placement repair),0.053,0.000,0.016,0.099,,13562,32-entry layer buffers and the third reset flop: 69800 cells; first run grew the outline to 396.0 x 79.2 um by utilization and was thrown away; outline now set by die and core area (67.7% placed)
 route-5,2e27b2e,final (GDS),0.027,0.000,0.005,2191,0,14597,same outline at 71% after repair: skew 55/35 ps; port registers 13.6/8.9 ps; RVT 80.7% with no swap; router 0 markers after 5 iterations
+signoff-4,2e27b2e,sign-off (route-5),0.046,0.000,0.005,2191,0,14461,SIGNOFF FAIL: 25 passed; rst_core_n still reaches clock gate enables through a redundant term of the scan-mode select; rst_core_n port unbuffered; clock slew 63.3 ps at TT on 5 pins; figures to record again
+place-5,4cd01ff,place (post-placement repair),0.064,0.000,0.018,0.099,,13617,scan-mode select in front of the third reset flop
+route-6,4cd01ff,final (GDS),0.031,0.000,0.009,4199,0,14577,skew 38/23 ps; port registers 15.1/8.5 ps; RVT 79.6% with no swap; rst_core_n keeps its input buffer; clock slew at TT 56.9 ps by an own run
