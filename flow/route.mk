@@ -7,6 +7,13 @@ export MIN_CLK_ROUTING_LAYER = M6
 # with the cts margins, then antennas. The scan enable is free for its
 # repairs, so that the slew of its tree is repaired too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_free.tcl
+
+# The routed wires extract slower than the global route's estimate. A hold
+# buffer on the constant SRAMs' shared write bus read 348 ps of slew against
+# the 320 ps limit after routing (signoff-5), so this repair keeps a fifth of
+# slew and capacitance in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_held.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
