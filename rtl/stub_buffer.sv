@@ -306,9 +306,9 @@ module stub_buffer
   end
 
   // a read never waits, and no stub of the fetched event is still buffered
-  a_read_first : assert property (@(posedge clk) disable iff (!rst_n) fetch_valid |-> ram_enable && !ram_write);
-  a_fetch_drained : assert property (@(posedge clk) disable iff (!rst_n) fetch_valid && !empty |-> head_tag != fetch_tag);
-  a_head_tag : assert property (@(posedge clk) disable iff (!rst_n) !empty |-> head_tag == entry_tag[read_index]);
-  a_clear_alone : assert property (@(posedge clk) disable iff (!rst_n) !(write_now && release_hit[write_slot]));
+  a_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_valid |-> ram_enable && !ram_write);
+  a_fetch_drained : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_valid && !empty |-> head_tag != fetch_tag);
+  a_head_tag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !empty |-> head_tag == entry_tag[read_index]);
+  a_clear_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_now && release_hit[write_slot]));
 
 endmodule

@@ -359,7 +359,7 @@ module stub_store
   assign drops_a = {arrival_drop[2:0], stale_drop[2:0]};
   assign drops_b = {arrival_drop[5:3], stale_drop[5:3]};
 
-  a_one_drop_a : assert property (@(posedge clk) disable iff (!rst_n) (drops_a & (drops_a - 6'd1)) == 6'd0);
-  a_one_drop_b : assert property (@(posedge clk) disable iff (!rst_n) (drops_b & (drops_b - 6'd1)) == 6'd0);
+  a_one_drop_a : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (drops_a & (drops_a - 6'd1)) == 6'd0);
+  a_one_drop_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (drops_b & (drops_b - 6'd1)) == 6'd0);
 
 endmodule

@@ -360,8 +360,8 @@ module track_queue
 
   assign unused_bits = {trk_in_data[63:62], ram_read_data[63:62]};
 
-  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n) !(accept && skid_valid));
-  a_credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(OUTPUT_CREDITS));
-  a_queue_order : assert property (@(posedge clk) disable iff (!rst_n) !(read_now && to_ram));
+  a_skid_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && skid_valid));
+  a_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'(OUTPUT_CREDITS));
+  a_queue_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && to_ram));
 
 endmodule

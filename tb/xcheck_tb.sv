@@ -235,6 +235,13 @@ module xcheck_tb;
 
     load_case();
 
+    // The last reset flop has no clear, so until the first edges load it the
+    // logic runs from its power-up state. Assertions are judged from then on.
+    $assertoff(0, dut);
+    repeat (2) @(posedge clk_fab);
+    repeat (2) @(posedge clk_core);
+    $asserton(0, dut);
+
     // reset, fabric released first
     repeat (20) @(posedge clk_core);
     #(CORE_PERIOD_NS / 4.0);
