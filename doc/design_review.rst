@@ -202,8 +202,9 @@ after freeze.
        transfer while others don't.
      - A third flop without a clear registers the synchronizer's output and
        gives both the synchronous resets and the gate of ``trk_in_ready``,
-       so both change on one clock edge. It also takes the asynchronous
-       edge off every clock-gate enable.
+       so both change on one clock edge. With the test-mode select in
+       front of that flop, it also takes the pin off every clock-gate
+       enable.
      - ``core_reset`` with the reset asserted between clock edges, the
        bench's check that every output changes only at a rising edge of
        its clock, and sign-off's crossings check
