@@ -100,3 +100,9 @@ max = 9.0
 [[goal]]
 figure = "bench_window_latency"
 max = 32
+
+# outline frozen at RTL freeze: 376.127 x 75.225 um die, from 54% starting
+# utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 28295
