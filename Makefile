@@ -69,7 +69,7 @@ SYNTH_THREADS := 8
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: platform synth floorplan place picture check-vt check-floorplan check-cases layout-ci FORCE
+.PHONY: platform synth area floorplan place place-hold picture check-vt check-floorplan check-cases layout-ci FORCE
 FORCE:
 
 # $(call content_stamp,INPUT FILES,EXTRA TEXT)
@@ -170,6 +170,17 @@ doc/placement.png: $(STAMPS)/picture.hash
 picture: doc/placement.png
 
 # Checks of the placed design against the floorplan, scan and Vt targets
+# Cell area of the synthesized netlist by unit, lane, layer and cell class
+area: $(SYNTH_DIR)/trf_slice.v
+	$(PYTHON) scripts/area_breakdown.py $< $(PLATFORM_COPY)/lib/NLDM --blocks 15 --depth 4 | tee $(SYNTH_DIR)/area.txt
+
+# Fast-corner hold of the placed design, for judging a change at placement
+place-hold: $(FLOW_RESULTS)/3_place.def
+	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_DIR=$(FLOW_REPORTS)/place $(call pnr_script,flow/report_hold_fast.tcl) > $(FLOW_WORK)/report_hold_fast.log \
+	  || { tail -3 $(FLOW_WORK)/report_hold_fast.log; exit 1; }
+	cat $(FLOW_REPORTS)/place/summary_fast.rpt
+
 check-vt: $(FLOW_RESULTS)/3_place.def
 	tclsh scripts/vt_mix.tcl $<
 
