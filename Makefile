@@ -186,13 +186,16 @@ check-vt: $(FLOW_RESULTS)/3_place.def
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_LEFS="$(PICTURE_LEFS)" FLOW_CONFIG=flow/config.mk \
+	  SYNTH_AREA_FILE=$(SYNTH_DIR)/run/synth_area.txt PENDING_FILE=signoff/pending \
 	  $(call pnr_script,flow/check_floorplan.tcl)
 
 # Each check must refuse its bad case.
 check-cases: $(PLATFORM_COPY)/config.mk
 	! tclsh scripts/vt_mix.tcl tests/cases/vt_slvt_netlist.v
 	! LAYOUT_DEF=tests/cases/floorplan_bad.def LAYOUT_LEFS="$(PICTURE_LEFS)" FLOW_CONFIG=tests/cases/floorplan_bad.mk \
-	  $(call pnr_script,flow/check_floorplan.tcl)
+	  SYNTH_AREA_FILE=tests/cases/synth_area_large.txt PENDING_FILE=/dev/null \
+	  $(call pnr_script,flow/check_floorplan.tcl) > $(FLOW_WORK)/floorplan_case.log
+	grep "^starting_util  *FAIL" $(FLOW_WORK)/floorplan_case.log
 
 layout-ci: place check-floorplan check-vt check-cases
 

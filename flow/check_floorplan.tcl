@@ -1,5 +1,6 @@
 # Holds a placed trf_slice and the flow settings to the floorplan and scan
-# targets. Environment: LAYOUT_DEF, LAYOUT_LEFS, FLOW_CONFIG
+# targets. Environment: LAYOUT_DEF, LAYOUT_LEFS, FLOW_CONFIG, SYNTH_AREA_FILE,
+# PENDING_FILE
 foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
 }
@@ -80,6 +81,33 @@ result outline [expr {$frozen && $aspect >= 4.5 && $aspect <= 5.5}] \
     [format "die %.3f x %.3f um, %.2f to 1, frozen outline %s" [um [$die dx]] [um [$die dy]] $aspect [expr {$frozen ? "kept" : "NOT kept"}]]
 result utilization [expr {$utilization <= 75}] \
     [format "placed %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+
+# Starting utilization: cells and SRAMs of the first synthesis over the core.
+# A miss passes only while signoff/pending lists it with its figure.
+set channel [open $::env(SYNTH_AREA_FILE) r]
+set synth_text [read $channel]
+close $channel
+if {![regexp {area\s+([0-9.]+)} $synth_text -> synth_area]} {
+    result starting_util 0 "no area in $::env(SYNTH_AREA_FILE)"
+} else {
+    set starting [expr {100.0 * $synth_area / $core_area}]
+    set detail [format "%.1f%% at synthesis (%.0f um2 of %.0f um2), target 54%%" $starting $synth_area $core_area]
+    set listed 0
+    if {[file exists $::env(PENDING_FILE)]} {
+        set channel [open $::env(PENDING_FILE) r]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^starting_utilization\s} $line]} { set listed 1 }
+        }
+        close $channel
+    }
+    if {[format %.0f $starting] <= 54} {
+        result starting_util 1 $detail
+    } elseif {$listed} {
+        puts [format "%-14s %s  %s" starting_util pending "$detail, missed and listed in $::env(PENDING_FILE)"]
+    } else {
+        result starting_util 0 "$detail, missed and not listed in $::env(PENDING_FILE)"
+    }
+}
 
 # SRAM row: order, orientation and the north edge, to within one M4 track
 proc by_master {macros master} {
