@@ -4,9 +4,10 @@
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Global routing repairs slew, setup and hold once more on its own wires,
-# with the cts margins, then antennas. The scan enable is free for its
-# repairs, so that the slew of its tree is repaired too.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_free.tcl
+# with the cts margins, then antennas. Its hook sets the capacity of each
+# layer and frees the scan enable for its repairs, so that the slew of its
+# tree is repaired too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
 # The routed wires extract slower than the global route's estimate. A hold
 # buffer on the constant SRAMs' shared write bus read 348 ps of slew against
