@@ -124,10 +124,10 @@ foreach inst [concat $west_group [list $queue] $east_group] {
 }
 
 # Routing channel under layer 3
-# The nets between the centre and the west lanes cross the strip at layer 3,
-# where the SRAM leaves only M6 for horizontal wires, so most of them pass
-# under it. The placer keeps out of that column, which is then left to
-# their wires; repair and hold buffers may still go there.
+# The nets between the centre and the west lanes cross the column of layer
+# 3, where the SRAM leaves only M6 for horizontal wires, so most of them
+# pass under it. The placer keeps out of the column below the SRAM, which is
+# left to their wires. Repair and hold buffers may still go there.
 set box [$layer3 getBBox]
 create_blockage -soft -region [list [expr {[$box xMin] / double($dbu)}] $core_ly \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $below}]]
