@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout signoff clean
 
 all: bench
 
@@ -42,8 +42,27 @@ bench-ci:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out build/signoff/early
 
-# the test command of the README
-ci: model-test schedule-check bench-ci layout-ci xcheck scan-shift equiv checks-cases early
+# The test command of the README. Its three parts share no files, so they
+# run side by side, each with its own log, and the end of each log is shown.
+CI_LOGS := build/ci
+
+ci-bench: bench-ci
+ci-sim: xcheck xcheck-case
+ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
+	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; \
+	failed=0; \
+	for part in bench:$$bench_status sim:$$sim_status layout:$$layout_status; do \
+	  name=$${part%%:*}; status=$${part##*:}; \
+	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
+	  else echo "== ci-$$name: FAIL ($$status)"; tail -40 $(CI_LOGS)/$$name.log; failed=1; fi; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/*
