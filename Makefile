@@ -323,7 +323,15 @@ doc/layout.png: $(STAMPS)/layout_picture.hash
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FINAL_DIR)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
 	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/layout_picture.log 2>&1
 
-layout-picture: doc/layout.png
+layout-picture: doc/layout.png doc/floorplan.png
+
+# Floorplan picture for the README: SRAM row, units and supply straps
+$(STAMPS)/floorplan_picture.hash: flow/floorplan_picture.tcl $(FINAL_DIR)/trf_slice.def FORCE
+	$(call content_stamp,flow/floorplan_picture.tcl $(FINAL_DIR)/trf_slice.def)
+
+doc/floorplan.png: $(STAMPS)/floorplan_picture.hash
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FINAL_DIR)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
+	  $(call view_script,flow/floorplan_picture.tcl) > $(FLOW_WORK)/floorplan_picture.log 2>&1
 
 # Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, the
 # mode SDCs, and Liberty at each corner. The Liberty views are timed from an
