@@ -27,9 +27,9 @@ model-test:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module trf_slice \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module trf_slice rtl/lint_waivers.vlt \
 	  $$($(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))') \
-	  tb/macros/fakeram7_128x64.sv
+	  tb/macros/*.sv tb/cells/*.sv
 
 # testbench, coverage and mutants through sign-off
 bench:
