@@ -312,8 +312,10 @@ layout-picture: doc/layout.png
 # every arc at the top, and each corner has a session of its own.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
+VIEWS_DIR := views
+VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff
+.PHONY: handoff views
 
 handoff: $(FINAL_DIR)/trf_slice.def
 	rm -rf $(HANDOFF_DIR)
@@ -337,13 +339,20 @@ handoff: $(FINAL_DIR)/trf_slice.def
 	done
 	ls -l $(HANDOFF_DIR)
 
-# Whole sign-off: the layout to GDS, the sign-off command, then the
+# The committed abstract and Liberty views are plain copies of the hand-off's,
+# and sign-off holds them equal to a fresh build ([[rebuilt]]).
+views: handoff
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
+
+# Whole sign-off: the layout to GDS and the hand-off views, the sign-off
+# command, which holds the committed views equal to the new ones, then the
 # project's own checks. One run at a time: it needs up to 36 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice.log 2>&1; echo $$? > build/signoff/trf_slice.rc
 	tail -3 build/signoff/trf_slice.log

@@ -59,6 +59,16 @@ sources.VSS = [
     ["M9", 355.0, 69.0],
 ]
 
+# Hand-off views: the committed abstract and Liberty views must equal the
+# ones that make handoff has just built from the layout
+[[rebuilt]]
+committed = "views/trf_slice.lef"
+built = "build/handoff/trf_slice.lef"
+
+[[rebuilt]]
+committed = "views/trf_slice_*.lib"
+built = "build/handoff/trf_slice_*.lib"
+
 # modes
 [[mode]]
 name = "func"
