@@ -315,7 +315,7 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_DIR := views
 VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff views
+.PHONY: handoff views check-views check-views-case
 
 handoff: $(FINAL_DIR)/trf_slice.def
 	rm -rf $(HANDOFF_DIR)
@@ -345,11 +345,48 @@ views: handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
+# The functional SDC without the input driving cell, as the Liberty views
+# are timed
+BUDGET_SDC := build/views/trf_slice.func.sdc
+
+$(BUDGET_SDC): $(SYNTH_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+# Read-back of the committed views against the routed layout, and its bad
+# cases: a pin moved to the wrong edge, and a hold arc gone
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+
+# $(call check_views,VIEWS FOLDER,LOG)
+check_views = PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(1) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
+	$(call pnr_script,flow/check_views.tcl) > $(2) 2>&1
+
+check-views: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/views.log); status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(VIEWS_CHECK_DIR)/views.log; \
+	  test $$status -eq 0 || { tail -3 $(VIEWS_CHECK_DIR)/views.log; exit 1; }
+
+check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	rm -rf $(VIEWS_CHECK_DIR)/pin_bad $(VIEWS_CHECK_DIR)/arc_bad
+	mkdir -p $(VIEWS_CHECK_DIR)/pin_bad $(VIEWS_CHECK_DIR)/arc_bad
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_CHECK_DIR)/pin_bad/
+	sed -f tests/cases/views_pin_wrong_edge.sed $(VIEWS_DIR)/trf_slice.lef > $(VIEWS_CHECK_DIR)/pin_bad/trf_slice.lef
+	! cmp -s $(VIEWS_DIR)/trf_slice.lef $(VIEWS_CHECK_DIR)/pin_bad/trf_slice.lef
+	! $(call check_views,$(VIEWS_CHECK_DIR)/pin_bad,$(VIEWS_CHECK_DIR)/pin_bad.log)
+	grep "^pin_edges *FAIL" $(VIEWS_CHECK_DIR)/pin_bad.log
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_CHECK_DIR)/arc_bad/
+	sed -f tests/cases/views_hold_arc_missing.sed $(VIEWS_DIR)/trf_slice_SS.lib > $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
+	! cmp -s $(VIEWS_DIR)/trf_slice_SS.lib $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
+	! $(call check_views,$(VIEWS_CHECK_DIR)/arc_bad,$(VIEWS_CHECK_DIR)/arc_bad.log)
+	grep "^arcs_SS *FAIL" $(VIEWS_CHECK_DIR)/arc_bad.log
+
 # Whole sign-off: the layout to GDS and the hand-off views, the sign-off
 # command, which holds the committed views equal to the new ones, then the
 # project's own checks. One run at a time: it needs up to 36 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv
+SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv check-views
 SIGNOFF_ARGS ?=
 
 signoff: final handoff
