@@ -196,8 +196,10 @@ check-cases: $(PLATFORM_COPY)/config.mk
 	  SYNTH_AREA_FILE=tests/cases/synth_area_large.txt PENDING_FILE=/dev/null \
 	  $(call pnr_script,flow/check_floorplan.tcl) > $(FLOW_WORK)/floorplan_case.log
 	grep "^starting_util  *FAIL" $(FLOW_WORK)/floorplan_case.log
+	$(PYTHON) scripts/pin_tables.py tests/cases/floorplan_bad.def --output $(FLOW_WORK)/pin_tables_case.rst
+	! diff -q $(PIN_TABLES) $(FLOW_WORK)/pin_tables_case.rst
 
-layout-ci: place check-floorplan check-vt check-cases
+layout-ci: place check-floorplan check-vt check-pin-tables check-cases
 
 # ---------------------------------------------------------------------------
 # Physical design: clock tree, routing, Vt recovery, fill and GDS
@@ -315,7 +317,7 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_DIR := views
 VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff views check-views check-views-case
+.PHONY: handoff views check-views check-views-case pin-tables check-pin-tables
 
 handoff: $(FINAL_DIR)/trf_slice.def
 	rm -rf $(HANDOFF_DIR)
@@ -381,6 +383,18 @@ check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	! cmp -s $(VIEWS_DIR)/trf_slice_SS.lib $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
 	! $(call check_views,$(VIEWS_CHECK_DIR)/arc_bad,$(VIEWS_CHECK_DIR)/arc_bad.log)
 	grep "^arcs_SS *FAIL" $(VIEWS_CHECK_DIR)/arc_bad.log
+
+# Pin tables of the integration notes, from the placed layout. Pins are
+# fixed at the floorplan, so the check needs no routing.
+PIN_TABLES := doc/pin_tables.rst
+
+pin-tables: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) scripts/pin_tables.py $< --output $(PIN_TABLES)
+
+check-pin-tables: $(FLOW_RESULTS)/3_place.def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/pin_tables.py $< --output $(CHECKS_DIR)/pin_tables.rst
+	diff $(PIN_TABLES) $(CHECKS_DIR)/pin_tables.rst
 
 # Whole sign-off: the layout to GDS and the hand-off views, the sign-off
 # command, which holds the committed views equal to the new ones, then the
