@@ -317,7 +317,7 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_DIR := views
 VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff views check-views check-views-case pin-tables check-pin-tables
+.PHONY: handoff views check-views check-views-case clock-insertion pin-tables check-pin-tables
 
 handoff: $(FINAL_DIR)/trf_slice.def
 	rm -rf $(HANDOFF_DIR)
@@ -383,6 +383,18 @@ check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	! cmp -s $(VIEWS_DIR)/trf_slice_SS.lib $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
 	! $(call check_views,$(VIEWS_CHECK_DIR)/arc_bad,$(VIEWS_CHECK_DIR)/arc_bad.log)
 	grep "^arcs_SS *FAIL" $(VIEWS_CHECK_DIR)/arc_bad.log
+
+# Clock insertion delay at each corner, for the integration notes
+clock-insertion: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(FLOW_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(BUDGET_SDC) \
+	    REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(FLOW_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_REPORTS)/handoff/clock_insertion_$(corner).rpt)
 
 # Pin tables of the integration notes, from the placed layout. Pins are
 # fixed at the floorplan, so the check needs no routing.
