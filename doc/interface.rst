@@ -185,32 +185,10 @@ Integration notes
 * Every output word carries its event tag in bits 7:0, and every event,
   with or without tracks, ends with one end-of-event word (empty mask). The
   regionizer must assign words to events by the tag, not by arrival time.
-* ``rst_core_n`` must be held low for at least two fabric clock cycles, so
-  that the bus slave sees the core reset. A shorter pulse is safe for the
-  crossing, but a bus access waiting at that moment then completes on the
-  freshly reset registers with an OKAY response.
 * After a core reset each stream restarts at the event after its first
   end-of-event marker. Events before the latest of those restarts produce no
   tracks, and at full load the first events after a restart in which the
   streams disagree can lose stubs. Apply the reset so that the three streams
   see it in the same event.
-* Pin order on the long edges is given with the floorplan in
-  ``doc/specification.rst``.
-* The block is fed from two rows of supply bumps, 30 um and 62 um above the
-  south edge of the die. Along each row the bumps alternate VDD and VSS
-  about 54 um apart (twice the pitch of the M9 straps), and the upper row has
-  the nets the other way round, so that every bump has bumps of the other
-  net beside it and across. Each bump's 16 um pad must land on an M9 strap
-  of its own net, at the x below. The block's static drop is analysed from
-  these bumps down (2.7% at most, on VSS at the queue SRAM), so the drop in
-  the package and the chip grid above them must fit in what is left of the
-  rail's budget.
-
-===== ====== ====================
-net   y (um) x (um)
-===== ====== ====================
-VDD   30     34.2, 142.2, 250.2, 358.2
-VSS   30     85.0, 193.0, 301.0
-VDD   62     88.2, 196.2, 304.2
-VSS   62     31.0, 139.0, 247.0, 355.0
-===== ====== ====================
+* Pin places, clock insertion delays, reset pulse widths, scan chains, the
+  supply bumps and the hand-off views are in ``doc/integration.rst``.

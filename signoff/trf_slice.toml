@@ -10,7 +10,7 @@ gds = "build/final/trf_slice.gds"
 # about 54 um apart along each row, the nets the other way round in the
 # north row. Each bump
 # sits over an M9 strap of its net, and its 16 um pad joins the strap at
-# three points (doc/interface.rst, Integration notes).
+# three points (doc/integration.rst, Supply).
 [power]
 sources.VDD = [
     ["M9", 34.2, 23.0],

@@ -1,0 +1,285 @@
+======================================================
+Neodesha-TRF sector slice: integration notes
+======================================================
+
+``trf_slice`` is handed to chip integration as one flat hard block of
+376.127 x 75.225 um, the outline frozen at RTL freeze. It sits between the
+track finder on its north edge and the correlator's regionizer on its south
+edge, and takes its bus, clocks, resets and scan on the west edge. Inside,
+signals route on M2 to M7, and M8 and M9 carry only the supply mesh, whose M9
+straps are the block's supply pins. What the ports do is in
+``doc/interface.rst``. These notes give what the top needs to place, feed,
+clock and time the block.
+
+The figures below come from the hand-off run handoff-1 (``runs/handoff-1.rst``)
+unless another run is named.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the routed layout into
+``build/handoff/``. The LEF abstract and the Liberty views are also committed
+in ``views/``. ``make views`` renews them, and sign-off holds the committed
+files equal to a fresh build, so a view in ``views/`` always belongs to the
+layout that the last whole sign-off passed on.
+
+=============== ======================================= ===========================
+view            file                                    corner
+=============== ======================================= ===========================
+LEF abstract    ``views/trf_slice.lef``                 \-
+Liberty         ``views/trf_slice_SS.lib``              SS, 0.63 V, 100 C
+Liberty         ``views/trf_slice_TT.lib``              TT, 0.70 V, 25 C
+Liberty         ``views/trf_slice_FF.lib``              FF, 0.77 V, 0 C
+GDS             ``build/handoff/trf_slice.gds``         \-
+netlist         ``build/handoff/trf_slice.v``           \-
+SPEF            ``build/handoff/trf_slice.spef``        the kit's one RC set
+SDC             ``build/handoff/trf_slice.func.sdc``,   modes ``func`` and
+                ``build/handoff/trf_slice.shift.sdc``   ``shift``
+=============== ======================================= ===========================
+
+Each Liberty view is written in its own session from the functional SDC
+without its ``set_driving_cell`` line, so the top's own drivers and wires
+are not counted twice. ``make check-views`` reads the committed views back
+against the routed layout: the abstract's size, pins, edges, layers,
+obstructions and supply pins, the arcs of every port in all three Liberty
+views, and the slow view's port figures against the layout's own timing
+under the same port budgets. At handoff-1 the input setup and hold figures
+agreed within 0.13 ps.
+
+What the views leave out or estimate
+------------------------------------
+
+* The SRAMs have typical views only, derated by 10% each way at every
+  corner. Every path that starts or ends at an SRAM, the latest clock sink
+  (an SRAM clock pin) and the block's power are therefore estimates.
+* The Liberty views model the functional mode alone, with ``scan_en`` and
+  ``scan_mode`` at 0. They carry no arcs for those two pins and nothing of
+  the shift mode, which the top times from the netlist, the SPEF and the
+  shift SDC.
+* The clock-crossing exceptions between ``clk_core`` and ``clk_fab`` are
+  left out of the timing models. They cover only paths inside the block, and
+  no port path crosses clocks, so the port arcs do not change.
+* The clock-to-output arcs and the clock tree delays of the views carry no
+  on-chip variation, while the setup and hold checks of the inputs carry the
+  block's 5%. The read-back found the layout's late and early output
+  arrivals apart from the views' figures by that 5%, up to 41 ps at SS. The
+  top must put it back, for example with a cell delay derate (not a check
+  derate) of 5% each way on the block's instance.
+* The reset pins carry a setup arc against their clock, from the block's own
+  one-cycle bound on the wire to its synchronizers (see Resets below).
+* The views have no leakage or switching power. The block's power at the
+  bench workload is 59.8 mW at TT, 43.2 mW of it in the SRAMs (signoff-6, an
+  estimate for the same reason as above).
+* The ``area`` of the Liberty cell is that of its cells and SRAMs
+  (19,782 um2), not of the outline (28,294 um2).
+* The abstract blocks M1 to M9 over the whole die, so the top routes nothing
+  across the block. The obstructions, like the layout, reach 0.023 um past
+  the south edge: the supply rails and straps on M1, M2, M3, M5 and M9 are
+  centred on the core's south edge, which is the die's. The regionizer's
+  abutting edge must leave them room or join them on the same nets.
+* The abstract has no antenna figures on its pins. Antennas on the nets into
+  the block are checked at the top on the merged GDS.
+* The writer also lists the ends of the M1 and M2 rails and of the M6 and
+  M8 straps at the west edge as supply pin shapes. ``make handoff`` takes
+  them out, so the supply pins of the abstract are the M9 straps alone.
+* The netlist leaves out taps and fillers, which have no logic.
+
+Pins
+====
+
+Every signal pin is 0.024 um wide along its edge and 0.084 um deep, on M5
+on the long edges and on M4 on the west edge, and none is on the east
+edge. The tables are generated by ``make
+pin-tables`` from the placed layout (pins are fixed at the floorplan), and
+``make check-pin-tables`` holds them to it. Positions are the centre of the
+pin along its edge, from the die's south-west corner.
+
+The north and south orders are the block's proposal to the owners of the
+track finder and of the regionizer. No agreement on them is on record yet.
+On the north edge, lane A lies above the stub SRAMs of layers 1 to 3, the
+track input above the queue SRAM at the centre and lane B above layers 4 to
+6, each bus in bit order from west to east. The track output lies at the
+centre of the south edge, valid and ready first.
+
+.. include:: pin_tables.rst
+
+Clocks
+======
+
+The insertion delays below are the clock arrival at the block's sinks with
+an ideal edge at the clock pin, from ``make clock-insertion`` with each
+corner's libraries and the flow's SPEF. Min, mean and max are taken midway
+between the early and late arrival of each sink, which leaves out the SDC's
+5% on-chip variation. The last two columns keep it.
+
+====== ======== ========= ====== ====== ======= ====== ======== =======
+corner clock    sinks     count  min ps mean ps max ps early ps late ps
+====== ======== ========= ====== ====== ======= ====== ======== =======
+SS     clk_core registers 19,675 467.6  490.7   520.3  433.5    557.5
+SS     clk_core SRAMs     11     509.3  528.5   558.2  473.5    595.2
+SS     clk_fab  registers 113    178.6  180.8   183.1  164.9    196.7
+TT     clk_core registers 19,675 335.7  353.0   377.4  311.7    403.8
+TT     clk_core SRAMs     11     364.3  379.2   401.2  338.7    427.4
+TT     clk_fab  registers 113    129.0  130.3   131.9  118.7    141.3
+FF     clk_core registers 19,675 260.8  274.7   295.1  241.8    315.5
+FF     clk_core SRAMs     11     281.2  294.2   310.8  261.9    331.0
+FF     clk_fab  registers 113    100.1  101.4   102.4  92.5     110.0
+====== ======== ========= ====== ====== ======= ====== ======== =======
+
+A real driver adds its own delay. With the flow's ``BUFx4`` on the pin the
+mean core latency at SS is 501.3 ps, and the fabric one 214.3 ps (the final
+clock report of the same layout).
+
+Every port budget of the block counts from the mean clock arrival at its
+registers, not from the clock pin. The chip's tree must therefore reach the
+block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
+ahead of the neighbours' port registers, so that the mean arrival inside the
+block meets their clock: 490.7 ps at SS, 353.0 ps at TT and 274.7 ps at FF.
+The block's port registers lie within 30 ps of that mean (20.3 ps at SS and
+14.0 ps at FF in the final clock report). The Liberty views give the
+earliest and the latest sink, without on-chip variation, as the clock tree
+delays of the clock pins (456 and 567 ps at SS, the latest being an SRAM),
+so a tree at the top must be balanced on the mean above and not on either
+end.
+``clk_fab`` (west edge, M4, 44.220 um) needs the same only loosely, because
+the bus budgets are 2.0 ns each way.
+
+Resets
+======
+
+Each clock has its own active-low reset, ``rst_core_n`` (west edge, 47.004
+um) and ``rst_fab_n`` (44.748 um). A reset is asserted asynchronously into a
+two-stage synchronizer of its own clock, and the domain's logic takes it from
+a third flop one edge later, so the registers take their reset values on
+clock edges and the release follows three edges after the pin rises. The
+top needs no synchronizer of its own and may release a reset at any time.
+
+* Both clocks must run while a reset is low, because every register but the
+  synchronizers resets on a clock edge.
+* ``rst_core_n`` must be held low for at least two fabric clock periods
+  (8.3 ns), so that the bus slave sees the core reset. A shorter pulse is
+  safe for the crossing, but a bus access waiting at that moment then
+  completes on the freshly reset registers with an OKAY response.
+* ``rst_fab_n`` must be held low for at least three fabric clock periods
+  (12.5 ns), as the testbench does. Shorter pulses are not simulated.
+* The wire from each reset pin to its synchronizer is bounded by one core
+  period inside the block, with no hold check. The views show that bound as
+  a setup arc. The top may time its reset tree against it or treat the pins
+  as asynchronous.
+* In shift the tester must hold both reset pins high (see Scan). In
+  ``scan_mode`` the third flop loads the pin directly, so a tester controls
+  every synchronous reset from the pin, one clock edge later.
+
+What a reset does at the ports, and how the streams restart after a core
+reset, is in ``doc/interface.rst``.
+
+Scan
+====
+
+Every flop but the four reset synchronizer flops is a scan flop, on 16
+chains that run from ``scan_in[k]`` to ``scan_out[k]``, both on the west
+edge. Chain 0 holds the fabric registers and chains 1 to 15 the core
+registers, so no chain mixes clocks. The chains were stitched by location
+after a first global placement. Their lengths below were traced in the
+routed layout. The kit's scan flop has an inverting output, and the
+inversions come from the trace of the placed netlist that the scan shift
+simulation uses, whose chains are the same.
+
+===== ========= ====== ==========
+chain clock     flops  inversions
+===== ========= ====== ==========
+0     clk_fab   111    113
+1     clk_core  1,311  1,367
+2     clk_core  1,312  1,394
+3     clk_core  1,311  1,375
+4     clk_core  1,312  1,410
+5     clk_core  1,311  1,371
+6     clk_core  1,312  1,394
+7     clk_core  1,311  1,351
+8     clk_core  1,312  1,358
+9     clk_core  1,311  1,405
+10    clk_core  1,312  1,440
+11    clk_core  1,311  1,409
+12    clk_core  1,312  1,382
+13    clk_core  1,311  1,387
+14    clk_core  1,312  1,346
+15    clk_core  1,312  1,512
+===== ========= ====== ==========
+
+The 16 chains hold 19,784 flops, so a full load takes 1,312 shift cycles.
+An odd number of inversions means that ``scan_out[k]`` gives the complement
+of the bit that entered ``scan_in[k]``.
+
+============ ============= ============ ========================================
+mode         ``scan_mode`` ``scan_en``  clocks
+============ ============= ============ ========================================
+functional   0             0            841.7 MHz core, 240.5 MHz fabric
+shift        1             1            both 100 MHz (10.0 ns) from the tester
+============ ============= ============ ========================================
+
+In shift every clock gate is open (its test enable is ``scan_en``), and the
+scan ports keep budgets of 2.5 ns each way against the mean clock arrival of
+their chain's clock (``constraints/trf_slice.shift.sdc``). To capture, the
+tester drops ``scan_en`` with ``scan_mode`` still at 1. The project has no
+SDC for capture, so its clocks are not timed here. In functional operation
+``scan_en`` and ``scan_mode`` must be tied to 0, and ``scan_out`` still
+follows the last flop of each chain, so it toggles and must be left
+unread.
+
+Supply
+======
+
+The block's supply pins are its M9 straps, 14 for VDD and 14 for VSS, 1.6 um
+wide at a 27 um pitch, which run over the height of the core. It is
+fed from two rows of supply bumps, 30 um and 62 um above the south edge of
+the die. Along each row the bumps alternate VDD and VSS about 54 um apart
+(twice the pitch of the M9 straps), and the upper row has the nets the other
+way round, so that every bump has bumps of the other net beside it and
+across. Each bump's 16 um pad must land on an M9 strap of its own net, at
+the x below.
+
+===== ====== ====================
+net   y (um) x (um)
+===== ====== ====================
+VDD   30     34.2, 142.2, 250.2, 358.2
+VSS   30     85.0, 193.0, 301.0
+VDD   62     88.2, 196.2, 304.2
+VSS   62     31.0, 139.0, 247.0, 355.0
+===== ====== ====================
+
+The block's static drop is analysed from these bumps down, with 1.5 mW for
+each SRAM. Its worst rail (VSS at the queue SRAM) drops 2.71% (signoff-6),
+which is 90% of the specification's 3% for each rail. Because the drops of
+the levels add, the package and the chip grid above the bumps may take at
+most the remaining 0.29% of the supply on each rail, about 2 mV at 0.70 V.
+
+SLVT-free kit
+=============
+
+The program has dropped the SLVT implant, so the block is built on a copy of
+the installed ASAP7 platform that holds no SLVT view. The removal is
+scripted and is a deliverable of its own. ``make platform`` runs it into
+``build/platform/asap7``, or by hand::
+
+    tclsh scripts/platform_copy.tcl $FLOW_HOME/platforms/asap7 DESTINATION
+
+``scripts/platform_copy.tcl`` copies the platform with links resolved and
+leaves out every file and folder whose name marks SLVT: ``SLVT`` in the
+Liberty names and ``_SL`` in the LEF, GDS and synthesis map names. From LEF
+files that hold several flavours it drops each ``*_ASAP7_75t_SL`` macro. It
+then reads every Liberty, LEF and GDS view of the copy, compressed ones too,
+and stops without a platform if any still names an SLVT cell. The copy is
+made under a temporary name and renamed only when it is clean. On the
+installed platform it leaves out 42 SLVT files and macros and checks 111
+views. RVT and LVT stay as shipped.
+
+``scripts/vt_mix.tcl`` then proves the result on the design itself. It
+counts the flavour of every instance of a netlist or a DEF, leaves out
+filler, tap and decap cells, and fails on any SLVT instance, on any cell of
+neither RVT nor LVT, on an LVT flop, latch or clock gate, and, with
+``-min_rvt 30``, on an RVT share under 30%. The flow runs it after synthesis,
+after placement (``make check-vt``), after the Vt recovery that swaps LVT
+cells with slack back to RVT (``make vt``) and on the final layout (``make
+check-vt-final``). On the handoff-1 layout it counted 82,903 standard cells:
+68,196 RVT (82.3%), 14,707 LVT and no SLVT. ``make check-cases`` shows it
+refusing ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.
