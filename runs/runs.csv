@@ -23,3 +23,4 @@ route-6,4cd01ff,final (GDS),0.031,0.000,0.009,4199,0,14577,skew 38/23 ps; port r
 signoff-5,4cd01ff,sign-off (route-6),0.057,0.000,0.008,4199,0,14442,SIGNOFF FAIL: 27 passed; reset crossing passes; one pin over the slew limit (hold buffer on the constant write bus: 348 ps of 320)
 route-7,354c417,final (GDS),0.026,0.000,0.009,4199,0,14574,repair at global route with 20% slew and capacitance margin: 39 nets repaired; worst slew 304 ps by an own run; skew 38/22 ps; port registers 15.7/8.5 ps; RVT 80.3% with no swap
 signoff-6,22e45d8,sign-off (route-7),0.039,0.000,0.008,4199,0,14439,SIGNOFF PASS: 28 passed; figures recorded; own checks pass (clock report 15.7/8.5 ps; 80.3% RVT; four-state; scan shift; equivalence)
+handoff-1,0cd2d73,hand-off views (final),0.023,0.000,0.006,,0,,views committed and read back (make check-views passes); output arcs carry no on-chip variation (41 ps at SS); not signed off
