@@ -319,20 +319,27 @@ VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corn
 
 .PHONY: handoff views check-views check-views-case clock-insertion pin-tables check-pin-tables
 
-handoff: $(FINAL_DIR)/trf_slice.def
+# The functional SDC without the input driving cell, for the Liberty views,
+# their read-back and the clock insertion report
+BUDGET_SDC := build/views/trf_slice.func.sdc
+
+$(BUDGET_SDC): $(SYNTH_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
 	cp $(FINAL_DIR)/trf_slice.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
 	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/trf_slice.spef
 	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(HANDOFF_DIR)/
-	grep -v '^set_driving_cell' constraints/trf_slice.func.sdc > $(HANDOFF_DIR)/work/timing_model.sdc
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
 	  $(call pnr_script,flow/write_netlist.tcl) > $(HANDOFF_DIR)/work/netlist.log
 	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice.lef \
 	  $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lef.log
 	for corner in $(HANDOFF_CORNERS); do \
 	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/work/timing_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
+	    HANDOFF_SDC=$(BUDGET_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice_$$corner.lib \
 	    $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lib_$$corner.log || exit 1; \
 	done
@@ -346,14 +353,6 @@ handoff: $(FINAL_DIR)/trf_slice.def
 views: handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
-
-# The functional SDC without the input driving cell, as the Liberty views
-# are timed
-BUDGET_SDC := build/views/trf_slice.func.sdc
-
-$(BUDGET_SDC): $(SYNTH_SDC)
-	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
 
 # Read-back of the committed views against the routed layout, and its bad
 # cases: a pin moved to the wrong edge, and a hold arc gone
