@@ -283,40 +283,17 @@ proc read_liberty_view {path} {
     return [list $templates $pins]
 }
 
-# Table value at the given variables, linear between the index points
-proc lookup {templates table values} {
+# Table value at its first index point, which must be at zero transition
+proc first_value {templates table} {
     lassign $table name rows
     set template [dict get $templates $name]
-    set axes {}
     foreach n {1 2} {
-        if {![dict exists $template variable_$n]} continue
-        set variable [dict get $template variable_$n]
-        if {![dict exists $values $variable]} { error "check_views: no value for $variable" }
-        lappend axes [split [dict get $template index_$n] ,] [dict get $values $variable]
-    }
-    set weights {}
-    foreach {points value} $axes {
-        set last [expr {[llength $points] - 1}]
-        set at 0
-        while {$at < $last - 1 && $value > [lindex $points $at+1]} { incr at }
-        if {$last == 0} {
-            lappend weights [list 0 0 0.0]
-        } else {
-            set low [lindex $points $at]
-            set high [lindex $points $at+1]
-            lappend weights [list $at [expr {$at + 1}] [expr {($value - $low) / double($high - $low)}]]
+        if {[dict exists $template variable_$n] && [string match *transition [dict get $template variable_$n]]
+                && [lindex [split [dict get $template index_$n] ,] 0] != 0} {
+            error "check_views: table $name starts above zero transition"
         }
     }
-    if {[llength $weights] == 1} { set weights [list {0 0 0.0} [lindex $weights 0]] }
-    lassign $weights row column
-    set result 0.0
-    foreach {r rw} [list [lindex $row 0] [expr {1 - [lindex $row 2]}] [lindex $row 1] [lindex $row 2]] {
-        foreach {c cw} [list [lindex $column 0] [expr {1 - [lindex $column 2]}] [lindex $column 1] [lindex $column 2]] {
-            if {$rw * $cw == 0} continue
-            set result [expr {$result + $rw * $cw * [lindex $rows $r $c]}]
-        }
-    }
-    return $result
+    return [lindex $rows 0 0]
 }
 
 # Arcs that the constraints give each port. Inputs that drive nothing in
@@ -451,8 +428,7 @@ foreach name [lsort -dictionary [dict keys $netlist_ports]] {
                 set slack [get_property $port slack_${side}_$transition]
                 if {![string is double -strict $slack] || abs($slack) > 1e6} continue
                 set arrival [get_property $port arrival_${side}_$transition]
-                set view [lookup $templates [dict get $group ${transition}_constraint] \
-                    {related_pin_transition 0 constrained_pin_transition 0}]
+                set view [first_value $templates [dict get $group ${transition}_constraint]]
                 if {$side eq "max"} {
                     set own [expr {$period - [dict get $uncertainty $clock setup] - $slack - $arrival}]
                     set label setup
@@ -468,9 +444,7 @@ foreach name [lsort -dictionary [dict keys $netlist_ports]] {
                 set variation [expr {$own - $own / $derate}]
                 if {abs($variation) > abs($variation_max)} { set variation_max $variation }
                 set own [expr {$own / $derate}]
-                set table [dict get $group cell_$transition]
-                set own_wire [lindex [split [dict get $templates [lindex $table 0] index_2] ,] 0]
-                set view [lookup $templates $table [list input_net_transition 0 total_output_net_capacitance $own_wire]]
+                set view [first_value $templates [dict get $group cell_$transition]]
                 set label "clock_to_output_$side"
             } else {
                 continue
