@@ -215,8 +215,10 @@ check-cases: $(PLATFORM_COPY)/config.mk
 	  SYNTH_AREA_FILE=tests/cases/synth_area_large.txt PENDING_FILE=/dev/null \
 	  $(call pnr_script,flow/check_floorplan.tcl) > $(FLOW_WORK)/floorplan_case.log
 	grep "^starting_util  *FAIL" $(FLOW_WORK)/floorplan_case.log
+	$(PYTHON) scripts/pin_tables.py tests/cases/floorplan_bad.def --output $(FLOW_WORK)/pin_tables_case.rst
+	! diff -q $(PIN_TABLES) $(FLOW_WORK)/pin_tables_case.rst
 
-layout-ci: place check-floorplan check-vt check-cases
+layout-ci: place check-floorplan check-vt check-pin-tables check-cases
 
 # ---------------------------------------------------------------------------
 # Physical design: clock tree, routing, Vt recovery, fill and GDS
@@ -339,23 +341,32 @@ doc/floorplan.png: $(STAMPS)/floorplan_picture.hash
 # every arc at the top, and each corner has a session of its own.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
+VIEWS_DIR := views
+VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff
+.PHONY: handoff views check-views check-views-case clock-insertion pin-tables check-pin-tables
 
-handoff: $(FINAL_DIR)/trf_slice.def
+# The functional SDC without the input driving cell, for the Liberty views,
+# their read-back and the clock insertion report
+BUDGET_SDC := build/views/trf_slice.func.sdc
+
+$(BUDGET_SDC): $(SYNTH_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
 	cp $(FINAL_DIR)/trf_slice.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
 	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/trf_slice.spef
 	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(HANDOFF_DIR)/
-	grep -v '^set_driving_cell' constraints/trf_slice.func.sdc > $(HANDOFF_DIR)/work/timing_model.sdc
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
 	  $(call pnr_script,flow/write_netlist.tcl) > $(HANDOFF_DIR)/work/netlist.log
 	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice.lef \
 	  $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lef.log
 	for corner in $(HANDOFF_CORNERS); do \
 	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/work/timing_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
+	    HANDOFF_SDC=$(BUDGET_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice_$$corner.lib \
 	    $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lib_$$corner.log || exit 1; \
 	done
@@ -364,13 +375,73 @@ handoff: $(FINAL_DIR)/trf_slice.def
 	done
 	ls -l $(HANDOFF_DIR)
 
-# Whole sign-off: the layout to GDS, the sign-off command, then the
+# The committed abstract and Liberty views are plain copies of the hand-off's,
+# and sign-off holds them equal to a fresh build ([[rebuilt]]).
+views: handoff
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
+
+# Read-back of the committed views against the routed layout, and its bad
+# cases: a pin moved to the wrong edge, and a hold arc gone
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+
+# $(call check_views,VIEWS FOLDER,LOG)
+check_views = PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(1) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
+	$(call pnr_script,flow/check_views.tcl) > $(2) 2>&1
+
+check-views: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/views.log); status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(VIEWS_CHECK_DIR)/views.log; \
+	  test $$status -eq 0 || { tail -3 $(VIEWS_CHECK_DIR)/views.log; exit 1; }
+
+check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	rm -rf $(VIEWS_CHECK_DIR)/pin_bad $(VIEWS_CHECK_DIR)/arc_bad
+	mkdir -p $(VIEWS_CHECK_DIR)/pin_bad $(VIEWS_CHECK_DIR)/arc_bad
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_CHECK_DIR)/pin_bad/
+	sed -f tests/cases/views_pin_wrong_edge.sed $(VIEWS_DIR)/trf_slice.lef > $(VIEWS_CHECK_DIR)/pin_bad/trf_slice.lef
+	! cmp -s $(VIEWS_DIR)/trf_slice.lef $(VIEWS_CHECK_DIR)/pin_bad/trf_slice.lef
+	! $(call check_views,$(VIEWS_CHECK_DIR)/pin_bad,$(VIEWS_CHECK_DIR)/pin_bad.log)
+	grep "^pin_edges *FAIL" $(VIEWS_CHECK_DIR)/pin_bad.log
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_CHECK_DIR)/arc_bad/
+	sed -f tests/cases/views_hold_arc_missing.sed $(VIEWS_DIR)/trf_slice_SS.lib > $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
+	! cmp -s $(VIEWS_DIR)/trf_slice_SS.lib $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
+	! $(call check_views,$(VIEWS_CHECK_DIR)/arc_bad,$(VIEWS_CHECK_DIR)/arc_bad.log)
+	grep "^arcs_SS *FAIL" $(VIEWS_CHECK_DIR)/arc_bad.log
+
+# Clock insertion delay at each corner, for the integration notes
+clock-insertion: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(FLOW_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(BUDGET_SDC) \
+	    REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(FLOW_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_REPORTS)/handoff/clock_insertion_$(corner).rpt)
+
+# Pin tables of the integration notes, from the placed layout. Pins are
+# fixed at the floorplan, so the check needs no routing.
+PIN_TABLES := doc/pin_tables.rst
+
+pin-tables: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) scripts/pin_tables.py $< --output $(PIN_TABLES)
+
+check-pin-tables: $(FLOW_RESULTS)/3_place.def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/pin_tables.py $< --output $(CHECKS_DIR)/pin_tables.rst
+	diff $(PIN_TABLES) $(CHECKS_DIR)/pin_tables.rst
+
+# Whole sign-off: the layout to GDS and the hand-off views, the sign-off
+# command, which holds the committed views equal to the new ones, then the
 # project's own checks. One run at a time: it needs up to 36 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv
+SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv check-views
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice.log 2>&1; echo $$? > build/signoff/trf_slice.rc
 	tail -3 build/signoff/trf_slice.log

@@ -10,7 +10,7 @@ gds = "build/final/trf_slice.gds"
 # about 54 um apart along each row, the nets the other way round in the
 # north row. Each bump
 # sits over an M9 strap of its net, and its 16 um pad joins the strap at
-# three points (doc/interface.rst, Integration notes).
+# three points (doc/integration.rst, Supply).
 [power]
 sources.VDD = [
     ["M9", 34.2, 23.0],
@@ -58,6 +58,16 @@ sources.VSS = [
     ["M9", 355.0, 62.0],
     ["M9", 355.0, 69.0],
 ]
+
+# Hand-off views: the committed abstract and Liberty views must equal the
+# ones that make handoff has just built from the layout
+[[rebuilt]]
+committed = "views/trf_slice.lef"
+built = "build/handoff/trf_slice.lef"
+
+[[rebuilt]]
+committed = "views/trf_slice_*.lib"
+built = "build/handoff/trf_slice_*.lib"
 
 # modes
 [[mode]]
