@@ -1,4 +1,4 @@
-// Chi-square cuts, bins and quality bits, and the output word of each token
+// Chi-square cuts, bins and quality bits, and the output word of each track
 module track_quality
   import trf_pkg::*;
 (
@@ -41,20 +41,17 @@ module track_quality
 
   assign chi2_cut = (result.chi2_phi > cfg.chi2_cut_phi) | (result.chi2_z > cfg.chi2_cut_z);
 
-  // track word, or the end-of-event word for a token without a track
+  // The word has the track layout for every token. Of a token without a
+  // track the duplicate window reads only the tag and INCOMPLETE, which are
+  // the same in both layouts, and builds the end-of-event word itself.
   always_comb begin
-    word = '0;
-    quality = '0;
-    quality[Q_INCOMPLETE] = result.token.quality[Q_INCOMPLETE];
-    if (result.token.is_track) begin
-      quality = result.token.quality;
-      quality[Q_CHI2_CUT] = chi2_cut;
-      word[95:32] = result.params;
-      word[31:28] = chi2_bin(result.chi2_phi, cfg.bin_shift_phi);
-      word[27:24] = chi2_bin(result.chi2_z, cfg.bin_shift_z);
-      word[23:18] = result.token.mask;
-      word[17:13] = result.token.track_class;
-    end
+    quality = result.token.quality;
+    quality[Q_CHI2_CUT] = chi2_cut;
+    word[95:32] = result.params;
+    word[31:28] = chi2_bin(result.chi2_phi, cfg.bin_shift_phi);
+    word[27:24] = chi2_bin(result.chi2_z, cfg.bin_shift_z);
+    word[23:18] = result.token.mask;
+    word[17:13] = result.token.track_class;
     word[12:8] = quality;
     word[7:0] = result.token.tag;
   end
