@@ -66,6 +66,10 @@ module fit_lane
     logic [3:0] coordinate;
   } control_t;
 
+  localparam int CONTROL_BITS = $bits(control_t);
+
+  typedef logic [CONTROL_BITS-1:0] control_bits_t;
+
   function automatic control_t control(input lane_op_t entry, input logic head, input logic tail);
     control_t value;
     value = '{kind: (entry.tail ? tail : head) ? entry.kind : KIND_NONE, data_source: entry.data_source,
@@ -76,26 +80,137 @@ module fit_lane
     return value;
   endfunction
 
-  lane_op_t next_entry;
-  lane_op_t start_entry;
-  control_t continue_q;
-  control_t start_q;
-  control_t op;
+  // Fields that an operation reads: the operands for any operation, the sum
+  // fields for a prediction, the residual fields for its last step and the
+  // plane for a weighting. An index into a single register is not read.
+  function automatic control_t read_fields(input logic [1:0] kind, input logic [1:0] source,
+                                           input logic first, input logic last);
+    control_t mask;
+    mask = '0;
+    mask.kind = '1;
+    if (kind != KIND_NONE) begin
+      mask.data_source = '1;
+      mask.coef_hold = 1'b1;
+      mask.coef_index = '1;
+      if (source == DATA_COORD || source == DATA_X) begin
+        mask.data_index = '1;
+      end
+      if (source == DATA_P && broadcast_regs(N_LANES) > 1) begin
+        mask.data_index = '1;
+      end
+      if (source == DATA_R && RREGS > 1) begin
+        mask.data_index = '1;
+      end
+    end
+    if (kind == KIND_PRED) begin
+      mask.acc = '1;
+      mask.first = 1'b1;
+      mask.last = 1'b1;
+      if (first) begin
+        mask.b_hold = '1;
+      end
+      if (last) begin
+        mask.rreg = '1;
+        mask.residual_hold = 1'b1;
+        mask.coordinate = '1;
+      end
+    end
+    if (kind == KIND_WEIGHT) begin
+      mask.plane = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // value of each bit in the first slot that reads it
+  function automatic control_t fixed_value();
+    control_t value;
+    control_t seen;
+    control_t mask;
+    value = '0;
+    seen = '0;
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      mask = read_fields(OPS[slot].kind, OPS[slot].data_source, OPS[slot].first, OPS[slot].last);
+      value = value | (control(OPS[slot], 1'b1, 1'b1) & mask & ~seen);
+      seen = seen | mask;
+    end
+    return value;
+  endfunction
+
+  // bits that differ between slots that read them
+  function automatic control_t varying_bits();
+    control_t value;
+    control_t mask;
+    control_t varying;
+    value = fixed_value();
+    varying = '0;
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      mask = read_fields(OPS[slot].kind, OPS[slot].data_source, OPS[slot].first, OPS[slot].last);
+      varying = varying | (mask & (control(OPS[slot], 1'b1, 1'b1) ^ value));
+    end
+    return varying;
+  endfunction
+
+  // Only the bits that vary are registered. The others are fixed by the
+  // lane's row of the table, and a register would hold a constant.
+  localparam control_t FIXED   = fixed_value();
+  localparam control_t VARYING = varying_bits();
+
+  // the bits of a control word under a mask, packed from bit 0
+  function automatic control_bits_t gather(input control_t value, input control_t mask);
+    control_bits_t bits;
+    int            count;
+    bits = '0;
+    count = 0;
+    for (int b = 0; b < CONTROL_BITS; b++) begin
+      if (mask[b]) begin
+        bits[count] = value[b];
+        count++;
+      end
+    end
+    return bits;
+  endfunction
+
+  // a control word from its packed bits, with the fixed value elsewhere
+  function automatic control_t scatter(input control_bits_t bits, input control_t mask);
+    control_t value;
+    int       count;
+    value = FIXED;
+    count = 0;
+    for (int b = 0; b < CONTROL_BITS; b++) begin
+      if (mask[b]) begin
+        value[b] = bits[count];
+        count++;
+      end
+    end
+    return value;
+  endfunction
+
+  localparam int CONTINUE_BITS = $countones(VARYING);
+
+  lane_op_t                 next_entry;
+  logic [CONTINUE_BITS-1:0] continue_q;
+  logic                     start_tail_q;
+  control_t                 continue_op;
+  control_t                 start_op;
+  control_t                 op;
 
   assign next_entry = OPS[next_slot];
-  assign start_entry = OPS[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      continue_q <= '0;
-      start_q    <= '0;
+      continue_q   <= '0;
+      start_tail_q <= 1'b0;
     end else begin
-      continue_q <= control(next_entry, next_head, next_tail);
-      start_q    <= control(start_entry, 1'b1, next_start_tail);
+      continue_q   <= CONTINUE_BITS'(gather(control(next_entry, next_head, next_tail), VARYING));
+      start_tail_q <= next_start_tail;
     end
   end
 
-  assign op = coord_valid ? start_q : continue_q;
+  // A new track starts with slot 0 of the row, which needs a register only
+  // for an operation of the second interval.
+  assign start_op = (control(OPS[0], 1'b1, start_tail_q) & VARYING) | (FIXED & ~VARYING);
+  assign continue_op = scatter(CONTROL_BITS'(continue_q), VARYING);
+  assign op = coord_valid ? start_op : continue_op;
 
   // constant hold registers
   logic [15:0] hold [HOLD_REGS];
@@ -181,34 +296,31 @@ module fit_lane
     .carry(partial_carry)
   );
 
-  // pipeline of the operation fields
-  typedef struct packed {
-    logic [1:0] kind;
-    logic [0:0] acc;
-    logic       first;
-    logic       last;
-    logic [3:0] b_hold;
-    logic [0:0] rreg;
-    logic       residual_hold;
-    logic       plane;
-    logic [3:0] coordinate;
-  } stage_t;
+  // Pipeline of the operation fields. Stage 3 drops the fields of the sum's
+  // start, and each stage registers only the bits that vary.
+  localparam control_t STAGE_FIELDS = '{kind: '1, data_source: '0, data_index: '0, coef_hold: 1'b0,
+                                        coef_index: '0, acc: '1, first: 1'b1, last: 1'b1, b_hold: '1,
+                                        rreg: '1, residual_hold: 1'b1, plane: 1'b1, coordinate: '1};
+  localparam control_t LATE_FIELDS  = '{kind: '1, data_source: '0, data_index: '0, coef_hold: 1'b0,
+                                        coef_index: '0, acc: '1, first: 1'b0, last: 1'b1, b_hold: '0,
+                                        rreg: '1, residual_hold: 1'b1, plane: 1'b1, coordinate: '1};
+  localparam control_t STAGE_MASK   = STAGE_FIELDS & VARYING;
+  localparam control_t LATE_MASK    = LATE_FIELDS & VARYING;
+  localparam int       STAGE_BITS   = $countones(STAGE_MASK);
+  localparam int       LATE_BITS    = $countones(LATE_MASK);
 
-  typedef struct packed {
-    logic [1:0] kind;
-    logic [0:0] acc;
-    logic       last;
-    logic [0:0] rreg;
-    logic       residual_hold;
-    logic       plane;
-    logic [3:0] coordinate;
-  } late_stage_t;
+  logic [STAGE_BITS-1:0] stage1_q;
+  logic [STAGE_BITS-1:0] stage2_q;
+  logic [LATE_BITS-1:0]  stage3_q;
+  logic [1:0]            stage4_kind_q;
+  logic                  stage4_plane_q;
 
-  stage_t      stage1_q;
-  stage_t      stage2_q;
-  late_stage_t stage3_q;
-  logic [1:0]  stage4_kind_q;
-  logic        stage4_plane_q;
+  // a stage reads only some of its fields
+  // verilator lint_off UNUSEDSIGNAL
+  control_t              stage1;
+  control_t              stage2;
+  control_t              stage3;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,17 +330,17 @@ module fit_lane
       stage4_kind_q  <= KIND_NONE;
       stage4_plane_q <= 1'b0;
     end else begin
-      stage1_q <= '{kind: op.kind, acc: op.acc, first: op.first, last: op.last, b_hold: op.b_hold,
-                    rreg: op.rreg, residual_hold: op.residual_hold, plane: op.plane,
-                    coordinate: op.coordinate};
-      stage2_q <= stage1_q;
-      stage3_q <= '{kind: stage2_q.kind, acc: stage2_q.acc, last: stage2_q.last, rreg: stage2_q.rreg,
-                    residual_hold: stage2_q.residual_hold, plane: stage2_q.plane,
-                    coordinate: stage2_q.coordinate};
-      stage4_kind_q  <= stage3_q.kind;
-      stage4_plane_q <= stage3_q.plane;
+      stage1_q       <= STAGE_BITS'(gather(op, STAGE_MASK));
+      stage2_q       <= stage1_q;
+      stage3_q       <= LATE_BITS'(gather(stage2, LATE_MASK));
+      stage4_kind_q  <= stage3.kind;
+      stage4_plane_q <= stage3.plane;
     end
   end
+
+  assign stage1 = scatter(CONTROL_BITS'(stage1_q), STAGE_MASK);
+  assign stage2 = scatter(CONTROL_BITS'(stage2_q), STAGE_MASK);
+  assign stage3 = scatter(CONTROL_BITS'(stage3_q), LATE_MASK);
 
   // multiply, second stage
   logic [33:0] product_next;
@@ -250,7 +362,7 @@ module fit_lane
     product <= product_next;
   end
 
-  assign product_param = stage2_q.kind == KIND_PARAM;
+  assign product_param = stage2.kind == KIND_PARAM;
 
   // weighted residual, held for the squarer
   logic        weighted_clk;
@@ -258,7 +370,7 @@ module fit_lane
 
   clock_gate u_weighted_gate (
     .clk        (clk),
-    .enable     (stage1_q.kind == KIND_WEIGHT),
+    .enable     (stage1.kind == KIND_WEIGHT),
     .test_enable(test_enable),
     .gated_clk  (weighted_clk)
   );
@@ -275,12 +387,12 @@ module fit_lane
     logic [35:0] start_value;
     logic [15:0] offset;
 
-    assign offset = hold[int'(stage2_q.b_hold) % HOLD_REGS];
+    assign offset = hold[int'(stage2.b_hold) % HOLD_REGS];
     assign start_value = {{8{offset[15]}}, offset, 1'b1, 11'd0};
 
     clock_gate u_acc_gate (
       .clk        (clk),
-      .enable     (stage2_q.kind == KIND_PRED && stage2_q.acc == a),
+      .enable     (stage2.kind == KIND_PRED && stage2.acc == a),
       .test_enable(test_enable),
       .gated_clk  (acc_clk)
     );
@@ -288,7 +400,7 @@ module fit_lane
     logic [35:0] sum_q;
 
     always_ff @(posedge acc_clk) begin
-      sum_q <= (stage2_q.first ? start_value : sum_q) + {{2{product[33]}}, product};
+      sum_q <= (stage2.first ? start_value : sum_q) + {{2{product[33]}}, product};
     end
 
     assign acc[a] = sum_q;
@@ -306,7 +418,7 @@ module fit_lane
   assign layers_current = {2'b00, mask_current};
   assign layers_held = {2'b00, mask_held};
 
-  assign prediction_sum = acc[int'(stage3_q.acc) % ACCS][35:12];
+  assign prediction_sum = acc[int'(stage3.acc) % ACCS][35:12];
 
   always_comb begin
     if (prediction_sum[23:15] == '0 || prediction_sum[23:15] == '1) begin
@@ -314,12 +426,12 @@ module fit_lane
     end else begin
       prediction = prediction_sum[23] ? 16'h8000 : 16'h7fff;
     end
-    if (stage3_q.residual_hold) begin
-      x_value = held_fields[16 * stage3_q.coordinate +: 16];
-      present = layers_held[stage3_q.coordinate[3:1]];
+    if (stage3.residual_hold) begin
+      x_value = held_fields[16 * stage3.coordinate +: 16];
+      present = layers_held[stage3.coordinate[3:1]];
     end else begin
-      x_value = current_fields[16 * stage3_q.coordinate +: 16];
-      present = layers_current[stage3_q.coordinate[3:1]];
+      x_value = current_fields[16 * stage3.coordinate +: 16];
+      present = layers_current[stage3.coordinate[3:1]];
     end
     residual_next = present ? {x_value[15], x_value} - {prediction[15], prediction} : '0;
   end
@@ -329,7 +441,7 @@ module fit_lane
 
     clock_gate u_residual_gate (
       .clk        (clk),
-      .enable     (stage3_q.kind == KIND_PRED && stage3_q.last && stage3_q.rreg == r),
+      .enable     (stage3.kind == KIND_PRED && stage3.last && stage3.rreg == r),
       .test_enable(test_enable),
       .gated_clk  (residual_clk)
     );
@@ -365,7 +477,7 @@ module fit_lane
 
   clock_gate u_square_gate (
     .clk        (clk),
-    .enable     (stage3_q.kind == KIND_WEIGHT),
+    .enable     (stage3.kind == KIND_WEIGHT),
     .test_enable(test_enable),
     .gated_clk  (square_clk)
   );
