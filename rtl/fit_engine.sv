@@ -85,28 +85,15 @@ module fit_engine
     end
   end
 
-  // coordinates, and a copy that outlives the next track's arrival
-  logic [191:0] x_current;
+  // Copy of the coordinates that outlives the next track's arrival. The stub
+  // fetch holds coord and the token from one coord_valid to the next, so the
+  // port itself serves as the current track's copy.
   logic [191:0] x_held;
-  logic [5:0]   mask_current;
   logic [5:0]   mask_held;
-  logic         current_clk;
   logic         held_clk;
   logic         hold_now;
 
   assign hold_now = age == LAST_SLOT;
-
-  clock_gate u_current_gate (
-    .clk        (clk),
-    .enable     (coord_valid),
-    .test_enable(test_enable),
-    .gated_clk  (current_clk)
-  );
-
-  always_ff @(posedge current_clk) begin
-    x_current    <= coord;
-    mask_current <= coord_token.mask;
-  end
 
   clock_gate u_held_gate (
     .clk        (clk),
@@ -116,8 +103,8 @@ module fit_engine
   );
 
   always_ff @(posedge held_clk) begin
-    x_held    <= x_current;
-    mask_held <= mask_current;
+    x_held    <= coord;
+    mask_held <= coord_token.mask;
   end
 
   // tree and plane-sum control, by cycles after issue
@@ -203,9 +190,8 @@ module fit_engine
         .next_start_tail(next_start_tail),
         .coord_valid    (coord_valid),
         .coord          (coord),
-        .x_current      (x_current),
         .x_held         (x_held),
-        .mask_current   (mask_current),
+        .coord_mask     (coord_token.mask),
         .mask_held      (mask_held),
         .broadcast      (lane_broadcast),
         .word_valid     (const_valid),

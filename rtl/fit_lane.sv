@@ -19,11 +19,10 @@ module fit_lane
   input  logic                         next_start_tail,
   input  logic                         coord_valid,
 
-  // coordinates
+  // coordinates, of the current track until the next one starts
   input  logic [191:0]                 coord,
-  input  logic [191:0]                 x_current,
   input  logic [191:0]                 x_held,
-  input  logic [5:0]                   mask_current,
+  input  logic [5:0]                   coord_mask,
   input  logic [5:0]                   mask_held,
 
   // parameters and constants
@@ -248,11 +247,9 @@ module fit_lane
 
   // coordinate buses padded to 16 fields, so every table index stays inside
   logic [255:0] coord_fields;
-  logic [255:0] current_fields;
   logic [255:0] held_fields;
 
   assign coord_fields = {64'd0, coord};
-  assign current_fields = {64'd0, x_current};
   assign held_fields = {64'd0, x_held};
 
   // operands
@@ -264,10 +261,9 @@ module fit_lane
     operand = '0;
     data = '0;
     case (op.data_source)
-      DATA_COORD: operand = coord_fields[16 * op.data_index +: 16];
-      DATA_X:     operand = current_fields[16 * op.data_index +: 16];
-      DATA_P:     operand = broadcast[16 * (int'(op.data_index) % broadcast_regs(N_LANES)) +: 16];
-      default:    operand = '0;
+      DATA_COORD, DATA_X: operand = coord_fields[16 * op.data_index +: 16];
+      DATA_P:             operand = broadcast[16 * (int'(op.data_index) % broadcast_regs(N_LANES)) +: 16];
+      default:            operand = '0;
     endcase
     if (op.data_source == DATA_R) begin
       data = residual[int'(op.data_index) % RREGS];
@@ -415,7 +411,7 @@ module fit_lane
   logic [7:0]  layers_current;
   logic [7:0]  layers_held;
 
-  assign layers_current = {2'b00, mask_current};
+  assign layers_current = {2'b00, coord_mask};
   assign layers_held = {2'b00, mask_held};
 
   assign prediction_sum = acc[int'(stage3.acc) % ACCS][35:12];
@@ -430,7 +426,7 @@ module fit_lane
       x_value = held_fields[16 * stage3.coordinate +: 16];
       present = layers_held[stage3.coordinate[3:1]];
     end else begin
-      x_value = current_fields[16 * stage3.coordinate +: 16];
+      x_value = coord_fields[16 * stage3.coordinate +: 16];
       present = layers_current[stage3.coordinate[3:1]];
     end
     residual_next = present ? {x_value[15], x_value} - {prediction[15], prediction} : '0;
