@@ -277,12 +277,15 @@ module fit_lane
     end
   end
 
-  // multiply, first stage
-  logic [33:0] partial_sum;
-  logic [33:0] partial_carry;
+  // Multiply, first stage. A residual lies within +-65535, so even a
+  // weighting with its rounding fits 32 bits, and the carry-save halves and
+  // the product register stop there.
+  logic [31:0] partial_sum;
+  logic [31:0] partial_carry;
 
   fit_multiplier #(
-    .DATA_WIDTH(17)
+    .DATA_WIDTH   (17),
+    .PRODUCT_WIDTH(32)
   ) u_multiplier (
     .clk  (clk),
     .coef (coef),
@@ -339,12 +342,13 @@ module fit_lane
   assign stage3 = scatter(CONTROL_BITS'(stage3_q), LATE_MASK);
 
   // multiply, second stage
-  logic [33:0] product_next;
+  logic [31:0] product_next;
+  logic [31:0] product_q;
   logic [25:0] scaled;
   logic [15:0] weighted;
 
   assign product_next = partial_sum + partial_carry;
-  assign scaled = product_next[33:8];
+  assign scaled = {{2{product_next[31]}}, product_next[31:8]};
 
   always_comb begin
     if (scaled[25:15] == '0 || scaled[25:15] == '1) begin
@@ -355,8 +359,10 @@ module fit_lane
   end
 
   always_ff @(posedge clk) begin
-    product <= product_next;
+    product_q <= product_next;
   end
+
+  assign product = {{2{product_q[31]}}, product_q};
 
   assign product_param = stage2.kind == KIND_PARAM;
 
@@ -451,15 +457,17 @@ module fit_lane
     assign residual[r] = value_q;
   end
 
-  // square of the weighted residual
-  logic [31:0] square_sum;
-  logic [31:0] square_carry;
-  logic [31:0] square_next;
+  // Square of the weighted residual. It is at most 2^30, so bit 31 is never
+  // set and is not kept.
+  logic [30:0] square_sum;
+  logic [30:0] square_carry;
+  logic [30:0] square_next;
+  logic [30:0] square_q;
   logic        square_clk;
 
   fit_multiplier #(
     .DATA_WIDTH   (16),
-    .PRODUCT_WIDTH(32)
+    .PRODUCT_WIDTH(31)
   ) u_squarer (
     .clk  (clk),
     .coef (weighted_q),
@@ -479,8 +487,10 @@ module fit_lane
   );
 
   always_ff @(posedge square_clk) begin
-    square <= square_next;
+    square_q <= square_next;
   end
+
+  assign square = {1'b0, square_q};
 
   assign square_valid = stage4_kind_q == KIND_WEIGHT;
   assign square_plane = stage4_plane_q;
