@@ -49,3 +49,30 @@ The outline stays as frozen. Since this change the flow sets it by die and
 core area (``flow/floorplan.mk``) and the floorplan check compares the layout
 with it. Synthesis grew from 62,053 to 69,800 cells, and the frozen core is
 filled to 60% at the floorplan instead of 54%.
+
+To bring the starting utilization back toward 54%, the RTL changed again in
+track quality (``9168ab3``) and in the fit engine (``3181b04``, ``40a788e``
+and ``885bc7f``):
+
+============================== ============================================
+change                         reason
+============================== ============================================
+the track word keeps one       area: no unit read the end-of-event form,
+layout for every token, the    because the duplicate window builds that
+end-of-event form goes         word from the tag and ``INCOMPLETE``
+                               (137 cells)
+a lane registers only the      area: 852 flops held values that the lane's
+control bits that vary between schedule row fixes, such as the start
+the slots reading them         operation and the coordinate, and their
+                               multiplexers folded (8,709 cells)
+the lanes read the current     area: the stub fetch holds the port from one
+track's coordinates and mask   track to the next, so ``x_current`` was a
+from the coordinate port       copy of it (340 cells)
+product registers of 32 bits,  area: the top bits repeated the sign or were
+square registers of 31         never set (108 flops)
+============================== ============================================
+
+Synthesis went from 69,987 to 60,730 cells and from 59.5% to 54.9% of the
+frozen core, still above the specification's 54%. The cycle behaviour at the
+ports is unchanged, and the testbench figures stay at a track interval of 9
+and a window latency of 27 cycles.
