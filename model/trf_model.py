@@ -16,7 +16,8 @@ Outcomes that depend on timing are outside the model:
 * resets in the middle of traffic.
 
 The scenario generator places its traffic so that none of these arise, or
-writes the outcome for each case.
+writes the outcome for each case. Where it knows which stubs a full write
+buffer drops, it names them, and the model drops them as the store would.
 """
 
 from dataclasses import dataclass, field
@@ -390,7 +391,7 @@ class LaneStream:
     def _open(self):
         self.current = LaneEvent([[] for _ in range(3)], [False] * 3)
 
-    def feed(self, word):
+    def feed(self, word, buffer_full=False):
         kind = unpack_stub(word)
         if not self.synchronized:
             if kind[0] == "marker":
@@ -402,7 +403,7 @@ class LaneStream:
         if kind[0] == "stub":
             _, code, phi, z = kind
             layer_stubs = self.current.stubs[code]
-            if len(layer_stubs) >= MAX_STUBS:
+            if buffer_full or len(layer_stubs) >= MAX_STUBS:
                 self.current.lost[code] = True
                 self.dropped += 1
             else:
@@ -553,11 +554,12 @@ class Slice:
         self.tracks_out = 0
         self.output = []
 
-    def run(self, lane_a_words, lane_b_words, track_words):
-        for word in lane_a_words:
-            self.lane_a.feed(word)
-        for word in lane_b_words:
-            self.lane_b.feed(word)
+    def run(self, lane_a_words, lane_b_words, track_words, dropped=(frozenset(), frozenset())):
+        # dropped: positions in each lane's word list that a full buffer drops
+        for position, word in enumerate(lane_a_words):
+            self.lane_a.feed(word, position in dropped[0])
+        for position, word in enumerate(lane_b_words):
+            self.lane_b.feed(word, position in dropped[1])
         for word in track_words:
             self.track_stream.feed(word)
 
@@ -631,7 +633,8 @@ class Slice:
         return {name: min(COUNTER_MAX, value) for name, value in zip(COUNTER_NAMES, values)}
 
 
-def run_slice(registers, lane_a_words, lane_b_words, track_words):
+def run_slice(registers, lane_a_words, lane_b_words, track_words,
+              dropped=(frozenset(), frozenset())):
     block = Slice(registers)
-    words = block.run(lane_a_words, lane_b_words, track_words)
+    words = block.run(lane_a_words, lane_b_words, track_words, dropped)
     return words, block
