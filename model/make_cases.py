@@ -185,6 +185,8 @@ class Scenario:
             self.config += constant_writes(cls, constants(cls))
         self.config.append(self.registers_only[-1])
         self.reload = []
+        self.ready_low = None
+        self.dropped_cycles = (set(), set())
         self.notes = []
 
         # the block discards each stream through its first marker after reset
@@ -235,8 +237,10 @@ class Scenario:
         registers = Registers()
         for address, data in (config or self.config):
             registers.write(address, data)
+        dropped = tuple({position for position, cycle in enumerate(sorted(self.lanes[lane]))
+                         if cycle in self.dropped_cycles[lane]} for lane in range(2))
         return run_slice(registers, self.lane_stream(0), self.lane_stream(1),
-                         [word for _, word in self.tracks])
+                         [word for _, word in self.tracks], dropped)
 
     # Files
 
@@ -280,6 +284,8 @@ class Scenario:
         }
         if self.reload:
             files["reload.hex"] = ([(address << 32) | data for address, data in self.reload], 12)
+        if self.ready_low is not None:
+            files["ready.hex"] = (list(self.ready_low), 8)
         if expected2 is not None:
             assert len(expected2) == len(expected)
             files["expected2.hex"] = (expected2, 24)
@@ -451,6 +457,208 @@ def contract(name, lateness, seed):
         start = first + index * EVENT_PERIOD
         full_event(scenario, start, (120, 100, 100), (80, 80, 80), burst=True,
                    last_earliest=start + 2 * EVENT_PERIOD + lateness)
+    return scenario
+
+
+# staged constant word of a class that no track uses, rewritten under traffic
+BUS_CONST_ADDR = 8 * 31
+BUS_CONST_LOW = 0x5A5A0F0F
+
+
+def contract_bus():
+    """contract with a bus access at the end word of most events. The track
+    before each end word is taken 2 cycles earlier, so that the end word waits
+    the longest dispatch interval, and the access is timed to hold it further.
+    Every track is a distinct particle, so that every window entry is live and
+    the output shows each dispatch."""
+    scenario = Scenario("contract_bus", [8, 16], 3, seed=15, cut_phi=64, cut_z=64)
+    scenario.config.insert(-1, (CONST_ADDR, BUS_CONST_ADDR))
+    scenario.config.insert(-1, (CONST_WDATA_LO, BUS_CONST_LOW))
+
+    first = 10
+    for index in range(8):
+        start = first + index * EVENT_PERIOD
+        limit = start + 2 * EVENT_PERIOD + CONTRACT_LIMIT
+        event = scenario.new_event()
+        plans = standard_event(scenario, event, [8, 16], 42)
+        event.finish([120, 100, 100, 80, 80, 80])
+        scenario.put(0, start, event.lane_words(0, "layers") + [scenario.marker(event)])
+        scenario.put(1, start, event.lane_words(1) + [scenario.marker(event)])
+        close_event(event, plans)
+        for plan in plans[:-2]:
+            scenario.offer(start, plan.word(event))
+        scenario.offer(limit - 2, plans[-2].word(event))
+        scenario.offer(limit, plans[-1].word(event))
+
+    # one line for each end word that has an event E+2 after it; zero: no access
+    accesses = ["none", "constant", "register", "constant", "none", "constant"]
+    for number, access in enumerate(accesses):
+        if access == "constant":
+            scenario.reload.append((CONST_WDATA_HI, 0x1000 + number))
+        elif access == "register":
+            scenario.reload.append((DUP_THRESHOLD, 3))
+        else:
+            scenario.reload.append((0, 0))
+    assert scenario.run_model()[0] == scenario.run_model(
+        scenario.config + [write for write in scenario.reload if write[0]])[0]
+    scenario.notes.append("bus accesses at the end words: " + " ".join(accesses))
+    return scenario
+
+
+def two_event_instance(scenario, start, lane, code):
+    """A control event, a feeder event, event E and event E+1 on one lane.
+
+    The burst layer's stubs come last in the control event and in E, and the
+    next event's stubs on that layer follow the marker at once. The feeder's
+    12 tokens are dispatched during E's burst, so their reads leave stubs of E
+    buffered behind its marker; the control event has no reads in its burst.
+    The feeder's last dispatch comes 21 cycles before E's marker, so that only
+    the buffer holds E's track back."""
+    other = 1 - lane
+    small = 3
+
+    def lane_words(event, burst_last):
+        words = {}
+        for code_index in range(3):
+            layer = 3 * lane + code_index
+            words[code_index] = [pack_stub(code_index, *stub) for stub in event.stubs[layer]]
+        burst = words.pop(code)
+        rest = [word for code_index in sorted(words) for word in words[code_index]]
+        return rest + burst if burst_last else burst + rest
+
+    def other_words(event):
+        return event.lane_words(other) + [scenario.marker(event)]
+
+    def one_track(event):
+        x, handles = particle_track(scenario, event, 8)
+        return [TrackPlan(8, handles, last=True)]
+
+    counts = [small] * N_LAYERS
+    layer = 3 * lane + code
+
+    # control: burst of 60 with an idle dispatch
+    control = scenario.new_event()
+    control_plans = one_track(control)
+    control.finish([60 if index == layer else small for index in range(N_LAYERS)])
+    scenario.put(other, start, other_words(control))
+    end = scenario.put(lane, start + 2, lane_words(control, True) + [scenario.marker(control)])
+    scenario.emit_tracks(control, control_plans, start)
+
+    # feeder: its tokens are dispatched during E's burst
+    feeder = scenario.new_event()
+    feeder_plans = standard_event(scenario, feeder, [8], 12)
+    feeder.finish([max(16, small)] * N_LAYERS)
+    close_event(feeder, feeder_plans)
+    scenario.put(other, end, other_words(feeder))
+    end = scenario.put(lane, end, lane_words(feeder, False) + [scenario.marker(feeder)])
+
+    # E: 120 stubs on the burst layer at its end
+    event = scenario.new_event()
+    event_plans = one_track(event)
+    event.finish([120 if index == layer else small for index in range(N_LAYERS)])
+    e_start = end + 40
+    scenario.put(other, e_start, other_words(event))
+    burst_start = e_start + 2 * small
+    scenario.emit_tracks(feeder, feeder_plans, burst_start - 2)
+    scenario.emit_tracks(event, event_plans, burst_start - 2)
+    marker = scenario.put(lane, e_start, lane_words(event, True) + [scenario.marker(event)])
+
+    # E+1: its burst layer first, straight after E's marker
+    following = scenario.new_event()
+    following_plans = standard_event(scenario, following, [8], 2)
+    following.finish([30 if index == layer else small for index in range(N_LAYERS)])
+    close_event(following, following_plans)
+    end = scenario.put(lane, marker, lane_words(following, False) + [scenario.marker(following)])
+    scenario.put(other, marker + 1, other_words(following))
+    scenario.emit_tracks(following, following_plans, end + 4)
+    scenario.notes.append(f"lane {'AB'[lane]} layer {layer + 1}: control {control.tag:02x}, "
+                          f"feeder {feeder.tag:02x}, E {event.tag:02x} marker at {marker - 1}")
+    return end + 400
+
+
+def two_events_buffered():
+    scenario = Scenario("two_events_buffered", [8], 40, seed=17)
+    start = 10
+    start = two_event_instance(scenario, start, 0, 0)
+    two_event_instance(scenario, start, 1, 2)
+    return scenario
+
+
+def sparse_backpressure():
+    """Output held off from before event X's tracks until after X+7's stubs.
+    X has 40 tracks, more than the window and its buffer take without output,
+    so the slots stay with X and X+1, and every stub of X+2 to X+7 waits in its
+    layer buffer. From the 33rd on a layer, they are dropped. No stub arrives
+    between the release of the output and the end of the backlog."""
+    scenario = Scenario("sparse_backpressure", [8, 9, 10], 100, seed=19)
+    rng = scenario.rng
+    start = 10
+    small_event(scenario, start, [8, 9], 2, (2, 6))
+    start += 200
+
+    # X and X+1 take both slots
+    held = scenario.new_event()
+    held_plans = standard_event(scenario, held, [8, 9, 10], 40)
+    held.finish([44] * N_LAYERS)
+    close_event(held, held_plans)
+    low = start - 10
+    scenario.emit(held, start, start)
+    scenario.emit_tracks(held, held_plans, start)
+    small_event(scenario, start + 150, [8, 9], 3, (2, 6))
+    start += 400
+
+    # X+2 to X+7: few stubs, empty layers, all buffered
+    layer_counts = [
+        [6, 0, 9, 4, 12, 3],
+        [8, 5, 0, 7, 10, 0],
+        [0, 9, 6, 8, 9, 4],
+        [7, 6, 5, 0, 8, 6],
+        [9, 0, 7, 9, 0, 8],
+        [8, 7, 8, 6, 5, 10],
+    ]
+    buffered = [0] * N_LAYERS
+    for counts in layer_counts:
+        event = scenario.new_event()
+        plans = []
+        for cls in (8, 9, 10, 8):
+            x, handles = particle_track(scenario, event, cls)
+            plans.append(TrackPlan(cls, handles))
+        for plan in plans:
+            for index in range(N_LAYERS):
+                if counts[index] == 0 and (plan.mask >> index) & 1:
+                    plan.handles[index] = 0
+        for index in range(N_LAYERS):
+            if counts[index] == 0:
+                event.pending[index] = []
+        event.finish(counts)
+        # tracks pointing at the first and at the last stub of a layer
+        plans.append(TrackPlan(8, [0] * N_LAYERS))
+        plans.append(TrackPlan(8, [max(0, count - 1) for count in counts]))
+        close_event(event, plans)
+        end = scenario.emit(event, start, start)
+        scenario.emit_tracks(event, plans, end + 4)
+        for lane in range(2):
+            cycles = sorted(cycle for cycle in scenario.lanes[lane] if start <= cycle < end)
+            for cycle in cycles:
+                kind = scenario.lanes[lane][cycle] >> 38
+                if kind == 3:
+                    continue
+                index = 3 * lane + kind
+                buffered[index] += 1
+                if buffered[index] > 32:
+                    scenario.dropped_cycles[lane].add(cycle)
+        start += int(rng.integers(60, 90))
+
+    # output released well after the last of these stubs; the backlog drains
+    # before the next stub
+    high = start + 100
+    scenario.ready_low = (low, high)
+    start = high + 2000
+    for _ in range(2):
+        small_event(scenario, start, [8, 9], 3, (2, 8))
+        start += 200
+    scenario.notes.append(f"trk_out_ready low from cycle {low} to {high}; "
+                          f"stubs per layer behind the held slots {buffered}")
     return scenario
 
 
@@ -981,6 +1189,7 @@ def main():
     reload_scenario, expected2 = reload()
     scenarios += [contract("contract", CONTRACT_LIMIT, 13),
                   contract("contract_late", CONTRACT_LIMIT + 20, 33),
+                  contract_bus(), two_events_buffered(), sparse_backpressure(),
                   reset_traffic("core_reset", 71, track_spacing=3), reset_traffic("fab_reset", 72),
                   registers(),
                   random_case("random_1", 81, [9, 16], 2, 48, 0x10),

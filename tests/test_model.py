@@ -236,6 +236,13 @@ def test_lane_skip_and_stale_rules():
     assert lane.dropped == 1
     assert len(lane.layer(14, 2)[0]) == 120 and lane.layer(14, 2)[1]
 
+    # a stub that a full write buffer drops sets the lost flag and takes no index
+    lane.feed(pack_stub(0, 1, 1))
+    lane.feed(pack_stub(0, 2, 2), buffer_full=True)
+    lane.feed(pack_marker(15))
+    assert lane.dropped == 2
+    assert lane.layer(15, 0) == ([(1, 1)], True)
+
 
 def test_track_stream_rules():
     stream = TrackStream()
@@ -293,8 +300,8 @@ def mismatches(expected, actual):
 
 
 SCENARIOS = ["workload", "duplicates", "dup_chain", "class_off", "markers", "lost_last", "framing",
-             "pointers", "reload", "contract", "contract_late", "core_reset", "fab_reset",
-             "registers", "random_1", "random_2"]
+             "pointers", "reload", "contract", "contract_late", "contract_bus",
+             "two_events_buffered", "core_reset", "fab_reset", "registers", "random_1", "random_2"]
 
 
 def test_scenario_files_match_model():
@@ -308,6 +315,18 @@ def test_scenario_files_match_model():
                      for line in read_hex(os.path.join(CASES, "reload", "reload.hex"))]
     expected2 = read_hex(os.path.join(CASES, "reload", "expected2.hex"))
     assert mismatches(expected2, model_output("reload", reload_writes)) == []
+
+
+def test_sparse_backpressure_drops():
+    # the expected output holds the drops of the full buffers, which the files alone don't give
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import make_cases
+    scenario = make_cases.sparse_backpressure()
+    expected = read_hex(os.path.join(CASES, "sparse_backpressure", "expected.hex"))
+    words, block = scenario.run_model()
+    assert mismatches(expected, words) == []
+    assert block.counters()["STUBS_DROPPED_A"] > 0 and block.counters()["STUBS_DROPPED_B"] > 0
+    assert mismatches(expected, model_output("sparse_backpressure")) != []
 
 
 def test_corrupted_expected_is_caught():
