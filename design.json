@@ -70,12 +70,12 @@
       "+test=dup_chain,class_off",
       "+test=framing",
       "+test=markers,lost_last",
-      "+test=pointers",
+      "+test=pointers,two_events_buffered",
       "+test=reload",
-      "+test=contract,contract_late",
+      "+test=contract,contract_late,contract_bus",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=registers",
+      "+test=registers,sparse_backpressure",
       "+test=random_1,random_2"
     ]
   },

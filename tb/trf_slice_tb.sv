@@ -26,6 +26,15 @@ module trf_slice_tb;
   localparam int  CONTRACT_LIMIT = 3;
   localparam int  CONTRACT_LATE_EXTRA = 20;
   localparam int  BUFFER_DEPTH = 32;
+  // A constant write started 3 stub lines before event E+2's first stub
+  // reaches the constant store inside the reads of the track before E's end
+  // word. The value was found by trial, since the crossing's latency in core
+  // cycles is not specified.
+  localparam int  BUS_LEAD = -3;
+  localparam int  BUS_DELAY_LIMIT = 4;
+  localparam int  TWO_EVENTS_MINIMUM = 2;
+  localparam int  EVICTIONS_CHECKED = 32;
+  localparam int  DISPATCH_INTERVAL = 9;
 
   // clocks
   real     core_period_ns = 1.188;
@@ -220,10 +229,8 @@ module trf_slice_tb;
     if (expected_count > 0) $readmemh({case_dir, "expected.hex"}, expected_words);
     if (config_count > 0)   $readmemh({case_dir, "config.hex"}, config_writes);
     if (register_count > 0) $readmemh({case_dir, "config_regs.hex"}, register_writes);
-    if (reload_count > 0) begin
-      $readmemh({case_dir, "reload.hex"}, reload_writes);
-      $readmemh({case_dir, "expected2.hex"}, expected2_words);
-    end
+    if (reload_count > 0) $readmemh({case_dir, "reload.hex"}, reload_writes);
+    if (reload_count > 0 && name == "reload") $readmemh({case_dir, "expected2.hex"}, expected2_words);
     $readmemh({case_dir, "counters.hex"}, model_counters);
     if (model_counters[COUNTERS-1] === 32'hFFFF_FFFF)
       fail($sformatf("%scounters.hex could not be read", case_dir));
@@ -386,7 +393,7 @@ module trf_slice_tb;
   // Stream drivers and output control, in one process so that they share the
   // cycle count without races
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE} ready_mode_e;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_WINDOW} ready_mode_e;
 
   logic        traffic_on = 1'b0;
   logic        traffic_hold = 1'b0;
@@ -413,9 +420,19 @@ module trf_slice_tb;
   int          contract_words = 0;
   int          reset_trigger_cycle = -1;
   bit          reset_trigger_seen = 1'b0;
+  int          ready_window [2] = '{-1, -1};
+
+  // Core cycle count, the same for every process at an edge, and the core
+  // cycle at which stub line 0 is sampled less one
+  int          core_cycle = 0;
+  int          line_base = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
   // cycle of event E+2's first stub, for the last word of each event E
   int          contract_first_stub [MAX_TRACK_WORDS];
+  int          before_end_offset [MAX_TRACK_WORDS];
+  int          accept_core_cycle [MAX_TRACK_WORDS];
 
   // expected counters of the hand-made streams in the registers run
   int          counter_expected [COUNTERS];
@@ -437,6 +454,7 @@ module trf_slice_tb;
       if (traffic_cycle == reset_trigger_cycle) reset_trigger_seen = 1'b1;
 
       // stub lanes
+      line_base = core_cycle - traffic_cycle;
       if (!traffic_hold && traffic_cycle < stub_count) begin
         line = stub_lines[traffic_cycle];
         stub_a_valid <= line[81];
@@ -474,6 +492,8 @@ module trf_slice_tb;
       trk_out_ready <= 1'b0;
     end else if (ready_mode == READY_TOGGLE) begin
       trk_out_ready <= !trk_out_ready;
+    end else if (ready_mode == READY_WINDOW) begin
+      trk_out_ready <= !(traffic_on && traffic_cycle >= ready_window[0] && traffic_cycle < ready_window[1]);
     end else if (ready_mode == READY_RANDOM) begin
       ready_state = xorshift(ready_state);
       if (ready_state[15:8] == 8'h00) begin
@@ -504,6 +524,10 @@ module trf_slice_tb;
     end
     if (track_last(word) && contract_first_stub[index] >= 0)
       contract_taken(word, cycle - contract_first_stub[index]);
+    if (index + 1 < track_count && track_last(track_lines[index + 1][63:0]) &&
+        contract_first_stub[index + 1] >= 0)
+      before_end_offset[index + 1] = cycle - contract_first_stub[index + 1];
+    accept_core_cycle[index] = core_cycle;
   endfunction
 
   function automatic void contract_taken(logic [63:0] word, int offset);
@@ -562,6 +586,7 @@ module trf_slice_tb;
 
     if (checks_on && trk_out_valid && trk_out_ready) begin
       received_count++;
+      output_taken(trk_out_data);
       if (flush_watch && out_tag(trk_out_data) == flush_tag) begin
         if ($realtime - flush_word_time < 4.5 * core_period_ns) flush_seen <= 1'b1;
         flush_word_time = $realtime;
@@ -573,6 +598,39 @@ module trf_slice_tb;
       endcase
     end
   end
+
+  // Core cycle of each event's first word, its end word and its first track
+  // words, by tag
+  int out_first_cycle [256];
+  int out_end_cycle [256];
+  int out_track_cycles [256][EVICTIONS_CHECKED];
+  int out_tracks [256];
+  int flagged_lost = 0;
+  int flagged_missing = 0;
+
+  function automatic void clear_output_times();
+    foreach (out_first_cycle[tag]) begin
+      out_first_cycle[tag] = -1;
+      out_end_cycle[tag] = -1;
+      out_tracks[tag] = 0;
+    end
+    flagged_lost = 0;
+    flagged_missing = 0;
+  endfunction
+
+  function automatic void output_taken(logic [95:0] word);
+    int tag;
+    tag = out_tag(word);
+    if (out_first_cycle[tag] < 0) out_first_cycle[tag] = core_cycle;
+    if (out_mask(word) == '0) begin
+      out_end_cycle[tag] = core_cycle;
+    end else begin
+      if (out_tracks[tag] < EVICTIONS_CHECKED) out_track_cycles[tag][out_tracks[tag]] = core_cycle;
+      out_tracks[tag]++;
+      if (out_quality(word) & (5'b1 << Q_STUB_LOST)) flagged_lost++;
+      if (out_quality(word) & (5'b1 << Q_LAYER_MISSING)) flagged_missing++;
+    end
+  endfunction
 
   function automatic void report_mismatch(logic [95:0] actual, string reason);
     mismatches++;
@@ -1138,6 +1196,235 @@ module trf_slice_tb;
       if (!stub_lost_seen && dropped_a == 0 && dropped_b == 0)
         fail("contract_late: no stub was dropped and no track carries STUB_LOST");
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // contract_bus: as contract, but the track before each end word is taken one
+  // cycle after E+2's first stub, so that the end word waits out the dispatch
+  // interval, and a bus access of reload.hex (none for a zero line) is started
+  // then. A constant access holds the end token's dispatch, a register write
+  // does not. The output is compared exactly, so no stub may be dropped.
+
+  bit bus_accesses_done = 1'b0;
+
+  task automatic drive_bus_accesses(int ends [$]);
+    foreach (ends[k]) begin
+      if (k >= reload_count || reload_writes[k] == '0) continue;
+      wait (traffic_cycle >= contract_first_stub[ends[k]] + BUS_LEAD);
+      note($sformatf("bus write of 0x%08h to 0x%03h at the end word of event %0d, traffic cycle %0d",
+                     reload_writes[k][31:0], reload_writes[k][47:32],
+                     track_tag(track_lines[ends[k]][63:0]), traffic_cycle));
+      bus_write(reload_writes[k][47:32], reload_writes[k][31:0]);
+    end
+    bus_accesses_done = 1'b1;
+  endtask
+
+  // Every live window entry leaves when a later track enters, so with no
+  // duplicates an event's first outputs follow its dispatches
+  task automatic check_dispatch_interval();
+    for (int tag = 0; tag < 256; tag++) begin
+      if (out_tracks[tag] < EVICTIONS_CHECKED) continue;
+      for (int index = 1; index < EVICTIONS_CHECKED; index++)
+        if (out_track_cycles[tag][index] - out_track_cycles[tag][index - 1] != DISPATCH_INTERVAL) begin
+          fail($sformatf("event %0d: track words %0d and %0d sent %0d cycles apart (core cycles %0d, %0d), dispatch interval %0d",
+                         tag, index - 1, index, out_track_cycles[tag][index] - out_track_cycles[tag][index - 1],
+                         out_track_cycles[tag][index - 1], out_track_cycles[tag][index], DISPATCH_INTERVAL));
+          break;
+        end
+    end
+  endtask
+
+  function automatic string access_name(logic [47:0] write);
+    if (write == '0) return "no access";
+    if (write[47:32] == REG_CONST_WDATA_HI) return "constant write";
+    return "register write";
+  endfunction
+
+  task automatic run_contract_bus();
+    int          ends [$];
+    int          latency [$];
+    int          delay;
+    int          delay_max;
+    int          constant_accesses;
+    logic [9:0]  constant_address;
+    logic [31:0] constant_low;
+
+    load_case("contract_bus");
+    mark_contract_words();
+    for (int index = 0; index < track_count; index++)
+      if (track_last(track_lines[index][63:0]) && contract_first_stub[index] >= 0) ends.push_back(index);
+    if (ends.size() != reload_count)
+      fail($sformatf("contract_bus: %0d end words with an event E+2, reload.hex has %0d lines",
+                     ends.size(), reload_count));
+
+    configure(1'b1);
+    bus_accesses_done = 1'b0;
+    start_traffic();
+    fork
+      drive_bus_accesses(ends);
+    join_none
+    wait_traffic_done();
+    wait (bus_accesses_done);
+
+    // acceptance points
+    note($sformatf("%0d end words taken %0d to %0d cycles after event E+2's first stub", contract_words,
+                   contract_offset_min, contract_offset_max));
+    if (contract_offset_min != CONTRACT_LIMIT || contract_offset_max != CONTRACT_LIMIT)
+      fail($sformatf("contract_bus: end words taken %0d to %0d cycles after event E+2's first stub, the scenario needs exactly %0d",
+                     contract_offset_min, contract_offset_max, CONTRACT_LIMIT));
+    foreach (ends[k])
+      if (before_end_offset[ends[k]] != CONTRACT_LIMIT - 2)
+        fail($sformatf("contract_bus: the track before the end word of event %0d taken %0d cycles after event E+2's first stub, the scenario needs %0d",
+                       track_tag(track_lines[ends[k]][63:0]), before_end_offset[ends[k]], CONTRACT_LIMIT - 2));
+
+    // End word from acceptance to output. At full load the dispatches have no
+    // slack, so a delay moves every later one too, and each access is judged
+    // by the step from the event before.
+    foreach (ends[k])
+      latency.push_back(out_end_cycle[track_tag(track_lines[ends[k]][63:0])] - accept_core_cycle[ends[k]]);
+    if (reload_count == 0 || reload_writes[0] != '0)
+      fail("contract_bus: the first end word needs no bus access, as the reference");
+
+    delay_max = 0;
+    constant_accesses = 0;
+    for (int k = 1; k < ends.size(); k++) begin
+      delay = latency[k] - latency[k - 1];
+      note($sformatf("event %0d: end word out %0d cycles after acceptance, %0d later than in event %0d, %0d later than in the first event (%s)",
+                     track_tag(track_lines[ends[k]][63:0]), latency[k], delay,
+                     track_tag(track_lines[ends[k - 1]][63:0]), latency[k] - latency[0],
+                     access_name(reload_writes[k])));
+      if (latency[k] - latency[0] > delay_max) delay_max = latency[k] - latency[0];
+      if (reload_writes[k][47:32] != REG_CONST_WDATA_HI) begin
+        if (delay != 0)
+          fail($sformatf("contract_bus: the end token of event %0d moved by %0d cycles without a constant access; only constant SRAM accesses hold dispatch",
+                         track_tag(track_lines[ends[k]][63:0]), delay));
+      end else begin
+        constant_accesses++;
+        if (delay < 1)
+          fail($sformatf("contract_bus: the constant write at the end word of event %0d did not delay its dispatch, so the case is not reached",
+                         track_tag(track_lines[ends[k]][63:0])));
+        else if (delay > BUS_DELAY_LIMIT)
+          fail($sformatf("contract_bus: a constant write delayed the end token of event %0d by %0d cycles, at most %0d",
+                         track_tag(track_lines[ends[k]][63:0]), delay, BUS_DELAY_LIMIT));
+      end
+    end
+    note($sformatf("the end tokens were dispatched up to %0d cycles later than in the first event", delay_max));
+
+    check_dispatch_interval();
+    check_counters(1'b0);
+
+    // the constant words written under traffic
+    constant_address = '0;
+    constant_low = '0;
+    for (int index = 0; index < config_count; index++) begin
+      if (config_writes[index][47:32] == REG_CONST_ADDR) constant_address = config_writes[index][9:0];
+      if (config_writes[index][47:32] == REG_CONST_WDATA_LO) constant_low = config_writes[index][31:0];
+    end
+    for (int index = 0; index < reload_count; index++)
+      if (reload_writes[index][47:32] == REG_CONST_WDATA_HI) begin
+        check_constant(constant_address, {reload_writes[index][31:0], constant_low});
+        constant_address++;
+      end
+    if (constant_accesses == 0) fail("contract_bus: no constant access under traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // two_events_buffered: on each lane a control event and an event E end with
+  // a burst on one layer, and the next event's stubs on that layer follow the
+  // marker at once. Each has one track, which is dispatched once its stubs are
+  // written and then leaves an idle window at a fixed latency. Reads during
+  // E's burst leave stubs of E buffered, so E's track leaves later than the
+  // control's by the number of cycles that the buffer took to drain, and the
+  // stubs of E+1 that arrived meanwhile were buffered behind them.
+
+  task automatic run_two_events();
+    run_exact("two_events_buffered");
+
+    for (int lane = 0; lane < 2; lane++) begin
+      int         found;
+      int         marker_cycle [2];
+      logic [7:0] marker_tag [2];
+      logic [1:0] layer_code;
+      int         lag [2];
+      int         backlog;
+      int         following;
+
+      found = 0;
+      for (int cycle = 1; cycle + 1 < stub_count && found < 2; cycle++) begin
+        logic [39:0] previous_word;
+        logic [39:0] word;
+        logic [39:0] next_word;
+        word          = lane == 0 ? stub_lines[cycle][79:40] : stub_lines[cycle][39:0];
+        previous_word = lane == 0 ? stub_lines[cycle - 1][79:40] : stub_lines[cycle - 1][39:0];
+        next_word     = lane == 0 ? stub_lines[cycle + 1][79:40] : stub_lines[cycle + 1][39:0];
+        if (stub_lines[cycle][81 - lane] && stub_is_marker(word) &&
+            stub_lines[cycle - 1][81 - lane] && !stub_is_marker(previous_word) &&
+            stub_lines[cycle + 1][81 - lane] && !stub_is_marker(next_word) &&
+            stub_code(previous_word) == stub_code(next_word)) begin
+          marker_cycle[found] = cycle;
+          marker_tag[found] = stub_marker_tag(word);
+          layer_code = stub_code(previous_word);
+          found++;
+        end
+      end
+      if (found != 2) begin
+        fail($sformatf("two_events_buffered: lane %s has %0d markers between stubs of one layer, the scenario needs 2",
+                       lane == 0 ? "A" : "B", found));
+        continue;
+      end
+
+      // the track must wait in the queue before the marker, or the lag is its own
+      for (int index = 0; index < 2; index++) begin
+        int word_index;
+        word_index = -1;
+        for (int word = 0; word < track_count; word++)
+          if (track_tag(track_lines[word][63:0]) == marker_tag[index]) word_index = word;
+        if (word_index < 0 || accept_core_cycle[word_index] > line_base + marker_cycle[index])
+          fail($sformatf("two_events_buffered: the track of event %0d was not taken before its marker",
+                         marker_tag[index]));
+        lag[index] = out_first_cycle[marker_tag[index]] - (line_base + marker_cycle[index] + 1);
+      end
+      backlog = lag[1] - lag[0];
+      following = 0;
+      for (int cycle = marker_cycle[1] + 1; cycle <= marker_cycle[1] + backlog && cycle < stub_count; cycle++) begin
+        logic [39:0] word;
+        word = lane == 0 ? stub_lines[cycle][79:40] : stub_lines[cycle][39:0];
+        if (stub_lines[cycle][81 - lane] && !stub_is_marker(word) && stub_code(word) == layer_code) following++;
+      end
+      note($sformatf("lane %s layer %0d: first word of event %0d out %0d cycles after its marker, that of control event %0d %0d cycles after; stubs of %0d buffered %0d cycles past the marker, with %0d stubs of event %0d behind them",
+                     lane == 0 ? "A" : "B", 3 * lane + layer_code + 1, marker_tag[1], lag[1], marker_tag[0], lag[0],
+                     marker_tag[1], backlog, following, 8'(marker_tag[1] + 8'd1)));
+      if (backlog < TWO_EVENTS_MINIMUM || following == 0)
+        fail($sformatf("two_events_buffered: lane %s buffer held no stub of event %0d when event %0d's stubs arrived",
+                       lane == 0 ? "A" : "B", marker_tag[1], 8'(marker_tag[1] + 8'd1)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sparse_backpressure: trk_out_ready low over the cycles in ready.hex, so
+  // that dispatch and the slot releases stop while small events arrive. The
+  // stubs that the full buffers drop follow from the stub order alone, so the
+  // output and the counters are compared exactly.
+
+  task automatic run_sparse_backpressure();
+    logic [31:0] dropped_a;
+    logic [31:0] dropped_b;
+
+    load_case("sparse_backpressure");
+    $readmemh({case_dir, "ready.hex"}, ready_window);
+    if (ready_window[0] < 0 || ready_window[1] <= ready_window[0])
+      fail("sparse_backpressure: ready.hex gives no hold of the output");
+    ready_mode = READY_WINDOW;
+    configure(1'b1);
+    start_traffic();
+    wait_traffic_done();
+
+    bus_read(REG_STUBS_DROPPED_A, dropped_a);
+    bus_read(REG_STUBS_DROPPED_B, dropped_b);
+    note($sformatf("output held off from traffic cycle %0d to %0d, a valid word waited %0d cycles; STUBS_DROPPED_A %0d, STUBS_DROPPED_B %0d, %0d tracks with STUB_LOST, %0d with LAYER_MISSING",
+                   ready_window[0], ready_window[1], output_stalls, dropped_a, dropped_b, flagged_lost, flagged_missing));
+    if (output_stalls == 0) fail("sparse_backpressure: no output word was held back");
+    check_counters(1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1779,7 +2066,10 @@ module trf_slice_tb;
     reset_trigger_cycle = -1;
     reset_trigger_seen = 1'b0;
     foreach (contract_first_stub[index]) contract_first_stub[index] = -1;
+    foreach (before_end_offset[index]) before_end_offset[index] = -1;
     contract_words = 0;
+    ready_window = '{-1, -1};
+    clear_output_times();
   endtask
 
   task automatic run_random(int random_seed);
@@ -1801,6 +2091,9 @@ module trf_slice_tb;
       "reload":        run_reload();
       "contract":      run_contract(1'b0);
       "contract_late": run_contract(1'b1);
+      "contract_bus":  run_contract_bus();
+      "two_events_buffered": run_two_events();
+      "sparse_backpressure": run_sparse_backpressure();
       "core_reset":    run_core_reset();
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
@@ -1818,6 +2111,8 @@ module trf_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     foreach (contract_first_stub[index]) contract_first_stub[index] = -1;
+    foreach (before_end_offset[index]) before_end_offset[index] = -1;
+    clear_output_times();
     note($sformatf("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns",
                    test_name, seed, core_period_ns, FAB_PERIOD_NS));
     split_names(test_name);
