@@ -157,9 +157,10 @@ case                                         outcome
 ============================================ ==================================================
 stub write and fetch read on one stub SRAM   the read wins; the write waits in the layer buffer
 bus access and a track's constant reads      the bus waits for the end of the track's 8 reads,
-                                             then takes one cycle and delays the next dispatch
-                                             by one cycle; a track sees the old or the new word
-                                             whole, never half of each
+                                             then takes one cycle; dispatch holds while it waits,
+                                             so the next dispatch comes up to two cycles late; a
+                                             track sees the old or the new word whole, never half
+                                             of each
 register write and dispatch in one cycle     the dispatch uses the old value of CLASS_ENABLE
 counter increment and clearing write         the write wins; the increment of that cycle is lost
 two tracks decided in consecutive cycles     impossible: the window takes a track at most every
@@ -181,7 +182,9 @@ Integration notes
 * The track-stream timing contract: event E's end-of-event track word must be
   accepted at ``trk_in`` no later than 3 cycles after event E+2's first stub
   on either lane, with no other track of E waiting, or stubs of a bursting
-  layer may be dropped.
+  layer may be dropped. Constant accesses over the bus hold dispatch, so at
+  full load a class reload counts as a late end-of-event word: reload
+  constants between runs or while the load is light.
 * Every output word carries its event tag in bits 7:0, and every event,
   with or without tracks, ends with one end-of-event word (empty mask). The
   regionizer must assign words to events by the tag, not by arrival time.

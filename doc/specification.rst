@@ -209,8 +209,9 @@ token of event X when
 
 * both stub lanes have passed X,
 * no draining layer buffer holds 31 or more entries,
-* no bus write or read of a constant SRAM is waiting (it takes one cycle
-  between two tracks' read bursts),
+* no bus write or read of a constant SRAM is waiting (it takes the free
+  cycle between two tracks' read bursts, so the next dispatch comes up to
+  two cycles late),
 * it holds a credit for the 4-entry buffer ahead of the duplicate window, and
 * at least II cycles have passed since the previous dispatch.
 
@@ -342,11 +343,21 @@ Lane bits 15:0 carry lane 3m, bits 31:16 lane 3m+1 and bits 47:32 lane
 3m+2. A track's constants are read in 8 consecutive cycles, so at II = 9 one
 cycle in nine is free for the bus. A bus write assembles a 64-bit word from
 two register writes and writes it whole, waiting for the end of the current
-track's read burst and holding the next dispatch for one cycle, so every
-constant word is atomic. Reloading a class takes 64 bus writes, far longer
-than a track, so each class has an enable bit in ``CLASS_ENABLE``. Software
-clears it before a reload and sets it after, and tracks of a disabled class
-are sent with ``CLASS_OFF`` set.
+track's read burst. Dispatch holds while it waits, so the next dispatch comes
+up to two cycles late, and every constant word is atomic. Reloading a class
+takes 64 bus writes, far longer than a track, so each class has an enable bit
+in ``CLASS_ENABLE``. Software clears it before a reload and sets it after, and
+tracks of a disabled class are sent with ``CLASS_OFF`` set.
+
+At full load (42 tracks in every 378-cycle event) dispatch has no spare
+cycle, so every constant access moves all later dispatches until an event
+with fewer tracks lets the queue catch up. Releases then come later than
+the track-stream contract counts on, by up to two cycles for each access
+since the queue was last empty. A few accesses are absorbed by the layer
+buffers (the ``contract_bus`` run measures a release 19 cycles after E+2's
+first stub after three of them, with no stub lost), but a class reload under
+full load delays releases far enough for a bursting layer to drop stubs.
+Constants should be reloaded between runs or while the load is light.
 
 Track quality
 =============

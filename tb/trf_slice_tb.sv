@@ -31,7 +31,7 @@ module trf_slice_tb;
   // word. The value was found by trial, since the crossing's latency in core
   // cycles is not specified.
   localparam int  BUS_LEAD = -3;
-  localparam int  BUS_DELAY_LIMIT = 4;
+  localparam int  BUS_DELAY_LIMIT = 2;
   localparam int  TWO_EVENTS_MINIMUM = 2;
   localparam int  EVICTIONS_CHECKED = 32;
   localparam int  DISPATCH_INTERVAL = 9;
