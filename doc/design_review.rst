@@ -218,3 +218,88 @@ after freeze.
        E+1's first word closes E as incomplete, and E+1's tracks wait for
        E+1's stubs.
      - ``lost_last`` (E+1's tracks offered before E+1's stubs)
+
+Review of a smaller event tag in the layer buffers
+==================================================
+
+To recover area, each layer-buffer entry was to keep only its event's slot
+bit instead of the 8-bit tag, with full head and tail tags in registers and
+a fourth drop case for a stub two or more events after the newest buffered
+one. A fresh review of the changed specification, against the requirements
+alone, showed that the fourth case acts within the track-stream contract.
+The change was withdrawn and the entries keep their 8-bit tags
+(``runs/area-2.rst``). Three new runs cover the cases on the design as it
+stands, and two further findings were in the specification as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - The contract sets no spacing of a lane's markers. Event X ends with
+       a 120-stub burst on layer 1, about 12 entries are still buffered when
+       the markers of X and of X+1 (no stub on layer 1) pass, and X+2's
+       first layer-1 stubs meet a tail of X. With one tag bit they are
+       dropped and X+2's layer-1 tracks lose the layer, although the
+       contract is kept.
+     - Change withdrawn. With 8-bit tags a buffer holds stubs of any
+       events in order, and a stub is dropped only for the three reasons
+       the specification gives.
+     - ``two_events_buffered`` (11 stubs of E+1 behind E's, no drop,
+       exact output)
+   * - R19
+     - serious
+     - ``trk_out_ready`` held low stops releases while the contract is
+       kept. A layer with a stub in E+2, none in E+3 and one in E+4 would
+       drop E+4's stub under the one-bit tag, where the 8-bit design
+       buffers it.
+     - Change withdrawn.
+     - ``sparse_backpressure`` (output held for six small events: drops
+       only from full buffers, exact output and counters)
+   * - R20
+     - documentation
+     - The proposed text left the empty buffer (head and tail loaded by
+       the first stub), the range of the tail compare and the lost flag of
+       a drop outside the tail's event unstated; read literally, a stub
+       after an empty event is dropped or written into the wrong slot, and
+       a track can read a stub without ``STUB_LOST``.
+     - Change withdrawn. In the design as built, an event's lost flag
+       travels with its next accepted stub, or is set on the slot at once
+       when the slot already serves the event.
+     - ``contract_late`` and ``sparse_backpressure`` (flags and counters
+       after drops)
+   * - R21
+     - moderate
+     - The contract counted the release at most 13 cycles after the end
+       word's acceptance, but a constant access can delay that dispatch.
+       The release then comes up to about 20 cycles after E+2's first stub
+       instead of 16.
+     - None needed in the RTL: the buffers absorb it (release 19 cycles
+       after E+2's first stub, buffer peak 30 of 32, no drop). The
+       specification now counts the access delays.
+     - ``contract_bus`` (constant and register writes timed into the end
+       word's dispatch, exact output, no drop)
+   * - R22
+     - documentation
+     - The specification said a constant access delays the next dispatch by
+       one cycle. Dispatch holds while the access waits for the free cycle,
+       which moved the end token by two cycles in ``contract_bus``.
+     - The specification and the interface say up to two cycles, and the
+       testbench holds the delay to that.
+     - ``contract_bus``
+   * - R23
+     - moderate
+     - At full load (42 tracks per event) dispatch has no spare cycle, so
+       each constant access moves every later dispatch. Five accesses in a
+       row brought a release 28 cycles late and held dispatch at the
+       buffer limit, and a 64-write class reload would go much further.
+     - Documented: a class reload under full load counts as a late
+       end-of-event word, and constants are reloaded between runs or at
+       light load (specification, integration notes).
+     - ``contract_bus`` (three accesses, 19 cycles, no loss)
