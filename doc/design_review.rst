@@ -296,8 +296,9 @@ stands, and two further findings were in the specification as it stood.
    * - R23
      - moderate
      - At full load (42 tracks per event) dispatch has no spare cycle, so
-       each constant access moves every later dispatch. Five accesses in a
-       row brought a release 28 cycles late and held dispatch at the
+       each constant access moves every later dispatch. In a development run
+       of ``contract_bus`` (not kept), five accesses in a row brought a
+       release 28 cycles late and held dispatch at the
        buffer limit, and a 64-write class reload would go much further.
      - Documented: a class reload under full load counts as a late
        end-of-event word, and constants are reloaded between runs or at
