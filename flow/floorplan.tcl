@@ -123,15 +123,6 @@ foreach inst [concat $west_group [list $queue] $east_group] {
     create_blockage -region $region -inst [$inst getName]
 }
 
-# Routing channel under layer 3
-# The nets between the centre and the west lanes cross the column of layer
-# 3, where the SRAM leaves only M6 for horizontal wires, so most of them
-# pass under it. The placer keeps out of the column below the SRAM, which is
-# left to their wires. Repair and hold buffers may still go there.
-set box [$layer3 getBBox]
-create_blockage -soft -region [list [expr {[$box xMin] / double($dbu)}] $core_ly \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $below}]]
-
 # Pins
 # North (M5): lane A above layers 1 to 3, track input above the queue, lane B
 # above layers 4 to 6. South (M5): track output at the centre. West (M4):
