@@ -7,7 +7,9 @@ cleared it each time, but it started from an overflowing route. We rebuilt
 the design as it stands at ``0cd2d73`` (route-8a, the same figures at 4 and
 8 threads), found where the overflow sits, and took it down in two steps:
 the capacity that global routing assumes on each layer (route-8b), and a
-routing channel under the layer 3 stub SRAM (route-8).
+routing channel under the layer 3 stub SRAM (route-8). Main has since taken
+the area recovery (``63bb3d9``), on which the capacity by layer alone clears
+the first global route, so the channel was taken out again (route-9).
 
 Where the overflow sits
 -----------------------
@@ -33,7 +35,7 @@ whole height of the core, under the SRAM as well as over it. No other SRAM
 column has more than 20. This is the dense band west of the queue SRAM in
 the routed picture. ``doc/congestion_route-8a.png`` marks each overflowing
 gcell edge of route-8a with a cross over the placement density, and
-``doc/congestion.png`` does the same for route-8.
+``doc/congestion.png`` does the same for route-9 before detailed routing.
 
 .. image:: ../doc/congestion_route-8a.png
 
@@ -151,22 +153,63 @@ Sign-off's placement, routing, slack and electrical checks pass on route-8a
 and route-8 alike, and by its timing setup gives up 3.4 ps and hold gains
 5.6 ps, on 4% less wire.
 
+After the area recovery
+-----------------------
+
+Main's area recovery takes synthesis from 69,987 to 60,730 cells, and the
+lanes now read the current coordinates from the coordinate port, so
+``x_current`` and its copy across layer 3 are gone. We merged it and ran the
+stock settings (route-9a), both fixes of route-8 (route-9b) and the capacity
+by layer alone (route-9, the branch as it stands). The placement of route-9a
+and route-9 is the same.
+
+============================== ============ ============ ============
+figure                         route-9a     route-9b     route-9
+============================== ============ ============ ============
+overflow, first global route   57           3            0
+overflow, before detailed      56           6            2
+routing
+router markers                 0            0 (9 s)      0 (11 s)
+placed utilization             62.1%        not measured 62.1%
+placed setup, worst / WNS      +52.4 / 0 ps +72.0 / 0 ps +52.4 / 0 ps
+placed hold, worst             +14.7 ps     +15.3 ps     +14.7 ps
+setup after the clock tree     +42.8 ps     +28.8 ps     +42.8 ps
+setup after routing            +44.6 ps     +36.4 ps     +51.4 ps
+hold after routing             +2.5 ps      0.0 ps       +6.3 ps
+clock skew, slow / fast        32.6 / 22.6  34.8 / 21.6  30.1 / 21.6
+port registers from the mean   19.7 / 13.3  12.3 / 10.0  17.9 / 12.4
+RVT share                      89.8%        91.8%        90.1%
+standard-cell area             12,993 um2   12,912 um2   12,987 um2
+sign-off setup / hold, ps      not run      not run      +59.8 / +6.9
+============================== ============ ============ ============
+
+Of route-9a's 57 tracks, 26 are still in the column of layer 3 and 20 in
+that of layer 4, 41 of them on M6. With the capacity by layer the first
+global route ends with none, and setup and hold after routing both gain.
+The channel under layer 3 now only moves cells. It left 3 and 6 tracks and
+cost 8 ps of setup and 2.5 ps of hold against route-9a, so the floorplan is
+main's again. Sign-off's placement, routing, slack and electrical checks
+pass on route-9.
+
 What is left and what failed
 ----------------------------
 
-Zero overflow was not reached. The 11 tracks left before detailed routing
-are single tracks on 11 edges. Six lie on the side edges of layer 3 over the
-SRAM, where M6 is the only horizontal layer and already gives global routing
-what detailed routing was seen to fill. Three lie near the lower corners of
-layer 3, one over layer 4 and one in the top gcell row at the north edge,
-where the north pins and the SRAM clock nets come in. Clearing them needs
-fewer nets across layer 3 (the coordinate broadcast is an RTL matter) or a
-wider gap in the SRAM row, which changes the floorplan of the specification.
+Zero overflow before detailed routing was not quite reached. The first
+global route of route-9 ends with none, but the buffers of the timing repair
+at global route leave 2 single tracks in the top gcell row at the north
+edge, beside the tops of layer 3 and the queue SRAM, where the north pins
+and the SRAM clock nets come in. Detailed routing clears them in 11 s. On
+the design of ``0cd2d73`` (route-8), 11 tracks were left, six of them on the
+side edges of layer 3 over the SRAM, where M6 already gives global routing
+what detailed routing was seen to fill. Clearing the rest needs fewer nets
+past the SRAM tops or a wider gap in the SRAM row, which changes the
+floorplan of the specification.
 
-The router's own estimate of what detailed routing can fill now puts 9.9% of
-the die above it, against 5.0% in route-8a. Detailed routing finished clean
-and sooner, so that estimate is cautious here, but it is the figure to watch
-if the design grows.
+The router's own estimate of what detailed routing can fill puts 3.2% of
+the die above it in route-9 (none in route-9a) and 9.9% in route-8 (5.0% in
+route-8a). Detailed routing finished clean and sooner each time, so that
+estimate is cautious here, but it is the figure to watch if the design
+grows.
 
 A blockage widened by the 2 um row cut on both sides of the SRAM gave 21
 tracks (10 before detailed routing) and placed setup of +58.6 ps, no better,
@@ -178,6 +221,7 @@ stopped, and reading the router's guides does not fill that map. The picture
 therefore draws the router's congestion report as markers over the placement
 density.
 
-No full sign-off was run, only those four checks on route-8a and route-8.
+No full sign-off was run, only those four checks on route-8a, route-8 and
+route-9. route-9b was built outside the branch and not kept.
 The router's lines behind these figures are kept in
 ``tools/route-8-global-route.txt``.

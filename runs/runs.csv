@@ -28,3 +28,6 @@ handoff-1,0cd2d73,hand-off views (final),0.023,0.000,0.006,,0,,views committed a
 route-8a,0cd2d73,final (GDS),0.023,0.000,0.006,4152,0,14629,rebuild of route-7's design: 4351 tracks over before detailed routing; 3145 of the 4152 in the column of the layer 3 SRAM (x 150 to 160 um) on M6 M4 and M2; skew 53/34 ps; port registers 20.3/14.0 ps; RVT 82.3% with no swap; sign-off placement routing slack and electrical pass at +31.8/+3.5 ps
 route-8b,e0db796,final (GDS),0.020,0.000,0.005,219,0,14561,global-route capacity by layer (M2 and M3 25%; M4 and M5 15%; M6 and M7 10%): 203 tracks over before detailed routing; setup +10.3 ps at global route against -25.7; skew 46/30 ps; port registers 18.3/12.0 ps; RVT 83.5% with no swap
 route-8,a97af91,final (GDS),0.018,0.000,0.009,18,0,14521,soft placement blockage under the layer 3 SRAM as well: 11 tracks over before detailed routing; router 0 markers in 26 s; placed +69.7 ps at 67.7%; skew 45/28 ps; port registers 18.1/10.8 ps; RVT 79.7% with no swap; sign-off placement routing slack and electrical pass at +28.4/+9.1 ps
+route-9a,63bb3d9,final (GDS),0.045,0.000,0.002,57,0,12993,main after the area recovery with the stock capacity: 56 tracks over before detailed routing; 26 in the column of layer 3 and 20 in that of layer 4; skew 33/23 ps; port registers 19.7/13.3 ps; RVT 89.8% with no swap
+route-9b,63bb3d9,final (GDS),0.036,0.000,0.000,3,0,12912,route-8's capacity by layer and channel under layer 3 on main: 6 tracks over before detailed routing; placed +72.0 ps; setup after the tree +28.8 ps; built outside the branch
+route-9,c1d8b4d,final (GDS),0.051,0.000,0.006,0,0,12987,capacity by layer alone on main: 2 tracks over before detailed routing (top gcell row at the north edge); router 0 markers in 11 s; placed +52.4 ps at 62.1%; skew 30/22 ps; port registers 17.9/12.4 ps; RVT 90.1% with no swap; sign-off placement routing slack and electrical pass at +59.8/+6.9 ps
