@@ -207,9 +207,8 @@ floorplan of the specification.
 
 The router's own estimate of what detailed routing can fill puts 3.2% of
 the die above it in route-9 (none in route-9a) and 9.9% in route-8 (5.0% in
-route-8a). Detailed routing finished clean and sooner each time, so that
-estimate is cautious here, but it is the figure to watch if the design
-grows.
+route-8a). Detailed routing finished clean in every run, so that estimate
+is cautious here, but it is the figure to watch if the design grows.
 
 A blockage widened by the 2 um row cut on both sides of the SRAM gave 21
 tracks (10 before detailed routing) and placed setup of +58.6 ps, no better,
@@ -217,11 +216,11 @@ so the SRAM's own width was kept.
 
 Drawing the congestion as OpenROAD's heat map needs OpenROAD's own global
 route, which had not finished after 15 minutes on this design and was
-stopped, and reading the router's guides does not fill that map. The picture
-therefore draws the router's congestion report as markers over the placement
-density.
+stopped, and reading the router's guides does not fill that map. The
+pictures are therefore drawn by ``flow/congestion_picture.tcl`` from the DEF
+after the clock tree, with the router's congestion report as markers over
+the placement density.
 
 No full sign-off was run, only those four checks on route-8a, route-8 and
-route-9. route-9b was built outside the branch and not kept.
-The router's lines behind these figures are kept in
-``tools/route-8-global-route.txt``.
+route-9. route-9b was built outside the branch and not kept. The router's
+lines behind these figures are kept in ``tools/route-8-global-route.txt``.
