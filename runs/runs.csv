@@ -23,7 +23,7 @@ route-6,4cd01ff,final (GDS),0.031,0.000,0.009,4199,0,14577,skew 38/23 ps; port r
 signoff-5,4cd01ff,sign-off (route-6),0.057,0.000,0.008,4199,0,14442,SIGNOFF FAIL: 27 passed; reset crossing passes; one pin over the slew limit (hold buffer on the constant write bus: 348 ps of 320)
 route-7,354c417,final (GDS),0.026,0.000,0.009,4199,0,14574,repair at global route with 20% slew and capacitance margin: 39 nets repaired; worst slew 304 ps by an own run; skew 38/22 ps; port registers 15.7/8.5 ps; RVT 80.3% with no swap
 signoff-6,22e45d8,sign-off (route-7),0.039,0.000,0.008,4199,0,14439,SIGNOFF PASS: 28 passed; figures recorded; own checks pass (clock report 15.7/8.5 ps; 80.3% RVT; four-state; scan shift; equivalence)
-area-1,a9392ee,synth,,,,,,11522,first synthesis of 8bdf4a9's RTL: 69987 cells; cells and SRAMs 16811 um2 = 59.55% of the frozen core; breakdown by unit, lane, layer and class
+area-1,a9392ee,synth,,,,,,11522,first synthesis of 8bdf4a9's RTL: 69987 cells; cells and SRAMs 16811 um2 = 59.55% of the frozen core; breakdown by unit; lane; layer and class
 handoff-1,0cd2d73,hand-off views (final),0.023,0.000,0.006,,0,,views committed and read back (make check-views passes); output arcs carry no on-chip variation (41 ps at SS); not signed off
 route-8a,0cd2d73,final (GDS),0.023,0.000,0.006,4152,0,14629,rebuild of route-7's design: 4351 tracks over before detailed routing; 3145 of the 4152 in the column of the layer 3 SRAM (x 150 to 160 um) on M6 M4 and M2; skew 53/34 ps; port registers 20.3/14.0 ps; RVT 82.3% with no swap; sign-off placement routing slack and electrical pass at +31.8/+3.5 ps
 route-8b,e0db796,final (GDS),0.020,0.000,0.005,219,0,14561,global-route capacity by layer (M2 and M3 25%; M4 and M5 15%; M6 and M7 10%): 203 tracks over before detailed routing; setup +10.3 ps at global route against -25.7; skew 46/30 ps; port registers 18.3/12.0 ps; RVT 83.5% with no swap
