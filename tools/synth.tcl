@@ -17,9 +17,11 @@ foreach macro {fakeram7_256x34 fakeram_256x64 fakeram7_128x64} {
 }
 
 # DFFHQx4 has no scan twin, scan flops come in after the floorplan, clock
-# gates are instantiated only, and registers stay RVT.
+# gates are instantiated only, and registers stay RVT. The thin cells (xp,
+# x1p5) stay allowed here, although the layout's repair may not use them.
+# The platform bars them against congestion, but the routed block had less
+# overflow with them, and barring them cost 740 um2 at synthesis.
 set dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
     DFF*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
 }
