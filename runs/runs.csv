@@ -31,3 +31,6 @@ route-8,a97af91,final (GDS),0.018,0.000,0.009,18,0,14521,soft placement blockage
 route-9a,63bb3d9,final (GDS),0.045,0.000,0.002,57,0,12993,main after the area recovery with the stock capacity: 56 tracks over before detailed routing; 26 in the column of layer 3 and 20 in that of layer 4; skew 33/23 ps; port registers 19.7/13.3 ps; RVT 89.8% with no swap
 route-9b,63bb3d9,final (GDS),0.036,0.000,0.000,3,0,12912,route-8's capacity by layer and channel under layer 3 on main: 6 tracks over before detailed routing; placed +72.0 ps; setup after the tree +28.8 ps; built outside the branch
 route-9,c1d8b4d,final (GDS),0.051,0.000,0.006,0,0,12987,capacity by layer alone on main: 2 tracks over before detailed routing (top gcell row at the north edge); router 0 markers in 11 s; placed +52.4 ps at 62.1%; skew 30/22 ps; port registers 17.9/12.4 ps; RVT 90.1% with no swap; sign-off placement routing slack and electrical pass at +59.8/+6.9 ps
+area-2a,0cd2d73,place (post-placement repair),0.046,0.000,0.0004,,,12803,one event-tag bit per layer-buffer entry: 66654 cells; 57.42% starting utilization; hold at FF; withdrawn after review (R18 to R20)
+area-2b,432957a,place (post-placement repair),0.052,0.000,0.0003,,,11984,fit lanes register only varying control bits; no x_current; 32-bit products; one track-quality word: 60730 cells; 54.93%; hold at FF
+area-2c,760b68c,place (post-placement repair),0.092,0.000,0.0011,,,11520,synthesis may map to thin cells as well: 63927 cells; 52.81% starting utilization (target 54%); hold at FF
