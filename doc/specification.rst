@@ -14,7 +14,7 @@ finder for the ATLAS trigger* (sections on the track fitter and on duplicate
 removal).
 
 The block is flat, on ASAP7 with RVT and LVT cells only, with 11 SRAMs and
-about 50,000 standard-cell instances. Port, register and timing details that
+about 64,000 standard-cell instances after synthesis (see Size below). Port, register and timing details that
 a testbench needs are in ``doc/interface.rst``.
 
 .. contents::
@@ -528,9 +528,46 @@ core at 54%                    28,294 um2, 376.1 x 75.1 um
 Scan flops, clock gates, hold buffers and repair then brought the placed
 utilization to about 61%. The outline followed synthesis until RTL freeze
 and never grows after it. The 32-entry layer buffers that came after freeze
-(review finding R14) add about 4,100 flops, so synthesis now gives
-11,513 um2 (69,800 cells), which fills the same core to 60% and to about 68%
-once placed and repaired.
+(review finding R14) added about 4,100 flops and filled the same core to
+60%. The fit lanes then dropped the control registers that their schedule
+rows fix, and synthesis was allowed the kit's thin cells (``runs/area-2.rst``),
+which brought the block back to 52.8%.
+
+Size
+----
+
+The plan estimated about 50,000 instances. Synthesis at ``760b68c`` gives
+63,927 standard cells with 18,630 flops, 9,620 um2 of standard cells and
+5,289 um2 of SRAMs (``make area`` prints the breakdown):
+
+================== ====== =========== ===================================
+unit               cells  area (um2)  main content
+================== ====== =========== ===================================
+fit engine         30,055 4,063       12 lanes of 2,100 to 2,200 cells
+                                      (283 um2 each), parameter and
+                                      chi-square trees
+stub store         20,975 3,671       six layer buffers of 32 x 34-bit
+                                      entries (517 um2 each), write-data
+                                      selects
+duplicate window   5,349  869         8 held tracks and the 4-entry
+                                      buffer ahead of them
+others             7,548  1,017       queue, fetch, constants, registers,
+                                      bus slave, crossing, output
+SRAMs              11     5,289       6 stub, 4 constant, 1 queue
+================== ====== =========== ===================================
+
+The count is higher than planned because the 32-entry buffers that R14
+called for hold 6,528 flops of stub data alone, and because the kit's thin
+cells replace a larger cell by two or three smaller ones. Placement, scan and
+repair add buffers, and the routed block holds the cells that the README
+gives.
+
+Twelve lanes is the smallest count that meets the throughput target. The
+datapath reaches an interval of 17, 16, 14 and 13 cycles at 8 to 11 lanes
+(``model/schedule.py``), against the 9 cycles that 42 tracks in a 378-cycle
+event need, and 12 lanes reach 9. Trial synthesis at 8 and 10 lanes saved
+only 9% and 4% of the cells (``runs/synth-lanes.rst``), since most of the
+block does not scale with the lanes.
 
 SRAM row and channels
 ---------------------
