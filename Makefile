@@ -249,7 +249,7 @@ $(FLOW_RESULTS)/4_cts.def: $(STAMPS)/cts.hash
 cts: $(FLOW_RESULTS)/4_cts.def
 
 # Global and detailed routing, antennas and filler cells
-ROUTE_INPUTS := flow/route.mk flow/grt_layers.tcl flow/grt_scan_free.tcl flow/grt_scan_held.tcl flow/fill_keepouts.tcl
+ROUTE_INPUTS := flow/grt_sram_hold.tcl flow/route.mk flow/grt_layers.tcl flow/grt_scan_free.tcl flow/grt_scan_held.tcl flow/fill_keepouts.tcl
 
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) $(FLOW_RESULTS)/4_cts.def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS) $(FLOW_RESULTS)/4_cts.def)

@@ -12,3 +12,4 @@ set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 
 source [file join [file dirname [info script]] grt_scan_free.tcl]
+source [file join [file dirname [info script]] grt_sram_hold.tcl]
