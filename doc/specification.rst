@@ -636,6 +636,6 @@ every SLVT view. Flops, clock gates and clock buffers are RVT. After routing,
 LVT cells with slack are swapped back to RVT until RVT is at least 30% of the
 standard cells (filler, tap and decap excluded). Scan flops are swapped in
 after the floorplan and stitched by location after a first global placement
-into 16 chains: chain 0 holds the 110 fabric-clock flops, and chains 1 to 15
-about 1,035 core flops each. The four reset-synchronizer flops stay off the
+into 16 chains: chain 0 holds the 111 fabric-clock flops, and chains 1 to 15
+1,234 or 1,235 core flops each. The four reset-synchronizer flops stay off the
 chains.
