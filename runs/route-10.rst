@@ -33,7 +33,7 @@ setup at SS (flow)        +80.8 ps   +80.1 ps
 hold at FF (flow)         -9.1 ps    +6.4 ps
 hold buffers at global    1,600      1,832
 route
-overflow, first global    1          1
+overflow, first global    not read   1
 route (tracks)
 overflow before detailed  3          5
 routing (tracks)
@@ -42,4 +42,5 @@ router markers            0          0
 
 The last few tracks of overflow lie at the north edge beside the tops of the
 SRAMs, as in route-9, and detailed routing clears them. Zero overflow before
-detailed routing was not reached.
+detailed routing was not reached. The log of route-10's first global route
+was overwritten by route-11 before its last pass was read.

@@ -34,5 +34,5 @@ route-9,c1d8b4d,final (GDS),0.051,0.000,0.006,0,0,12987,capacity by layer alone 
 area-2a,0cd2d73,place (post-placement repair),0.046,0.000,0.0004,,,12803,one event-tag bit per layer-buffer entry: 66654 cells; 57.42% starting utilization; hold at FF; withdrawn after review (R18 to R20)
 area-2b,432957a,place (post-placement repair),0.052,0.000,0.0003,,,11984,fit lanes register only varying control bits; no x_current; 32-bit products; one track-quality word: 60730 cells; 54.93%; hold at FF
 area-2c,760b68c,place (post-placement repair),0.092,0.000,0.0011,,,11520,synthesis may map to thin cells as well: 63927 cells; 52.81% starting utilization (target 54%); hold at FF
-route-10,760b68c,final (GDS),0.081,0.000,-0.009,3,0,,area recovery from an empty build folder: hold at FF -9.1 ps into constant SRAM 3 write data (19 ps lost between global route and extraction); 1 track over after the first global route
+route-10,760b68c,final (GDS),0.081,0.000,-0.009,3,0,,area recovery from an empty build folder: hold at FF -9.1 ps into constant SRAM 3 write data (19 ps lost between global route and extraction); 3 tracks over before detailed routing
 route-11,4add25c,final (GDS),0.080,0.000,0.006,5,0,,20 ps more hold uncertainty at the SRAM clock pins for the repair at global routing: 1832 hold buffers; 1 track over after the first global route and 5 before detailed routing
