@@ -403,11 +403,12 @@ if {[dict size $derates] != 2} {
     error "check_views: no early and late cell derate in $::env(VIEWS_SDC)"
 }
 
-# Tolerance in ps. The views round to 0.01 ps, which 0.5 ps covers on the
-# inputs, where the least port slack lies (printed below). The late
-# clock-to-output arcs came out up to 1.04 ps above the layout's figure
-# (handoff-1), which is on the pessimistic side, so outputs get 1.5 ps.
-set tolerance {setup 0.5 hold 0.5 clock_to_output_max 1.5 clock_to_output_min 1.5}
+# Tolerance in ps. A view may be optimistic by 0.5 ps, which covers its
+# rounding to 0.01 ps where the least port slack lies (printed below), and
+# pessimistic by 1.5 ps. The late clock-to-output arcs (handoff-1) and the
+# setup of the bus inputs (route-12) came out up to 1.15 ps on that side.
+set optimistic_limit 0.5
+set pessimistic_limit 1.5
 
 lassign [dict get $views_read SS] templates pins
 set worst {}
@@ -454,7 +455,8 @@ foreach name [lsort -dictionary [dict keys $netlist_ports]] {
             if {![dict exists $worst $label] || abs($difference) > abs([lindex [dict get $worst $label] 0])} {
                 dict set worst $label [list $difference "$name $transition" $own $view]
             }
-            if {abs($difference) > [dict get $tolerance $label]} {
+            set pessimism [expr {$label eq "clock_to_output_min" ? -$difference : $difference}]
+            if {$pessimism > $pessimistic_limit || -$pessimism > $optimistic_limit} {
                 lappend outside [format "%s %s %s: view %.2f, layout %.2f ps" $label $name $transition $view $own]
             }
         }
@@ -467,8 +469,8 @@ foreach label [lsort [dict keys $worst]] {
 puts [format "  output variation       up to %.1f ps, left out of the view's clock-to-output arcs" [expr {abs($variation_max)}]]
 puts [format "  least port slack       %.1f ps at %s, under the SDC's loads" {*}$least]
 result timing_SS [expr {$compared > 0 && ![llength $outside]}] \
-    "$compared port figures within [dict get $tolerance setup] ps (inputs) and\
-     [dict get $tolerance clock_to_output_max] ps (outputs) of the layout's, outside [listed $outside]"
+    "$compared port figures within $optimistic_limit ps on the optimistic side and\
+     $pessimistic_limit ps on the pessimistic side of the layout's, outside [listed $outside]"
 
 if {$failures} {
     puts "check_views: $failures checks failed"
