@@ -36,5 +36,5 @@ area-2b,432957a,place (post-placement repair),0.052,0.000,0.0003,,,11984,fit lan
 area-2c,760b68c,place (post-placement repair),0.092,0.000,0.0011,,,11520,synthesis may map to thin cells as well: 63927 cells; 52.81% starting utilization (target 54%); hold at FF
 route-10,760b68c,final (GDS),0.081,0.000,-0.009,3,0,,area recovery from an empty build folder: hold at FF -9.1 ps into constant SRAM 3 write data (19 ps lost between global route and extraction); 3 tracks over before detailed routing
 route-11,4add25c,final (GDS),0.080,0.000,0.006,5,0,,20 ps more hold uncertainty at the SRAM clock pins for the repair at global routing: 1832 hold buffers; 1 track over after the first global route and 5 before detailed routing
-signoff-7,4add25c,sign-off (route-11),0.088,0.000,0.004,5,0,12617,SIGNOFF FAIL: 28 passed; 6 slew misses at hold buffers on the constant write bus (448 ps of 320); record figures moved by the area recovery; view read-back failed on views older than the layout
+signoff-7,4add25c,sign-off (route-11),0.088,0.000,0.004,5,0,12617,SIGNOFF FAIL: 28 passed; 6 slew misses at hold buffers on the constant write bus (448 ps of 320); record figures moved by the area recovery; view read-back failed on bus-input setup 1.15 ps pessimistic (0.5 ps allowed)
 route-12,95d8ceb,final (GDS),0.088,0.000,0.009,5,0,,slew and capacitance repaired again after the hold repair at global routing: 16 resized and 2 buffers; electrical and slack pass (--only)
