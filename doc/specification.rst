@@ -537,7 +537,7 @@ Size
 ----
 
 The plan estimated about 50,000 instances. Synthesis at ``760b68c`` gives
-63,927 standard cells with 18,630 flops, 9,620 um2 of standard cells and
+63,916 standard cells with 18,630 flops, 9,620 um2 of standard cells and
 5,289 um2 of SRAMs (``make area`` prints the breakdown):
 
 ================== ====== =========== ===================================
@@ -546,12 +546,12 @@ unit               cells  area (um2)  main content
 fit engine         30,055 4,063       12 lanes of 2,100 to 2,200 cells
                                       (283 um2 each), parameter and
                                       chi-square trees
-stub store         20,975 3,671       six layer buffers of 32 x 34-bit
+stub store         20,969 3,671       six layer buffers of 32 x 34-bit
                                       entries (517 um2 each), write-data
                                       selects
 duplicate window   5,349  869         8 held tracks and the 4-entry
                                       buffer ahead of them
-others             7,548  1,017       queue, fetch, constants, registers,
+others             7,543  1,017       queue, fetch, constants, registers,
                                       bus slave, crossing, output
 SRAMs              11     5,289       6 stub, 4 constant, 1 queue
 ================== ====== =========== ===================================

@@ -8,7 +8,8 @@ R14 it starts at 59.55%. To see what can be recovered we broke the area of
 today's netlist down by unit, by lane and layer, and by cell class.
 
 The netlist is the first synthesis of commit ``a9392ee`` (the RTL of
-``8bdf4a9``), 69,987 cells. ``make area`` runs ``scripts/area_breakdown.py``
+``8bdf4a9``), 69,987 cells. Cell counts in this record and in area-2
+include the 11 SRAMs. ``make area`` runs ``scripts/area_breakdown.py``
 on it with the slow-corner Liberty areas. A register keeps its RTL name, and
 each logic cell is counted with the first register (or SRAM) whose input cone
 holds it, so the logic of a lane or a layer is counted with it. Cells that

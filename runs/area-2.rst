@@ -10,7 +10,8 @@ placement, with ideal clocks). Two were kept and bring the block to 52.81%,
 under the specification's 54%. The third was measured and withdrawn.
 
 Starting utilization here is the cells and SRAMs of the first synthesis over
-the 28,231 um2 core, as the specification defines it.
+the 28,231 um2 core, as the specification defines it. Cell counts include
+the 11 SRAMs.
 
 Fit lanes and track quality (kept)
 ==================================
