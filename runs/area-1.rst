@@ -1,6 +1,6 @@
-==================================================
+====================================================
 area-1: where the area of the synthesized netlist is
-==================================================
+====================================================
 
 The frozen core (376.11 x 75.06 um, 28,231 um2) was sized at RTL freeze for
 54% starting utilization. Since the 32-entry layer buffers of review finding

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 area-2: three attempts to bring the core back to 54%
-==================================================
+====================================================
 
 area-1 found the frozen core at 59.55% and pointed to three attempts. Each
 was judged at placement against the same baseline, the RTL of ``8bdf4a9``

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 signoff-7: the area recovery, first verdict
-==========================================
+===========================================
 
 ``make signoff`` at ``4add25c`` (route-11), from a build folder emptied
 before synthesis. The sign-off command ended SIGNOFF FAIL with 28 checks
