@@ -11,8 +11,8 @@ straps are the block's supply pins. What the ports do is in
 ``doc/interface.rst``. These notes give what the top needs to place, feed,
 clock and time the block.
 
-The figures below come from the hand-off run handoff-1 (``runs/handoff-1.rst``)
-unless another run is named.
+The figures below come from the routed layout of route-12 (``runs/runs.csv``
+and ``runs/signoff-7.rst``) unless another run is named.
 
 Hand-off views
 ==============
@@ -23,7 +23,7 @@ in ``views/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. The views committed now come from the layout of
-handoff-1, which is not signed off.
+route-12, which is not signed off.
 
 =============== ======================================= ===========================
 view            file                                    corner
@@ -45,8 +45,9 @@ are not counted twice. ``make check-views`` reads the committed views back
 against the routed layout: the abstract's size, pins, edges, layers,
 obstructions and supply pins, the arcs of every port in all three Liberty
 views, and the slow view's port figures against the layout's own timing
-under the same port budgets. At handoff-1 the input setup and hold figures
-agreed within 0.13 ps.
+under the same port budgets. On route-12 the input hold figures agreed
+within 0.01 ps, and the slow view's input setup figures were at most 1.15 ps
+pessimistic (``ahb_haddr[9]``), inside the check's 1.5 ps on that side.
 
 What the views leave out or estimate
 ------------------------------------
@@ -64,7 +65,7 @@ What the views leave out or estimate
 * The clock-to-output arcs and the clock tree delays of the views carry no
   on-chip variation, while the setup and hold checks of the inputs carry the
   block's 5%. The read-back found the layout's late and early output
-  arrivals apart from the views' figures by that 5%, up to 41 ps at SS. The
+  arrivals apart from the views' figures by that 5%, up to 43 ps at SS. The
   top must put it back, for example with a cell delay derate (not a check
   derate) of 5% each way on the block's instance.
 * The reset pins carry a setup arc against their clock, from the block's own
@@ -73,7 +74,7 @@ What the views leave out or estimate
   bench workload is 59.8 mW at TT, 43.2 mW of it in the SRAMs (signoff-6, an
   estimate for the same reason as above).
 * The ``area`` of the Liberty cell is that of its cells and SRAMs
-  (19,782 um2), not of the outline (28,294 um2).
+  (17,906 um2), not of the outline (28,294 um2).
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
   across the block. The obstructions, like the layout, reach 0.023 um past
   the south edge: the supply rails and straps on M1, M2, M3, M5 and M9 are
@@ -117,30 +118,30 @@ between the early and late arrival of each sink, which leaves out the SDC's
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 corner clock    sinks     count  min ps mean ps max ps early ps late ps
 ====== ======== ========= ====== ====== ======= ====== ======== =======
-SS     clk_core registers 19,675 467.6  490.7   520.3  433.5    557.5
-SS     clk_core SRAMs     11     509.3  528.5   558.2  473.5    595.2
-SS     clk_fab  registers 113    178.6  180.8   183.1  164.9    196.7
-TT     clk_core registers 19,675 335.7  353.0   377.4  311.7    403.8
-TT     clk_core SRAMs     11     364.3  379.2   401.2  338.7    427.4
-TT     clk_fab  registers 113    129.0  130.3   131.9  118.7    141.3
-FF     clk_core registers 19,675 260.8  274.7   295.1  241.8    315.5
-FF     clk_core SRAMs     11     281.2  294.2   310.8  261.9    331.0
-FF     clk_fab  registers 113    100.1  101.4   102.4  92.5     110.0
+SS     clk_core registers 18,517 452.3  466.1   481.7  417.8    518.5
+SS     clk_core SRAMs     11     491.0  501.3   520.4  455.5    556.5
+SS     clk_fab  registers 113    146.3  150.5   153.5  135.0    164.4
+TT     clk_core registers 18,517 326.7  336.5   347.3  302.6    373.8
+TT     clk_core SRAMs     11     353.8  360.6   371.4  329.7    396.7
+TT     clk_fab  registers 113    102.1  106.3   108.9  94.4     116.9
+FF     clk_core registers 18,517 253.2  262.5   271.6  235.8    291.6
+FF     clk_core SRAMs     11     274.8  280.7   287.5  256.0    307.5
+FF     clk_fab  registers 113    77.3   81.2    83.8   71.6     89.8
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 
 A real driver adds its own delay. With the flow's ``BUFx4`` on the pin the
-mean core latency at SS is 501.3 ps, and the fabric one 214.3 ps (the final
+mean core latency at SS is 476.9 ps, and the fabric one 171.0 ps (the final
 clock report of the same layout).
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. The chip's tree must therefore reach the
 block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
 ahead of the neighbours' port registers, so that the mean arrival inside the
-block meets their clock: 490.7 ps at SS, 353.0 ps at TT and 274.7 ps at FF.
-The block's port registers lie within 30 ps of that mean (20.3 ps at SS and
-14.0 ps at FF in the final clock report). The Liberty views give the
+block meets their clock: 466.1 ps at SS, 336.5 ps at TT and 262.5 ps at FF.
+The block's port registers lie within 30 ps of that mean (11.5 ps at SS and
+8.1 ps at FF in the final clock report). The Liberty views give the
 earliest and the latest sink, without on-chip variation, as the clock tree
-delays of the clock pins (456 and 567 ps at SS, the latest being an SRAM),
+delays of the clock pins (440 and 530 ps at SS, the latest being an SRAM),
 so a tree at the top must be balanced on the mean above and not on either
 end. ``clk_fab`` (west edge, M4, 44.220 um) needs the same only loosely, because
 the bus budgets are 2.0 ns each way.
@@ -191,24 +192,24 @@ simulation uses, whose chains are the same.
 chain clock     flops  inversions
 ===== ========= ====== ==========
 0     clk_fab   111    113
-1     clk_core  1,311  1,367
-2     clk_core  1,312  1,394
-3     clk_core  1,311  1,375
-4     clk_core  1,312  1,410
-5     clk_core  1,311  1,371
-6     clk_core  1,312  1,394
-7     clk_core  1,311  1,351
-8     clk_core  1,312  1,358
-9     clk_core  1,311  1,405
-10    clk_core  1,312  1,440
-11    clk_core  1,311  1,409
-12    clk_core  1,312  1,382
-13    clk_core  1,311  1,387
-14    clk_core  1,312  1,346
-15    clk_core  1,312  1,512
+1     clk_core  1,234  1,244
+2     clk_core  1,234  1,242
+3     clk_core  1,235  1,257
+4     clk_core  1,234  1,270
+5     clk_core  1,234  1,250
+6     clk_core  1,235  1,261
+7     clk_core  1,234  1,244
+8     clk_core  1,234  1,274
+9     clk_core  1,235  1,321
+10    clk_core  1,234  1,260
+11    clk_core  1,234  1,252
+12    clk_core  1,235  1,265
+13    clk_core  1,234  1,250
+14    clk_core  1,234  1,248
+15    clk_core  1,235  1,263
 ===== ========= ====== ==========
 
-The 16 chains hold 19,784 flops, so a full load takes 1,312 shift cycles.
+The 16 chains hold 18,626 flops, so a full load takes 1,235 shift cycles.
 An odd number of inversions means that ``scan_out[k]`` gives the complement
 of the bit that entered ``scan_in[k]``.
 
@@ -282,6 +283,6 @@ neither RVT nor LVT, on an LVT flop, latch or clock gate, and, with
 ``-min_rvt 30``, on an RVT share under 30%. The flow runs it after synthesis,
 after placement (``make check-vt``), after the Vt recovery that swaps LVT
 cells with slack back to RVT (``make vt``) and on the final layout (``make
-check-vt-final``). On the handoff-1 layout it counted 82,903 standard cells:
-68,196 RVT (82.3%), 14,707 LVT and no SLVT. ``make check-cases`` shows it
+check-vt-final``). On the route-12 layout it counted 76,268 standard cells:
+68,416 RVT (89.7%), 7,852 LVT and no SLVT. ``make check-cases`` shows it
 refusing ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.
