@@ -23,7 +23,8 @@ in ``views/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. The views committed now come from the layout of
-route-12, which is not signed off.
+route-12, which the release sign-off at ``dc0b9a7`` passed, the project's own
+checks included.
 
 =============== ======================================= ===========================
 view            file                                    corner
@@ -71,8 +72,8 @@ What the views leave out or estimate
 * The reset pins carry a setup arc against their clock, from the block's own
   one-cycle bound on the wire to its synchronizers (see Resets below).
 * The views have no leakage or switching power. The block's power at the
-  bench workload is 59.8 mW at TT, 43.2 mW of it in the SRAMs (signoff-6, an
-  estimate for the same reason as above).
+  bench workload is 58.5 mW at TT, 43.1 mW of it in the SRAMs (the release
+  sign-off of route-12, an estimate for the same reason as above).
 * The ``area`` of the Liberty cell is that of its cells and SRAMs
   (17,906 um2), not of the outline (28,294 um2).
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
@@ -251,10 +252,12 @@ VSS   62     31.0, 139.0, 247.0, 355.0
 ===== ====== ====================
 
 The block's static drop is analysed from these bumps down, with 1.5 mW for
-each SRAM. Its worst rail (VSS at the queue SRAM) drops 2.71% (signoff-6),
-which is 90% of the specification's 3% for each rail. Because the drops of
-the levels add, the package and the chip grid above the bumps may take at
-most the remaining 0.29% of the supply on each rail, about 2 mV at 0.70 V.
+each SRAM. In the release sign-off of route-12, VDD drops 2.24% (at the
+stub SRAM ``u_stub_store/u_stub_ram_3``) and VSS 2.74% (at the queue SRAM),
+which is 75% and 91% of the specification's 3% for each rail. Because the
+drops of the levels add, the package and the chip grid above the bumps may
+take at most the remaining 0.76% of the supply on VDD and 0.26% on VSS,
+about 5.3 mV and 1.8 mV at 0.70 V.
 
 SLVT-free kit
 =============
