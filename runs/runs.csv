@@ -38,3 +38,5 @@ route-10,760b68c,final (GDS),0.081,0.000,-0.009,3,0,,area recovery from an empty
 route-11,4add25c,final (GDS),0.080,0.000,0.006,5,0,,20 ps more hold uncertainty at the SRAM clock pins for the repair at global routing: 1832 hold buffers; 1 track over after the first global route and 5 before detailed routing
 signoff-7,4add25c,sign-off (route-11),0.088,0.000,0.004,5,0,12617,SIGNOFF FAIL: 28 passed; 6 slew misses at hold buffers on the constant write bus (448 ps of 320); record figures moved by the area recovery; view read-back failed on bus-input setup 1.15 ps pessimistic (0.5 ps allowed)
 route-12,95d8ceb,final (GDS),0.088,0.000,0.009,5,0,,slew and capacitance repaired again after the hold repair at global routing: 16 resized and 2 buffers; electrical and slack pass (--only)
+signoff-8,dc0b9a7,sign-off (route-12),0.088,0.000,0.009,5,0,12618,SIGNOFF PASS: 29 passed from a clean checkout and empty build; figures recorded; own checks pass (clock report 11.5/8.1 ps; 89.7% RVT; four-state; scan shift; equivalence; view read-back)
+release-1.0,dc0b9a7,release (signoff-8 build),0.088,0.000,0.009,5,0,12618,make handoff: views byte for byte the committed ones; signoff run --release: SIGNOFF PASS with 30 passed (record 17 of 17)
