@@ -40,7 +40,14 @@ routing (tracks)
 router markers            0          0
 ========================= ========== ==========
 
-The last few tracks of overflow lie at the north edge beside the tops of the
-SRAMs, as in route-9, and detailed routing clears them. Zero overflow before
-detailed routing was not reached. The log of route-10's first global route
+The last few tracks of overflow lie in the top gcell row at the north edge,
+beside the tops of the layer 3 SRAM and the queue SRAM, as in route-9. They
+come from the buffers that the repair at global routing adds on nets from
+the north pins, which must pass the SRAM tops where the SRAMs block M1 to
+M4. Clearing them would take fewer nets past the SRAM tops or a wider gap in
+the SRAM row, which the frozen floorplan doesn't give, and detailed routing
+clears them with no marker. Zero overflow before detailed routing was
+therefore not reached. The best figure was route-9's, 0 tracks after the
+first global route and 2 before detailed routing, before the thin cells and
+the hold margin at the SRAM pins. The log of route-10's first global route
 was overwritten by route-11 before its last pass was read.
