@@ -66,9 +66,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# The outline frozen at RTL freeze, die and core, in um
+# The outline frozen at RTL freeze, and the core inside it, in um
 set frozen_die {0 0 376.127 75.225}
-set frozen_core {0 0 376.11 75.06}
+set frozen_core {0 0.27 376.11 75.06}
 proc same_box {box values} {
     foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] expected $values {
         if {abs([um $value] - $expected) > 0.001} { return 0 }
@@ -81,6 +81,64 @@ result outline [expr {$frozen && $aspect >= 4.5 && $aspect <= 5.5}] \
     [format "die %.3f x %.3f um, %.2f to 1, frozen outline %s" [um [$die dx]] [um [$die dy]] $aspect [expr {$frozen ? "kept" : "NOT kept"}]]
 result utilization [expr {$utilization <= 75}] \
     [format "placed %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+
+# Shapes inside the die
+# Rows, supply wires and vias, and pins must lie inside the die. The kit's
+# cells draw P_SUB labels up to 0.105 um below a row, or above a flipped
+# one, so a row keeps that much from the south and north edges. Some logic
+# cells draw labels up to 0.048 um past a side, so a row that ends nearer
+# than that to the west or east edge must end in an end cap (a tap cell,
+# which draws nothing past its sides).
+set overhang_y [expr {round(0.105 * $dbu)}]
+set overhang_x [expr {round(0.048 * $dbu)}]
+set outside {}
+proc inside_die {box lx ly ux uy} {
+    return [expr {$lx >= [$box xMin] && $ly >= [$box yMin] && $ux <= [$box xMax] && $uy <= [$box yMax]}]
+}
+set end_caps {}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        dict set end_caps "[$box xMin] [$box yMin]" 1
+        dict set end_caps "[$box xMax] [$box yMin]" 1
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![inside_die $die [$box xMin] [expr {[$box yMin] - $overhang_y}] [$box xMax] [expr {[$box yMax] + $overhang_y}]]} {
+        lappend outside "row [$row getName]"
+    }
+    if {[$box xMin] - [$die xMin] < $overhang_x && ![dict exists $end_caps "[$box xMin] [$box yMin]"]} {
+        lappend outside "row [$row getName] without a west end cap"
+    }
+    if {[$die xMax] - [$box xMax] < $overhang_x && ![dict exists $end_caps "[$box xMax] [$box yMin]"]} {
+        lappend outside "row [$row getName] without an east end cap"
+    }
+}
+set supply_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            incr supply_shapes
+            if {![inside_die $die [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+                set layer [expr {[$sbox isVia] ? "via" : [[$sbox getTechLayer] getName]}]
+                lappend outside "[$net getName] $layer at [um [$sbox xMin]] [um [$sbox yMin]]"
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {![inside_die $die [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                lappend outside "pin [$bterm getName]"
+            }
+        }
+    }
+}
+result die_edge [expr {![llength $outside] && $supply_shapes > 0 && [llength [$block getRows]] > 0}] \
+    [format "%d rows, %d supply shapes and the pins, %d outside the die %s" \
+        [llength [$block getRows]] $supply_shapes [llength $outside] [lrange $outside 0 2]]
 
 # Starting utilization: cells and SRAMs of the first synthesis over the core.
 # A miss passes only while signoff/pending lists it with its figure.

@@ -105,7 +105,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("lib_dir")
     parser.add_argument("--top", default="trf_slice")
-    parser.add_argument("--core-area", type=float, default=376.11 * 75.06)
+    parser.add_argument("--core-area", type=float, default=376.11 * 74.79)
     parser.add_argument("--depth", type=int, default=3, help="name levels of a register group")
     parser.add_argument("--blocks", type=float, default=0.0, help="also list register groups of at least this area")
     args = parser.parse_args()
