@@ -215,10 +215,11 @@ check-cases: $(PLATFORM_COPY)/config.mk
 	  SYNTH_AREA_FILE=tests/cases/synth_area_large.txt PENDING_FILE=/dev/null \
 	  $(call pnr_script,flow/check_floorplan.tcl) > $(FLOW_WORK)/floorplan_case.log
 	grep "^starting_util  *FAIL" $(FLOW_WORK)/floorplan_case.log
+	grep "^die_edge  *FAIL" $(FLOW_WORK)/floorplan_case.log
 	$(PYTHON) scripts/pin_tables.py tests/cases/floorplan_bad.def --output $(FLOW_WORK)/pin_tables_case.rst
 	! diff -q $(PIN_TABLES) $(FLOW_WORK)/pin_tables_case.rst
 
-layout-ci: place check-floorplan check-vt check-pin-tables check-cases
+layout-ci: place check-floorplan check-vt check-pin-tables check-cases check-lef-bounds check-lef-bounds-case
 
 # ---------------------------------------------------------------------------
 # Physical design: clock tree, routing, Vt recovery, fill and GDS
@@ -344,7 +345,7 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_DIR := views
 VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff views check-views check-views-case clock-insertion pin-tables check-pin-tables
+.PHONY: handoff views check-views check-views-case check-lef-bounds check-lef-bounds-case clock-insertion pin-tables check-pin-tables
 
 # The functional SDC without the input driving cell, for the Liberty views,
 # their read-back and the clock insertion report
@@ -395,6 +396,19 @@ check-views: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/views.log); status=$$?; \
 	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(VIEWS_CHECK_DIR)/views.log; \
 	  test $$status -eq 0 || { tail -3 $(VIEWS_CHECK_DIR)/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(VIEWS_DIR)/trf_slice.lef --gds $(FINAL_DIR)/trf_slice.gds
+
+# Every shape of the committed abstract inside its die, without the layout,
+# and the bad case of that check: an obstruction past the south edge
+check-lef-bounds:
+	$(PYTHON) scripts/die_bounds.py --lef $(VIEWS_DIR)/trf_slice.lef
+
+check-lef-bounds-case:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	sed -f tests/cases/views_shape_past_edge.sed $(VIEWS_DIR)/trf_slice.lef > $(VIEWS_CHECK_DIR)/shape_bad.lef
+	! cmp -s $(VIEWS_DIR)/trf_slice.lef $(VIEWS_CHECK_DIR)/shape_bad.lef
+	! $(PYTHON) scripts/die_bounds.py --lef $(VIEWS_CHECK_DIR)/shape_bad.lef > $(VIEWS_CHECK_DIR)/shape_bad.log
+	grep "^lef_shapes *FAIL" $(VIEWS_CHECK_DIR)/shape_bad.log
 
 check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	rm -rf $(VIEWS_CHECK_DIR)/pin_bad $(VIEWS_CHECK_DIR)/arc_bad
@@ -409,6 +423,9 @@ check-views-case: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	! cmp -s $(VIEWS_DIR)/trf_slice_SS.lib $(VIEWS_CHECK_DIR)/arc_bad/trf_slice_SS.lib
 	! $(call check_views,$(VIEWS_CHECK_DIR)/arc_bad,$(VIEWS_CHECK_DIR)/arc_bad.log)
 	grep "^arcs_SS *FAIL" $(VIEWS_CHECK_DIR)/arc_bad.log
+	$(PYTHON) scripts/gds_add_shapes.py $(FINAL_DIR)/trf_slice.gds tests/cases/gds_shape_past_edge.txt $(VIEWS_CHECK_DIR)/shape_bad.gds
+	! $(PYTHON) scripts/die_bounds.py --lef $(VIEWS_DIR)/trf_slice.lef --gds $(VIEWS_CHECK_DIR)/shape_bad.gds > $(VIEWS_CHECK_DIR)/gds_bad.log
+	grep "^gds_shapes *FAIL" $(VIEWS_CHECK_DIR)/gds_bad.log
 
 # Clock insertion delay at each corner, for the integration notes
 clock-insertion: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
