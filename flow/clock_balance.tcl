@@ -50,7 +50,8 @@ proc root_latency {pins clock} {
 }
 
 # A delay buffer between a tap's buffer and its loads. The chain grows at
-# the loads' end, so the tap net stays on the tap buffer.
+# the loads' end, so the tap net stays on the tap buffer. Where all loads
+# lie in one module, the buffer's name takes that module's path.
 set ::delay_count 0
 proc delay_root {net} {
     set block [ord::get_db_block]
@@ -134,6 +135,7 @@ set sizes {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASA
     BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set latencies [lmap root $roots {root_latency [lindex $root 2] clk_core}]
 set target [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+puts [format "clock: taps toward %.1f ps" $target]
 foreach root $roots {
     lassign $root clock net pins
     set chain {}
@@ -142,10 +144,11 @@ foreach root $roots {
         lappend chain [$inst getName]
         set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
             expr {[$iterm isOutputSignal] ? "" : [[$iterm getInst] getName]}}] ""]
-        if {[llength $loads] != 1 || ![string match clock_delay_* [lindex $loads 0]]} break
+        if {[llength $loads] != 1 || ![string match *clock_delay_* [lindex $loads 0]]} break
         set inst [$block findInst [lindex $loads 0]]
     }
-    set best_miss [expr {abs($target - [root_latency $pins $clock])}]
+    set start [root_latency $pins $clock]
+    set best_miss [expr {abs($target - $start)}]
     foreach name $chain {
         set cell [get_cells $name]
         unset_dont_touch $cell
@@ -161,6 +164,7 @@ foreach root $roots {
         replace_cell $cell $best
         set_dont_touch $cell
     }
+    puts [format "clock: %s from %.1f to %.1f ps, %d cells" [$net getName] $start [root_latency $pins $clock] [llength $chain]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -173,7 +177,7 @@ foreach root $roots {
 dict for {clock times} $spread {
     puts [format "clock: %s taps end between %.1f and %.1f ps" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-set_dont_touch [get_cells clock_delay_*]
+set_dont_touch [get_cells -hierarchical *clock_delay_*]
 foreach inst $::clock_tree_cells {
     $inst setPlacementStatus FIRM
 }
