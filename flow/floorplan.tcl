@@ -210,7 +210,9 @@ set bus_out [concat ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata 32]]
 set west [concat scan_mode scan_en $scan_south $bus_in \
     clk_fab rst_fab_n "scan_in\[0\]" "scan_out\[0\]" clk_core rst_core_n \
     $bus_out $scan_north]
-spread_pins $west M4 west $core_ly $core_uy
+# West pins from the die's south edge to the core's top
+set die_ly [expr {[[$block getDieArea] yMin] / double($dbu)}]
+spread_pins $west M4 west $die_ly $core_uy
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
