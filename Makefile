@@ -326,7 +326,14 @@ doc/layout.png: $(STAMPS)/layout_picture.hash
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FINAL_DIR)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
 	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/layout_picture.log 2>&1
 
-layout-picture: doc/layout.png doc/floorplan.png
+# Close picture of the south-west corner of the GDS, with the die outline
+$(STAMPS)/corner_picture.hash: scripts/corner_picture.py $(FINAL_DIR)/trf_slice.gds FORCE
+	$(call content_stamp,scripts/corner_picture.py $(FINAL_DIR)/trf_slice.gds)
+
+doc/corner_sw.png: $(STAMPS)/corner_picture.hash
+	$(PYTHON) scripts/corner_picture.py $(FINAL_DIR)/trf_slice.gds $(PLATFORM_COPY)/KLayout/asap7.lyp $@
+
+layout-picture: doc/layout.png doc/floorplan.png doc/corner_sw.png
 
 # Floorplan picture for the README: SRAM row, units and supply straps
 $(STAMPS)/floorplan_picture.hash: flow/floorplan_picture.tcl $(FINAL_DIR)/trf_slice.def FORCE
