@@ -11,8 +11,9 @@ straps are the block's supply pins. What the ports do is in
 ``doc/interface.rst``. These notes give what the top needs to place, feed,
 clock and time the block.
 
-The figures below come from the routed layout of route-12 (``runs/runs.csv``
-and ``runs/signoff-7.rst``) unless another run is named.
+The figures below come from the routed layout of route-13, the layout of
+release 1.1 (``runs/runs.csv`` and ``runs/release-1.1.rst``), unless another
+run is named.
 
 Hand-off views
 ==============
@@ -23,8 +24,7 @@ in ``views/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. The views committed now come from the layout of
-route-12, which the release sign-off at ``dc0b9a7`` passed, the project's own
-checks included.
+route-13, the layout of release 1.1.
 
 =============== ======================================= ===========================
 view            file                                    corner
@@ -46,8 +46,8 @@ are not counted twice. ``make check-views`` reads the committed views back
 against the routed layout: the abstract's size, pins, edges, layers,
 obstructions and supply pins, the arcs of every port in all three Liberty
 views, and the slow view's port figures against the layout's own timing
-under the same port budgets. On route-12 the input hold figures agreed
-within 0.01 ps, and the slow view's input setup figures were at most 1.15 ps
+under the same port budgets. On route-13 the input hold figures agreed
+within 0.01 ps, and the slow view's input setup figures were at most 1.10 ps
 pessimistic (``ahb_haddr[9]``), inside the check's 1.5 ps on that side.
 
 What the views leave out or estimate
@@ -66,21 +66,28 @@ What the views leave out or estimate
 * The clock-to-output arcs and the clock tree delays of the views carry no
   on-chip variation, while the setup and hold checks of the inputs carry the
   block's 5%. The read-back found the layout's late and early output
-  arrivals apart from the views' figures by that 5%, up to 43 ps at SS. The
+  arrivals apart from the views' figures by that 5%, up to 42 ps at SS. The
   top must put it back, for example with a cell delay derate (not a check
   derate) of 5% each way on the block's instance.
+* The views hold no driver, so their input checks assume an ideal edge at
+  the pin. With that edge and no input delay, the fabric's write data
+  (``ahb_hwdata``) would miss hold at its crossing registers by up to 3.6 ps
+  at SS and 2.6 ps at FF on route-13. The specification's ``BUFx4`` driver
+  turns that into +8.3 ps at FF and +25 ps at SS, and any real driver and
+  wire from the bus master does the same, so the top's own hold check at
+  these pins must include them.
 * The reset pins carry a setup arc against their clock, from the block's own
   one-cycle bound on the wire to its synchronizers (see Resets below).
 * The views have no leakage or switching power. The block's power at the
-  bench workload is 58.5 mW at TT, 43.1 mW of it in the SRAMs (the release
-  sign-off of route-12, an estimate for the same reason as above).
+  bench workload is 57.9 mW at TT, 43.1 mW of it in the SRAMs (the sign-off
+  of route-13, an estimate for the same reason as above).
 * The ``area`` of the Liberty cell is that of its cells and SRAMs
-  (17,906 um2), not of the outline (28,294 um2).
+  (17,831 um2), not of the outline (28,294 um2).
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
-  across the block. The obstructions, like the layout, reach 0.023 um past
-  the south edge: the supply rails and straps on M1, M2, M3, M5 and M9 are
-  centred on the core's south edge, which is the die's. The regionizer's
-  abutting edge must leave them room or join them on the same nets.
+  across the block. Every shape of the abstract and of the GDS, labels
+  included, lies inside the die (``make check-views``). The core starts one
+  row above the south edge for this, and the bottom row's rails stand
+  0.261 um clear of it.
 * The abstract has no antenna figures on its pins. Antennas on the nets into
   the block are checked at the top on the merged GDS.
 * The writer also lists the ends of the M1 and M2 rails and of the M6 and
@@ -119,30 +126,30 @@ between the early and late arrival of each sink, which leaves out the SDC's
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 corner clock    sinks     count  min ps mean ps max ps early ps late ps
 ====== ======== ========= ====== ====== ======= ====== ======== =======
-SS     clk_core registers 18,517 452.3  466.1   481.7  417.8    518.5
-SS     clk_core SRAMs     11     491.0  501.3   520.4  455.5    556.5
-SS     clk_fab  registers 113    146.3  150.5   153.5  135.0    164.4
-TT     clk_core registers 18,517 326.7  336.5   347.3  302.6    373.8
-TT     clk_core SRAMs     11     353.8  360.6   371.4  329.7    396.7
-TT     clk_fab  registers 113    102.1  106.3   108.9  94.4     116.9
-FF     clk_core registers 18,517 253.2  262.5   271.6  235.8    291.6
-FF     clk_core SRAMs     11     274.8  280.7   287.5  256.0    307.5
-FF     clk_fab  registers 113    77.3   81.2    83.8   71.6     89.8
+SS     clk_core registers 18,517 440.8  456.8   470.4  407.7    506.6
+SS     clk_core SRAMs     11     481.5  497.0   513.8  447.1    548.7
+SS     clk_fab  registers 113    182.5  186.1   188.6  169.2    201.6
+TT     clk_core registers 18,517 316.6  328.9   339.0  293.6    363.4
+TT     clk_core SRAMs     11     344.7  355.7   366.3  320.6    390.8
+TT     clk_fab  registers 113    128.7  131.6   133.0  119.6    142.6
+FF     clk_core registers 18,517 245.7  255.8   263.9  228.2    282.4
+FF     clk_core SRAMs     11     267.0  275.4   282.6  248.7    301.6
+FF     clk_fab  registers 113    98.4   100.6   102.8  91.5     110.1
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 
 A real driver adds its own delay. With the flow's ``BUFx4`` on the pin the
-mean core latency at SS is 476.9 ps, and the fabric one 171.0 ps (the final
+mean core latency at SS is 467.5 ps, and the fabric one 211.0 ps (the final
 clock report of the same layout).
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. The chip's tree must therefore reach the
 block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
 ahead of the neighbours' port registers, so that the mean arrival inside the
-block meets their clock: 466.1 ps at SS, 336.5 ps at TT and 262.5 ps at FF.
-The block's port registers lie within 30 ps of that mean (11.5 ps at SS and
-8.1 ps at FF in the final clock report). The Liberty views give the
+block meets their clock: 456.8 ps at SS, 328.9 ps at TT and 255.8 ps at FF.
+The block's port registers lie within 30 ps of that mean (10.3 ps at SS and
+5.9 ps at FF in the final clock report). The Liberty views give the
 earliest and the latest sink, without on-chip variation, as the clock tree
-delays of the clock pins (440 and 530 ps at SS, the latest being an SRAM),
+delays of the clock pins (429 and 523 ps at SS, the latest being an SRAM),
 so a tree at the top must be balanced on the mean above and not on either
 end. ``clk_fab`` (west edge, M4, 44.220 um) needs the same only loosely, because
 the bus budgets are 2.0 ns each way.
@@ -192,22 +199,22 @@ simulation uses, whose chains are the same.
 ===== ========= ====== ==========
 chain clock     flops  inversions
 ===== ========= ====== ==========
-0     clk_fab   111    113
-1     clk_core  1,234  1,244
-2     clk_core  1,234  1,242
-3     clk_core  1,235  1,257
-4     clk_core  1,234  1,270
-5     clk_core  1,234  1,250
-6     clk_core  1,235  1,261
-7     clk_core  1,234  1,244
-8     clk_core  1,234  1,274
-9     clk_core  1,235  1,321
-10    clk_core  1,234  1,260
-11    clk_core  1,234  1,252
-12    clk_core  1,235  1,265
-13    clk_core  1,234  1,250
-14    clk_core  1,234  1,248
-15    clk_core  1,235  1,263
+0     clk_fab   111    115
+1     clk_core  1,234  1,234
+2     clk_core  1,234  1,236
+3     clk_core  1,235  1,273
+4     clk_core  1,234  1,288
+5     clk_core  1,234  1,246
+6     clk_core  1,235  1,239
+7     clk_core  1,234  1,266
+8     clk_core  1,234  1,294
+9     clk_core  1,235  1,297
+10    clk_core  1,234  1,240
+11    clk_core  1,234  1,250
+12    clk_core  1,235  1,269
+13    clk_core  1,234  1,244
+14    clk_core  1,234  1,236
+15    clk_core  1,235  1,281
 ===== ========= ====== ==========
 
 The 16 chains hold 18,626 flops, so a full load takes 1,235 shift cycles.
@@ -252,12 +259,11 @@ VSS   62     31.0, 139.0, 247.0, 355.0
 ===== ====== ====================
 
 The block's static drop is analysed from these bumps down, with 1.5 mW for
-each SRAM. In the release sign-off of route-12, VDD drops 2.24% (at the
-stub SRAM ``u_stub_store/u_stub_ram_3``) and VSS 2.74% (at the queue SRAM),
-which is 75% and 91% of the specification's 3% for each rail. Because the
-drops of the levels add, the package and the chip grid above the bumps may
-take at most the remaining 0.76% of the supply on VDD and 0.26% on VSS,
-about 5.3 mV and 1.8 mV at 0.70 V.
+each SRAM. In the sign-off of route-13, VDD drops 2.25% and VSS 2.68%, both
+at the queue SRAM, which is 75% and 89% of the specification's 3% for each
+rail. Because the drops of the levels add, the package and the chip grid
+above the bumps may take at most the remaining 0.75% of the supply on VDD
+and 0.32% on VSS, about 5.2 mV and 2.2 mV at 0.70 V.
 
 SLVT-free kit
 =============
@@ -286,6 +292,6 @@ neither RVT nor LVT, on an LVT flop, latch or clock gate, and, with
 ``-min_rvt 30``, on an RVT share under 30%. The flow runs it after synthesis,
 after placement (``make check-vt``), after the Vt recovery that swaps LVT
 cells with slack back to RVT (``make vt``) and on the final layout (``make
-check-vt-final``). On the route-12 layout it counted 76,268 standard cells:
-68,416 RVT (89.7%), 7,852 LVT and no SLVT. ``make check-cases`` shows it
+check-vt-final``). On the route-13 layout it counted 75,891 standard cells:
+68,902 RVT (90.8%), 6,989 LVT and no SLVT. ``make check-cases`` shows it
 refusing ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.

@@ -531,7 +531,40 @@ and never grows after it. The 32-entry layer buffers that came after freeze
 (review finding R14) added about 4,100 flops and filled the same core to
 60%. The fit lanes then dropped the control registers that their schedule
 rows fix, and synthesis was allowed the kit's thin cells (``runs/area-2.rst``),
-which brought the block back to 52.8%.
+which brought the block back to 52.8% of the core of release 1.0.
+
+Core inside the die
+-------------------
+
+Every shape of the block must lie inside its die, since the neighbours abut
+it. Several layers reach past the rows that carry them:
+
+============================= ============ ==================================
+shape                         past the row cause
+============================= ============ ==================================
+M1 and M2 rails               0.009 um     half of the 0.018 um rail width
+PDN vias and M5 strap ends    0.023 um     enclosures on the outer rail
+cell layers (gate cut, LIG)   0.022 um     drawn across the cell's edge
+P_SUB labels of logic cells   0.105 um     below the cell, or above it in a
+                                           flipped row, and 0.048 um past one
+                                           side in some cells
+============================= ============ ==================================
+
+The rows must start on the kit's 0.27 um M2 track period, which counts from
+the die's origin, so the smallest south margin that covers 0.105 um is one
+row. The core therefore runs from y = 0.27 um to 75.06 um and holds 277 rows,
+one fewer than in release 1.0, whose core started at the die's edge. The
+north edge keeps 0.165 um. In x, every row ends in a tap cell placed as an
+end cap, and it draws nothing past its sides, so no logic cell and none of
+its side labels stand at a row's end. The core keeps the die's west edge and
+ends at 376.11 um, on the 0.054 um site grid and 0.017 um short of the east
+edge. The M6 and M8 straps, the SRAMs and the pins keep their places over
+the die.
+
+The core is 376.11 x 74.79 um (28,129 um2). The 14,909 um2 of cells and
+SRAMs at synthesis start at 53.0% of it, within the 54% target. ``make
+check-floorplan`` holds the rows, supply shapes and pins inside the die, and
+``make check-views`` every shape of the abstract and of the GDS.
 
 Size
 ----
