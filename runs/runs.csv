@@ -42,3 +42,5 @@ signoff-8,dc0b9a7,sign-off (route-12),0.088,0.000,0.009,5,0,12618,SIGNOFF PASS: 
 release-1.0,dc0b9a7,release (signoff-8 build),0.088,0.000,0.009,5,0,12618,make handoff: views byte for byte the committed ones; signoff run --release: SIGNOFF PASS with 30 passed (record 17 of 17)
 route-13,195cc77,final (GDS),0.061,0.000,0.008,4,0,12542,core one row up inside the die (277 rows); delay buffers inside a module found by the tap trim; every GDS and LEF shape inside the die; port registers 10.3 ps at SS (own report)
 signoff-9,195cc77,sign-off (route-13),0.061,0.000,0.008,4,0,12542,SIGNOFF FAIL on record only (29 passed): setup +61.3 ps against 1.0's recorded +87.8 ps (worst path stub fetch's coord_valid to lane 10's multiplier); own checks pass incl. die bounds
+signoff-10,1268c24,sign-off (route-13),0.061,0.000,0.008,4,0,12542,SIGNOFF PASS: 29 passed from a clean checkout and empty build; figures recorded; own checks pass (clock report 10.3/5.9 ps; 90.8% RVT; four-state; scan shift; equivalence; view read-back; every LEF and GDS shape inside the die)
+release-1.1,1268c24,release (signoff-10 build),0.061,0.000,0.008,4,0,12542,make handoff: views byte for byte the committed ones; signoff run --release: SIGNOFF PASS with 30 passed (record 17 of 17)
