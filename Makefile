@@ -471,3 +471,56 @@ signoff: final handoff
 	tail -3 build/signoff/trf_slice.log
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice.rc)" = 0 && test $$checks = 0
+
+# ---------------------------------------------------------------------------
+# ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
+# ---------------------------------------------------------------------------
+# The released RTL, bench and model stay as they are. Make copies them under
+# build/eco1/src, applies the patches of eco/eco1 there, and writes the
+# level's design file with paths into the copy.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_CONFIG := signoff/trf_slice_eco1.toml
+ECO1_SOURCES = design.json $(wildcard rtl/*.sv rtl/*.vlt tb/*.sv tb/*/*.sv model/*.py)
+
+.PHONY: eco1-src eco1-bench eco1-bench-ci eco1-synth eco1-early
+
+$(STAMPS)/eco1_src.hash: scripts/eco_design.py FORCE
+	$(call content_stamp,scripts/eco_design.py $(ECO1_PATCHES) $(ECO1_SOURCES))
+
+$(ECO1_DIR)/design.json: $(STAMPS)/eco1_src.hash
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model design.json $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@.new
+	mv $@.new $@
+
+eco1-src: $(ECO1_DIR)/design.json
+
+eco1-bench: $(ECO1_DIR)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1-bench-ci: $(ECO1_DIR)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco1_ci
+
+# Synthesis of the patched RTL, with the release's script and settings
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+
+$(ECO1_SYNTH_DIR)/files.txt: $(ECO1_DIR)/design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("$<"))["files"]))' > $@
+
+$(STAMPS)/eco1_synth.hash: $(ECO1_SYNTH_DIR)/files.txt $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(ECO1_SYNTH_DIR)/files.txt $$(cat $(ECO1_SYNTH_DIR)/files.txt) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(ECO1_SYNTH_DIR)/trf_slice.v: $(STAMPS)/eco1_synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(ECO1_SYNTH_DIR)/run
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(ECO1_SYNTH_DIR)/files.txt),$(abspath $(SYNTH_SDC)),$(abspath $(ECO1_SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(ECO1_SYNTH_DIR)/run/trf_slice.v $@
+
+eco1-synth: $(ECO1_SYNTH_DIR)/trf_slice.v
+
+eco1-early: $(ECO1_SYNTH_DIR)/trf_slice.v
+	signoff run $(ECO1_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco1_early
