@@ -524,3 +524,37 @@ eco1-synth: $(ECO1_SYNTH_DIR)/trf_slice.v
 
 eco1-early: $(ECO1_SYNTH_DIR)/trf_slice.v
 	signoff run $(ECO1_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco1_early
+
+# The ECO stage on the routed 1.1 database. Its result is the filled
+# database of the flow variant eco1, whose final report and GDS merge are
+# the stock steps.
+ECO1_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/eco1
+ECO1_FINAL := $(ECO1_DIR)/final
+ECO1_INPUTS := flow/eco1.tcl $(SYNTH_SDC)
+
+.PHONY: eco1-layout eco1-final
+
+$(STAMPS)/eco1_layout.hash: $(ECO1_INPUTS) $(FINAL_DIR)/trf_slice.def FORCE
+	$(call content_stamp,$(ECO1_INPUTS) $(FINAL_DIR)/trf_slice.def)
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_layout.hash
+	rm -rf $(ECO1_RESULTS) $(FLOW_REPORTS)/eco1
+	mkdir -p $(ECO1_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(SYNTH_SDC) ECO_OUT=$(ECO1_RESULTS)/eco.odb \
+	  ECO_REPORT=$(FLOW_REPORTS)/eco1 $(call pnr_script,flow/eco1.tcl) > $(FLOW_WORK)/eco1.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/eco1.log; exit 1; }
+	grep '^eco1:' $(FLOW_WORK)/eco1.log
+	mv $(ECO1_RESULTS)/eco.odb $@
+
+eco1-layout: $(ECO1_RESULTS)/6_1_fill.odb
+
+$(ECO1_FINAL)/trf_slice.def: $(ECO1_RESULTS)/6_1_fill.odb
+	rm -f $(ECO1_RESULTS)/6_final.* $(ECO1_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=eco1 do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=eco1 do-gds)
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/trf_slice.gds
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+eco1-final: $(ECO1_FINAL)/trf_slice.def

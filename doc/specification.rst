@@ -672,3 +672,65 @@ after the floorplan and stitched by location after a first global placement
 into 16 chains: chain 0 holds the 111 fabric-clock flops, and chains 1 to 15
 1,234 or 1,235 core flops each. The four reset-synchronizer flops stay off the
 chains.
+
+Releases and ECOs
+=================
+
+A released layout changes only by ECO. The released RTL, constraints and
+flow scripts stay as they are, so ``make`` still rebuilds the released
+database exactly and ``make signoff`` still signs it off at level
+``trf_slice``. A functional change is a set of patches in ``eco/ECO/`` (RTL,
+model, testbench) that make applies to a copy under ``build/``, plus a layout
+script that edits the routed database of the release. The ECO has its own
+sign-off level with the release's limits, a ``[frozen]`` table that names
+what the ECO must not touch, and goals that bound its cells and nets.
+
+=========== ========= ====================================================
+release     level     content
+=========== ========= ====================================================
+1.0, 1.1    trf_slice the block as built by the flow; 1.1 keeps every shape
+                      inside the die
+1.2         trf_slice ECO 1 on the routed 1.1 layout: counters keep the
+            _eco1     event of a clearing write's cycle, ``ID`` reads
+                      0x54524602
+=========== ========= ====================================================
+
+ECO 1
+-----
+
+In release 1.1 a clearing write that lands in the cycle of a counter's event
+wins, and that event is lost. Software that clears a counter after reading it
+therefore misses events now and then. In 1.2 the clearing write leaves the
+counter at its own cycle's event, 1 or 0, on all ten counters and for a
+saturated counter too (``doc/interface.rst``). ``ID`` changes to 0x54524602
+so that software can tell the two apart. No other register changes.
+
+The RTL change is ``eco/eco1/rtl.patch``. In each counter the clear no
+longer shares the reset's branch:
+
+====================== ================================ ===================
+counter, next value    1.1                              1.2
+====================== ================================ ===================
+core reset             0                                0
+clearing write         0                                the cycle's event
+event, not saturated   value + 1                        value + 1
+====================== ================================ ===================
+
+In the netlist, bit 0 of a counter loads ~q0 & ~(clear | ~rst_n) under its
+clock gate, whose enable already holds the clear, and the other bits load 0
+on a clear in both releases. So the change is one term on bit 0, d0 | (clear
+& rst_n & event), which one AO31 cell in front of the flop adds. Where the
+event reaches the register file straight from a register's inverted output,
+or the clear exists only in the inverted sense, an inverter comes with it,
+so a counter costs one to three cells. ``ID`` bit 0 changes from 1 to 0 and bit
+1 from 0 to 1. The read data register loads ``ID`` when
+rst_n & ~core_read_done & ~haddr[2], so bit 0 gets an OA21 that forces it low
+there and bit 1 an AO21 and a NOR2 that force it high. The ECO therefore adds
+between 13 and 33 logic cells and removes none, with the fill cells under
+them (``runs/eco1.rst``).
+
+The layout has no spare cells, so the new cells are placed in free sites
+beside their flops, in place of filler and decap cells. This changes the
+base layers, so ECO 1 is not a metal-only change. Every other cell, the clock
+tree and the pins stay where they are. Whether the next base release should
+carry spare cells for metal-only ECOs is open.

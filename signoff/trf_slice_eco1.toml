@@ -9,9 +9,30 @@ def = "build/eco1/final/trf_slice.def"
 gds = "build/eco1/final/trf_slice.gds"
 
 # The start is the routed 1.1 layout as make rebuilds it from the released
-# scripts. Removed filler and decap cells are those under a new cell.
+# scripts. Filler and decap cells are taken out only under a new cell and
+# the gaps beside it are filled again. The comparison leaves fill cells out,
+# so they need no except entry.
 [frozen]
 start = "build/final/trf_slice.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "filler and decap cells are taken out only where an ECO cell is placed, and the gaps beside it are filled again"
+reason = "the ECO adds gates in front of eleven flops, in free sites, and moves no cell of the release"
+
+# Bounds of the ECO plan (runs/eco1.rst): an AO31 and at most two inverters
+# for each of the ten counters, three gates for ID, no logic cell removed,
+# no cell moved, and at most 70 nets with new pins, with room for wires of
+# neighbours that the router moves aside
+[[goal]]
+figure = "cells_added"
+max = 35
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
