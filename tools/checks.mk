@@ -69,7 +69,7 @@ xcheck-case:
 # Scan shift through every chain of the placed netlist
 
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_MODELS := $(CHECKS_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
+SCAN_MODELS := $(CHECKS_DIR)/cells.v $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv)
 
 # $(call scan_files,NETLIST,LIST) and $(call scan_shift,FOLDER,CHAIN TABLE,LOG)
 scan_files = printf '%s\n' $(SCAN_MODELS) $(1) tb/scan_shift_tb.sv > $(2)
