@@ -362,26 +362,31 @@ $(BUDGET_SDC): $(SYNTH_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/work
-	cp $(FINAL_DIR)/trf_slice.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/trf_slice.spef
-	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(HANDOFF_DIR)/
-	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_NETLIST=$(HANDOFF_DIR)/trf_slice.v \
-	  $(call pnr_script,flow/write_netlist.tcl) > $(HANDOFF_DIR)/work/netlist.log
-	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice.lef \
-	  $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lef.log
+# $(call handoff_views,RESULTS FOLDER,FINAL FOLDER,HANDOFF FOLDER)
+define handoff_views
+	rm -rf $(3)
+	mkdir -p $(3)/work
+	cp $(2)/trf_slice.gds $(1)/6_final.spef $(3)/
+	mv $(3)/6_final.spef $(3)/trf_slice.spef
+	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(3)/
+	STAGE_DB=$(1)/6_final.odb STAGE_NETLIST=$(3)/trf_slice.v \
+	  $(call pnr_script,flow/write_netlist.tcl) > $(3)/work/netlist.log
+	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(1)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(3)/trf_slice.lef \
+	  $(call pnr_script,flow/handoff_views.tcl) > $(3)/work/lef.log
 	for corner in $(HANDOFF_CORNERS); do \
-	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(BUDGET_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/trf_slice.spef \
-	    HANDOFF_OUT=$(HANDOFF_DIR)/trf_slice_$$corner.lib \
-	    $(call pnr_script,flow/handoff_views.tcl) > $(HANDOFF_DIR)/work/lib_$$corner.log || exit 1; \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(1)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(BUDGET_SDC) HANDOFF_SPEF=$(3)/trf_slice.spef \
+	    HANDOFF_OUT=$(3)/trf_slice_$$corner.lib \
+	    $(call pnr_script,flow/handoff_views.tcl) > $(3)/work/lib_$$corner.log || exit 1; \
 	done
 	for view in gds lef v spef func.sdc shift.sdc SS.lib TT.lib FF.lib; do \
-	  ls $(HANDOFF_DIR)/trf_slice*$$view > /dev/null || exit 1; \
+	  ls $(3)/trf_slice*$$view > /dev/null || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)
+	ls -l $(3)
+endef
+
+handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
 
 # The committed abstract and Liberty views are plain copies of the hand-off's,
 # and sign-off holds them equal to a fresh build ([[rebuilt]]).
@@ -471,6 +476,7 @@ signoff: final handoff
 	tail -3 build/signoff/trf_slice.log
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice.rc)" = 0 && test $$checks = 0
+	$(MAKE) eco1-signoff
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -558,3 +564,64 @@ $(ECO1_FINAL)/trf_slice.def: $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_RESULTS)/6_final.def $@
 
 eco1-final: $(ECO1_FINAL)/trf_slice.def
+
+# Hand-off views of release 1.2, from the ECO layout. The abstract and the
+# Liberty views are committed in views/eco1.
+ECO1_HANDOFF_DIR := $(ECO1_DIR)/handoff
+ECO1_VIEWS_DIR := views/eco1
+
+.PHONY: eco1-handoff eco1-views eco1-check-clock eco1-check-vt eco1-check-views eco1-picture
+
+eco1-handoff: $(ECO1_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(ECO1_RESULTS),$(ECO1_FINAL),$(ECO1_HANDOFF_DIR))
+
+eco1-views: eco1-handoff
+	mkdir -p $(ECO1_VIEWS_DIR)
+	cp $(addprefix $(ECO1_HANDOFF_DIR)/,$(VIEW_FILES)) $(ECO1_VIEWS_DIR)/
+
+# The project's own checks on the ECO layout, as on the release's
+ECO1_REPORTS := $(FLOW_REPORTS)/eco1
+
+eco1-check-clock: $(ECO1_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO1_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(ECO1_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/eco1_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/eco1_check_clock.log; exit 1; }
+	cat $(ECO1_REPORTS)/check_clock/clock.rpt
+
+eco1-check-vt: $(ECO1_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) $<
+
+eco1-check-views: $(ECO1_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO1_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(ECO1_VIEWS_DIR) VIEWS_DB=$(ECO1_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(ECO1_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(ECO1_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(ECO1_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(ECO1_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(ECO1_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(ECO1_VIEWS_DIR)/trf_slice.lef --gds $(ECO1_FINAL)/trf_slice.gds
+
+# Picture of the ECO cells over the routed layout
+$(STAMPS)/eco1_picture.hash: flow/eco1_picture.tcl $(ECO1_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/eco1_picture.tcl $(ECO1_FINAL)/trf_slice.def)
+
+doc/eco1_cells.png: $(STAMPS)/eco1_picture.hash scripts/eco_cells_picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(ECO1_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(ECO1_REPORTS)/layout.png) \
+	  $(call view_script,flow/eco1_picture.tcl) > $(FLOW_WORK)/eco1_picture.log 2>&1
+	$(PYTHON) scripts/eco_cells_picture.py $(ECO1_FINAL)/trf_slice.def $(ECO1_REPORTS)/layout.png $@
+
+eco1-picture: doc/eco1_cells.png
+
+include tools/eco1_checks.mk
+
+# Sign-off of ECO 1 at its own level, after the release's: the ECO layout and
+# its views, the sign-off command, then the project's own checks on them
+ECO1_SIGNOFF_CHECKS := eco1-check-clock eco1-check-vt eco1-xcheck eco1-scan-shift eco1-equiv eco1-check-views
+
+.PHONY: eco1-signoff
+
+eco1-signoff: $(ECO1_SYNTH_DIR)/trf_slice.v eco1-final eco1-handoff
+	mkdir -p build/signoff
+	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_eco1.log 2>&1; echo $$? > build/signoff/trf_slice_eco1.rc
+	tail -3 build/signoff/trf_slice_eco1.log
+	$(MAKE) -k $(ECO1_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_eco1.rc)" = 0 && test $$checks = 0

@@ -119,7 +119,7 @@ read-only registers are ignored, with an OKAY response.
 ====== ================ ====== ========== ===========================================
 offset name             access reset      fields
 ====== ================ ====== ========== ===========================================
-0x000  ID               R      0x54524602 fabric; block identifier (0x54524601 in release 1.1)
+0x000  ID               R      0x54524602 fabric; 31:8 block code 0x545246, 7:0 revision
 0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy
 0x010  DUP_THRESHOLD    RW     3          2:0 shared stubs that make a duplicate; 0 off
 0x014  CHI2_CUT_PHI     RW     0xFFFFF    19:0 r-phi chi-square cut
@@ -145,13 +145,13 @@ offset name             access reset      fields
 0x0E4  EMPTY_TRACKS     R/clr  0          15:0 tracks dropped with an empty mask
 ====== ================ ====== ========== ===========================================
 
-Counters saturate at 0xFFFF, and a write of any value clears one. The clear
-acts in one core cycle, and the counter then holds that cycle's own event: 1
-if the counter's event came in the same cycle, else 0. A saturated counter
-behaves alike, so a clear of a counter at 0xFFFF in an event's cycle leaves
-1. In release 1.1 the clear left 0 and the event of its cycle was lost. A
-read of a counter returns its value at the start of the core cycle in which
-the read acts, so an event of that cycle is not yet counted. A write of
+The revision in ``ID`` is 1 in releases 1.0 and 1.1 and 2 in release 1.2, so
+software should recognise the block by the block code alone. Counters
+saturate at 0xFFFF, and a write of any value clears one. A read or a clear
+acts in one core cycle, and an event of a cycle that lies between a read and
+a later clear of the same counter is counted by neither, so software that
+needs exact totals should read without clearing and take differences. At one
+event every 9 core cycles a counter saturates after about 0.7 ms. A write of
 CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
 increments CONST_ADDR by one, so a class loads with 16 writes per SRAM.
 
@@ -169,8 +169,9 @@ bus access and a track's constant reads      the bus waits for the end of the tr
                                              of each
 register write and dispatch in one cycle     the dispatch uses the old value of CLASS_ENABLE
 counter increment and clearing write         the counter restarts at 1, so the increment of that
-                                             cycle is kept (release 1.1: the write won and the
-                                             increment was lost)
+                                             cycle is kept, also on a saturated counter (releases
+                                             1.0 and 1.1: the write won and the increment was lost)
+clearing write and core reset                the reset wins and the counter is 0
 counter increment and read                   the read returns the count before the increment
 two tracks decided in consecutive cycles     impossible: the window takes a track at most every
                                              two cycles

@@ -698,23 +698,15 @@ release     level     content
 ECO 1
 -----
 
-In release 1.1 a clearing write that lands in the cycle of a counter's event
-wins, and that event is lost. Software that clears a counter after reading it
-therefore misses events now and then. In 1.2 the clearing write leaves the
-counter at its own cycle's event, 1 or 0, on all ten counters and for a
-saturated counter too (``doc/interface.rst``). ``ID`` changes to 0x54524602
-so that software can tell the two apart. No other register changes.
+In releases 1.0 and 1.1 a clearing write that lands in the cycle of a
+counter's event wins, and that event is lost. In 1.2 the clear keeps the event
+of its own cycle, on all ten counters and also when the counter is saturated,
+and ``ID`` gets revision 2 (``doc/interface.rst`` gives both). Events between a
+read and a later clear are still counted by neither, so software that needs
+exact totals reads without clearing. No other register changes.
 
-The RTL change is ``eco/eco1/rtl.patch``. In each counter the clear no
-longer shares the reset's branch:
-
-====================== ================================ ===================
-counter, next value    1.1                              1.2
-====================== ================================ ===================
-core reset             0                                0
-clearing write         0                                the cycle's event
-event, not saturated   value + 1                        value + 1
-====================== ================================ ===================
+The RTL change is ``eco/eco1/rtl.patch``. In each counter the clear no longer
+shares the reset's branch, and it loads the counter's event into bit 0.
 
 In the netlist, bit 0 of a counter loads ~q0 & ~(clear | ~rst_n) under its
 clock gate, whose enable already holds the clear, and the other bits load 0

@@ -47,7 +47,7 @@ ahb_hrdata[0]          one OA21: d0 & (core_read_done | haddr[2])
 ahb_hrdata[1]          one NOR2 of core_read_done and haddr[2], and one AO21:
                        d1 | (rst_n & that NOR2)
 nets                   core_read_done (the AND3 of ``core_waiting``,
-                       ``access_write`` and the crossing's answer), the buffered
+                       inverted ``access_write`` and the crossing's answer), the buffered
                        ``ahb_haddr[2]``, and a copy of the fabric reset
 ====================== ==========================================================
 

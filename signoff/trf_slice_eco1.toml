@@ -8,6 +8,16 @@ synth = "build/eco1/synth/trf_slice.v"
 def = "build/eco1/final/trf_slice.def"
 gds = "build/eco1/final/trf_slice.gds"
 
+# Hand-off views of release 1.2: the committed abstract and Liberty views
+# must equal the ones that make eco1-handoff has just built from the ECO layout
+[[rebuilt]]
+committed = "views/eco1/trf_slice.lef"
+built = "build/eco1/handoff/trf_slice.lef"
+
+[[rebuilt]]
+committed = "views/eco1/trf_slice_*.lib"
+built = "build/eco1/handoff/trf_slice_*.lib"
+
 # The start is the routed 1.1 layout as make rebuilds it from the released
 # scripts. Filler and decap cells are taken out only under a new cell and
 # the gaps beside it are filled again. The comparison leaves fill cells out,

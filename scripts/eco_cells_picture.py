@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Marks the cells of an ECO, by name prefix, on a picture of the whole die."""
+import argparse
+import re
+import subprocess
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("layout_png")
+parser.add_argument("output_png")
+parser.add_argument("--prefix", default="eco1_")
+args = parser.parse_args()
+
+text = open(args.def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+cells = re.findall(r"^\s*- (%s\S*) (\S+) .*?PLACED \( (\d+) (\d+) \)" % re.escape(args.prefix), text, re.M)
+if not cells:
+    raise SystemExit(f"eco_cells_picture: no cell named {args.prefix}* in {args.def_file}")
+
+size = subprocess.run(["identify", "-format", "%w %h", args.layout_png], check=True,
+                      capture_output=True, text=True).stdout.split()
+width, height = int(size[0]), int(size[1])
+
+
+# The viewer draws the die with a margin, so the die is found in the picture
+# by its aspect ratio, centred, fitting the width or the height.
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+scale = min(width / die_width, height / die_height) * 0.98
+left = (width - die_width * scale) / 2
+top = (height - die_height * scale) / 2
+
+draw = []
+for name, master, x, y in cells:
+    px = left + (int(x) - die[0]) * scale
+    py = top + (die[3] - int(y)) * scale
+    draw += ["-fill", "none", "-stroke", "white", "-strokewidth", "3",
+             "-draw", f"circle {px:.0f},{py:.0f} {px + 9:.0f},{py:.0f}"]
+print(f"eco_cells_picture: {len(cells)} cells marked")
+subprocess.run(["convert", args.layout_png] + draw + [args.output_png], check=True)
