@@ -76,7 +76,7 @@
 +    track_count = 0;
 +    expected_count = 0;
 +
-+    // synchronizing line
++    // synchronizing lines
 +    if (index == 3) begin
 +      add_stub_line(1'b0, '0, 1'b1, marker_word(8'd10));
 +      add_stub_line(1'b0, '0, 1'b1, marker_word(8'd11));
