@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout ci-eco signoff clean
 
 all: bench
 
@@ -49,15 +49,19 @@ CI_LOGS := build/ci
 ci-bench: bench-ci
 ci-sim: xcheck xcheck-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
+ci-eco: eco1-bench-ci eco1-early
 
+# The platform copy comes first, since the layout and ECO parts both read it.
 ci:
 	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory platform > $(CI_LOGS)/platform.log 2>&1 || { tail -20 $(CI_LOGS)/platform.log; exit 1; }
 	@$(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
+	$(MAKE) --no-print-directory ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
-	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; \
+	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
 	failed=0; \
-	for part in bench:$$bench_status sim:$$sim_status layout:$$layout_status; do \
+	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status layout:$$layout_status; do \
 	  name=$${part%%:*}; status=$${part##*:}; \
 	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
 	  else echo "== ci-$$name: FAIL ($$status)"; tail -40 $(CI_LOGS)/$$name.log; failed=1; fi; \
@@ -625,3 +629,4 @@ eco1-signoff: $(ECO1_SYNTH_DIR)/trf_slice.v eco1-final eco1-handoff
 	tail -3 build/signoff/trf_slice_eco1.log
 	$(MAKE) -k $(ECO1_SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice_eco1.rc)" = 0 && test $$checks = 0
+include eco/eco1/bench.mk
