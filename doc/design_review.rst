@@ -304,3 +304,94 @@ stands, and two further findings were in the specification as it stood.
        end-of-event word, and constants are reloaded between runs or at
        light load (specification, integration notes).
      - ``contract_bus`` (three accesses, 19 cycles, no loss)
+
+Review of ECO 1
+===============
+
+A fresh review read the changed specification and interface against the
+ECO plan (``runs/eco1.rst``) and the patched RTL, and worked cases through
+them in a simulation of the bus slave, the crossing and the register file
+(not kept). These cases held: a clear in the cycle of an event at 0xFFFE and
+at 0xFFFF leaves 1, a clear without an event leaves 0, a core reset against
+a clearing write in flight at 60 offsets never lets the write act after the
+release, a read returns the count from before its own cycle, and the plan's
+Boolean forms for counter bit 0 and ``ID`` bits 0 and 1 equal the patched
+RTL under the clock gate enables, in the routed ECO netlist too. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R24
+     - serious
+     - The specification offered 1.2 as the cure for software that reads a
+       counter and then clears it. With an event in every core cycle, a
+       read that acts at cycle 306 returns 0x12, the clear acts at 330 and
+       leaves 1, and the 24 events between them are lost. At one event in
+       nine cycles two are lost. 1.2 only keeps the event of the clear's own
+       cycle.
+     - The interface and the specification say that events between a read
+       and a later clear are counted by neither, give the 24-cycle gap of
+       back-to-back transfers, and tell software that needs exact totals to
+       read without clearing and take differences.
+     - ``counter_clear`` (at every shift the event is counted by exactly
+       one of the read and the clear)
+   * - R25
+     - moderate
+     - ``ID`` had no fields, so a driver that checks for 0x54524601, the
+       only value that 1.0 and 1.1 gave, rejects a 1.2 block.
+     - ``ID`` is block code 0x545246 in bits 31:8 and revision in bits 7:0
+       (1 in 1.0 and 1.1, 2 in 1.2). Software recognises the block by the
+       code alone.
+     - ``registers`` and ``counter_clear`` (``ID`` reads 0x54524602), and
+       ``make eco1-bench-old-rtl`` (the 1.1 RTL reads 0x54524601)
+   * - R26
+     - moderate
+     - The ECO came without bench or model patches. The bench still
+       expected 0x54524601 and failed on the 1.2 RTL, and no test cleared a
+       counter in an event's cycle.
+     - ``eco/eco1/tb.patch`` and ``eco/eco1/model.patch``, with the new
+       ``counter_clear`` test in the ``registers`` run.
+     - ``counter_clear``, which fails on the 1.1 RTL for all ten counters
+       and the saturated one (``make eco1-bench-old-rtl``)
+   * - R27
+     - moderate
+     - Nothing tied the core cycle in which a bus access acts to the bus
+       transfer, so a bench could not place an event in the clear's cycle.
+       A clear then a read returned 21 or 24 events depending on the clock
+       phase.
+     - The interface gives the seventh core cycle after the fabric edge
+       that samples the address phase at the nominal periods, and says that
+       unrelated clocks can move it by one core cycle.
+     - ``counter_clear`` (calibrates the cycle from its read trials, shift
+       3 for all ten counters)
+   * - R28
+     - documentation
+     - The counter rule did not say that a core reset beats a clear. A
+       clear acting in the first cycle of the synchronous reset, with an
+       event, leaves 0 in the RTL and the netlist, where the interface read
+       literally gave 1.
+     - The table of requests that meet says the reset wins.
+     - No bench run. The RTL takes the reset first, and sign-off's ``rtl``
+       and ``equiv`` checks hold the ECO netlist to it
+   * - R29
+     - documentation
+     - The new counter rule stood four times in the interface and the
+       specification, and the read rule twice.
+     - Each rule stands once in the interface, and the specification
+       points to it.
+     - document change
+   * - R30
+     - documentation
+     - The plan described core_read_done as the AND of ``core_waiting``,
+       ``access_write`` and the crossing's answer. It takes the inverted
+       ``access_write``.
+     - Corrected in ``runs/eco1.rst``.
+     - ``flow/eco1.tcl`` finds the gate by that polarity, and the
+       equivalence checks hold the result
