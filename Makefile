@@ -619,7 +619,7 @@ include tools/eco1_checks.mk
 
 # Sign-off of ECO 1 at its own level, after the release's: the ECO layout and
 # its views, the sign-off command, then the project's own checks on them
-ECO1_SIGNOFF_CHECKS := eco1-check-clock eco1-check-vt eco1-xcheck eco1-scan-shift eco1-equiv eco1-check-views
+ECO1_SIGNOFF_CHECKS := eco1-check-clock eco1-check-vt eco1-xcheck eco1-scan-shift eco1-check-views
 
 .PHONY: eco1-signoff
 

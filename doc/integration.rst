@@ -23,8 +23,12 @@ Hand-off views
 in ``views/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
-in ``views/`` too. The views committed now come from the layout of
-route-13, the layout of release 1.1.
+in ``views/`` too. ``views/`` holds the views of release 1.1, from the layout
+of route-13, and ``views/eco1/`` those of release 1.2, from the ECO 1 layout
+(``make eco1-views``, held to a fresh build by the sign-off of level
+``trf_slice_eco1``). The two abstracts are the same, since ECO 1 moves no pin
+or cell of the release, and the Liberty views differ only in the last digits
+of a few port figures.
 
 =============== ======================================= ===========================
 view            file                                    corner
@@ -38,6 +42,8 @@ netlist         ``build/handoff/trf_slice.v``           \-
 SPEF            ``build/handoff/trf_slice.spef``        the kit's one RC set
 SDC             ``build/handoff/trf_slice.func.sdc``,   modes ``func`` and
                 ``build/handoff/trf_slice.shift.sdc``   ``shift``
+1.2 views       ``views/eco1/`` and                     as above
+                ``build/eco1/handoff/``
 =============== ======================================= ===========================
 
 Each Liberty view is written in its own session from the functional SDC

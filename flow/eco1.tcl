@@ -480,12 +480,15 @@ global_route -end_incremental
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
 proc endpoint_slacks {label} {
+    set failing 0
     foreach inst $::added_cells {
         set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
         set setup [get_property $pin slack_max]
         set hold [get_property $pin slack_min]
         note [format "%s %s setup %s hold %s" $label [$inst getName] $setup $hold]
+        if {$setup < 0 || $hold < 0} { incr failing }
     }
+    return $failing
 }
 endpoint_slacks "global route:"
 
@@ -499,8 +502,11 @@ check_placement -verbose
 set antennas [check_antennas]
 note "antenna violations: $antennas"
 
+# The paths through the new cells are all that the change touches. Where
+# one fails, the stage stops, so that no repair reaches the release's cells.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-endpoint_slacks "routed:"
+set failing [endpoint_slacks "routed:"]
+if {$failing} { error "eco1: $failing new cells on paths with negative slack" }
 report_worst_slack -max
 report_worst_slack -min
 
