@@ -13,7 +13,11 @@ clock and time the block.
 
 The figures below come from the routed layout of route-13, the layout of
 release 1.1 (``runs/runs.csv`` and ``runs/release-1.1.rst``), unless another
-run is named.
+run is named. Release 1.2 is that layout with ECO 1, which added 16 cells
+beside eleven flops and moved no cell, pin or clock buffer. Its ports,
+pins, clock insertion, supply and drop are those of 1.1 to within 0.1 ps
+and 0.01% (``runs/eco1.rst``), and what changes for software is in
+``doc/interface.rst`` (counter clears and the ``ID`` revision).
 
 Hand-off views
 ==============
@@ -77,9 +81,10 @@ What the views leave out or estimate
   derate) of 5% each way on the block's instance.
 * The views hold no driver, so their input checks assume an ideal edge at
   the pin. With that edge and no input delay, the fabric's write data
-  (``ahb_hwdata``) would miss hold at its crossing registers by up to 3.6 ps
-  at SS and 2.6 ps at FF on route-13. The specification's ``BUFx4`` driver
-  turns that into +8.3 ps at FF and +25 ps at SS, and any real driver and
+  (``ahb_hwdata``) would miss hold at its crossing registers by up to 4.2 ps
+  at SS and 2.5 ps at FF on route-13 (2.8 ps at FF on the 1.2 layout), in
+  the layout's own timing under the views' SDC. The specification's ``BUFx4``
+  driver turns that into +8.4 ps at FF and +25 ps at SS, and any real driver and
   wire from the bus master does the same, so the top's own hold check at
   these pins must include them.
 * The reset pins carry a setup arc against their clock, from the block's own

@@ -44,3 +44,6 @@ route-13,195cc77,final (GDS),0.061,0.000,0.008,4,0,12542,core one row up inside 
 signoff-9,195cc77,sign-off (route-13),0.061,0.000,0.008,4,0,12542,SIGNOFF FAIL on record only (29 passed): setup +61.3 ps against 1.0's recorded +87.8 ps (worst path stub fetch's coord_valid to lane 10's multiplier); own checks pass incl. die bounds
 signoff-10,1268c24,sign-off (route-13),0.061,0.000,0.008,4,0,12542,SIGNOFF PASS: 29 passed from a clean checkout and empty build; figures recorded; own checks pass (clock report 10.3/5.9 ps; 90.8% RVT; four-state; scan shift; equivalence; view read-back; every LEF and GDS shape inside the die)
 release-1.1,1268c24,release (signoff-10 build),0.061,0.000,0.008,4,0,12542,make handoff: views byte for byte the committed ones; signoff run --release: SIGNOFF PASS with 30 passed (record 17 of 17)
+eco1,38a5c10,ECO 1 (GDS),0.061,0.000,0.008,,0,12545,16 cells added in fill sites beside eleven flops (10 AO31 3 INV OA21 NOR2 AO21); 28 fill cells removed and 32 added; 54 nets with new pins; no violation after incremental routing
+signoff-11,38a5c10,sign-off (route-13 and eco1),0.061,0.000,0.008,4,0,12545,SIGNOFF PASS at trf_slice (29 passed) and trf_slice_eco1 (30 passed) from a clean checkout and empty build; eco1 recorded; frozen equiv rtl goals pass; own checks pass on both layouts
+release-1.2,38a5c10,release (signoff-11 build),0.061,0.000,0.008,4,0,12545,views of 1.1 and 1.2 byte for byte the committed ones; signoff run --release: SIGNOFF PASS at trf_slice (30 passed) and trf_slice_eco1 (31 passed; record 17 of 17 on each)

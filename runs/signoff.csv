@@ -14,3 +14,18 @@ trf_slice,setup_slack_ns,0.061278
 trf_slice,synth_cells,63916
 trf_slice,timed_endpoints,78528
 trf_slice,wire_length_um,534647
+trf_slice_eco1,bench_track_interval,9
+trf_slice_eco1,bench_window_latency,27
+trf_slice_eco1,cell_area_um2,12545.1
+trf_slice_eco1,core_area_um2,28129.3
+trf_slice_eco1,die_area_um2,28294.2
+trf_slice_eco1,excepted_endpoints,1654
+trf_slice_eco1,exceptions,16
+trf_slice_eco1,hold_slack_ns,0.008328
+trf_slice_eco1,max_delays_ns,6.188
+trf_slice_eco1,period_ns,1.188
+trf_slice_eco1,power_mw,57.8575
+trf_slice_eco1,setup_slack_ns,0.061234
+trf_slice_eco1,synth_cells,62454
+trf_slice_eco1,timed_endpoints,78528
+trf_slice_eco1,wire_length_um,534883
