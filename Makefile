@@ -49,7 +49,7 @@ CI_LOGS := build/ci
 ci-bench: bench-ci
 ci-sim: xcheck xcheck-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
-ci-eco: eco1-bench-ci eco1-early
+ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 ci:
@@ -356,7 +356,7 @@ HANDOFF_CORNERS := SS TT FF
 VIEWS_DIR := views
 VIEW_FILES := trf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),trf_slice_$(corner).lib)
 
-.PHONY: handoff views check-views check-views-case check-lef-bounds check-lef-bounds-case clock-insertion pin-tables check-pin-tables
+.PHONY: handoff release-handoff views check-views check-views-case check-lef-bounds check-lef-bounds-case clock-insertion pin-tables check-pin-tables
 
 # The functional SDC without the input driving cell, for the Liberty views,
 # their read-back and the clock insertion report
@@ -389,12 +389,16 @@ define handoff_views
 	ls -l $(3)
 endef
 
-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
+# make handoff builds the views of both releases: 1.1 from the release's
+# layout into build/handoff, 1.2 from the ECO layout into build/eco1/handoff
+handoff: release-handoff eco1-handoff
+
+release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
 
 # The committed abstract and Liberty views are plain copies of the hand-off's,
 # and sign-off holds them equal to a fresh build ([[rebuilt]]).
-views: handoff
+views: release-handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
@@ -474,7 +478,7 @@ check-pin-tables: $(FLOW_RESULTS)/3_place.def
 SIGNOFF_CHECKS := check-clock check-vt-final xcheck scan-shift equiv check-views
 SIGNOFF_ARGS ?=
 
-signoff: final handoff
+signoff: final release-handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice.log 2>&1; echo $$? > build/signoff/trf_slice.rc
 	tail -3 build/signoff/trf_slice.log

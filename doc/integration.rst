@@ -22,9 +22,10 @@ and 0.01% (``runs/eco1.rst``), and what changes for software is in
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed layout into
-``build/handoff/``. The LEF abstract and the Liberty views are also committed
-in ``views/``. ``make views`` renews them, and ``make signoff`` builds the
+``make handoff`` builds every view from the routed layouts, release 1.1's
+into ``build/handoff/`` and release 1.2's into ``build/eco1/handoff/``. The
+LEF abstract and the Liberty views are also committed, in ``views/`` and
+``views/eco1/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. ``views/`` holds the views of release 1.1, from the layout
