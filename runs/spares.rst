@@ -1,0 +1,114 @@
+=======================================
+spares: spare-cell groups on 1.2 (1.3)
+=======================================
+
+Release 1.2 changed base layers because the layout had no spare cells. For
+release 1.3 we place groups of spare gates, a scan flop and their tie cells
+in the free sites of the routed 1.2 layout, so that the next functional
+change can be made in metal alone. The plan generator is
+``scripts/spare_plan.py`` (``make spares-plan``), the layout stage
+``flow/spares.tcl`` and the sign-off level ``signoff/trf_slice_spares.toml``.
+
+Plan
+====
+
+Grid
+----
+
+The groups stand on a grid that follows the rows and the SRAM row. Group rows
+are 56 cell rows (15.12 um) apart, from the 28th row up, at y = 7.96, 23.09,
+38.20, 53.33 and 68.44 um. The band below the SRAM row is 31 um high and gets
+two of them, and the SRAM row's channels get the other three. The columns
+stand at the centre of each channel of the SRAM row and at the centre of each
+SRAM, 22 in all, from x = 10.99 to 371.61 um. So every channel holds a
+column, whatever its width, and the column pitch is 13.0 to 21.3 um. A point
+inside an SRAM's 2 um halo or its pin-side keep-out gets no group, which
+leaves 78 groups.
+
+With these pitches the farthest of the 75,907 logic cells of 1.2 is 18.16 um
+(Manhattan) from a group point, against the 20 um rule. The stage places
+every cell of a group within 3 um and six rows of its point, and the layout's
+own check measures the cover again from the centres of the placed groups.
+
+Content
+-------
+
+Every group holds RVT cells only:
+
+============== ===================== ===== ==================================
+kind           cell                  count tie
+============== ===================== ===== ==================================
+inverter       INVx1                 4     low 0
+buffer         BUFx2                 1     low 0
+NAND2          NAND2x1               2     low 0
+XOR2           XOR2x1                1     low 0
+NOR2           NOR2x1                2     low 1
+AOI22          AOI22x1               1     low 1
+OAI22          OAI22x1               1     low 1
+scan flop      SDFHx1 (the chains')  1     low 2, on D, SI, SE and CLK
+tie            TIELOx1               3
+============== ===================== ===== ==================================
+
+Each input goes low through a tie cell, which drives 11, 12 and 4 inputs.
+The flop has a tie of its own, so it can be taken into a chain or given a
+clock without touching the gates' tie. Outputs stay open. A group is 16
+cells and 1.560 um2, so the 78 groups take 121.7 um2, 0.97% of the
+12,545 um2 of standard cells of 1.2. The minimum content has two inverters;
+the groups carry four, so that one group can take two AO31 (below).
+
+Cells are named ``spare_<column>_<row>_<kind>``, with ``_<n>`` where a group
+holds more than one of a kind (``spare_11_1_inv_2``), and the tie nets
+``spare_<column>_<row>_low_<n>``.
+
+ECO 1 on the spares
+-------------------
+
+Before the stage was written we mapped the 16 cells of ECO 1 onto the planned
+groups in metal only, nearest group to the flop first. No group holds an
+AO31, so it is built from a NAND2 and an inverter for the AND of A1 and A2,
+then an AOI22 with B on both B inputs and an inverter, or the OAI22 form
+OAI22(NAND2(A1, A2), ~A3, ~B, ~B). OA21 is an OAI22 and an inverter, and
+AO21 an AOI22 and an inverter.
+
+=============================== ======== ===================== ========
+ECO 1 cell                      function group (point, um)     distance
+=============================== ======== ===================== ========
+``eco1_counter_0_clear_event``  AO31     11_1 (188.02, 23.09)  8.49
+``eco1_counter_1_clear_event``  AO31     10_2 (170.11, 38.20)  13.95
+``eco1_counter_2_clear_event``  AO31     11_2 (188.02, 38.20)  7.36
+``eco1_counter_3_clear_event``  AO31     11_1, OAI22 form      10.33
+``eco1_counter_4_clear_event``  AO31     11_2, OAI22 form      5.71
+``eco1_counter_4_event_inverter`` INV    10_2                  23.61
+``eco1_counter_5_clear_event``  AO31     12_2 (207.32, 38.20)  16.89
+``eco1_counter_6_clear_event``  AO31     12_1 (207.32, 23.09)  20.24
+``eco1_counter_6_event_inverter`` INV    12_1                  20.24
+``eco1_counter_7_clear_event``  AO31     10_1 (170.11, 23.09)  20.05
+``eco1_counter_7_event_inverter`` INV    10_1                  20.05
+``eco1_counter_8_clear_event``  AO31     12_2, OAI22 form      19.75
+``eco1_counter_9_clear_event``  AO31     11_0 (188.02, 7.96)   28.15
+``eco1_id_bit0``                OA21     0_2 (10.99, 38.20)    12.85
+``eco1_id_bit1``                AO21     0_2                   12.47
+``eco1_id_select_gate``         NOR2     0_2                   12.47
+=============================== ======== ===================== ========
+
+The distance runs from the group point to the flop that the cell feeds. The
+farthest is 28.15 um (counter 9), within the 40 um bound. With two inverters
+per group, each group takes one AO31, and the same mapping reaches 35.36 um,
+close to the bound. With four, the ten counters use seven groups around the
+register file.
+
+Goals
+-----
+
+The level's goals were written here and in the configuration before the
+stage first ran:
+
+==================== ======= ==================================================
+figure               bound   reason
+==================== ======= ==================================================
+cells_added          1,248   78 groups of 16 cells
+cells_removed        0       spares only take the place of fill and decap
+cells_moved          0       no start cell moves
+nets_rerouted        600     234 new tie nets, and wires of neighbours that the
+                             router may move aside
+==================== ======= ==================================================

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Spare-cell grid of a routed layout, its cover of the logic, and a mapping
+of a netlist change onto the spares."""
+
+import argparse
+import csv
+import math
+import re
+import sys
+
+# Group content: kind, master, count. Every input is tied low through the
+# group's tie cells, at most 12 inputs to a tie.
+GROUP = [
+    ("inv", "INVx1_ASAP7_75t_R", 4),
+    ("buf", "BUFx2_ASAP7_75t_R", 1),
+    ("nand2", "NAND2x1_ASAP7_75t_R", 2),
+    ("nor2", "NOR2x1_ASAP7_75t_R", 2),
+    ("aoi22", "AOI22x1_ASAP7_75t_R", 1),
+    ("oai22", "OAI22x1_ASAP7_75t_R", 1),
+    ("xor2", "XOR2x1_ASAP7_75t_R", 1),
+    ("sdff", "SDFHx1_ASAP7_75t_R", 1),
+    ("tie", "TIELOx1_ASAP7_75t_R", 3),
+]
+
+# Metal-only forms of the 1.2 change's cells, in order of preference
+FORMS = {
+    "AO31": [{"aoi22": 1, "inv": 2, "nand2": 1}, {"oai22": 1, "inv": 2, "nand2": 1}],
+    "AO21": [{"aoi22": 1, "inv": 1}, {"nand2": 2, "inv": 1}],
+    "OA21": [{"oai22": 1, "inv": 1}, {"nor2": 2, "inv": 1}],
+    "NOR2": [{"nor2": 1}],
+    "INV": [{"inv": 1}],
+}
+
+ROW_PITCH = 0.27
+GRID_ROWS = 56          # rows between group rows
+FIRST_GROUP_ROW = 28    # row index of the lowest group row
+HALO = 2.0
+PIN_KEEPOUT = 2.0
+COVER = float(__import__("os").environ.get("SPARE_COVER", "20.0"))
+REACH = 40.0
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, sizes):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = []
+    unread = 0
+    for line in body.splitlines()[1:]:
+        line = line.strip()
+        if not line.startswith("-"):
+            continue
+        found = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if not found:
+            unread += 1
+            continue
+        name, master, x, y, orient = found.groups()
+        if master not in sizes:
+            sys.exit(f"spare_plan: no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        cells.append({"name": name.replace("\\", ""), "master": master, "x0": x0, "y0": y0,
+                      "x1": x0 + width, "y1": y0 + height, "orient": orient})
+    if unread:
+        sys.exit(f"spare_plan: {unread} component lines not read")
+    rows = [(int(y) / units) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)]
+    return die, cells, sorted(set(rows))
+
+
+def is_macro(cell):
+    return cell["master"].startswith("fakeram")
+
+
+def is_physical(cell):
+    return re.match(r"(FILLER|DECAP|TAPCELL)", cell["master"]) is not None
+
+
+def keepouts(macros):
+    """SRAM halos, with the pin-side keep-out, as boxes."""
+    boxes = []
+    for macro in macros:
+        x0, x1 = macro["x0"] - HALO, macro["x1"] + HALO
+        # mirrored SRAMs (west group) have their pins on the east edge
+        if macro["orient"] in ("FN", "MY"):
+            x1 += PIN_KEEPOUT
+        else:
+            x0 -= PIN_KEEPOUT
+        boxes.append((x0, macro["y0"] - HALO, x1, macro["y1"] + HALO, macro["name"]))
+    return boxes
+
+
+def inside(x, y, box, margin=0.0):
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def grid(die, rows, macros, blocked):
+    """Group points: rows every GRID_ROWS cell rows; columns at each channel's
+    centre and at each SRAM's centre, so that every channel of the SRAM row
+    holds a column."""
+    core_y0, core_y1 = rows[0], rows[-1] + ROW_PITCH
+    group_rows = []
+    index = FIRST_GROUP_ROW
+    while core_y0 + index * ROW_PITCH < core_y1:
+        group_rows.append(round(core_y0 + index * ROW_PITCH + ROW_PITCH / 2, 3))
+        index += GRID_ROWS
+
+    # free spans of the SRAM row, between keep-outs, with the die's ends
+    row_boxes = sorted((b for b in blocked if b[3] > core_y1 - 1.0), key=lambda b: b[0])
+    edges = [die[0]]
+    for box in row_boxes:
+        edges += [box[0], box[2]]
+    edges.append(die[2])
+    channels = [(edges[i], edges[i + 1]) for i in range(0, len(edges), 2) if edges[i + 1] - edges[i] > 1.0]
+    columns = [round((a + b) / 2, 3) for a, b in channels]
+    columns += [round((m["x0"] + m["x1"]) / 2, 3) for m in macros]
+    columns = sorted(columns)
+
+    points = []
+    for row, y in enumerate(group_rows):
+        for column, x in enumerate(columns):
+            if any(inside(x, y, box) for box in blocked):
+                continue
+            points.append({"column": column, "row": row, "x": x, "y": y})
+    return points, columns, group_rows, channels
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centre(cell):
+    return ((cell["x0"] + cell["x1"]) / 2, (cell["y0"] + cell["y1"]) / 2)
+
+
+def cover(points, logic):
+    worst = (0.0, None)
+    over = []
+    for cell in logic:
+        here = centre(cell)
+        distance = min(manhattan(here, (p["x"], p["y"])) for p in points)
+        if distance > worst[0]:
+            worst = (distance, cell["name"])
+        if distance > COVER:
+            over.append((distance, cell["name"], here))
+    return worst, over
+
+
+def eco_cells(cells, prefix):
+    """Cells of the change and the flop that each one serves."""
+    found = [c for c in cells if c["name"].startswith(prefix)]
+    return found
+
+
+def map_change(points, change, flops):
+    stock = {(p["column"], p["row"]): {kind: count for kind, _, count in GROUP} for p in points}
+    mapping = []
+    for cell, function, flop in change:
+        here = centre(flop)
+        order = sorted(points, key=lambda p: (manhattan(here, (p["x"], p["y"])), p["column"], p["row"]))
+        for point in order:
+            left = stock[(point["column"], point["row"])]
+            form = next((f for f in FORMS[function] if all(left[k] >= n for k, n in f.items())), None)
+            if form:
+                for kind, count in form.items():
+                    left[kind] -= count
+                mapping.append((cell["name"], function, flop["name"], point, form,
+                                manhattan(here, (point["x"], point["y"]))))
+                break
+        else:
+            sys.exit(f"spare_plan: no spares left for {cell['name']}")
+    return mapping
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--grid", help="CSV of group points for the layout stage")
+    parser.add_argument("--change-prefix", default="eco1_")
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lefs)
+    die, cells, rows = read_def(args.def_file, sizes)
+    macros = [c for c in cells if is_macro(c)]
+    blocked = keepouts(macros)
+    logic = [c for c in cells if not is_macro(c) and not is_physical(c) and not c["name"].startswith("spare_")]
+    points, columns, group_rows, channels = grid(die, rows, macros, blocked)
+
+    group_area = sum(sizes[master][0] * sizes[master][1] * count for _, master, count in GROUP)
+    logic_area = sum((c["x1"] - c["x0"]) * (c["y1"] - c["y0"]) for c in logic)
+    print(f"spare_plan: {len(rows)} rows from {rows[0]:.2f} um, {len(macros)} SRAMs, {len(channels)} channels")
+    print(f"spare_plan: group rows every {GRID_ROWS} rows ({GRID_ROWS * ROW_PITCH:.2f} um) at y = "
+          + ", ".join(f"{y:.2f}" for y in group_rows))
+    print(f"spare_plan: {len(columns)} columns at x = " + ", ".join(f"{x:.2f}" for x in columns))
+    pitches = [b - a for a, b in zip(columns, columns[1:])]
+    print(f"spare_plan: column pitch {min(pitches):.2f} to {max(pitches):.2f} um")
+    print(f"spare_plan: {len(points)} groups, {group_area:.3f} um2 each, {group_area * len(points):.1f} um2 "
+          f"= {100 * group_area * len(points) / logic_area:.2f}% of {logic_area:.1f} um2 of standard cells")
+
+    worst, over = cover(points, logic)
+    print(f"spare_plan: {len(logic)} logic cells, farthest {worst[0]:.2f} um from a group point ({worst[1]})")
+    for distance, name, here in sorted(over, reverse=True)[:10]:
+        print(f"spare_plan: over {COVER:.0f} um: {name} at ({here[0]:.2f}, {here[1]:.2f}) {distance:.2f} um")
+
+    # the change, cell by cell, with the flop it feeds
+    by_name = {c["name"]: c for c in cells}
+    change = []
+    for cell in eco_cells(cells, args.change_prefix):
+        function = re.match(r"([A-Z0-9]+?)x", cell["master"]).group(1)
+        name = cell["name"]
+        counter = re.match(r"eco1_counter_(\d+)_", name)
+        if counter:
+            flop = by_name.get(f"u_cfg_regs/g_counter[{counter.group(1)}].value[0]$_SDFF_PP0_")
+        elif name in ("eco1_id_bit0",):
+            flop = by_name.get("u_ahb_slave/ahb_hrdata[0]$_SDFF_PP0_")
+        else:
+            flop = by_name.get("u_ahb_slave/ahb_hrdata[1]$_SDFF_PP0_")
+        if flop is None:
+            sys.exit(f"spare_plan: no flop found for {name}")
+        change.append((cell, function, flop))
+    change.sort(key=lambda item: item[0]["name"])
+    mapping = map_change(points, change, [f for _, _, f in change])
+    farthest = max(m[5] for m in mapping)
+    print(f"spare_plan: change of {len(change)} cells mapped, farthest group {farthest:.2f} um from its flop")
+    for name, function, flop, point, form, distance in mapping:
+        used = " ".join(f"{k}x{n}" if n > 1 else k for k, n in form.items())
+        print(f"spare_plan: map {name} {function} -> group {point['column']}_{point['row']} "
+              f"({point['x']:.2f}, {point['y']:.2f}) {used}, {distance:.2f} um from {flop}")
+
+    if args.grid:
+        with open(args.grid, "w", newline="") as out:
+            writer = csv.writer(out)
+            writer.writerow(["column", "row", "x_um", "y_um"])
+            for p in points:
+                writer.writerow([p["column"], p["row"], f"{p['x']:.3f}", f"{p['y']:.3f}"])
+    status = 0
+    if over:
+        print(f"spare_plan: FAIL {len(over)} logic cells over {COVER:.0f} um from a group point")
+        status = 1
+    if farthest > REACH:
+        print(f"spare_plan: FAIL the change reaches {farthest:.2f} um, over {REACH:.0f} um")
+        status = 1
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
