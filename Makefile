@@ -391,7 +391,7 @@ endef
 
 # make handoff builds the views of both releases: 1.1 from the release's
 # layout into build/handoff, 1.2 from the ECO layout into build/eco1/handoff
-handoff: release-handoff eco1-handoff
+handoff: release-handoff eco1-handoff spares-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
@@ -482,9 +482,11 @@ signoff: final release-handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice.log 2>&1; echo $$? > build/signoff/trf_slice.rc
 	tail -3 build/signoff/trf_slice.log
-	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
-	  test "$$(cat build/signoff/trf_slice.rc)" = 0 && test $$checks = 0
-	$(MAKE) eco1-signoff
+	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/trf_slice.checks
+	$(MAKE) eco1-signoff; echo $$? > build/signoff/trf_slice_eco1.all
+	$(MAKE) spares-signoff; echo $$? > build/signoff/trf_slice_spares.all
+	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
+	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -608,13 +610,13 @@ eco1-check-views: $(ECO1_FINAL)/trf_slice.def $(BUDGET_SDC)
 	  test $$status -eq 0 || { tail -3 $(ECO1_REPORTS)/views/views.log; exit 1; }
 	$(PYTHON) scripts/die_bounds.py --lef $(ECO1_VIEWS_DIR)/trf_slice.lef --gds $(ECO1_FINAL)/trf_slice.gds
 
-# Picture of the ECO cells over the routed layout
-$(STAMPS)/eco1_picture.hash: flow/eco1_picture.tcl $(ECO1_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,flow/eco1_picture.tcl $(ECO1_FINAL)/trf_slice.def)
+# Picture of the ECO cells over the routed layout, straps and wires hidden
+$(STAMPS)/eco1_picture.hash: flow/cells_picture.tcl $(ECO1_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(ECO1_FINAL)/trf_slice.def)
 
 doc/eco1_cells.png: $(STAMPS)/eco1_picture.hash scripts/eco_cells_picture.py
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(ECO1_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(ECO1_REPORTS)/layout.png) \
-	  $(call view_script,flow/eco1_picture.tcl) > $(FLOW_WORK)/eco1_picture.log 2>&1
+	  PICTURE_CELLS='eco1_*' $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/eco1_picture.log 2>&1
 	$(PYTHON) scripts/eco_cells_picture.py $(ECO1_FINAL)/trf_slice.def $(ECO1_REPORTS)/layout.png $@
 
 eco1-picture: doc/eco1_cells.png
@@ -634,3 +636,136 @@ eco1-signoff: $(ECO1_SYNTH_DIR)/trf_slice.v eco1-final eco1-handoff
 	$(MAKE) -k $(ECO1_SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice_eco1.rc)" = 0 && test $$checks = 0
 include eco/eco1/bench.mk
+
+# ---------------------------------------------------------------------------
+# Spare cells on the release 1.2 layout (release 1.3)
+# ---------------------------------------------------------------------------
+# Groups of spare gates, a scan flop and tie cells on a grid over the
+# standard-cell area of the routed 1.2 layout. Spares add no function, so
+# the level's design and synthesis are those of release 1.2.
+SPARES_DIR := build/spares
+SPARES_CONFIG := signoff/trf_slice_spares.toml
+SPARES_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/spares
+SPARES_FINAL := $(SPARES_DIR)/final
+SPARES_REPORTS := $(FLOW_REPORTS)/spares
+SPARES_LEFS = $(addprefix $(PLATFORM_COPY)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	fakeram7_256x34.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+.PHONY: spares-plan spares-layout spares-final spares-early
+
+# Group points and the paper mapping of ECO 1, from the 1.2 layout
+$(STAMPS)/spares_plan.hash: scripts/spare_plan.py $(ECO1_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,scripts/spare_plan.py $(ECO1_FINAL)/trf_slice.def)
+
+$(SPARES_DIR)/grid.csv: $(STAMPS)/spares_plan.hash | $(PLATFORM_COPY)/config.mk
+	mkdir -p $(SPARES_DIR) $(SPARES_REPORTS)
+	$(PYTHON) scripts/spare_plan.py $(ECO1_FINAL)/trf_slice.def $(SPARES_LEFS) --grid $@.new > $(SPARES_REPORTS)/plan.txt \
+	  || { cat $(SPARES_REPORTS)/plan.txt; exit 1; }
+	mv $@.new $@
+
+spares-plan: $(SPARES_DIR)/grid.csv
+	cat $(SPARES_REPORTS)/plan.txt
+
+# The stage on the routed 1.2 database. Its result is the filled database of
+# the flow variant spares, whose final report and GDS merge are the stock
+# steps.
+SPARES_INPUTS := flow/spares.tcl $(SPARES_DIR)/grid.csv
+
+$(STAMPS)/spares_layout.hash: $(SPARES_INPUTS) $(ECO1_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(SPARES_INPUTS) $(ECO1_FINAL)/trf_slice.def)
+
+$(SPARES_RESULTS)/6_1_fill.odb: $(STAMPS)/spares_layout.hash
+	rm -rf $(SPARES_RESULTS) $(SPARES_REPORTS)/stage
+	mkdir -p $(SPARES_RESULTS)
+	cp $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/6_1_fill.sdc $(SPARES_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) SPARES_DB=$(ECO1_RESULTS)/6_final.odb SPARES_GRID=$(SPARES_DIR)/grid.csv \
+	  SPARES_OUT=$(SPARES_RESULTS)/spares.odb SPARES_REPORT=$(SPARES_REPORTS)/stage \
+	  $(call pnr_script,flow/spares.tcl) > $(FLOW_WORK)/spares.log 2>&1 \
+	  || { grep '^spares:' $(FLOW_WORK)/spares.log | tail -20; tail -5 $(FLOW_WORK)/spares.log; exit 1; }
+	grep '^spares: \(cells\|removed\|antenna\|[0-9]\)' $(FLOW_WORK)/spares.log
+	mv $(SPARES_RESULTS)/spares.odb $@
+
+spares-layout: $(SPARES_RESULTS)/6_1_fill.odb
+
+$(SPARES_FINAL)/trf_slice.def: $(SPARES_RESULTS)/6_1_fill.odb
+	rm -f $(SPARES_RESULTS)/6_final.* $(SPARES_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=spares do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=spares do-gds)
+	mkdir -p $(SPARES_FINAL)
+	cp $(SPARES_RESULTS)/6_final.gds $(SPARES_FINAL)/trf_slice.gds
+	cp $(SPARES_RESULTS)/6_final.def $@
+
+spares-final: $(SPARES_FINAL)/trf_slice.def
+
+spares-early: $(ECO1_SYNTH_DIR)/trf_slice.v
+	signoff run $(SPARES_CONFIG) --early $< -j $(JOBS) --out build/signoff/spares_early
+
+# Hand-off views of release 1.3, committed in views/spares
+SPARES_HANDOFF_DIR := $(SPARES_DIR)/handoff
+SPARES_VIEWS_DIR := views/spares
+
+.PHONY: spares-handoff spares-views spares-check-clock spares-check-vt spares-check-views spares-check spares-check-case spares-picture
+
+spares-handoff: $(SPARES_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(SPARES_RESULTS),$(SPARES_FINAL),$(SPARES_HANDOFF_DIR))
+
+spares-views: spares-handoff
+	mkdir -p $(SPARES_VIEWS_DIR)
+	cp $(addprefix $(SPARES_HANDOFF_DIR)/,$(VIEW_FILES)) $(SPARES_VIEWS_DIR)/
+
+# The project's own checks on the spares layout
+spares-check-clock: $(SPARES_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(SPARES_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(SPARES_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(SPARES_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/spares_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/spares_check_clock.log; exit 1; }
+	cat $(SPARES_REPORTS)/check_clock/clock.rpt
+
+spares-check-vt: $(SPARES_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+spares-check-views: $(SPARES_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(SPARES_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(SPARES_VIEWS_DIR) VIEWS_DB=$(SPARES_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(SPARES_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(SPARES_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(SPARES_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(SPARES_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(SPARES_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(SPARES_VIEWS_DIR)/trf_slice.lef --gds $(SPARES_FINAL)/trf_slice.gds
+
+# Groups, names, ties, keep-outs and the cover of the logic, and the paper
+# mapping of ECO 1 redone on the placed groups
+spares-check: $(SPARES_FINAL)/trf_slice.def
+	$(PYTHON) scripts/spare_check.py $< $(SPARES_LEFS) --grid $(SPARES_DIR)/grid.csv
+
+spares-check-case: $(SPARES_FINAL)/trf_slice.def
+	mkdir -p $(SPARES_REPORTS)/case
+	sed -f tests/cases/spares_bad.sed $< > $(SPARES_REPORTS)/case/trf_slice.def
+	! $(PYTHON) scripts/spare_check.py $(SPARES_REPORTS)/case/trf_slice.def $(SPARES_LEFS) --grid $(SPARES_DIR)/grid.csv \
+	  > $(SPARES_REPORTS)/case/check.log 2>&1
+	grep FAIL $(SPARES_REPORTS)/case/check.log
+
+# Picture of the spare groups, straps and wires hidden
+$(STAMPS)/spares_picture.hash: flow/cells_picture.tcl $(SPARES_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(SPARES_FINAL)/trf_slice.def)
+
+doc/spares.png: $(STAMPS)/spares_picture.hash scripts/eco_cells_picture.py
+	mkdir -p $(SPARES_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(SPARES_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(SPARES_REPORTS)/layout.png) \
+	  PICTURE_CELLS='spare_*' $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/spares_picture.log 2>&1
+	$(PYTHON) scripts/eco_cells_picture.py $(SPARES_FINAL)/trf_slice.def $(SPARES_REPORTS)/layout.png $@ --prefix spare_ --groups
+
+spares-picture: doc/spares.png
+
+include tools/spares_checks.mk
+
+# Sign-off of the spares at their own level, after ECO 1's
+SPARES_SIGNOFF_CHECKS := spares-check-clock spares-check-vt eco1-xcheck spares-scan-shift spares-check-views spares-check
+
+.PHONY: spares-signoff
+
+spares-signoff: $(ECO1_SYNTH_DIR)/trf_slice.v spares-final spares-handoff
+	mkdir -p build/signoff
+	signoff run $(SPARES_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_spares.log 2>&1; echo $$? > build/signoff/trf_slice_spares.rc
+	tail -3 build/signoff/trf_slice_spares.log
+	$(MAKE) -k $(SPARES_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_spares.rc)" = 0 && test $$checks = 0

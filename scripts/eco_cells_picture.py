@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Marks the cells of an ECO, by name prefix, on a picture of the whole die."""
+"""Marks the cells of an ECO, or groups of spare cells, by name prefix, on a
+picture of the whole die."""
 import argparse
 import re
 import subprocess
@@ -9,6 +10,8 @@ parser.add_argument("def_file")
 parser.add_argument("layout_png")
 parser.add_argument("output_png")
 parser.add_argument("--prefix", default="eco1_")
+parser.add_argument("--groups", action="store_true",
+                    help="one mark for each group, named PREFIX<column>_<row>_<kind>")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -31,11 +34,21 @@ scale = min(width / die_width, height / die_height) * 0.98
 left = (width - die_width * scale) / 2
 top = (height - die_height * scale) / 2
 
+if args.groups:
+    members = {}
+    for name, master, x, y in cells:
+        group = re.match(r"(%s\d+_\d+)_" % re.escape(args.prefix), name)
+        if not group:
+            raise SystemExit(f"eco_cells_picture: {name} names no group")
+        members.setdefault(group.group(1), []).append((int(x), int(y)))
+    cells = [(group, "", sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+             for group, points in sorted(members.items())]
+
 draw = []
 for name, master, x, y in cells:
     px = left + (int(x) - die[0]) * scale
     py = top + (die[3] - int(y)) * scale
     draw += ["-fill", "none", "-stroke", "white", "-strokewidth", "3",
              "-draw", f"circle {px:.0f},{py:.0f} {px + 9:.0f},{py:.0f}"]
-print(f"eco_cells_picture: {len(cells)} cells marked")
+print(f"eco_cells_picture: {len(cells)} {'groups' if args.groups else 'cells'} marked")
 subprocess.run(["convert", args.layout_png] + draw + [args.output_png], check=True)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chain lengths and inversion counts of a flat netlist, from scan_out back to scan_in."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -50,6 +51,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--spares", help="name pattern of spare cells, whose flops must stay off the chains")
     arguments = parser.parse_args()
 
     outputs = output_pins(arguments.models)
@@ -64,6 +66,12 @@ def main():
                 drivers[net] = (name, cell, pin)
 
     scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
+    spare_flops = set()
+    if arguments.spares:
+        spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, arguments.spares)}
+        scan_flops -= spare_flops
+        if not spare_flops:
+            sys.exit(f"scan chains: no scan flop matches {arguments.spares}")
     chained = set()
     rows = []
     problems = []
@@ -78,6 +86,9 @@ def main():
                 break
             name, cell, pin = drivers[net]
             if cell.startswith("SDF") and pin == "QN":
+                if name in spare_flops:
+                    problems.append(f"chain {index}: spare flop {name} is on the chain")
+                    break
                 if name in chained:
                     problems.append(f"chain {index}: {name} is already on a chain")
                     break
@@ -108,6 +119,8 @@ def main():
         for length, inversions in rows:
             handle.write(f"{length:08x} {inversions:08x}\n")
     print(f"{len(chained)} scan flops on {CHAINS} chains")
+    if spare_flops:
+        print(f"{len(spare_flops)} spare scan flops, on no chain")
 
 
 if __name__ == "__main__":

@@ -2,14 +2,20 @@
 # Vt mix of a netlist (.v) or a placed design (.def): SLVT instances must be
 # zero, registers and clock gates RVT; RVT share of the standard cells,
 # filler, tap and decap excluded.
-# Usage: tclsh scripts/vt_mix.tcl [-min_rvt PERCENT] FILE
+# With -spares, cells named spare_* are counted apart and must all be RVT.
+# Usage: tclsh scripts/vt_mix.tcl [-min_rvt PERCENT] [-spares] FILE
 
 set min_rvt ""
-if {[lindex $argv 0] eq "-min_rvt"} {
-    set argv [lassign $argv -> min_rvt]
+set spares 0
+while {[string match -* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        -min_rvt { set argv [lassign $argv -> min_rvt] }
+        -spares { set argv [lrange $argv 1 end]; set spares 1 }
+        default { puts stderr "vt_mix: unknown option [lindex $argv 0]"; exit 2 }
+    }
 }
 if {[llength $argv] != 1} {
-    puts stderr "usage: vt_mix.tcl \[-min_rvt PERCENT\] NETLIST.v|LAYOUT.def"
+    puts stderr "usage: vt_mix.tcl \[-min_rvt PERCENT\] \[-spares\] NETLIST.v|LAYOUT.def"
     exit 2
 }
 set path [lindex $argv 0]
@@ -26,12 +32,12 @@ if {[string match *.def $path]} {
         puts stderr "vt_mix: $path has no COMPONENTS section"
         exit 2
     }
-    foreach {-> master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} [string range $text $start $end]] {
-        lappend masters $master
+    foreach {-> name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} [string range $text $start $end]] {
+        lappend masters $name $master
     }
 } else {
-    foreach {-> master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S+\s*\(} $text] {
-        lappend masters $master
+    foreach {-> master name} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(} $text] {
+        lappend masters $name $master
     }
 }
 
@@ -41,8 +47,15 @@ set counts(SL) 0
 set counts(other) 0
 set physical 0
 set lvt_registers 0
-foreach master $masters {
+set spare_count 0
+set spare_other 0
+foreach {name master} $masters {
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} continue
+    if {$spares && [string match spare_* $name]} {
+        incr spare_count
+        if {$flavour ne "R"} { incr spare_other }
+        continue
+    }
     if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
         incr physical
         continue
@@ -67,6 +80,13 @@ puts [format "vt_mix: %d standard cells (%d filler, tap and decap left out): RVT
     $cells $physical $counts(R) $counts(L) $counts(SL) $counts(other) $rvt_share]
 
 set failed 0
+if {$spares} {
+    puts "vt_mix: $spare_count spare cells counted apart, $spare_other of them not RVT"
+    if {$spare_count == 0 || $spare_other > 0} {
+        puts "vt_mix: FAIL, spare cells must be present and RVT"
+        set failed 1
+    }
+}
 if {$counts(SL) > 0} {
     puts "vt_mix: FAIL, $counts(SL) SLVT instances"
     set failed 1
