@@ -619,6 +619,38 @@ crossings, and the band below the row holds the lanes under their SRAMs, with
 the parameter tree's root, the chi-square trees and the output register near
 the centre.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries 78 groups of spare cells, so that a later
+functional change can be made in metal alone. Every logic cell must lie
+within 20 um (Manhattan) of the centre of a complete group. The grid follows
+the rows and the SRAM row:
+
+- Group rows are 56 cell rows (15.12 um) apart, from the 28th row up. The
+  31 um band below the SRAM row then holds two group rows, each within
+  7.6 um of every cell of the band, and the SRAM row's channels hold three.
+- Columns stand at the centre of each of the 11 channels of the SRAM row and
+  at the centre of each of the 11 SRAMs. Every channel holds a column
+  whatever its width, and the column pitch is 13.0 to 21.3 um, so a cell is
+  at most 10.7 um from a column in x.
+- A grid point inside an SRAM's 2 um halo or its pin-side keep-out gets no
+  group.
+
+The farthest logic cell of 1.2 lies 18.2 um from a grid point, which leaves
+the rest of the 20 um for a group's spread about its point.
+
+Each group holds RVT cells only: four INVx1, one BUFx2, two NAND2x1, two
+NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and one SDFHx1, the chains' scan
+flop, with three TIELOx1 cells. Every input is tied low. The gates' inputs
+share two ties (11 and 12 inputs), and the flop's D, SI, SE and CLK have the
+third, so the flop adds no clock sink and sits on no chain. Outputs are left
+open. A group covers 1.56 um2, and the 78 groups take 0.97% of the standard
+cell area of 1.2. Four inverters, not two, let one group take two AO31
+functions, which ECO 1's ten counters need near the register file
+(``runs/spares.rst``). Cells are named ``spare_<column>_<row>_<kind>``, with
+a suffix ``_<n>`` where a group holds more than one of a kind.
+
 Pins
 ----
 
@@ -693,6 +725,8 @@ release     level     content
 1.2         trf_slice ECO 1 on the routed 1.1 layout: counters keep the
             _eco1     event of a clearing write's cycle, ``ID`` reads
                       0x54524602
+1.3         trf_slice 78 spare-cell groups on the routed 1.2 layout, with
+            _spares   the function of 1.2 (``ID`` still reads 0x54524602)
 =========== ========= ====================================================
 
 ECO 1
@@ -721,8 +755,18 @@ there and bit 1 an AO21 and a NOR2 that force it high. The ECO therefore adds
 between 13 and 33 logic cells and removes none, with the fill cells under
 them (``runs/eco1.rst``).
 
-The layout has no spare cells, so the new cells are placed in free sites
+The 1.1 layout has no spare cells, so the new cells are placed in free sites
 beside their flops, in place of filler and decap cells. This changes the
 base layers, so ECO 1 is not a metal-only change. Every other cell, the clock
-tree and the pins stay where they are. Whether the next base release should
-carry spare cells for metal-only ECOs is open.
+tree and the pins stay where they are.
+
+Spare cells
+-----------
+
+Release 1.3 adds the spare groups of the floorplan to the routed 1.2 layout.
+The groups go into sites that filler and decap cells held, and each group's
+ties are routed, so the base layers change once more and no cell, net or pin
+of the function changes. A later ECO on 1.3 takes gates of the nearest
+groups and changes only metal and vias. Spares add no function, so ``ID``
+reads 0x54524602 in 1.2 and 1.3 alike, and the two releases differ only in
+layout.
