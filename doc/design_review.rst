@@ -395,3 +395,237 @@ findings:
      - Corrected in ``runs/eco1.rst``.
      - ``flow/eco1.tcl`` finds the gate by that polarity, and the
        equivalence checks hold the result
+
+Review of the spare plan
+========================
+
+A fresh review read the specification, the spare plan (``runs/spares.rst``),
+the layout stage ``flow/spares.tcl`` and the scripts ``spare_plan.py`` and
+``spare_check.py`` of release 1.3, and worked cases through the routed 1.2
+and 1.3 layouts and the kit's LEF and Liberty views in scripts that were not
+kept. Distances are Manhattan between cell centres, and delays are taken at
+the slow corner. Rows R31 on cover this review. A note holds as planned, and
+the fixes of the other rows are not made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R31
+     - note
+     - ECO 1 redone in spares. Worked through every input value,
+       INV(AOI22(INV(NAND2(A1, A2)), A3, B, B)) and
+       OAI22(NAND2(A1, A2), ~A3, ~B, ~B) both equal the AO31, and an AOI22
+       or OAI22 with B on both inputs and an inverter gives the AO21 and
+       the OA21. The ten counters and the three ID cells fit in eight
+       groups (two AO31 each in 11_1, 11_2 and 12_2, the ID cells in 0_2),
+       at most 28.15 um from the flop (27.97 um from the placed group). The
+       deepest path is four x1 gates from the clear. The kit's tables give
+       87 to 110 ps for it with 9 to 29 um of wire to the flop, against
+       34 ps for the AO31x2 beside the flop in 1.2, well inside the 314 ps
+       of setup that the ECO's paths kept. The extra delay only adds hold
+       margin.
+     - None needed.
+     - ``make spares-plan`` and ``make spares-check``, which map ECO 1 onto
+       the grid and onto the placed groups and fail beyond 40 um
+   * - R32
+     - minor
+     - The mapping takes the 16 cells one by one and always spends both
+       inverters of a form. Counters 4, 6 and 7 take their event from a
+       register's QN, and the OAI22 form wants the event inverted, so for
+       them the QN net serves as it is and no event inverter is needed.
+       The plan gives the OAI22 form to counters 3, 4 and 8 by name order,
+       keeps counter 4's event inverter and puts it in group 10_2 (23.61 um
+       from the flop), 17.9 um from the AO31 in group 11_2, so one net of
+       the change runs between two groups.
+     - Map each counter's cells into one group as a unit, and give the
+       OAI22 form first to the counters whose event exists only inverted.
+       This saves three inverters in the register file's groups.
+     - none yet
+   * - R33
+     - minor
+     - The 40 um bound runs from the group to the flop, but every input
+       must reach the group too. For counter 6 the 1.2 stage joined the
+       event inverter to the QN net of ``marker_error_a``
+       (``u_stub_store/_08890_``, driver at x = 83.1 um) and not to
+       ``net6133``, the copy that ``rebuffer6149`` drives to
+       ``u_cfg_regs/_2437_``, 0.3 um from the counter's flop. That net grew
+       from 22.0 um in 1.1 to 123.0 um in 1.2, and in group 12_1 the same
+       choice needs about 112 um of new wire. For counter 9 in group 11_0
+       the nearest pins of the four input nets lie 24 to 35 um from the
+       group, about 145 um of new wire with the flop's, where the AO31 of
+       1.2 stands 1.1 um from its flop.
+     - The plan and the check add the distance from the nearest pin of
+       each input net, buffered copies of either sense included, to the
+       group and from the group to the flop, and bound that sum. A later
+       ECO stage looks for the event's nearest copy through buffers, not
+       only for inverted copies.
+     - none yet
+   * - R34
+     - note
+     - Each group's ties drive 11 inputs (inverters, buffer, NAND2, XOR2),
+       12 (NOR2, AOI22, OAI22) and 4 (the flop), of 0.45 to 1.52 fF each,
+       so a tie carries at most about 13 fF of pins. The kit's TIELOx1 has no capacitance or fan-out limit and no timing
+       arc, so no electrical check bounds it, and the spare check holds it
+       to 12. The 234 tie nets are 0.95 to 17.28 um long (median 5.03 um),
+       and a tie stands at most 10.7 um from its farthest load (median
+       2.9 um), both worst in group 10_4. No spare input is on a supply net
+       or on another group's tie, and every output is open.
+     - None needed.
+     - ``make spares-check`` and its bad case ``make spares-check-case``
+   * - R35
+     - minor
+     - An ECO that takes a NAND2 moves its inputs off ``low_0``, but the
+       routed wire of ``low_0`` still lands on those pins, so the tie net
+       must be unrouted and routed again. The stage marks the spares
+       dont_touch in the database alone. The DEF and the netlist of 1.3
+       carry no mark and the spares are PLACED, so an ECO that starts from
+       the DEF sees gates without loads that a repair step may resize or
+       remove. After any ECO, ``spare_check.py`` fails on the taken cells
+       (a kind missing, an output that drives a net, a tie without loads),
+       and the scan check fails on a taken flop that keeps its
+       ``spare_`` name.
+     - The specification's spare section gives the steps of a metal-only
+       ECO: clear dont_touch on the cells taken, rename them and reroute
+       their tie nets. The check accepts a list of taken cells, so that it
+       can run on the ECO's layout, and the spares are written FIXED.
+     - none yet
+   * - R36
+     - minor
+     - The floorplan cuts the rows 2 um from an SRAM, places the end cap
+       (0.108 um) and one 0.054 um site, and blocks 2 um more, so logic
+       stays 4.162 um from a pin edge. The plan, the stage and the floorplan
+       check use 4.0 um. In 1.2 the closest logic cell stood 4.178 um from
+       a pin edge (``u_track_queue/rebuffer6634``). In 1.3
+       ``spare_10_4_inv_2`` and ``spare_10_4_tie_1`` stand 4.030 um from
+       stub SRAM 2's pin edge and ``spare_10_4_inv_3`` 4.050 um from the
+       queue SRAM's, in the channel where the two pin edges face each
+       other. Group 10_4 fills that channel's free width (11.02 x 5.40 um,
+       from the stage's wider second window). The 2 um halo holds, and no
+       spare stands closer than 5.62 um to an SRAM's back edge.
+     - Take the pin-side keep-out from the floorplan's own halo, end cap,
+       site and 2 um in the plan, the stage and the floorplan check, and
+       place group 10_4 again.
+     - none yet (``make spares-check`` tests 4.0 um)
+   * - R37
+     - note
+     - The core's M5 straps run in pairs every 5.4 um (140 columns), with a
+       stack of vias from the M2 rail to M5 at every crossing of their own
+       rail, 14,270 stacks in all. 131 spare cells span a strap column, and
+       144 of the 1,014 gate and flop outputs (in 47 groups) lie within
+       0.15 um of one. Column 0 (x = 10.99 um) stands under the pair at
+       11.10 and 11.29 um. A stack sits on the rail line only, so it takes
+       a few M3 and M4 tracks at the cell's edge and leaves the M1 pins and
+       the inner M2 tracks free. All 270 tied inputs in such places were
+       routed without a violation, but the outputs were never routed, so
+       their access is not shown.
+     - The stage adds the stacked columns to its placement cost, as it does
+       for M1 and M2 wire, or reports the access points of each open
+       output.
+     - the stage's route report (``route_drc.rpt``, empty) for the inputs,
+       none yet for the outputs
+   * - R38
+     - minor
+     - The spare flop has CLK, D, SE and SI on ``low_2`` and QN open. In
+       shift mode it is never clocked, and the 16 chains shift 111 and
+       1,234 or 1,235 flops as in 1.2. The clock report counts 18,517 core
+       sinks, as before. The cell has no reset. With CLK low its master
+       follows D = 0 and its slave keeps its power-up state, so four-state
+       simulation shows QN as X for ever, which no load sees, and
+       equivalence finds 78 registers without fan-out or counterpart. An
+       ECO that uses one needs a clock from the nearest ungated leaf (a new
+       sink, so the frozen clock tree needs an exception), a reset term
+       from spare gates, and a place in a chain (SI and SE off the tie, the
+       next flop's SI moved, the chain one flop longer) or a written
+       exception. "Clocks, resets and modes" and "Vt and scan" still name
+       only the four synchronizer flops as off the chains.
+     - The specification names the 78 spare flops beside the four
+       synchronizer flops, and its spare section gives the clock, reset and
+       scan steps for a flop that an ECO takes.
+     - ``make spares-scan-shift`` and ``make spares-check-clock``, and
+       sign-off's ``equiv`` at ``trf_slice_spares`` once it has run (R45)
+   * - R39
+     - minor
+     - The 20 um rule is measured from the centre of a group's box. The
+       check gives 18.52 um (``output764``) and the plan 18.16 um from the
+       grid points. A group holds one AOI22, OAI22, XOR2, buffer and flop,
+       and a box can be 11 um wide, so the nearest OAI22 to
+       ``u_ahb_slave/_221_`` is 20.12 um away. ECO 1 on paper takes the
+       AOI22 of eight groups and the OAI22 of four. After one change of
+       that size in the register file, the nearest unused AOI22 to
+       ``u_cfg_regs/_2362_`` is 40.4 um away, and 4,501 logic cells are
+       over 20 um from one.
+     - Measure the cover for every kind of cell, and give the groups about
+       the register file and the bus slave (10_1 to 12_2, 0_1 and 0_2) a
+       second AOI22 and OAI22, so that two changes of ECO 1's size stay
+       within 40 um.
+     - none yet
+   * - R40
+     - note
+     - The stage reports no antenna violation on the tie nets, but the
+       kit's technology LEF has no antenna rule and its cells no gate area,
+       so the count is zero for any wire. A metal-only ECO can't add
+       diodes, and a net of 30 to 120 um (R33) into an x1 spare input would
+       need layer jumps that nothing here checks.
+     - The plan and the stage's report say that the kit has no antenna
+       rules. A port to a kit that has them bounds ECO net length or
+       routes such nets with jumpers.
+     - none yet (sign-off lists antenna as not applicable)
+   * - R41
+     - note
+     - Routing the 234 tie nets moved the wires of 50 nets of the function,
+       two of them clock nets under the tree's wire rule (a via of
+       ``clock_tap_9`` moved, and ``clknet_3_7_0_clock_tap_11`` grew from
+       3.708 to 3.909 um). The specification says that no net of the
+       function changes. Their connections stay, the goal allows 600
+       rerouted nets, and the clock report gives the port registers
+       10.3 ps at SS and 5.9 ps at FF, as in 1.2.
+     - The specification says that wires of neighbouring nets, clock nets
+       included, may move aside while their connections stay.
+     - ``make spares-check-clock``, and sign-off's frozen check and goals
+       at ``trf_slice_spares``
+   * - R42
+     - note
+     - ``ID`` reads 0x54524602 in 1.2 and 1.3, so software can't tell the
+       two apart. It does not need to, because the revision counts changes of
+       function and the releases differ only in layout and views
+       (``views/spares``). The next functional ECO raises the revision to 3
+       and takes spare gates near ``ahb_hrdata``, 12.5 um from group 0_2.
+     - None needed.
+     - ``registers`` (``ID`` reads 0x54524602)
+   * - R43
+     - note
+     - With every input low the spares leak at most 1.8 nW a group at TT,
+       taking each cell's largest state, so 0.14 uW in all against
+       57.86 mW. The stage took 1,833 fill and decap cells out and refilled
+       the gaps, and the decap area fell from 7,134 to 6,999 um2 (1.9%).
+       Static drop does not see it, and no goal bounds it.
+     - None needed. The plan can state the decap lost.
+     - the stage report (``build/reports/spares/stage/spares.rpt``) lists
+       the cells removed
+   * - R44
+     - minor
+     - Three figures differ from the layout. The specification puts every
+       cell of the band within 7.6 um of a group row, but the band's top
+       row (centre at 30.92 um) is 7.83 um from the row at 23.09 um. The
+       plan places a group within 3 um and six rows of its point, but the
+       stage widens that to 6 um and 12 rows where no run is wide enough,
+       which groups 10_4 (11.02 x 5.40 um) and 20_3 (4.91 x 4.86 um)
+       needed. The specification gives 18.2 um as the farthest cover,
+       which the check measures as 18.52 um from the placed groups.
+     - Correct the figures in the specification and the plan.
+     - document change
+   * - R45
+     - minor
+     - The specification lists 1.3 as a release, but ``runs/spares.rst``
+       records no run of the stage and no sign-off at
+       ``trf_slice_spares``, and the README still calls spare cells an open
+       question.
+     - Record the stage's run and the level's sign-off in
+       ``runs/spares.rst`` and the README before 1.3 is called a release.
+     - ``make spares-signoff``
