@@ -11,7 +11,38 @@
    },
 --- a/tb/trf_slice_tb.sv
 +++ b/tb/trf_slice_tb.sv
-@@ -2012,6 +2012,314 @@
+@@ -242,7 +242,10 @@
+   // AHB-Lite master: single NONSEQ transfers, each started right after a
+   // clk_fab edge and ended at the edge that samples hreadyout high
+ 
+-  logic bus_address_taken = 1'b0;
++  logic    bus_address_taken = 1'b0;
++  int      address_core_cycle = 0;
++  realtime address_time = 0.0;
++  realtime address_core_edge = 0.0;
+ 
+   task automatic bus_transfer(input logic write, input logic [15:0] address,
+                               input logic [31:0] write_data, input logic [2:0] size,
+@@ -274,6 +277,9 @@
+       end
+     end while (!ahb_hready);
+     bus_address_taken = 1'b1;
++    address_core_cycle = core_cycle;
++    address_time = $realtime;
++    address_core_edge = core_edge_time;
+     ahb_hsel   <= 1'b0;
+     ahb_htrans <= HTRANS_IDLE;
+     ahb_hwdata <= write ? write_data : 32'h0;
+@@ -769,7 +775,7 @@
+     if (!rst_core_n) begin
+       if ($realtime > core_reset_time) core_reset_edges++;
+     end else if (core_reset_edges > 0) begin
+-      if (core_reset_edges < RESET_EDGES_CHECKED)
++      if (core_reset_edges < RESET_EDGES_CHECKED && !scan_mode)
+         fail($sformatf("rst_core_n released after %0d clk_core edges, too early to check the outputs in reset",
+                        core_reset_edges));
+       core_resets_checked++;
+@@ -2012,6 +2018,639 @@
    endfunction
  
    // ---------------------------------------------------------------------------
@@ -153,11 +184,15 @@
 +    fail("counter_clear: the crossing is still busy 16 STATUS reads after the last access");
 +  endtask
 +
++  int      trial_address_cycle = 0;
++  realtime trial_address_offset = 0.0;
++
 +  // One access to counter INDEX against the stream built last, shifted by
 +  // SHIFT core cycles; VALUE is what the counter holds after the stream
 +  task automatic clear_trial(input int index, input int shift, input bit clear,
 +                             output logic [31:0] seen, output logic [31:0] value,
-+                             output int access_cycles, output int stream_lead);
++                             output int access_cycles, output int stream_lead,
++                             input int bus_start = CLEAR_BUS_START);
 +    bus_result_e result;
 +    int          start_fab;
 +    int          start_core;
@@ -181,10 +216,12 @@
 +        traffic_on = 1'b1;
 +      end
 +      begin
-+        wait_fab(CLEAR_BUS_START);
++        wait_fab(bus_start);
 +        start_fab = fab_cycle;
 +        bus_transfer(clear, counter_address(index), 32'hFFFF_FFFF, HSIZE_WORD, seen, result);
 +        access_cycles = fab_cycle - start_fab;
++        trial_address_cycle = address_core_cycle;
++        trial_address_offset = address_time - address_core_edge;
 +      end
 +    join
 +    if (result != BUS_OKAY)
@@ -291,6 +328,305 @@
 +    bus_check(counter_address(SATURATED_COUNTER), 32'hFFFF, "MARKER_ERRORS_A after 65538 stale markers");
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Where a counter access acts. At the nominal periods seven core periods
++  // last two fabric periods, so the fabric edges alternate between two places
++  // in the core cycle, and a bus start one fabric cycle later moves the
++  // address phase from one to the other.
++
++  localparam int ACCESS_CYCLE_EARLY = 6;
++  localparam int ACCESS_CYCLE_LATE = 7;
++  localparam int READ_CLEAR_GAP_EARLY = 21;
++  localparam int READ_CLEAR_GAP_LATE = 24;
++  localparam int STALE_MARKERS = 200;
++
++  function automatic string edge_place(realtime offset);
++    return offset > core_period_ns / 2.0 ? "late" : "early";
++  endfunction
++
++  // Read trials on TRACKS_IN find the first core edge after the address
++  // phase whose accepted track the read misses. A clear must keep the track
++  // of that edge and not the one of the edge before.
++  task automatic measure_access_cycle(input int bus_delay, output string place,
++                                      output int access_edge, output int edge_shift);
++    logic [31:0] seen [CLEAR_SHIFTS];
++    int          taken [CLEAR_SHIFTS];
++    logic [31:0] value;
++    logic [31:0] ignored;
++    realtime     offset;
++    int          cycles;
++    int          lead;
++    int          line;
++    int          expected;
++    string       reads;
++
++    // the event moves with the bus start
++    line = clear_event_line[0] + $rtoi(bus_delay * FAB_PERIOD_NS / core_period_ns);
++    reads = "";
++    for (int shift = 0; shift < CLEAR_SHIFTS; shift++) begin
++      restart_scenario();
++      compare_mode = COMPARE_FRAMING;
++      build_counter_event(0, line);
++      accept_core_cycle[1] = -1;
++      clear_trial(0, shift, 1'b0, seen[shift], value, cycles, lead, CLEAR_BUS_START + bus_delay);
++      offset = trial_address_offset;
++      taken[shift] = accept_core_cycle[1] < 0 ? -1 : accept_core_cycle[1] - trial_address_cycle + 1;
++      reads = {reads, $sformatf(" %0d", taken[shift])};
++    end
++
++    place = edge_place(offset);
++    access_edge = -1;
++    edge_shift = -1;
++    for (int shift = 0; shift < CLEAR_SHIFTS; shift++)
++      if (edge_shift < 0 && seen[shift] == 32'd0) edge_shift = shift;
++    note($sformatf("TRACKS_IN reads with the address phase %0.3f ns into a core cycle: tracks taken at core edges%s after it, the read misses them from shift %0d",
++                   offset, reads, edge_shift));
++    if (edge_shift <= 0) begin
++      fail($sformatf("TRACKS_IN: no shift puts the track in the cycle of a read with the address phase %s in a core cycle",
++                     place));
++      return;
++    end
++    for (int shift = 0; shift < CLEAR_SHIFTS; shift++) begin
++      if (seen[shift] !== 32'(shift < edge_shift))
++        fail($sformatf("TRACKS_IN: the read at shift %0d sees %0d tracks, expected %0d", shift, seen[shift],
++                       shift < edge_shift));
++      if (shift > 0 && taken[shift] != taken[shift - 1] + 1)
++        fail($sformatf("TRACKS_IN: shift %0d took the track at core edge %0d after the address phase, shift %0d at %0d",
++                       shift, taken[shift], shift - 1, taken[shift - 1]));
++    end
++    access_edge = taken[edge_shift];
++
++    for (int shift = edge_shift - 1; shift <= edge_shift; shift++) begin
++      restart_scenario();
++      compare_mode = COMPARE_FRAMING;
++      build_counter_event(0, line);
++      clear_trial(0, shift, 1'b1, ignored, value, cycles, lead, CLEAR_BUS_START + bus_delay);
++      if (value !== 32'(shift == edge_shift))
++        fail($sformatf("TRACKS_IN: clearing write with the track taken at core edge %0d after its address phase leaves %0d, expected %0d",
++                       taken[shift], value, shift == edge_shift));
++    end
++
++    expected = place == "late" ? ACCESS_CYCLE_LATE : ACCESS_CYCLE_EARLY;
++    $display("FIGURE access_cycle_%s_edge %0d", place, access_edge);
++    if (access_edge != expected)
++      fail($sformatf("a counter access with its address phase %s in a core cycle acts in core cycle %0d after it, expected %0d",
++                     place, access_edge, expected));
++  endtask
++
++  // A stale marker in every core cycle makes MARKER_ERRORS_A count every
++  // cycle, so the events that neither the read nor the clear right after it
++  // sees are the core cycles from the read's to the clear's
++  task automatic measure_read_clear_gap(input int bus_delay);
++    logic [31:0] seen;
++    logic [31:0] ignored;
++    logic [31:0] remaining;
++    bus_result_e read_result;
++    bus_result_e clear_result;
++    realtime     offset;
++    string       place;
++    int          gap;
++    int          expected;
++
++    restart_scenario();
++    compare_mode = COMPARE_FRAMING;
++    stub_count = 0;
++    track_count = 0;
++    expected_count = 0;
++    repeat (STALE_MARKERS) add_stub_line(1'b1, marker_word(8'd0), 1'b0, '0);
++
++    wait_crossing_idle();
++    wait_fab(4);
++    wait_fab_phase();
++    traffic_cycle = 0;
++    track_next = 0;
++    expected_index = 0;
++    received_count = 0;
++    arm_watchdog(CLEAR_BUS_START * 4 + stub_count + DRAIN_CYCLES);
++    fork
++      begin
++        wait_core(1);
++        #(core_period_ns / 4.0);
++        traffic_on = 1'b1;
++      end
++      begin
++        wait_fab(CLEAR_BUS_START + bus_delay);
++        bus_transfer(1'b0, counter_address(SATURATED_COUNTER), 32'h0, HSIZE_WORD, seen, read_result);
++        offset = address_time - address_core_edge;
++        bus_transfer(1'b1, counter_address(SATURATED_COUNTER), 32'hFFFF_FFFF, HSIZE_WORD, ignored, clear_result);
++      end
++    join
++    wait_traffic_done();
++    bus_read(counter_address(SATURATED_COUNTER), remaining);
++
++    if (read_result != BUS_OKAY || clear_result != BUS_OKAY)
++      fail($sformatf("MARKER_ERRORS_A: read ended %s and the clear after it %s", bus_result_name(read_result),
++                     bus_result_name(clear_result)));
++
++    // the first marker synchronizes lane A
++    gap = STALE_MARKERS - 1 - int'(seen) - int'(remaining);
++    place = edge_place(offset);
++    note($sformatf("MARKER_ERRORS_A with a stale marker every cycle: the read %0.3f ns into a core cycle sees %0d, the clear right after it leaves %0d of the rest",
++                   offset, seen, remaining));
++    if (seen == 32'd0 || remaining <= 32'd1) begin
++      fail("MARKER_ERRORS_A: the read and the clear do not both fall inside the stale markers");
++      return;
++    end
++    expected = place == "late" ? READ_CLEAR_GAP_LATE : READ_CLEAR_GAP_EARLY;
++    $display("FIGURE read_clear_gap_%s_edge %0d", place, gap);
++    if (gap != expected)
++      fail($sformatf("a clear right after a read with its address phase %s in a core cycle acts %0d core cycles after the read, expected %0d",
++                     place, gap, expected));
++  endtask
++
++  // ---------------------------------------------------------------------------
++  // A core reset beats a clear. The clearing write acts in the first cycle of
++  // a core reset alone, in which TRACKS_IN has the event of the track taken at
++  // the first clk_core edge after the pin falls. In functional mode the
++  // synchronized reset lasts at least two cycles and zeroes the counter again
++  // in the second, whichever of the reset and the clear won the first. With
++  // scan_mode set the third synchronizer flop loads the pin, so a pulse over
++  // one edge gives a one-cycle reset, and only there does the order show.
++
++  localparam int RELEASE_EDGES = 3;
++
++  // Core register reads from the current fabric edge on until one is OKAY
++  task automatic read_after_reset(input logic [15:0] address, output logic [31:0] data, output int errors,
++                                  output int first_cycle, output realtime first_time);
++    bus_result_e result;
++    errors = 0;
++    forever begin
++      bus_transfer(1'b0, address, 32'h0, HSIZE_WORD, data, result);
++      if (errors == 0) begin
++        first_cycle = address_core_cycle;
++        first_time = address_time;
++      end
++      if (result == BUS_OKAY) return;
++      if (result != BUS_ERROR) begin
++        fail($sformatf("read of 0x%03h after a core reset ended %s", address, bus_result_name(result)));
++        return;
++      end
++      if (++errors > 16) begin
++        fail($sformatf("reads of 0x%03h still end with ERROR 16 reads after a core reset", address));
++        return;
++      end
++    end
++  endtask
++
++  // The pin rises a quarter period before the first of the RELEASE_EDGES
++  // clk_core edges that release the reset, so that the last of them comes
++  // just before the fabric edge that samples the first read. EDGES counts the
++  // clk_core edges from the pin's rise to that fabric edge.
++  task automatic release_and_read(output logic [31:0] data, output int errors, output int edges);
++    realtime address_edge;
++    realtime last_edge;
++    realtime release_time;
++    realtime first_time;
++    int      pin_cycle;
++    int      first_cycle;
++
++    @(posedge clk_fab);
++    address_edge = $realtime + FAB_PERIOD_NS;
++    last_edge = core_edge_time + $floor((address_edge - core_edge_time) / core_period_ns) * core_period_ns;
++    release_time = last_edge - (RELEASE_EDGES - 0.75) * core_period_ns;
++    fork
++      begin
++        #(release_time - $realtime);
++        rst_core_n = 1'b1;
++        pin_cycle = core_cycle;
++      end
++      read_after_reset(counter_address(0), data, errors, first_cycle, first_time);
++    join
++    edges = first_cycle - pin_cycle;
++  endtask
++
++  task automatic reset_clear_trial(input int shift, input int access_edge, input bit one_cycle);
++    bus_result_e clear_result;
++    logic [31:0] ignored;
++    logic [31:0] value;
++    logic [31:0] status;
++    realtime     first_time;
++    int          first_cycle;
++    int          edges;
++    int          target;
++    int          errors;
++    string       mode;
++
++    mode = one_cycle ? "one-cycle core reset in scan mode" : "core reset";
++    restart_scenario();
++    compare_mode = COMPARE_FRAMING;
++    build_counter_event(0, clear_event_line[0]);
++    wait_crossing_idle();
++    if (one_cycle) begin
++      @(negedge clk_fab);
++      scan_mode = 1'b1;
++    end
++    wait_fab(4);
++    wait_fab_phase();
++    traffic_cycle = 0;
++    track_next = 0;
++    expected_index = 0;
++    received_count = 0;
++    accept_core_cycle[1] = -1;
++    bus_address_taken = 1'b0;
++    arm_watchdog(CLEAR_BUS_START * 4 + stub_count + CORE_RESET_CYCLES + DRAIN_CYCLES);
++
++    fork
++      begin
++        wait_core(shift + 1);
++        #(core_period_ns / 4.0);
++        traffic_on = 1'b1;
++      end
++      begin
++        wait_fab(CLEAR_BUS_START);
++        bus_transfer(1'b1, counter_address(0), 32'hFFFF_FFFF, HSIZE_WORD, ignored, clear_result);
++      end
++      begin
++        wait (bus_address_taken);
++        target = address_core_cycle + access_edge - 1;
++        wait (core_cycle == target);
++        #(CORE_RESET_PHASE * core_period_ns);
++        assert_core_reset();
++        if (one_cycle) begin
++          @(posedge clk_core);
++          #(core_period_ns / 2.0);
++          rst_core_n = 1'b1;
++        end
++      end
++    join
++
++    if (accept_core_cycle[1] != target)
++      fail($sformatf("TRACKS_IN: %s planned with the track taken at its first clk_core edge, taken %0d edges after it",
++                     mode, accept_core_cycle[1] - target));
++
++    if (one_cycle) begin
++      note($sformatf("clearing write in the cycle of a %s ended %s", mode, bus_result_name(clear_result)));
++      wait_core(4);
++      @(negedge clk_fab);
++      scan_mode = 1'b0;
++      @(posedge clk_fab);
++      read_after_reset(counter_address(0), value, errors, first_cycle, first_time);
++    end else begin
++      if (clear_result != BUS_ERROR)
++        fail($sformatf("clearing write cut off by a core reset ended %s, expected ERROR", bus_result_name(clear_result)));
++      wait_core(CORE_RESET_CYCLES);
++      release_and_read(value, errors, edges);
++      note($sformatf("TRACKS_IN read sampled %0d clk_core edges after the pin rose: %0d ERROR responses, then OKAY",
++                     edges, errors));
++      if (edges != RELEASE_EDGES)
++        fail($sformatf("the first read after the core reset was sampled %0d clk_core edges after the pin rose, not in the first core cycle after the release (%0d)",
++                       edges, RELEASE_EDGES));
++    end
++
++    note($sformatf("TRACKS_IN after a clearing write in the first cycle of a %s, with its event, reads %0d", mode, value));
++    if (value !== 32'd0)
++      fail($sformatf("TRACKS_IN: clearing write in the first cycle of a %s, with its event, leaves %0d, expected 0",
++                     mode, value));
++    bus_read(REG_STATUS, status);
++    if (status[1:0] != 2'b00)
++      fail($sformatf("STATUS 0x%08h after the %s, expected 0", status, mode));
++    wait_traffic_done();
++  endtask
++
 +  task automatic run_counter_clear();
 +    int          hit_shift [COUNTERS];
 +    int          hit_lead [COUNTERS];
@@ -298,6 +634,12 @@
 +    logic [31:0] value;
 +    int          access_cycles;
 +    int          lead;
++    string       place;
++    string       other_place;
++    int          access_edge;
++    int          other_edge;
++    int          edge_shift;
++    int          other_shift;
 +
 +    bus_check(REG_ID, ID_VALUE, "ID");
 +    load_case("dup_chain");
@@ -307,26 +649,40 @@
 +      clear_counter_trials(index, hit_shift[index], hit_lead[index]);
 +
 +    // saturated counter, cleared in its event's cycle
-+    if (hit_shift[SATURATED_COUNTER] < 0) return;
-+    restart_scenario();
-+    saturate_marker_errors();
-+    build_counter_event(SATURATED_COUNTER, clear_event_line[SATURATED_COUNTER]);
-+    clear_trial(SATURATED_COUNTER, hit_shift[SATURATED_COUNTER], 1'b1, seen, value, access_cycles, lead);
-+    if (lead != hit_lead[SATURATED_COUNTER])
-+      fail($sformatf("MARKER_ERRORS_A at 0xFFFF: stream started %0d core cycles after the reference edge, %0d in the calibration",
-+                     lead, hit_lead[SATURATED_COUNTER]));
-+    note($sformatf("MARKER_ERRORS_A at 0xFFFF cleared in the cycle of a stale marker (shift %0d) reads %0d",
-+                   hit_shift[SATURATED_COUNTER], value));
-+    if (value !== 32'd1)
-+      fail($sformatf("MARKER_ERRORS_A: clearing write at 0xFFFF in the core cycle of its event leaves %0d, expected 1",
-+                     value));
++    if (hit_shift[SATURATED_COUNTER] >= 0) begin
++      restart_scenario();
++      saturate_marker_errors();
++      build_counter_event(SATURATED_COUNTER, clear_event_line[SATURATED_COUNTER]);
++      clear_trial(SATURATED_COUNTER, hit_shift[SATURATED_COUNTER], 1'b1, seen, value, access_cycles, lead);
++      if (lead != hit_lead[SATURATED_COUNTER])
++        fail($sformatf("MARKER_ERRORS_A at 0xFFFF: stream started %0d core cycles after the reference edge, %0d in the calibration",
++                       lead, hit_lead[SATURATED_COUNTER]));
++      note($sformatf("MARKER_ERRORS_A at 0xFFFF cleared in the cycle of a stale marker (shift %0d) reads %0d",
++                     hit_shift[SATURATED_COUNTER], value));
++      if (value !== 32'd1)
++        fail($sformatf("MARKER_ERRORS_A: clearing write at 0xFFFF in the core cycle of its event leaves %0d, expected 1",
++                       value));
++    end
++
++    // access cycle and read-to-clear gap at both places of the fabric edge
++    measure_access_cycle(0, place, access_edge, edge_shift);
++    measure_access_cycle(1, other_place, other_edge, other_shift);
++    if (place == other_place)
++      fail($sformatf("a bus start one fabric cycle later leaves the address phase %s in a core cycle", place));
++    for (int delay = 0; delay < 2; delay++) measure_read_clear_gap(delay);
++
++    // a core reset beats a clear
++    if (access_edge >= 0) begin
++      reset_clear_trial(edge_shift, access_edge, 1'b0);
++      reset_clear_trial(edge_shift, access_edge, 1'b1);
++    end
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // framing: events 5, 6 and 7 with two, no and one track, first with the
    // output always ready, then with trk_out_ready toggling every cycle. The
    // constant SRAMs keep their contents through the core reset between the
-@@ -2097,6 +2405,7 @@
+@@ -2097,6 +2736,7 @@
        "core_reset":    run_core_reset();
        "fab_reset":     run_fab_reset();
        "registers":     run_registers();
