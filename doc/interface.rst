@@ -148,14 +148,21 @@ offset name             access reset      fields
 The revision in ``ID`` is 1 in releases 1.0 and 1.1 and 2 in release 1.2, so
 software should recognise the block by the block code alone. Counters
 saturate at 0xFFFF, and a write of any value clears one. A read or a clear
-acts in one core cycle. In simulation at the nominal periods, where the two
-clocks keep a fixed phase, that is the seventh core cycle after the fabric
-edge that samples the address phase. With clocks of unrelated phase the
+acts in one core cycle. In simulation at the nominal periods the fabric
+edges fall alternately 0.11 ns before and 0.48 ns after a core edge, and the
+access acts in the seventh or the sixth core cycle after the fabric edge that
+samples the address phase (the testbench run
+``+test=registers,counter_clear,sparse_backpressure`` prints them as
+``FIGURE access_cycle_late_edge`` and ``FIGURE access_cycle_early_edge``).
+With clocks of unrelated phase the
 crossing's synchronizers can move it by a core cycle, so a testbench that
 needs the exact cycle calibrates it. An event of a cycle that lies between a
 read and a later clear of the same counter is counted by neither. Back to
-back, the clear acts 24 core cycles after the read, so software that needs
-exact totals should read without clearing and take differences. At one event
+back, the clear acts 24 core cycles after a read sampled 0.11 ns before a
+core edge and 21 after one sampled 0.48 ns after a core edge (``FIGURE
+read_clear_gap_late_edge`` and ``FIGURE read_clear_gap_early_edge`` of the
+same run), so software that needs exact totals should read without clearing
+and take differences. At one event
 every 9 core cycles a counter saturates after about 0.7 ms. A write of
 CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
 increments CONST_ADDR by one, so a class loads with 16 writes per SRAM.
