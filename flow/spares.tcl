@@ -66,15 +66,18 @@ foreach y [dict keys $row_cells] {
     dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
 }
 
-# SRAM halos and pin-side keep-outs, as check_floorplan holds them
+# SRAM halos and pin-side keep-outs, as the floorplan made them: rows cut
+# 2 um from an SRAM, and on the pin side the end cap, one site and 2 um more
+set halo [expr {2 * $dbu}]
+set pin_side [expr {2 * $dbu + [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth] + $site_width}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 2 * $dbu}]
-    set x1 [expr {[$box xMax] + 2 * $dbu}]
-    if {[$inst getOrient] eq "MY"} { set x1 [expr {$x1 + 2 * $dbu}] } else { set x0 [expr {$x0 - 2 * $dbu}] }
-    lappend keepouts [list $x0 [expr {[$box yMin] - 2 * $dbu}] $x1 [expr {[$box yMax] + 2 * $dbu}]]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    if {[$inst getOrient] eq "MY"} { set x1 [expr {$x1 + $pin_side}] } else { set x0 [expr {$x0 - $pin_side}] }
+    lappend keepouts [list $x0 [expr {[$box yMin] - $halo}] $x1 [expr {[$box yMax] + $halo}]]
 }
 
 proc in_keepout {x0 y0 x1 y1} {
@@ -193,7 +196,7 @@ proc place_at {inst row_y sx} {
     }
     $inst setOrient [[dict get $::rows $row_y] getOrient]
     $inst setLocation $sx $row_y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     lappend kept [list $sx [expr {$sx + $width}] $inst]
     dict set ::row_cells $row_y [lsort -integer -index 0 $kept]
 }

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 import spare_plan
 
 PINS_IN = {
@@ -20,26 +22,6 @@ TIE_FANOUT = 12
 NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 
 
-def read_nets(path):
-    """Connections of every regular and special net."""
-    text = open(path).read()
-    connections = {}
-    for section in ("NETS", "SPECIALNETS"):
-        start = re.search(rf"^{section} \d+ ;", text, re.M)
-        if not start:
-            sys.exit(f"spare_check: no {section} section in {path}")
-        end = text.index(f"END {section}", start.end())
-        for statement in text[start.end():end].split(";"):
-            statement = statement.strip()
-            if not statement.startswith("-"):
-                continue
-            name = statement.split()[1].replace("\\", "")
-            head = statement.split("+", 1)[0]
-            pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-            connections[(section, name)] = pins
-    return connections
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -49,7 +31,7 @@ def main():
 
     sizes = spare_plan.read_lef_sizes(args.lefs)
     die, cells, rows = spare_plan.read_def(args.def_file, sizes)
-    nets = read_nets(args.def_file)
+    nets = spare_plan.read_nets(args.def_file)
     problems = []
 
     # groups by name
@@ -158,27 +140,31 @@ def main():
               f"largest group {max(v[2] for v in centres.values()):.2f} x {max(v[3] for v in centres.values()):.2f} um, "
               f"centre up to {max(offsets):.2f} um from its point")
         print(f"spare_check: {len(logic)} logic cells, farthest {worst[0]:.2f} um from a group centre ({worst[1]})")
+
+        # the same cover kind by kind, from the cells themselves, for the record
+        logic_xy = numpy.array([spare_plan.centre(c) for c in logic])
+        for kind in content:
+            places = numpy.array([spare_plan.centre(c) for key, members in groups.items()
+                                  for (k, _), c in members.items() if k == kind])
+            nearest = numpy.full(len(logic_xy), numpy.inf)
+            for place in places:
+                nearest = numpy.minimum(nearest, numpy.abs(logic_xy - place).sum(axis=1))
+            print(f"spare_check: farthest logic cell from a spare {kind}: {nearest.max():.2f} um, "
+                  f"{int((nearest > spare_plan.COVER).sum())} cells over {spare_plan.COVER:.0f} um")
         area = sum((c["x1"] - c["x0"]) * (c["y1"] - c["y0"]) for c in spare_cells.values())
         logic_area = sum((c["x1"] - c["x0"]) * (c["y1"] - c["y0"]) for c in logic)
         print(f"spare_check: spare area {area:.1f} um2, {100 * area / logic_area:.2f}% of {logic_area:.1f} um2 of logic cells")
 
         # ECO 1 on the placed groups, if the layout still carries its cells
-        change = []
-        by_name = {c["name"]: c for c in cells}
-        for cell in (c for c in cells if c["name"].startswith("eco1_")):
-            function = re.match(r"([A-Z0-9]+?)x", cell["master"]).group(1)
-            counter = re.match(r"eco1_counter_(\d+)_", cell["name"])
-            flop = (f"u_cfg_regs/g_counter[{counter.group(1)}].value[0]$_SDFF_PP0_" if counter
-                    else "u_ahb_slave/ahb_hrdata[0]$_SDFF_PP0_" if cell["name"] == "eco1_id_bit0"
-                    else "u_ahb_slave/ahb_hrdata[1]$_SDFF_PP0_")
-            change.append((cell, function, by_name[flop]))
-        change.sort(key=lambda item: item[0]["name"])
-        if change:
-            mapping = spare_plan.map_change(complete, change, None)
-            farthest = max(m[5] for m in mapping)
-            print(f"spare_check: ECO 1 mapped onto the placed groups, farthest {farthest:.2f} um from its flop")
-            if farthest > spare_plan.REACH:
-                problems.append(f"ECO 1 reaches {farthest:.2f} um, over {spare_plan.REACH:.0f} um")
+        if any(c["name"].startswith("eco1_") for c in cells):
+            units = spare_plan.change_units(cells, spare_plan.read_nets(args.def_file), "eco1_")
+            mapping = spare_plan.map_change(complete, units)
+            farthest = max(m["distance"] for m in mapping)
+            inputs = max(m["input_reach"] for m in mapping)
+            print(f"spare_check: ECO 1 mapped onto the placed groups, farthest {farthest:.2f} um from its flop, "
+                  f"inputs within {inputs:.2f} um")
+            if max(farthest, inputs) > spare_plan.REACH:
+                problems.append(f"ECO 1 reaches {max(farthest, inputs):.2f} um, over {spare_plan.REACH:.0f} um")
 
     for problem in problems[:40]:
         print(f"spare_check: FAIL {problem}")

@@ -22,9 +22,12 @@ GROUP = [
     ("tie", "TIELOx1_ASAP7_75t_R", 3),
 ]
 
-# Metal-only forms of the 1.2 change's cells, in order of preference
+# Metal-only forms of the 1.2 change's cells, in order of preference. A
+# counter whose event exists only inverted maps its AO31 and that inverter
+# together (AO31N): the OAI22 form takes the inverted event as it is.
 FORMS = {
     "AO31": [{"aoi22": 1, "inv": 2, "nand2": 1}, {"oai22": 1, "inv": 2, "nand2": 1}],
+    "AO31N": [{"oai22": 1, "inv": 1, "nand2": 1}, {"aoi22": 1, "inv": 3, "nand2": 1}],
     "AO21": [{"aoi22": 1, "inv": 1}, {"nand2": 2, "inv": 1}],
     "OA21": [{"oai22": 1, "inv": 1}, {"nor2": 2, "inv": 1}],
     "NOR2": [{"nor2": 1}],
@@ -34,8 +37,10 @@ FORMS = {
 ROW_PITCH = 0.27
 GRID_ROWS = 56          # rows between group rows
 FIRST_GROUP_ROW = 28    # row index of the lowest group row
+# The floorplan cuts rows 2 um from an SRAM, and on the pin side keeps a
+# further end cap (0.108 um), one site (0.054 um) and 2 um free of cells.
 HALO = 2.0
-PIN_KEEPOUT = 2.0
+PIN_KEEPOUT = 2.162
 COVER = float(__import__("os").environ.get("SPARE_COVER", "20.0"))
 REACH = 40.0
 
@@ -161,29 +166,115 @@ def cover(points, logic):
     return worst, over
 
 
-def eco_cells(cells, prefix):
-    """Cells of the change and the flop that each one serves."""
-    found = [c for c in cells if c["name"].startswith(prefix)]
-    return found
+def read_nets(path):
+    """Connections of every regular and special net."""
+    text = open(path).read()
+    connections = {}
+    for section in ("NETS", "SPECIALNETS"):
+        start = re.search(rf"^{section} \d+ ;", text, re.M)
+        if not start:
+            sys.exit(f"spare_plan: no {section} section in {path}")
+        end = text.index(f"END {section}", start.end())
+        for statement in text[start.end():end].split(";"):
+            statement = statement.strip()
+            if not statement.startswith("-"):
+                continue
+            name = statement.split()[1].replace("\\", "")
+            head = statement.split("+", 1)[0]
+            pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            connections[(section, name)] = pins
+    return connections
 
 
-def map_change(points, change, flops):
+FLOP_OF = {"eco1_id_bit0": "u_ahb_slave/ahb_hrdata[0]$_SDFF_PP0_"}
+
+
+def change_units(cells, nets, prefix):
+    """Units of the change, each with its function, the flop it feeds and the
+    places its input nets already reach. A counter's event inverter joins
+    its AO31."""
+    by_name = {c["name"]: c for c in cells}
+    pins_of = {}
+    for (section, net), pins in nets.items():
+        if section == "NETS":
+            for inst, pin in pins:
+                pins_of[(inst, pin)] = net
+    change = {c["name"]: c for c in cells if c["name"].startswith(prefix)}
+    units = []
+    for name, cell in sorted(change.items()):
+        if name.endswith("_event_inverter"):
+            continue
+        function = re.match(r"([A-Z0-9]+?)x", cell["master"]).group(1)
+        members = [name]
+        counter = re.match(r"eco1_counter_(\d+)_", name)
+        if counter:
+            flop = f"u_cfg_regs/g_counter[{counter.group(1)}].value[0]$_SDFF_PP0_"
+            inverter = f"eco1_counter_{counter.group(1)}_event_inverter"
+            if inverter in change:
+                function = "AO31N"
+                members.append(inverter)
+        else:
+            flop = FLOP_OF.get(name, "u_ahb_slave/ahb_hrdata[1]$_SDFF_PP0_")
+        if flop not in by_name:
+            sys.exit(f"spare_plan: no flop {flop} for {name}")
+
+        # input nets from outside the change, and where their pins and those
+        # of their buffered copies stand
+        inputs = []
+        for member in members:
+            for (inst, pin), net in pins_of.items():
+                if inst != member or pin in ("Y", "VDD", "VSS"):
+                    continue
+                places = []
+                queue, seen = [net], set()
+                while queue:
+                    current = queue.pop()
+                    if current in seen:
+                        continue
+                    seen.add(current)
+                    for other, other_pin in nets[("NETS", current)]:
+                        if other in change or other not in by_name:
+                            continue
+                        places.append(centre(by_name[other]))
+                        if other_pin == "A" and re.match(r"(BUF|HB)", by_name[other]["master"]):
+                            copy = pins_of.get((other, "Y"))
+                            if copy:
+                                queue.append(copy)
+                if places:
+                    inputs.append((net, places))
+        units.append({"name": name, "members": members, "function": function,
+                      "flop": by_name[flop], "inputs": inputs})
+    return units
+
+
+def map_change(points, units):
+    """Each unit into the nearest group with the gates for one of its forms,
+    the unit nearest its group first."""
     stock = {(p["column"], p["row"]): {kind: count for kind, _, count in GROUP} for p in points}
     mapping = []
-    for cell, function, flop in change:
-        here = centre(flop)
-        order = sorted(points, key=lambda p: (manhattan(here, (p["x"], p["y"])), p["column"], p["row"]))
-        for point in order:
-            left = stock[(point["column"], point["row"])]
-            form = next((f for f in FORMS[function] if all(left[k] >= n for k, n in f.items())), None)
-            if form:
-                for kind, count in form.items():
-                    left[kind] -= count
-                mapping.append((cell["name"], function, flop["name"], point, form,
-                                manhattan(here, (point["x"], point["y"]))))
-                break
-        else:
-            sys.exit(f"spare_plan: no spares left for {cell['name']}")
+    waiting = list(units)
+    while waiting:
+        best = None
+        for unit in waiting:
+            here = centre(unit["flop"])
+            for point in sorted(points, key=lambda p: (manhattan(here, (p["x"], p["y"])), p["column"], p["row"])):
+                left = stock[(point["column"], point["row"])]
+                form = next((f for f in FORMS[unit["function"]] if all(left[k] >= n for k, n in f.items())), None)
+                if form:
+                    distance = manhattan(here, (point["x"], point["y"]))
+                    if best is None or distance < best[3]:
+                        best = (unit, point, form, distance)
+                    break
+        if best is None:
+            sys.exit(f"spare_plan: no spares left for {waiting[0]['name']}")
+        unit, point, form, distance = best
+        for kind, count in form.items():
+            stock[(point["column"], point["row"])][kind] -= count
+        where = (point["x"], point["y"])
+        reach = [min(manhattan(where, p) for p in places) for _, places in unit["inputs"] if places]
+        mapping.append({"unit": unit, "point": point, "form": form, "distance": distance,
+                        "input_reach": max(reach) if reach else 0.0, "new_wire": sum(reach) + distance})
+        waiting.remove(unit)
     return mapping
 
 
@@ -218,30 +309,18 @@ def main():
     for distance, name, here in sorted(over, reverse=True)[:10]:
         print(f"spare_plan: over {COVER:.0f} um: {name} at ({here[0]:.2f}, {here[1]:.2f}) {distance:.2f} um")
 
-    # the change, cell by cell, with the flop it feeds
-    by_name = {c["name"]: c for c in cells}
-    change = []
-    for cell in eco_cells(cells, args.change_prefix):
-        function = re.match(r"([A-Z0-9]+?)x", cell["master"]).group(1)
-        name = cell["name"]
-        counter = re.match(r"eco1_counter_(\d+)_", name)
-        if counter:
-            flop = by_name.get(f"u_cfg_regs/g_counter[{counter.group(1)}].value[0]$_SDFF_PP0_")
-        elif name in ("eco1_id_bit0",):
-            flop = by_name.get("u_ahb_slave/ahb_hrdata[0]$_SDFF_PP0_")
-        else:
-            flop = by_name.get("u_ahb_slave/ahb_hrdata[1]$_SDFF_PP0_")
-        if flop is None:
-            sys.exit(f"spare_plan: no flop found for {name}")
-        change.append((cell, function, flop))
-    change.sort(key=lambda item: item[0]["name"])
-    mapping = map_change(points, change, [f for _, _, f in change])
-    farthest = max(m[5] for m in mapping)
-    print(f"spare_plan: change of {len(change)} cells mapped, farthest group {farthest:.2f} um from its flop")
-    for name, function, flop, point, form, distance in mapping:
-        used = " ".join(f"{k}x{n}" if n > 1 else k for k, n in form.items())
-        print(f"spare_plan: map {name} {function} -> group {point['column']}_{point['row']} "
-              f"({point['x']:.2f}, {point['y']:.2f}) {used}, {distance:.2f} um from {flop}")
+    # the change, unit by unit, with the flop it feeds
+    units = change_units(cells, read_nets(args.def_file), args.change_prefix)
+    mapping = map_change(points, units)
+    farthest = max(m["distance"] for m in mapping)
+    print(f"spare_plan: change of {sum(len(u['members']) for u in units)} cells in {len(units)} units mapped, "
+          f"farthest group {farthest:.2f} um from its flop")
+    for entry in sorted(mapping, key=lambda m: m["unit"]["name"]):
+        unit, point = entry["unit"], entry["point"]
+        used = " ".join(f"{k}x{n}" if n > 1 else k for k, n in entry["form"].items())
+        print(f"spare_plan: map {'+'.join(unit['members'])} {unit['function']} -> group {point['column']}_{point['row']} "
+              f"({point['x']:.2f}, {point['y']:.2f}) {used}, {entry['distance']:.2f} um from {unit['flop']['name']}, "
+              f"inputs within {entry['input_reach']:.2f} um, about {entry['new_wire']:.0f} um of new wire")
 
     if args.grid:
         with open(args.grid, "w", newline="") as out:
@@ -255,6 +334,10 @@ def main():
         status = 1
     if farthest > REACH:
         print(f"spare_plan: FAIL the change reaches {farthest:.2f} um, over {REACH:.0f} um")
+        status = 1
+    inputs = max(m["input_reach"] for m in mapping)
+    if inputs > REACH:
+        print(f"spare_plan: FAIL an input of the change is {inputs:.2f} um from its group, over {REACH:.0f} um")
         status = 1
     sys.exit(status)
 
