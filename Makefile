@@ -49,7 +49,7 @@ CI_LOGS := build/ci
 ci-bench: bench-ci
 ci-sim: xcheck xcheck-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
-ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl
+ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 ci:
