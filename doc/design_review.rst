@@ -341,7 +341,9 @@ findings:
        back-to-back transfers, and tell software that needs exact totals to
        read without clearing and take differences.
      - ``counter_clear`` (at every shift the event is counted by exactly
-       one of the read and the clear)
+       one of the read and the clear). The same run measures the gap as
+       24 or 21 core cycles, by the place of the fabric edge, and prints
+       both as FIGURE lines
    * - R25
      - moderate
      - ``ID`` had no fields, so a driver that checks for 0x54524601, the
@@ -378,8 +380,13 @@ findings:
        event, leaves 0 in the RTL and the netlist, where the interface read
        literally gave 1.
      - The table of requests that meet says the reset wins.
-     - No bench run. The RTL takes the reset first, and sign-off's ``rtl``
-       and ``equiv`` checks hold the ECO netlist to it
+     - ``counter_clear`` clears in the first cycle of a core reset, with
+       the counter's event, and starts a bus access in the first cycle
+       after release. The functional reset lasts at least two core cycles,
+       and its second cycle zeroes the counter whichever won the first, so
+       only the trial with a one-cycle reset in scan mode tells the order.
+       ``make eco1-bench-clear-beats-reset`` shows that trial failing on an
+       RTL where the clear wins (``tests/cases/eco1_clear_beats_reset.patch``)
    * - R29
      - documentation
      - The new counter rule stood four times in the interface and the
@@ -405,7 +412,7 @@ the layout stage ``flow/spares.tcl`` and the scripts ``spare_plan.py`` and
 and 1.3 layouts and the kit's LEF and Liberty views in scripts that were not
 kept. Distances are Manhattan between cell centres, and delays are taken at
 the slow corner. Rows R31 on cover this review. A note holds as planned, and
-the fixes of the other rows are not made yet.
+the fix column of every other row says what was made.
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +450,12 @@ the fixes of the other rows are not made yet.
        keeps counter 4's event inverter and puts it in group 10_2 (23.61 um
        from the flop), 17.9 um from the AO31 in group 11_2, so one net of
        the change runs between two groups.
-     - Map each counter's cells into one group as a unit, and give the
-       OAI22 form first to the counters whose event exists only inverted.
-       This saves three inverters in the register file's groups.
-     - none yet
+     - Made. The plan and the check map each counter's gates into one
+       group and give the OAI22 form, which takes the inverted event as
+       it is, to counters 4, 6 and 7 first. The register file's groups
+       keep three more inverters.
+     - ``make spares-plan`` (``runs/spares.rst``, ECO 1 on the spares)
+       and ``make spares-check``
    * - R33
      - minor
      - The 40 um bound runs from the group to the flop, but every input
@@ -460,12 +469,12 @@ the fixes of the other rows are not made yet.
        the nearest pins of the four input nets lie 24 to 35 um from the
        group, about 145 um of new wire with the flop's, where the AO31 of
        1.2 stands 1.1 um from its flop.
-     - The plan and the check add the distance from the nearest pin of
-       each input net, buffered copies of either sense included, to the
-       group and from the group to the flop, and bound that sum. A later
-       ECO stage looks for the event's nearest copy through buffers, not
-       only for inverted copies.
-     - none yet
+     - Made in part. The plan and the check measure from the nearest pin
+       of each input net or of a buffered copy to the group, and hold it
+       to 40 um as they hold the group to the flop. The sum is reported
+       per cell (134 um for counter 9) and not bounded.
+     - ``make spares-plan`` and ``make spares-check`` (inputs within
+       35.36 um on the grid, 23.84 um on the placed groups)
    * - R34
      - note
      - Each group's ties drive 11 inputs (inverters, buffer, NAND2, XOR2),
@@ -490,11 +499,11 @@ the fixes of the other rows are not made yet.
        (a kind missing, an output that drives a net, a tie without loads),
        and the scan check fails on a taken flop that keeps its
        ``spare_`` name.
-     - The specification's spare section gives the steps of a metal-only
-       ECO: clear dont_touch on the cells taken, rename them and reroute
-       their tie nets. The check accepts a list of taken cells, so that it
-       can run on the ECO's layout, and the spares are written FIXED.
-     - none yet
+     - Made in part. The integration notes give the steps of a metal-only
+       ECO, tie nets included, and the stage writes the spares FIXED. The
+       checks still describe 1.3 as built and take no list of taken
+       cells, which the next ECO must add.
+     - none yet for an ECO layout
    * - R36
      - minor
      - The floorplan cuts the rows 2 um from an SRAM, places the end cap
@@ -508,10 +517,11 @@ the fixes of the other rows are not made yet.
        other. Group 10_4 fills that channel's free width (11.02 x 5.40 um,
        from the stage's wider second window). The 2 um halo holds, and no
        spare stands closer than 5.62 um to an SRAM's back edge.
-     - Take the pin-side keep-out from the floorplan's own halo, end cap,
-       site and 2 um in the plan, the stage and the floorplan check, and
-       place group 10_4 again.
-     - none yet (``make spares-check`` tests 4.0 um)
+     - Made. The plan, the stage and the spare check take the pin-side
+       keep-out as the floorplan cuts it, 4.162 um from the pin edge, and
+       group 10_4 was placed again. The floorplan check of the release
+       keeps its 4.0 um, which every cell of 1.2 meets.
+     - ``make spares-check`` (no spare in a keep-out) and its bad case
    * - R37
      - note
      - The core's M5 straps run in pairs every 5.4 um (140 columns), with a
@@ -544,11 +554,12 @@ the fixes of the other rows are not made yet.
        next flop's SI moved, the chain one flop longer) or a written
        exception. "Clocks, resets and modes" and "Vt and scan" still name
        only the four synchronizer flops as off the chains.
-     - The specification names the 78 spare flops beside the four
-       synchronizer flops, and its spare section gives the clock, reset and
-       scan steps for a flop that an ECO takes.
-     - ``make spares-scan-shift`` and ``make spares-check-clock``, and
-       sign-off's ``equiv`` at ``trf_slice_spares`` once it has run (R45)
+     - Made. The specification names the 78 spare flops beside the four
+       synchronizer flops, and the integration notes give the clock,
+       reset and scan steps for a flop that an ECO takes.
+     - ``make spares-scan-shift`` (78 spare flops on no chain) and ``make
+       spares-check-clock``, with sign-off's ``equiv`` and ``frozen`` at
+       ``trf_slice_spares``
    * - R39
      - minor
      - The 20 um rule is measured from the centre of a group's box. The
@@ -560,11 +571,14 @@ the fixes of the other rows are not made yet.
        that size in the register file, the nearest unused AOI22 to
        ``u_cfg_regs/_2362_`` is 40.4 um away, and 4,501 logic cells are
        over 20 um from one.
-     - Measure the cover for every kind of cell, and give the groups about
-       the register file and the bus slave (10_1 to 12_2, 0_1 and 0_2) a
-       second AOI22 and OAI22, so that two changes of ECO 1's size stay
-       within 40 um.
-     - none yet
+     - Measured, not changed. The spare check prints the cover kind by
+       kind, and the specification and the plan say that the rule is held
+       to a group's centre. The groups keep one AOI22 and one OAI22. On
+       the placed groups one logic cell lies 20.12 um from the nearest
+       OAI22, and every other kind is within 20 um. A second change of
+       ECO 1's size near the register file is left to the next base
+       release.
+     - ``make spares-check`` (cover by kind)
    * - R40
      - note
      - The stage reports no antenna violation on the tie nets, but the
@@ -572,10 +586,10 @@ the fixes of the other rows are not made yet.
        so the count is zero for any wire. A metal-only ECO can't add
        diodes, and a net of 30 to 120 um (R33) into an x1 spare input would
        need layer jumps that nothing here checks.
-     - The plan and the stage's report say that the kit has no antenna
-       rules. A port to a kit that has them bounds ECO net length or
-       routes such nets with jumpers.
-     - none yet (sign-off lists antenna as not applicable)
+     - The plan and the README say that the kit has no antenna rules, so
+       the stage's zero and sign-off's not-applicable antenna check show
+       nothing.
+     - none (sign-off lists antenna as not applicable)
    * - R41
      - note
      - Routing the 234 tie nets moved the wires of 50 nets of the function,
@@ -585,8 +599,9 @@ the fixes of the other rows are not made yet.
        function changes. Their connections stay, the goal allows 600
        rerouted nets, and the clock report gives the port registers
        10.3 ps at SS and 5.9 ps at FF, as in 1.2.
-     - The specification says that wires of neighbouring nets, clock nets
-       included, may move aside while their connections stay.
+     - Made. The specification says that the router may move wires of
+       neighbouring nets, clock nets included, while their connections
+       stay.
      - ``make spares-check-clock``, and sign-off's frozen check and goals
        at ``trf_slice_spares``
    * - R42
@@ -618,7 +633,8 @@ the fixes of the other rows are not made yet.
        which groups 10_4 (11.02 x 5.40 um) and 20_3 (4.91 x 4.86 um)
        needed. The specification gives 18.2 um as the farthest cover,
        which the check measures as 18.52 um from the placed groups.
-     - Correct the figures in the specification and the plan.
+     - Made. The figures in the specification and the plan now follow the
+       layout, with both placement windows.
      - document change
    * - R45
      - minor
@@ -626,6 +642,7 @@ the fixes of the other rows are not made yet.
        records no run of the stage and no sign-off at
        ``trf_slice_spares``, and the README still calls spare cells an open
        question.
-     - Record the stage's run and the level's sign-off in
-       ``runs/spares.rst`` and the README before 1.3 is called a release.
-     - ``make spares-signoff``
+     - Made. ``runs/spares.rst`` and ``runs/release-1.3.rst`` record the
+       stage, the sign-off at ``trf_slice_spares`` and the release run,
+       and the README states release 1.3.
+     - ``make signoff`` (``make spares-signoff`` for the level)

@@ -249,6 +249,64 @@ SDC for capture, so its clocks are not timed here. In functional operation
 follows the last flop of each chain, so it toggles and must be left
 unread.
 
+Spare cells
+===========
+
+Release 1.3 carries 78 groups of spare cells for metal-only changes. They
+stand on the grid of the specification's floorplan (group rows every
+15.12 um, a column at the centre of every SRAM-row channel and of every
+SRAM), outside the SRAM halos and pin keep-outs, and every logic cell lies
+within 20 um of a group's centre. ``doc/spares.png`` shows them.
+
+============== ===================== ===== =====================================
+kind           cell                  count inputs
+============== ===================== ===== =====================================
+``inv``        INVx1_ASAP7_75t_R     4     tie 0
+``buf``        BUFx2_ASAP7_75t_R     1     tie 0
+``nand2``      NAND2x1_ASAP7_75t_R   2     tie 0
+``xor2``       XOR2x1_ASAP7_75t_R    1     tie 0
+``nor2``       NOR2x1_ASAP7_75t_R    2     tie 1
+``aoi22``      AOI22x1_ASAP7_75t_R   1     tie 1
+``oai22``      OAI22x1_ASAP7_75t_R   1     tie 1
+``sdff``       SDFHx1_ASAP7_75t_R    1     tie 2, on D, SI, SE and CLK
+``tie``        TIELOx1_ASAP7_75t_R   3
+============== ===================== ===== =====================================
+
+A cell is named ``spare_<column>_<row>_<kind>``, with ``_<n>`` where the
+group holds several of its kind (``spare_11_1_nand2_0``), and tie ``n`` of a
+group drives the net ``spare_<column>_<row>_low_<n>``. Columns count from 0
+at the west edge and rows from 0 at the south edge. Every input is low,
+outputs are open, and the flop is on no scan chain and no clock, so its
+state is never known and never read. The spares are RVT and hold
+121.7 um2, 0.97% of the standard-cell area. The instance counts and the
+Vt share elsewhere in these notes leave them out, and the scan chains above
+do not hold them.
+
+A metal-only change on 1.3 finds a spare by name and place: the groups
+nearest the loads, by the position of their cells. It takes the gates it
+needs and then, on the routed database:
+
+1. clears the cells' dont_touch flag, which the stage sets in the
+   database so that no repair or cleanup touches them (a DEF does not carry
+   it, but the spares are FIXED there),
+2. takes each used input off its tie net and puts it on the signal net,
+   and puts the output on its load,
+3. destroys the wires of every net whose pins changed, the tie nets
+   included, since their wires still reach the pins that were taken, routes
+   them incrementally, and fills nothing, since no cell moves.
+
+A tie whose loads are all taken is left in place. The flop has no reset, so
+a register that needs one gets a reset term from spare gates in front of D.
+It joins a chain through SI and QN (QN inverts) and gets ``scan_en`` on SE,
+or stays off the chains with a written reason. Its clock must come from an
+ungated leaf of the clock tree near the group, which adds a sink to that
+leaf, so the port-register spread and hold must be checked again, and an
+ECO level's frozen clock tree must list it. ``make spares-check`` and the
+scan check describe 1.3 as built, so an ECO that takes spares must tell
+them which. ``runs/spares.rst`` gives ECO 1 mapped onto the groups in this
+way: its farthest gate lies 28 um from its flop and its farthest input
+35 um from its group.
+
 Supply
 ======
 

@@ -45,7 +45,9 @@ reset values on the next edge, and no asynchronous edge reaches a port or a
 clock-gate enable. Release follows three clock edges after the pin
 rises. A metastable sample in that flop resolves within a cycle, as in a
 synchronizer's second stage, and the reset is held for many cycles. Every
-flop except the four synchronizer flops has a scan twin.
+flop except the four synchronizer flops has a scan twin. From release 1.3
+the layout also holds 78 spare scan flops, which are on no chain and no
+clock (Spare cells, below).
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. With ``scan_mode`` set,
@@ -628,17 +630,20 @@ within 20 um (Manhattan) of the centre of a complete group. The grid follows
 the rows and the SRAM row:
 
 - Group rows are 56 cell rows (15.12 um) apart, from the 28th row up. The
-  31 um band below the SRAM row then holds two group rows, each within
-  7.6 um of every cell of the band, and the SRAM row's channels hold three.
+  31 um band below the SRAM row then holds two group rows, and every row of
+  the band lies within 7.83 um of one of them. The SRAM row's channels hold
+  three.
 - Columns stand at the centre of each of the 11 channels of the SRAM row and
   at the centre of each of the 11 SRAMs. Every channel holds a column
-  whatever its width, and the column pitch is 13.0 to 21.3 um, so a cell is
+  whatever its width, and the column pitch is 12.9 to 21.4 um, so a cell is
   at most 10.7 um from a column in x.
-- A grid point inside an SRAM's 2 um halo or its pin-side keep-out gets no
-  group.
+- A grid point inside an SRAM's 2 um halo or its pin-side keep-out (4.162 um
+  from the pin edge) gets no group.
 
 The farthest logic cell of 1.2 lies 18.2 um from a grid point, which leaves
-the rest of the 20 um for a group's spread about its point.
+the rest of the 20 um for a group's spread about its point. The rule is
+measured to the centre of a group's bounding box, and a single cell of a
+group can lie up to about 5 um beyond it (``runs/spares.rst``).
 
 Each group holds RVT cells only: four INVx1, one BUFx2, two NAND2x1, two
 NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and one SDFHx1, the chains' scan
@@ -702,8 +707,8 @@ LVT cells with slack are swapped back to RVT until RVT is at least 30% of the
 standard cells (filler, tap and decap excluded). Scan flops are swapped in
 after the floorplan and stitched by location after a first global placement
 into 16 chains: chain 0 holds the 111 fabric-clock flops, and chains 1 to 15
-1,234 or 1,235 core flops each. The four reset-synchronizer flops stay off the
-chains.
+1,234 or 1,235 core flops each. The four reset-synchronizer flops and, from
+release 1.3, the 78 spare flops stay off the chains.
 
 Releases and ECOs
 =================
@@ -765,8 +770,10 @@ Spare cells
 
 Release 1.3 adds the spare groups of the floorplan to the routed 1.2 layout.
 The groups go into sites that filler and decap cells held, and each group's
-ties are routed, so the base layers change once more and no cell, net or pin
-of the function changes. A later ECO on 1.3 takes gates of the nearest
-groups and changes only metal and vias. Spares add no function, so ``ID``
+ties are routed, so the base layers change once more. No cell, connection or
+pin of the function changes, but the router may move the wires of
+neighbouring nets, clock nets included, to make room for the tie wires. A
+later ECO on 1.3 takes gates of the nearest groups and changes only metal
+and vias. Spares add no function, so ``ID``
 reads 0x54524602 in 1.2 and 1.3 alike, and the two releases differ only in
 layout.

@@ -21,14 +21,17 @@ are 56 cell rows (15.12 um) apart, from the 28th row up, at y = 7.96, 23.09,
 two of them, and the SRAM row's channels get the other three. The columns
 stand at the centre of each channel of the SRAM row and at the centre of each
 SRAM, 22 in all, from x = 10.99 to 371.61 um. So every channel holds a
-column, whatever its width, and the column pitch is 13.0 to 21.3 um. A point
-inside an SRAM's 2 um halo or its pin-side keep-out gets no group, which
+column, whatever its width, and the column pitch is 12.9 to 21.4 um. A point
+inside an SRAM's 2 um halo or its pin-side keep-out (4.162 um from the pin
+edge, as the floorplan cuts the rows) gets no group, which
 leaves 78 groups.
 
-With these pitches the farthest of the 75,907 logic cells of 1.2 is 18.16 um
-(Manhattan) from a group point, against the 20 um rule. The stage places
-every cell of a group within 3 um and six rows of its point, and the layout's
-own check measures the cover again from the centres of the placed groups.
+With these pitches the farthest of the 75,907 logic cells of 1.2 is 18.22 um
+(Manhattan) from a group point, against the 20 um rule. The rule is measured
+to the centre of a placed group's bounding box, and the layout's own check
+(``make spares-check``) measures it again on the placed groups. The stage
+places each cell of a group within 3 um and six rows of its point, or within
+6 um and 12 rows where the first window holds no free run wide enough.
 
 Content
 -------
@@ -70,32 +73,41 @@ then an AOI22 with B on both B inputs and an inverter, or the OAI22 form
 OAI22(NAND2(A1, A2), ~A3, ~B, ~B). OA21 is an OAI22 and an inverter, and
 AO21 an AOI22 and an inverter.
 
-=============================== ======== ===================== ========
-ECO 1 cell                      function group (point, um)     distance
-=============================== ======== ===================== ========
-``eco1_counter_0_clear_event``  AO31     11_1 (188.02, 23.09)  8.49
-``eco1_counter_1_clear_event``  AO31     10_2 (170.11, 38.20)  13.95
-``eco1_counter_2_clear_event``  AO31     11_2 (188.02, 38.20)  7.36
-``eco1_counter_3_clear_event``  AO31     11_1, OAI22 form      10.33
-``eco1_counter_4_clear_event``  AO31     11_2, OAI22 form      5.71
-``eco1_counter_4_event_inverter`` INV    10_2                  23.61
-``eco1_counter_5_clear_event``  AO31     12_2 (207.32, 38.20)  16.89
-``eco1_counter_6_clear_event``  AO31     12_1 (207.32, 23.09)  20.24
-``eco1_counter_6_event_inverter`` INV    12_1                  20.24
-``eco1_counter_7_clear_event``  AO31     10_1 (170.11, 23.09)  20.05
-``eco1_counter_7_event_inverter`` INV    10_1                  20.05
-``eco1_counter_8_clear_event``  AO31     12_2, OAI22 form      19.75
-``eco1_counter_9_clear_event``  AO31     11_0 (188.02, 7.96)   28.15
-``eco1_id_bit0``                OA21     0_2 (10.99, 38.20)    12.85
-``eco1_id_bit1``                AO21     0_2                   12.47
-``eco1_id_select_gate``         NOR2     0_2                   12.47
-=============================== ======== ===================== ========
+That first mapping took the cells one by one, and design review R32 and R33
+found that it spent inverters on events that exist only inverted and left
+out the distance from the inputs to the group. The plan now maps each
+counter's gates into one group, gives the OAI22 form, which takes the
+inverted event as it is, to counters 4, 6 and 7, and reports how far the
+nearest pin of each input net (or of a buffered copy of it) lies from the
+group. The goals below did not change.
 
-The distance runs from the group point to the flop that the cell feeds. The
-farthest is 28.15 um (counter 9), within the 40 um bound. With two inverters
-per group, each group takes one AO31, and the same mapping reaches 35.36 um,
-close to the bound. With four, the ten counters use seven groups around the
-register file.
+=================================== ===== ====================== ====== ======
+ECO 1 cells                         form  group (point, um)      to the inputs
+                                                                 flop   within
+=================================== ===== ====================== ====== ======
+``eco1_counter_0_clear_event``      AOI22 11_1 (188.02, 23.09)   8.49   11.24
+``eco1_counter_1_clear_event``      AOI22 10_2 (170.11, 38.20)   13.95  17.65
+``eco1_counter_2_clear_event``      OAI22 10_2                   15.41  19.86
+``eco1_counter_3_clear_event``      AOI22 10_1 (170.11, 23.09)   18.92  18.89
+``eco1_counter_4_*`` (AO31 and INV) OAI22 11_1                   9.49   12.48
+``eco1_counter_5_clear_event``      OAI22 11_2 (188.02, 38.20)   5.65   12.48
+``eco1_counter_6_*`` (AO31 and INV) OAI22 12_1 (207.24, 23.09)   20.16  20.78
+``eco1_counter_7_*`` (AO31 and INV) OAI22 10_1                   20.05  25.15
+``eco1_counter_8_clear_event``      AOI22 11_2                   2.25   12.48
+``eco1_counter_9_clear_event``      AOI22 11_0 (188.02, 7.96)    28.15  35.36
+``eco1_id_bit0`` (OA21)             OAI22 0_2 (10.99, 38.20)     12.85  14.23
+``eco1_id_bit1`` (AO21)             AOI22 0_2                    12.47  13.69
+``eco1_id_select_gate`` (NOR2)      NOR2  0_2                    12.47  14.23
+=================================== ===== ====================== ====== ======
+
+Distances are in um, from the group point. The farthest group is 28.15 um
+from its flop (counter 9), and the farthest input 35.36 um from its group,
+both within the 40 um bound, which the plan now holds for the inputs too.
+Counter 9 would take about 134 um of new wire, against the 1.1 um of the
+1.2 gate beside its flop. With two inverters per group each group takes one
+AO31, and the mapping cell by cell reached 35.36 um to a flop, close to the
+bound, so the groups carry four. The ten counters use seven groups around
+the register file.
 
 Goals
 -----
