@@ -17,7 +17,7 @@ args = parser.parse_args()
 text = open(args.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-cells = re.findall(r"^\s*- (%s\S*) (\S+) .*?PLACED \( (\d+) (\d+) \)" % re.escape(args.prefix), text, re.M)
+cells = re.findall(r"^\s*- (%s\S*) (\S+) .*?(?:PLACED|FIXED) \( (\d+) (\d+) \)" % re.escape(args.prefix), text, re.M)
 if not cells:
     raise SystemExit(f"eco_cells_picture: no cell named {args.prefix}* in {args.def_file}")
 
