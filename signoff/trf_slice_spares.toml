@@ -21,10 +21,14 @@ built = "build/spares/handoff/trf_slice_*.lib"
 # The start is the routed 1.2 layout as make rebuilds it. Spares go only
 # into sites that filler and decap cells held, and the comparison leaves
 # fill cells out.
+# The clock_tree and logic items list the 78 spare flops as added: their
+# clock pins are tied low, so they are sinks of no clock and registers that
+# feed nothing. They are the only entries under except.
 [frozen]
 start = "build/eco1/final/trf_slice.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline", "logic"]
-reason = "spare groups go into free sites; no cell, wire of the function or port of release 1.2 may change"
+except = ["spare_*_sdff"]
+reason = "spare groups go into free sites and no cell, net or pin of release 1.2 may change; the spare flops (spare_*_sdff) are excepted because their tied clocks and open outputs make them new registers outside the function and the clock tree"
 
 # Bounds of the spare plan (runs/spares.rst): 78 groups of 16 cells, no
 # cell removed or moved, 234 new tie nets, and room for wires of
