@@ -743,6 +743,8 @@ spares-check-case: $(SPARES_FINAL)/trf_slice.def
 	! $(PYTHON) scripts/spare_check.py $(SPARES_REPORTS)/case/trf_slice.def $(SPARES_LEFS) --grid $(SPARES_DIR)/grid.csv \
 	  > $(SPARES_REPORTS)/case/check.log 2>&1
 	grep FAIL $(SPARES_REPORTS)/case/check.log
+	! tclsh scripts/vt_mix.tcl -spares $(SPARES_REPORTS)/case/trf_slice.def > $(SPARES_REPORTS)/case/vt_mix.log
+	grep "FAIL, spare cells must be present and RVT" $(SPARES_REPORTS)/case/vt_mix.log
 
 # Picture of the spare groups, straps and wires hidden
 $(STAMPS)/spares_picture.hash: flow/cells_picture.tcl $(SPARES_FINAL)/trf_slice.def FORCE
@@ -758,8 +760,19 @@ spares-picture: doc/spares.png
 
 include tools/spares_checks.mk
 
+# A flop of a chain that carries a spare's name must fail the scan trace
+.PHONY: spares-scan-case
+
+spares-scan-case: $(SPARES_CHECKS_DIR)/trf_slice_final.v $(CHECKS_DIR)/cells.v
+	mkdir -p $(SPARES_REPORTS)/case
+	sed -f tests/cases/scan_spare_on_chain.sed $< > $(SPARES_REPORTS)/case/trf_slice_final.v
+	! $(PYTHON) scripts/scan_chains.py $(SPARES_REPORTS)/case/trf_slice_final.v --models $(SCAN_MODELS) \
+	  --table $(SPARES_REPORTS)/case/chains.hex --spares 'spare_*' > $(SPARES_REPORTS)/case/scan.log 2>&1
+	grep "spare flop spare_99_9_sdff is on the chain" $(SPARES_REPORTS)/case/scan.log
+
 # Sign-off of the spares at their own level, after ECO 1's
-SPARES_SIGNOFF_CHECKS := spares-check-clock spares-check-vt eco1-xcheck spares-scan-shift spares-check-views spares-check
+SPARES_SIGNOFF_CHECKS := spares-check-clock spares-check-vt eco1-xcheck spares-scan-shift spares-check-views spares-check \
+	spares-check-case spares-scan-case
 
 .PHONY: spares-signoff
 
