@@ -642,8 +642,8 @@ the rows and the SRAM row:
 
 The farthest logic cell of 1.2 lies 18.2 um from a grid point, which leaves
 the rest of the 20 um for a group's spread about its point. The rule is
-measured to the centre of a group's bounding box, and a single cell of a
-group can lie up to about 5 um beyond it (``runs/spares.rst``).
+measured to the centre of a group's bounding box, and on the 1.3 layout a
+cell of a group lies up to 4.5 um from that centre (``runs/spares.rst``).
 
 Each group holds RVT cells only: four INVx1, one BUFx2, two NAND2x1, two
 NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and one SDFHx1, the chains' scan

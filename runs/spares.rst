@@ -106,8 +106,8 @@ both within the 40 um bound, which the plan now holds for the inputs too.
 Counter 9 would take about 134 um of new wire, against the 1.1 um of the
 1.2 gate beside its flop. With two inverters per group each group takes one
 AO31, and the mapping cell by cell reached 35.36 um to a flop, close to the
-bound, so the groups carry four. The ten counters use seven groups around
-the register file.
+bound, so the groups carry four. The ten counters use six groups around the
+register file.
 
 Goals
 -----
@@ -124,3 +124,81 @@ cells_moved          0       no start cell moves
 nets_rerouted        600     234 new tie nets, and wires of neighbours that the
                              router may move aside
 ==================== ======= ==================================================
+
+The run
+=======
+
+The stage (``make spares-layout``) reads the routed 1.2 database and the
+group points, indexes the fill and decap cells by row and the M1 and M2
+signal wires above them, and places each group's cells largest first. A
+cell takes the free run that costs least, where the cost is its distance
+from the point plus twice the length of M1 and M2 signal wire over it. It
+then ties the inputs, marks the cells dont_touch, routes the 234 tie nets
+incrementally, refills and writes the database, and the stock final report
+and GDS merge of flow variant ``spares`` follow (``make spares-final``).
+The stage stops if a group can't be placed whole and names the group and
+the cell.
+
+The first four runs stopped: at the ties, because the cells were marked
+dont_touch before they were tied; at a key of the script's own; because the
+flops of groups 11_2, 20_3 and 10_4 found no free run of 1.35 um within
+3 um and six rows, which the second window (6 um and 12 rows) now serves;
+and at the refill, which needs LVT fill beside LVT cells. The fifth placed
+every group. Review R36 then moved the pin-side keep-out from 4.0 to
+4.162 um, and the spares are now written FIXED. The run that the sign-off
+below judged took 21 s::
+
+    spares: cells added 1248, fill cells removed 1821, worst group centre 3.68 um from its point
+    spares: antenna violations: 0
+
+The 78 groups are 2.2 to 6.2 um on a side, and group 10_4, in the channel
+where stub SRAM 2 and the queue SRAM face each other, stands 3.68 um from
+its point. The spares took the place of 1,821 fill and decap cells, and
+the refill added 2,014, so decap fell from 7,134.1 to 6,999.9 um2 (1.9%).
+Detailed routing of the tie nets started at 93 markers on M2 and ended at
+none after seven passes (7 s). The kit's LEF has no antenna rules, so the
+stage's antenna count of 0 shows nothing, and sign-off takes antenna as not
+applicable.
+
+.. image:: ../doc/spares.png
+   :width: 700
+   :alt: routed 1.3 layout without wires or straps: 78 circled spare groups in two rows below the SRAM row and three rows in its channels
+
+``make spares-picture`` draws the layout without supply straps or signal
+wires, with the spare cells highlighted and each group circled. The ECO 1
+picture (``doc/eco1_cells.png``) is drawn the same way now.
+
+On the placed groups ``make spares-check`` gives::
+
+    spare_check: 78 groups, 1248 spare cells, largest group 5.83 x 6.21 um, centre up to 3.68 um from its point
+    spare_check: 75907 logic cells, farthest 18.52 um from a group centre (output764)
+    spare_check: farthest logic cell from a spare oai22: 20.12 um, 1 cells over 20 um
+    spare_check: spare area 121.7 um2, 0.97% of 12545.1 um2 of logic cells
+    spare_check: ECO 1 mapped onto the placed groups, farthest 24.68 um from its flop, inputs within 23.84 um
+    spare_check: pass, 78 complete groups, ties within 12 inputs, outputs open
+
+Every other kind is within 20 um of every logic cell (the buffer at
+19.57 um is the farthest). The check fails on its bad case
+(``tests/cases/spares_bad.sed``: a group without its XOR2, an LVT inverter
+and a NAND2 input on VDD) with four problems.
+
+How the checks count the spares
+-------------------------------
+
+============================ ==================================================
+check                        spares
+============================ ==================================================
+instance count               the 75,907 cells of the function, as in 1.2, and
+                             1,248 spares beside them (77,155 placed)
+Vt mix (``-spares``)         counted apart: 90.8% RVT of the function's cells,
+                             and all 1,248 spares RVT
+scan shift (``--spares``)    78 spare flops on no chain, 16 chains of 111 and
+                             1,234 or 1,235 flops as before, and a chained flop
+                             named as a spare fails (``spares-scan-case``)
+clock report                 18,517 core sinks as in 1.2, since the spare flops
+                             have tied clocks
+floorplan                    ``check_floorplan`` judges the release's placement,
+                             which has no spares; the spare check holds the
+                             spares out of the keep-outs with the floorplan's
+                             own halo and pin-side keep-out
+============================ ==================================================
