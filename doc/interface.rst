@@ -145,8 +145,8 @@ offset name             access reset      fields
 0x0E4  EMPTY_TRACKS     R/clr  0          15:0 tracks dropped with an empty mask
 ====== ================ ====== ========== ===========================================
 
-The revision in ``ID`` is 1 in releases 1.0 and 1.1 and 2 in release 1.2, so
-software should recognise the block by the block code alone. Counters
+The revision in ``ID`` is 1 in releases 1.0 and 1.1 and 2 in releases 1.2
+and 1.3, so software should recognise the block by the block code alone. Counters
 saturate at 0xFFFF, and a write of any value clears one. A read or a clear
 acts in one core cycle. In simulation at the nominal periods the fabric
 edges fall alternately 0.11 ns before and 0.48 ns after a core edge, and the
