@@ -47,3 +47,6 @@ release-1.1,1268c24,release (signoff-10 build),0.061,0.000,0.008,4,0,12542,make 
 eco1,38a5c10,ECO 1 (GDS),0.061,0.000,0.008,,0,12545,16 cells added in fill sites beside eleven flops (10 AO31 3 INV OA21 NOR2 AO21); 28 fill cells removed and 32 added; 54 nets with new pins; no violation after incremental routing
 signoff-11,38a5c10,sign-off (route-13 and eco1),0.061,0.000,0.008,4,0,12545,SIGNOFF PASS at trf_slice (29 passed) and trf_slice_eco1 (30 passed) from a clean checkout and empty build; eco1 recorded; frozen equiv rtl goals pass; own checks pass on both layouts
 release-1.2,38a5c10,release (signoff-11 build),0.061,0.000,0.008,4,0,12545,views of 1.1 and 1.2 byte for byte the committed ones; signoff run --release: SIGNOFF PASS at trf_slice (30 passed) and trf_slice_eco1 (31 passed; record 17 of 17 on each)
+spares,e37d56a,spare cells (GDS),0.061,0.000,0.008,,0,12667,78 groups of 16 cells (4 INV BUF 2 NAND2 2 NOR2 AOI22 OAI22 XOR2 SDFH 3 TIELO) in fill sites of 1.2; 1821 fill and decap removed and 2014 added; 234 tie nets routed with no marker; farthest logic cell 18.52 um from a group centre
+signoff-12,e37d56a,sign-off (route-13 eco1 and spares),0.061,0.000,0.008,4,0,12667,SIGNOFF PASS at trf_slice (29 passed) trf_slice_eco1 (30 passed) and trf_slice_spares (30 passed) from a clean checkout and empty build; figures recorded; own checks pass on all three layouts
+release-1.3,e37d56a,release (signoff-12 build),0.061,0.000,0.008,4,0,12667,views of 1.1 1.2 and 1.3 byte for byte the committed ones; signoff run --release: SIGNOFF PASS at trf_slice (30 passed; record 17 of 17) trf_slice_eco1 and trf_slice_spares (31 passed; record 21 of 21 each)

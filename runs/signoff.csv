@@ -14,6 +14,10 @@ trf_slice,setup_slack_ns,0.061278
 trf_slice,synth_cells,63916
 trf_slice,timed_endpoints,78528
 trf_slice,wire_length_um,534647
+trf_slice_eco1,bench_access_cycle_early_edge,6
+trf_slice_eco1,bench_access_cycle_late_edge,7
+trf_slice_eco1,bench_read_clear_gap_early_edge,21
+trf_slice_eco1,bench_read_clear_gap_late_edge,24
 trf_slice_eco1,bench_track_interval,9
 trf_slice_eco1,bench_window_latency,27
 trf_slice_eco1,cell_area_um2,12545.1
@@ -29,3 +33,22 @@ trf_slice_eco1,setup_slack_ns,0.061234
 trf_slice_eco1,synth_cells,62454
 trf_slice_eco1,timed_endpoints,78528
 trf_slice_eco1,wire_length_um,534883
+trf_slice_spares,bench_access_cycle_early_edge,6
+trf_slice_spares,bench_access_cycle_late_edge,7
+trf_slice_spares,bench_read_clear_gap_early_edge,21
+trf_slice_spares,bench_read_clear_gap_late_edge,24
+trf_slice_spares,bench_track_interval,9
+trf_slice_spares,bench_window_latency,27
+trf_slice_spares,cell_area_um2,12666.8
+trf_slice_spares,core_area_um2,28129.3
+trf_slice_spares,die_area_um2,28294.2
+trf_slice_spares,excepted_endpoints,1654
+trf_slice_spares,exceptions,16
+trf_slice_spares,hold_slack_ns,0.008328
+trf_slice_spares,max_delays_ns,6.188
+trf_slice_spares,period_ns,1.188
+trf_slice_spares,power_mw,57.8586
+trf_slice_spares,setup_slack_ns,0.06124
+trf_slice_spares,synth_cells,62454
+trf_slice_spares,timed_endpoints,78528
+trf_slice_spares,wire_length_um,536041

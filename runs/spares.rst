@@ -202,3 +202,82 @@ floorplan                    ``check_floorplan`` judges the release's placement,
                              spares out of the keep-outs with the floorplan's
                              own halo and pin-side keep-out
 ============================ ==================================================
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of ``e37d56a``
+with an empty build folder (signoff-12, 55 minutes). It rebuilt and signed
+off the 1.1 and 1.2 layouts, then built the spares layout and its views and
+signed them off at ``trf_slice_spares``::
+
+    PASS  frozen       8 of 8 items passed, 138 s
+            note: clock_tree: frozen.except allows 78 changes
+            note: logic: frozen.except allows 78 changes
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  rtl          6 of 6 items passed, 642 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS trf_slice_spares: 30 passed; not applicable: antenna, levels, faults, record
+
+The first whole sign-off of the level, on the development build, failed
+``frozen``: its clock_tree and logic items listed the 78 spare flops as
+added. The spare flops are the only entry under ``except``, with the reason
+in the configuration, and no other keep item listed a spare. ``frozen``
+found no change to the ports, the placement of any start cell, the pins,
+their order, the outline or the logic of 1.2. ``equiv`` and ``rtl`` passed
+with the spare flops in the netlist and no setting for them. The goals read
+1,248 cells added (bound 1,248), none removed or moved, and 286 nets
+rerouted (bound 600). That is the 234 tie nets and, by difference, 52 nets
+of 1.2 whose wires the router moved aside. Design review R41 counted 50 such
+nets on the development layout, two clock nets among them. Routing
+and DRC found no marker.
+
+The own checks passed on the spares layout: the clock report (port
+registers 10.3 ps at SS and 5.9 ps at FF, 18,517 core sinks), the Vt mix
+with the spares apart, the four-state runs of the 1.2 RTL, the scan shift
+through all 16 chains with the 78 spare flops off them, the read-back of
+``views/spares`` with every shape inside the die, and the spare check. The
+bad cases of the spare check, of the Vt count with spares and of the scan
+trace failed as they must. The views that the run built are byte for byte
+the committed ones in ``views/spares/``.
+
+Before and after
+================
+
+Both columns come from signoff-12, the 1.2 layout at ``trf_slice_eco1`` and
+the 1.3 layout at ``trf_slice_spares``.
+
+=============================== ============== ==============
+figure                          1.2            1.3
+=============================== ============== ==============
+setup, func at SS               +61.2 ps       +61.2 ps
+setup, shift at SS              +4,455.0 ps    +4,454.9 ps
+hold, func and shift at FF      +8.3 ps        +8.3 ps
+port registers from their mean  9.6 ps         9.6 ps
+core clock skew                 29.3 ps        29.3 ps
+drop VDD / VSS                  2.25 / 2.68%   2.25 / 2.68%
+power at the bench workload     57.858 mW      57.859 mW
+leakage                         1.4331 mW      1.4332 mW
+RVT share (function's cells)    90.8%          90.8%, spares all RVT
+placed standard cells           75,907         77,155 (1,248 spares)
+cell area                       12,545.1 um2   12,666.8 um2
+wire length                     534,883 um     536,041 um
+vias                            722,745        727,244
+=============================== ============== ==============
+
+The spares add 121.7 um2 of cells, 1,158 um of wire and 4,499 vias, and
+move timing, drop and power by less than the last digit shown. The
+sign-off's port-register figure (9.6 ps) is taken at TT, and the project's
+clock report gives 10.3 ps at SS and 5.9 ps at FF on both layouts.
+
+What was not checked
+====================
+
+- The spares' open outputs were never routed, so their pin access for a
+  later ECO is shown only for the tied inputs (design review R37).
+- The kit has no antenna rules, so no check bounds an ECO net into a spare
+  input (R40).
+- The spare check and the scan check describe 1.3 as built and take no list
+  of spares that an ECO has used (R35).
+- The cover is held to each group's centre. Cell by cell, one logic cell is
+  20.12 um from the nearest spare OAI22 (R39).
