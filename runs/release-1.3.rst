@@ -78,6 +78,10 @@ gained two trials in the ``counter_clear`` test, still in the run
 
       BENCH FAIL at 161371.274 ns: TRACKS_IN: clearing write in the first cycle of a one-cycle core reset in scan mode, with its event, leaves 1, expected 0
 
+  To allow that pulse, the bench's check that a core reset is not released
+  too early is skipped while ``scan_mode`` is 1, where the reset follows the
+  pin by design.
+
 - The cycle in which a read or a clear acts and the gap between a
   back-to-back read and clear are measured and printed as FIGURE lines. At
   the nominal periods the fabric edges fall alternately 0.11 ns before and
