@@ -17,6 +17,9 @@ foreach {corner tag} {slow SS fast FF} {
     }
 }
 read_db $::env(ECO_DB)
+# The router's thread count is pinned, so that the stage repeats exactly.
+# It has always run at one thread, which this keeps.
+set_thread_count 1
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

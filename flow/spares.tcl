@@ -1,6 +1,9 @@
 # Spare-cell groups in the free sites of the routed release 1.2 layout
 # Environment: PLATFORM_DIR, SPARES_DB, SPARES_GRID, SPARES_OUT, SPARES_REPORT
 read_db $::env(SPARES_DB)
+# The router's thread count is pinned, so that the stage repeats exactly.
+# It has always run at one thread, which this keeps.
+set_thread_count 1
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
