@@ -782,3 +782,57 @@ spares-signoff: $(ECO1_SYNTH_DIR)/trf_slice.v spares-final spares-handoff
 	tail -3 build/signoff/trf_slice_spares.log
 	$(MAKE) -k $(SPARES_SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice_spares.rc)" = 0 && test $$checks = 0
+
+# ---------------------------------------------------------------------------
+# ECO 2: read-and-clear aliases of the event counters, ID 0x54524603
+# ---------------------------------------------------------------------------
+# Metal-only, on the spare cells of release 1.3. The copy takes the 1.2
+# sources (the released ones with the patches of eco/eco1) and then the
+# patches of eco/eco2; rtl/ and the constraints stay as they are.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2_CONFIG := signoff/trf_slice_eco2.toml
+
+.PHONY: eco2-src eco2-bench eco2-bench-ci eco2-synth eco2-early
+
+$(STAMPS)/eco2_src.hash: scripts/eco_design.py FORCE
+	$(call content_stamp,scripts/eco_design.py $(ECO2_PATCHES) $(ECO1_SOURCES))
+
+$(ECO2_DIR)/design.json: $(STAMPS)/eco2_src.hash
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model design.json $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@.new
+	mv $@.new $@
+
+eco2-src: $(ECO2_DIR)/design.json
+
+eco2-bench: $(ECO2_DIR)/design.json
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench
+
+eco2-bench-ci: $(ECO2_DIR)/design.json
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco2_ci
+
+# Synthesis of the patched RTL, with the release's script and settings. It
+# is the reference of the equivalence check; the layout takes the change in
+# metal on the spares, not from this netlist.
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+
+$(ECO2_SYNTH_DIR)/files.txt: $(ECO2_DIR)/design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("$<"))["files"]))' > $@
+
+$(STAMPS)/eco2_synth.hash: $(ECO2_SYNTH_DIR)/files.txt $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(ECO2_SYNTH_DIR)/files.txt $$(cat $(ECO2_SYNTH_DIR)/files.txt) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(ECO2_SYNTH_DIR)/trf_slice.v: $(STAMPS)/eco2_synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(ECO2_SYNTH_DIR)/run
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(ECO2_SYNTH_DIR)/files.txt),$(abspath $(SYNTH_SDC)),$(abspath $(ECO2_SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(ECO2_SYNTH_DIR)/run/trf_slice.v $@
+
+eco2-synth: $(ECO2_SYNTH_DIR)/trf_slice.v
+
+eco2-early: $(ECO2_SYNTH_DIR)/trf_slice.v
+	signoff run $(ECO2_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco2_early
