@@ -119,7 +119,7 @@ read-only registers are ignored, with an OKAY response.
 ====== ================ ====== ========== ===========================================
 offset name             access reset      fields
 ====== ================ ====== ========== ===========================================
-0x000  ID               R      0x54524602 fabric; 31:8 block code 0x545246, 7:0 revision
+0x000  ID               R      0x54524603 fabric; 31:8 block code 0x545246, 7:0 revision
 0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy
 0x010  DUP_THRESHOLD    RW     3          2:0 shared stubs that make a duplicate; 0 off
 0x014  CHI2_CUT_PHI     RW     0xFFFFF    19:0 r-phi chi-square cut
@@ -143,10 +143,13 @@ offset name             access reset      fields
 0x0DC  MARKER_ERRORS_B  R/clr  0          15:0 mismatching markers on lane B
 0x0E0  MARKER_ERRORS_T  R/clr  0          15:0 mismatching tags on the track input
 0x0E4  EMPTY_TRACKS     R/clr  0          15:0 tracks dropped with an empty mask
+0x1C0  TRACKS_IN_RC     R&clr  0          read-and-clear alias of TRACKS_IN; each counter at
+                                          its offset plus 0x100, up to EMPTY_TRACKS_RC at 0x1E4
 ====== ================ ====== ========== ===========================================
 
-The revision in ``ID`` is 1 in releases 1.0 and 1.1 and 2 in releases 1.2
-and 1.3, so software should recognise the block by the block code alone. Counters
+The revision in ``ID`` is 1 in releases 1.0 and 1.1, 2 in releases 1.2
+and 1.3 and 3 in release 1.4, so software should recognise the block by the
+block code alone. Counters
 saturate at 0xFFFF, and a write of any value clears one. A read or a clear
 acts in one core cycle. In simulation at the nominal periods the fabric
 edges fall alternately 0.11 ns before and 0.48 ns after a core edge, and the
@@ -161,8 +164,18 @@ read and a later clear of the same counter is counted by neither. Back to
 back, the clear acts 24 core cycles after a read sampled 0.11 ns before a
 core edge and 21 after one sampled 0.48 ns after a core edge (``FIGURE
 read_clear_gap_late_edge`` and ``FIGURE read_clear_gap_early_edge`` of the
-same run), so software that needs exact totals should read without clearing
-and take differences. At one event
+same run), so before release 1.4 software that needed exact totals had to
+read without clearing and take differences.
+
+From release 1.4 each counter also answers at its offset plus 0x100 (names
+ending in ``_RC``, 0x1C0 to 0x1E4). A read there returns the count and clears
+the counter in the core cycle in which the read samples it, so a series of
+such reads loses no event and their values add up to the total. An event of
+that same cycle is kept, as for a clearing write: the counter restarts at 1
+and the value returned does not include it. A write to an alias clears the
+counter like a write at the base offset. All other offsets from 0x100 to
+0x1FF stay unmapped, including 0x1E8 to 0x1FC. A read at the base offset
+followed by a clearing write still loses the events between them. At one event
 every 9 core cycles a counter saturates after about 0.7 ms. A write of
 CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
 increments CONST_ADDR by one, so a class loads with 16 writes per SRAM.
@@ -184,6 +197,17 @@ counter increment and clearing write         the counter restarts at 1, so the i
                                              cycle is kept, also on a saturated counter (releases
                                              1.0 and 1.1: the write won and the increment was lost)
 clearing write and core reset                the reset wins and the counter is 0
+read-and-clear and counter increment         the read returns the count before the increment,
+                                             and the counter restarts at 1
+read-and-clear of a saturated counter        the read returns 0xFFFF and the counter restarts
+                                             at 0, or at 1 with an increment in that cycle
+read-and-clear in the first cycle of a core  the reset wins: the counter is 0 and the access
+reset                                        ends with the two-cycle ERROR response
+read-and-clear as the first access after a   ERROR until the crossing is idle, as for any access;
+core reset                                   then it returns the events since the release
+read-and-clear and clearing write at the     the bus serves them one after the other, and each
+base offset                                  clears; the later one returns or drops only the
+                                             events since the earlier one's cycle
 counter increment and read                   the read returns the count before the increment
 two tracks decided in consecutive cycles     impossible: the window takes a track at most every
                                              two cycles
