@@ -836,3 +836,41 @@ eco2-synth: $(ECO2_SYNTH_DIR)/trf_slice.v
 
 eco2-early: $(ECO2_SYNTH_DIR)/trf_slice.v
 	signoff run $(ECO2_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco2_early
+
+# The stage on the routed 1.3 database. It takes the spares of the committed
+# list and changes only wires and vias. Its result is the filled database of
+# the flow variant eco2, whose final report and GDS merge are the stock steps.
+ECO2_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/eco2
+ECO2_FINAL := $(ECO2_DIR)/final
+ECO2_REPORTS := $(FLOW_REPORTS)/eco2
+ECO2_TAKEN := eco/eco2/spares_taken.csv
+ECO2_INPUTS := flow/eco2.tcl $(SYNTH_SDC) $(ECO2_TAKEN)
+ECO2_THREADS := 8
+
+.PHONY: eco2-layout eco2-final
+
+$(STAMPS)/eco2_layout.hash: $(ECO2_INPUTS) $(SPARES_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(ECO2_INPUTS) $(SPARES_FINAL)/trf_slice.def)
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco2_layout.hash
+	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)/stage
+	mkdir -p $(ECO2_RESULTS)
+	cp $(SPARES_RESULTS)/5_route.sdc $(SPARES_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(SPARES_RESULTS)/6_final.odb ECO_SDC=$(SYNTH_SDC) ECO_OUT=$(ECO2_RESULTS)/eco.odb \
+	  ECO_REPORT=$(ECO2_REPORTS)/stage ECO_TAKEN=$(ECO2_TAKEN) ECO_THREADS=$(ECO2_THREADS) \
+	  $(call pnr_script,flow/eco2.tcl) > $(FLOW_WORK)/eco2.log 2>&1 \
+	  || { grep '^eco2:' $(FLOW_WORK)/eco2.log | tail -20; tail -5 $(FLOW_WORK)/eco2.log; exit 1; }
+	grep '^eco2:' $(FLOW_WORK)/eco2.log
+	mv $(ECO2_RESULTS)/eco.odb $@
+
+eco2-layout: $(ECO2_RESULTS)/6_1_fill.odb
+
+$(ECO2_FINAL)/trf_slice.def: $(ECO2_RESULTS)/6_1_fill.odb
+	rm -f $(ECO2_RESULTS)/6_final.* $(ECO2_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=eco2 do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=eco2 do-gds)
+	mkdir -p $(ECO2_FINAL)
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/trf_slice.gds
+	cp $(ECO2_RESULTS)/6_final.def $@
+
+eco2-final: $(ECO2_FINAL)/trf_slice.def

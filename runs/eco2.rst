@@ -1,0 +1,144 @@
+======================================================
+eco2: read-and-clear counter aliases on the spares (1.4)
+======================================================
+
+Release 1.4 adds a read-and-clear alias of each event counter at its offset
+plus 0x100 (0x1C0 to 0x1E4) and sets the ID revision to 3. We make the change
+in metal alone on the routed 1.3 layout, with the spare cells that release
+1.3 placed for this purpose. The RTL change is ``eco/eco2/rtl.patch`` on the
+1.2 sources, the layout stage ``flow/eco2.tcl`` (``make eco2-final``), the
+list of taken spares ``eco/eco2/spares_taken.csv`` and the level
+``signoff/trf_slice_eco2.toml``.
+
+Logic
+=====
+
+The register file decodes an access in the cycle after its request
+(``stage``). A write at a mapped offset raises the write strobe
+``stage & access_write & access_mapped``, and each register's clock gate
+opens on the strobe and its index. The read multiplexer answers when
+``access_mapped`` is set. The patch adds
+
+.. code-block:: systemverilog
+
+   assign access_alias = request_address[15:6] == 10'b00_0000_0111;
+   assign write_strobe = stage & ((access_write & access_mapped) | access_alias);
+   // read multiplexer: if (access_mapped | access_alias) case (access_index) ...
+
+An alias offset has ``haddr[15:8] = 0x01`` and index bits 5 and 4 set, so it
+hits the counters (0x30 to 0x39) or nothing (0x3A to 0x3F). A read there
+opens the counter's gate in the cycle in which the multiplexer samples it,
+and the counter loads 0 or, with an event in that cycle, 1 (the ECO 1
+behaviour of a clearing write). The alias needs no register, because the
+crossing holds ``request_address`` in fabric registers
+(``u_crossing/held_address``) from before the request until after the
+response. The testbench asserts that property. The path from those
+registers into the core is one of the existing fabric-to-core paths, which
+the constraints bound at one core period.
+
+ID bit 0 loads 1 again, as it did in release 1.1. ECO 1 had put an OA21 in
+front of the bit 0 flop to clear that bit. The stage connects the flop back
+to the 1.1 gate and leaves the OA21's output open, like an untaken spare.
+
+Mapping
+=======
+
+The netlist names below are those of the 1.3 layout. The stage finds every
+one of them by query (the held address registers and ``stage`` by name, the
+strobe as the NOR3 on the inverted ``stage``, the read multiplexer's
+``access_mapped`` copy as the inverter beside it, and the response gate as
+the one with inputs on both copies), and takes the spares by name.
+
+==================== ===================================== =============
+spare                function                              furthest pin
+==================== ===================================== =============
+spare_0_1_nand2_0    haddr[9] or haddr[11]                 17.6 um
+spare_0_1_nand2_1    haddr[13] or haddr[15]                14.2 um
+spare_0_1_nor2_0     none of haddr[15,13,11,9]             4.2 um
+spare_0_1_aoi22      high half of the decode, inverted     10.2 um
+                     (B1, B2 stay tied, a NAND2)
+spare_0_2_nand2_0    haddr[10] or haddr[12]                21.7 um
+spare_0_2_nor2_0     haddr[8] and not haddr[10], haddr[12] 20.8 um
+spare_0_2_nor2_1     haddr[7] and haddr[6]                 31.5 um
+spare_0_2_nand2_1    low half of the decode, inverted      13.2 um
+spare_0_1_nor2_1     alias                                 34.7 um
+spare_2_1_buf        alias repeater                        37.0 um
+spare_4_1_buf        alias repeater                        37.0 um
+spare_6_1_buf        alias repeater                        34.6 um
+spare_8_1_buf        alias repeater                        34.6 um
+spare_9_1_inv_0      stage                                 20.8 um
+spare_10_1_nand2_0   not (stage and alias)                 29.5 um
+spare_10_1_inv_0     write strobe, inverted                13.4 um
+spare_10_1_nand2_1   write strobe or stage and alias       12.0 um
+spare_10_1_inv_1     access_mapped                         100.1 um
+spare_10_1_nor2_0    access_mapped or alias, inverted      30.9 um
+==================== ===================================== =============
+
+The distance is Manhattan, from the spare to the furthest pin of any net on
+it, as the stage prints it. The 100.1 um of ``spare_10_1_inv_1`` is the span
+of its input net, the existing ``access_mapped`` copy that runs from x = 80.7
+to 166.5 um. The decode sits in the two groups nearest the address registers
+(x = 0 to 21 um), the merge in the groups beside the strobe (x = 157 to 170
+um), and the four buffers of the groups in between carry the alias across
+the 155 um. The new strobe drives the inverter that feeds the register
+enables (``rebuffer7993``), and the new ``access_mapped`` the inverter that
+feeds the read multiplexer (``rebuffer1798``). The response logic (the
+start of a constant access, which decides when the crossing takes the read
+data) keeps the old strobe and ``access_mapped``, from the two spare
+inverters. An alias index lies above the constant registers, so its
+response is the same either way.
+
+19 spares are taken: 8 NAND2 or NOR2 of the two decode groups and their
+AOI22, 4 buffers, and 6 cells of the merge groups. No spare flop is taken.
+
+Mappings tried
+==============
+
+Each mapping was run as the stage up to incremental global routing in a
+scratch folder, and judged by the setup slack of the paths through the taken
+spares at SS (``estimate_parasitics -global_routing``).
+
+===== ============================================================ ==========
+trial mapping                                                       worst
+===== ============================================================ ==========
+1     decode beside the address registers from the existing NOR4;  -164.2 ps
+      alias and index bits merged into ``access_write`` and
+      ``access_mapped`` at their buffers (x = 80 to 101 um)
+2     alias decoded from haddr[15:6] alone (index bits 5 and 4 are -101.5 ps
+      haddr[7:6]); four buffers; merged into the strobe and the
+      mapped copy beside the strobe (x = 170 um)
+3     as 2, with the response logic kept on the old strobe and     -42.2 ps
+      ``access_mapped``
+4     as 3, with the high half decoded from the registers' QN      +65.8 ps
+      outputs in NAND2 and NOR2 gates instead of the existing NOR4
+===== ============================================================ ==========
+
+Trial 1 failed on the fabric-to-core path into the crossing's read gate,
+which runs through the strobe and the constant store's start and already
+had the least slack of the access (+203 ps). The alias arrived through an
+AOI22 driving 15 fF, and the index bits came from registers 130 um west of
+the strobe. Trial 2 removed the index registers from the path. Trial 3
+took the alias off the read gate's path altogether, which left the counter
+gates as the ends. In trial 4 the existing NOR4 (``NOR4xp25``, 126 ps with
+its new load) left the path, which gave the mapping of the table above.
+
+Goals
+=====
+
+Set in ``signoff/trf_slice_eco2.toml`` before the stage first ran on the
+real database:
+
+==================== ======= ================================================
+figure               bound   reason
+==================== ======= ================================================
+cells_added          0       metal only
+cells_removed        0       metal only
+cells_moved          0       metal only
+cells_resized        0       metal only
+nets_rerouted        120     46 nets get new pins (the spares' nets, their tie
+                             nets and the moved loads), and the router may
+                             move neighbours aside
+==================== ======= ================================================
+
+``[frozen]`` keeps ports, placement, base layers, pins, pin order, outline and
+the clock tree, with no ``except``.
