@@ -389,9 +389,10 @@ define handoff_views
 	ls -l $(3)
 endef
 
-# make handoff builds the views of both releases: 1.1 from the release's
-# layout into build/handoff, 1.2 from the ECO layout into build/eco1/handoff
-handoff: release-handoff eco1-handoff spares-handoff
+# make handoff builds the views of every release from its layout: 1.1 into
+# build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff
+# and 1.4 into build/eco2/handoff
+handoff: release-handoff eco1-handoff spares-handoff eco2-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
@@ -485,8 +486,10 @@ signoff: final release-handoff
 	$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/trf_slice.checks
 	$(MAKE) eco1-signoff; echo $$? > build/signoff/trf_slice_eco1.all
 	$(MAKE) spares-signoff; echo $$? > build/signoff/trf_slice_spares.all
+	$(MAKE) eco2-signoff; echo $$? > build/signoff/trf_slice_eco2.all
 	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
-	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0
+	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0 \
+	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -874,3 +877,50 @@ $(ECO2_FINAL)/trf_slice.def: $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO2_RESULTS)/6_final.def $@
 
 eco2-final: $(ECO2_FINAL)/trf_slice.def
+
+# Hand-off views of release 1.4, committed in views/eco2
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+ECO2_VIEWS_DIR := views/eco2
+
+.PHONY: eco2-handoff eco2-views eco2-check-clock eco2-check-vt eco2-check-views eco2-picture
+
+eco2-handoff: $(ECO2_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(ECO2_RESULTS),$(ECO2_FINAL),$(ECO2_HANDOFF_DIR))
+
+eco2-views: eco2-handoff
+	mkdir -p $(ECO2_VIEWS_DIR)
+	cp $(addprefix $(ECO2_HANDOFF_DIR)/,$(VIEW_FILES)) $(ECO2_VIEWS_DIR)/
+
+# The project's own checks on the ECO 2 layout
+eco2-check-clock: $(ECO2_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO2_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(ECO2_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/eco2_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/eco2_check_clock.log; exit 1; }
+	cat $(ECO2_REPORTS)/check_clock/clock.rpt
+
+eco2-check-vt: $(ECO2_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+eco2-check-views: $(ECO2_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO2_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_DB=$(ECO2_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(ECO2_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(ECO2_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(ECO2_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(ECO2_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(ECO2_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(ECO2_VIEWS_DIR)/trf_slice.lef --gds $(ECO2_FINAL)/trf_slice.gds
+
+include tools/eco2_checks.mk
+-include eco/eco2/checks.mk
+
+# Sign-off of ECO 2 at its own level, after the spares'
+ECO2_SIGNOFF_CHECKS := eco2-check-clock eco2-check-vt eco2-xcheck eco2-scan-shift eco2-check-views eco2-check eco2-check-case
+
+.PHONY: eco2-signoff
+
+eco2-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v eco2-final eco2-handoff
+	mkdir -p build/signoff
+	signoff run $(ECO2_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_eco2.log 2>&1; echo $$? > build/signoff/trf_slice_eco2.rc
+	tail -3 build/signoff/trf_slice_eco2.log
+	$(MAKE) -k $(ECO2_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_eco2.rc)" = 0 && test $$checks = 0

@@ -732,6 +732,8 @@ release     level     content
                       0x54524602
 1.3         trf_slice 78 spare-cell groups on the routed 1.2 layout, with
             _spares   the function of 1.2 (``ID`` still reads 0x54524602)
+1.4         trf_slice ECO 2 in metal alone on the spares of 1.3: read-and-
+            _eco2     clear aliases of the counters, ``ID`` reads 0x54524603
 =========== ========= ====================================================
 
 ECO 1
@@ -777,3 +779,40 @@ later ECO on 1.3 takes gates of the nearest groups and changes only metal
 and vias. Spares add no function, so ``ID``
 reads 0x54524602 in 1.2 and 1.3 alike, and the two releases differ only in
 layout.
+
+ECO 2
+-----
+
+Before 1.4, software that wanted exact counts per interval had to read a
+counter and take differences, because a read followed by a clearing write
+loses the events between them (21 to 24 core cycles back to back). Release
+1.4 adds a read-and-clear alias of each counter at its offset plus 0x100,
+which returns the count and clears the counter in the core cycle in which
+the read samples it (``doc/interface.rst``). ``ID`` gets revision 3. The
+RTL change is ``eco/eco2/rtl.patch``:
+
+.. code-block:: systemverilog
+
+   assign access_alias = request_address[15:6] == 10'b00_0000_0111;
+   assign write_strobe = stage & ((access_write & access_mapped) | access_alias);
+
+and the read multiplexer answers for ``access_mapped | access_alias``. An
+alias offset carries index bits 5 and 4 set, so a read there opens the same
+counter gate that a clearing write opens, in the cycle in which the read
+data is sampled, and the counter restarts at 0 or at 1 as after a clearing
+write. Offsets 0x1E8 to 0x1FC reach no register. The decode needs no register
+because the crossing holds ``request_address`` in fabric registers from
+before the request until after the response, which the testbench asserts.
+That path is one of the fabric-to-core paths that the constraints bound at
+one core period. ``ID`` bit 0 goes back to its 1.1 gate, and the OA21 that
+ECO 1 put in front of it is left with its output open.
+
+The change is made in metal alone on the 1.3 layout, with 19 spare gates of
+seven groups (``runs/eco2.rst``, ``eco/eco2/spares_taken.csv``). The decode
+sits in the two groups nearest the address registers at the west edge, four
+spare buffers carry it 155 um east, and the groups beside the strobe merge
+it into the register enables and the read multiplexer. The response logic,
+which starts a constant access, keeps the strobe and ``access_mapped``
+without the alias, so the longest path of an access does not grow. No cell
+is added, removed, moved or resized, no spare flop is taken, and the scan
+chains are those of 1.3.
