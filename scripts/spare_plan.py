@@ -186,6 +186,40 @@ def read_nets(path):
     return connections
 
 
+TAKEN_COLUMNS = ["spare", "tied", "function"]
+
+
+def read_taken(path):
+    """Spares that an ECO takes, by name, with the inputs that stay tied.
+    Returns the entries and the problems found in the file."""
+    entries = {}
+    problems = []
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        return entries, [f"cannot read the list of taken spares: {error}"]
+    with handle:
+        rows = list(csv.reader(handle))
+    if not rows or [word.strip() for word in rows[0]] != TAKEN_COLUMNS:
+        return entries, [f"{path}: header is not {','.join(TAKEN_COLUMNS)}"]
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(TAKEN_COLUMNS):
+            problems.append(f"{path} line {number}: {len(row)} fields, expected {len(TAKEN_COLUMNS)}")
+            continue
+        name, tied, function = (word.strip() for word in row)
+        if not re.fullmatch(r"spare_\d+_\d+_[a-z0-9]+(_\d+)?", name):
+            problems.append(f"{path} line {number}: {name!r} is not a spare name")
+        elif name in entries:
+            problems.append(f"{path} line {number}: {name} listed twice")
+        elif not function:
+            problems.append(f"{path} line {number}: {name} has no function")
+        else:
+            entries[name] = {"tied": tied.split(), "function": function, "line": number}
+    if not entries and not problems:
+        problems.append(f"{path}: lists no spare")
+    return entries, problems
+
+
 FLOP_OF = {"eco1_id_bit0": "u_ahb_slave/ahb_hrdata[0]$_SDFF_PP0_"}
 
 
