@@ -5,6 +5,8 @@ import fnmatch
 import re
 import sys
 
+import spare_plan
+
 CHAINS = 16
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -52,7 +54,10 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--spares", help="name pattern of spare cells, whose flops must stay off the chains")
+    parser.add_argument("--taken", help="CSV of the spares that an ECO takes, whose flops may be on a chain")
     arguments = parser.parse_args()
+    if arguments.taken and not arguments.spares:
+        parser.error("--taken needs --spares")
 
     outputs = output_pins(arguments.models)
     instances = read_netlist(arguments.netlist)
@@ -72,6 +77,17 @@ def main():
         scan_flops -= spare_flops
         if not spare_flops:
             sys.exit(f"scan chains: no scan flop matches {arguments.spares}")
+    taken_flops = set()
+    if arguments.taken:
+        entries, listed = spare_plan.read_taken(arguments.taken)
+        if listed:
+            sys.exit("scan chains: " + "; ".join(listed))
+        for name in sorted(entries):
+            if name.endswith("_sdff") and name not in spare_flops:
+                sys.exit(f"scan chains: {name} of {arguments.taken} is not a spare scan flop of the netlist")
+        taken_flops = spare_flops & set(entries)
+        spare_flops -= taken_flops
+    chain_of = {}
     chained = set()
     rows = []
     problems = []
@@ -93,6 +109,7 @@ def main():
                     problems.append(f"chain {index}: {name} is already on a chain")
                     break
                 chained.add(name)
+                chain_of[name] = index
                 length += 1
                 inversions += 1
                 net = instances[name][1]["SI"]
@@ -121,6 +138,11 @@ def main():
     print(f"{len(chained)} scan flops on {CHAINS} chains")
     if spare_flops:
         print(f"{len(spare_flops)} spare scan flops, on no chain")
+    for name in sorted(taken_flops):
+        if name in chain_of:
+            print(f"taken spare flop {name} on chain {chain_of[name]}, now {rows[chain_of[name]][0]} flops")
+        else:
+            print(f"taken spare flop {name} on no chain")
 
 
 if __name__ == "__main__":
