@@ -329,8 +329,7 @@ def main():
             if have != want:
                 add("groups", f"group {key[0]}_{key[1]}: {kind} {have}, expected {want}")
 
-    # ties: every input on a tie of its own group, no rail, outputs open;
-    # the spares that the ECO takes are checked on their own below
+    # ties: every input on a tie of its own group, no rail, outputs open
     pin_net = {}
     for (section, name), pins in nets.items():
         for inst, pin in pins:
@@ -410,7 +409,7 @@ def main():
         print(f"spare_check: {len(logic)} logic cells, farthest {worst[0]:.2f} um from a group centre ({worst[1]})")
 
         # the same cover kind by kind, from the cells themselves, for the
-        # record; with an ECO, from the spares that it leaves
+        # record, and with an ECO from the spares that it leaves
         logic_xy = numpy.array([spare_plan.centre(c) for c in logic])
         if eco:
             cover_left(groups, taken, logic_xy, content, args.left)

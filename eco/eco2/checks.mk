@@ -1,5 +1,5 @@
-# Spares that ECO 2 takes from release 1.3: the spare check of the ECO layout
-# against the 1.3 layout, and the bad cases that it must refuse
+# Spare check of the ECO 2 layout against release 1.3, whose spares the ECO
+# takes, and the bad cases that the check must refuse
 ECO2_TAKEN := eco/eco2/spares_taken.csv
 ECO2_CASE_DIR := $(ECO2_DIR)/case
 
