@@ -911,7 +911,7 @@ eco2-check-views: $(ECO2_FINAL)/trf_slice.def $(BUDGET_SDC)
 	$(PYTHON) scripts/die_bounds.py --lef $(ECO2_VIEWS_DIR)/trf_slice.lef --gds $(ECO2_FINAL)/trf_slice.gds
 
 include tools/eco2_checks.mk
--include eco/eco2/checks.mk
+include eco/eco2/checks.mk
 
 # Sign-off of ECO 2 at its own level, after the spares'
 ECO2_SIGNOFF_CHECKS := eco2-check-clock eco2-check-vt eco2-xcheck eco2-scan-shift eco2-check-views eco2-check eco2-check-case

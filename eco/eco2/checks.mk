@@ -1,6 +1,5 @@
 # Spare check of the ECO 2 layout against release 1.3, whose spares the ECO
 # takes, and the bad cases that the check must refuse
-ECO2_TAKEN := eco/eco2/spares_taken.csv
 ECO2_CASE_DIR := $(ECO2_DIR)/case
 
 # $(call eco2_spare_check,DEF,LIST,LOG)
