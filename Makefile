@@ -220,6 +220,7 @@ check-cases: $(PLATFORM_COPY)/config.mk
 	  $(call pnr_script,flow/check_floorplan.tcl) > $(FLOW_WORK)/floorplan_case.log
 	grep "^starting_util  *FAIL" $(FLOW_WORK)/floorplan_case.log
 	grep "^die_edge  *FAIL" $(FLOW_WORK)/floorplan_case.log
+	grep "^keepouts  *FAIL .*keepout_probe" $(FLOW_WORK)/floorplan_case.log
 	$(PYTHON) scripts/pin_tables.py tests/cases/floorplan_bad.def --output $(FLOW_WORK)/pin_tables_case.rst
 	! diff -q $(PIN_TABLES) $(FLOW_WORK)/pin_tables_case.rst
 
@@ -924,3 +925,16 @@ eco2-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v eco2-final eco2-handoff
 	tail -3 build/signoff/trf_slice_eco2.log
 	$(MAKE) -k $(ECO2_SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice_eco2.rc)" = 0 && test $$checks = 0
+
+# Picture of the taken spares and the nets on them, straps and other wires
+# hidden
+$(STAMPS)/eco2_picture.hash: flow/cells_picture.tcl $(ECO2_FINAL)/trf_slice.def $(ECO2_TAKEN) FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(ECO2_FINAL)/trf_slice.def $(ECO2_TAKEN))
+
+doc/eco2_spares.png: $(STAMPS)/eco2_picture.hash scripts/eco_cells_picture.py
+	mkdir -p $(ECO2_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(ECO2_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(ECO2_REPORTS)/layout.png) \
+	  PICTURE_CELLS='spare_*' PICTURE_NETS=$(abspath $(ECO2_TAKEN)) $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/eco2_picture.log 2>&1
+	$(PYTHON) scripts/eco_cells_picture.py $(ECO2_FINAL)/trf_slice.def $(ECO2_REPORTS)/layout.png $@ --prefix spare_ --names $(ECO2_TAKEN)
+
+eco2-picture: doc/eco2_spares.png

@@ -1,6 +1,8 @@
 # Routed layout with its supply straps and signal wires hidden, so that the
 # cells and SRAMs show, about 1600 pixels wide
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG, PICTURE_CELLS (name pattern)
+# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG, PICTURE_CELLS (name
+# pattern), PICTURE_NETS (optional, a file of instance names whose signal
+# nets are drawn)
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
@@ -18,10 +20,31 @@ proc draw_cells {png pattern} {
 
     gui::fit
     select -type Inst -name $pattern -highlight 1
+    foreach net $::picture_nets {
+        select -type Net -name $net -highlight 2
+    }
     gui::clear_selections
     set block [ord::get_db_block]
     set width [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
     save_image -resolution [expr {$width / 1600.0}] $png
+}
+
+# nets of the named instances, supplies left out
+set picture_nets {}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    set block [ord::get_db_block]
+    set channel [open $::env(PICTURE_NETS)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set inst [$block findInst [lindex [split $line ,] 0]]
+        if {$inst eq "NULL"} { error "cells_picture: no instance [lindex [split $line ,] 0]" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend picture_nets [$net getName] }
+        }
+    }
+    close $channel
+    set picture_nets [lsort -unique $picture_nets]
 }
 
 gui::show "draw_cells $::env(PICTURE_PNG) {$::env(PICTURE_CELLS)}" false

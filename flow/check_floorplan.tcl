@@ -196,15 +196,25 @@ if {[llength $macros] != 11 || "" in $row} {
     result sram_row [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "11 SRAMs west to east, pins toward the centre"}]
 }
 
-# Keep-outs: no cell within 2 um of an SRAM, nor within 4 um on its pin side
-# but for the end caps of the cut rows
+# Keep-outs: no cell within the row cut of an SRAM, nor on its pin side
+# within the cut, the end cap, one site and a further 2 um, but for the end
+# caps. This is the floorplan's blockage, 4.162 um from the pin edge, which
+# the spare stage keeps as well.
+set halo [setting MACRO_ROWS_HALO_X]
 set keepouts {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    set lx [expr {[um [$box xMin]] - 2.0}]
-    set ux [expr {[um [$box xMax]] + 2.0}]
-    if {[$inst getOrient] eq "MY"} { set ux [expr {$ux + 2.0}] } else { set lx [expr {$lx - 2.0}] }
-    lappend keepouts [list $lx [expr {[um [$box yMin]] - 2.0}] $ux [um [$box yMax]] [$inst getName]]
+if {$halo eq ""} {
+    result keepouts 0 "MACRO_ROWS_HALO_X is not set in $::env(FLOW_CONFIG)"
+} else {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+    set pin_side [expr {$halo + [um [expr {$tap_width + $site_width}]] + 2.0}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set lx [expr {[um [$box xMin]] - $halo}]
+        set ux [expr {[um [$box xMax]] + $halo}]
+        if {[$inst getOrient] eq "MY"} { set ux [expr {[um [$box xMax]] + $pin_side}] } else { set lx [expr {[um [$box xMin]] - $pin_side}] }
+        lappend keepouts [list $lx [expr {[um [$box yMin]] - $halo}] $ux [um [$box yMax]] [$inst getName]]
+    }
 }
 set intruders {}
 foreach inst $cells {
@@ -222,7 +232,10 @@ foreach inst $cells {
         }
     }
 }
-result keepouts [expr {![llength $intruders]}] "[llength $intruders] cells in SRAM keep-outs [lrange $intruders 0 2]"
+if {$halo ne ""} {
+    result keepouts [expr {![llength $intruders]}] [format "%d cells in SRAM keep-outs (%.3f um on the pin side) %s" \
+        [llength $intruders] $pin_side [lrange $intruders 0 2]]
+}
 
 # Pins by edge and span
 proc pin_box {bterm} {

@@ -12,12 +12,19 @@ parser.add_argument("output_png")
 parser.add_argument("--prefix", default="eco1_")
 parser.add_argument("--groups", action="store_true",
                     help="one mark for each group, named PREFIX<column>_<row>_<kind>")
+parser.add_argument("--names", help="list with a header line whose first column names the cells to mark")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 cells = re.findall(r"^\s*- (%s\S*) (\S+) .*?(?:PLACED|FIXED) \( (\d+) (\d+) \)" % re.escape(args.prefix), text, re.M)
+if args.names:
+    with open(args.names) as handle:
+        wanted = {line.split(",")[0] for line in handle.read().splitlines()[1:] if line}
+    cells = [cell for cell in cells if cell[0] in wanted]
+    if len(cells) != len(wanted):
+        raise SystemExit(f"eco_cells_picture: {len(wanted) - len(cells)} listed cells missing from {args.def_file}")
 if not cells:
     raise SystemExit(f"eco_cells_picture: no cell named {args.prefix}* in {args.def_file}")
 

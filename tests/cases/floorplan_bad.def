@@ -258,7 +258,7 @@ ROW ROW_248 asap7sc7p5t 0 66960 N DO 6300 BY 1 STEP 54 0 ;
 ROW ROW_249 asap7sc7p5t 0 67230 FS DO 6300 BY 1 STEP 54 0 ;
 ROW ROW_250 asap7sc7p5t 0 67500 N DO 6300 BY 1 STEP 54 0 ;
 ROW ROW_251 asap7sc7p5t 0 67770 FS DO 6300 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
 - u_stub_store/u_layer_0/u_ram/u_sram fakeram7_256x34 + FIXED ( 24030 26040 ) FN ;
 - u_const_store/u_bank_0/u_ram/u_sram fakeram_256x64 + FIXED ( 52110 26040 ) FN ;
 - u_stub_store/u_layer_1/u_ram/u_sram fakeram7_256x34 + FIXED ( 80190 26040 ) N ;
@@ -271,6 +271,7 @@ COMPONENTS 12 ;
 - u_const_store/u_bank_3/u_ram/u_sram fakeram_256x64 + FIXED ( 276750 26040 ) N ;
 - u_stub_store/u_layer_5/u_ram/u_sram fakeram7_256x34 + FIXED ( 304830 26040 ) N ;
 - u_fit_engine/u_lane_0/sum_reg SDFHx1_ASAP7_75t_R + PLACED ( 33960 48040 ) N ;
+- keepout_probe INVx1_ASAP7_75t_R + PLACED ( 75978 48060 ) N ;
 END COMPONENTS
 PINS 3 ;
 - stub_a_valid + NET stub_a_valid + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 100000 0 ) N ;
