@@ -20,24 +20,31 @@ and 0.01% (``runs/eco1.rst``), and what changes for software is in
 ``doc/interface.rst`` (counter clears and the ``ID`` revision). Release 1.3
 is the 1.2 layout with 78 groups of spare cells (Spare cells, below). Its
 ports, pins, clocks, supply and timing are again those of 1.1 to within the
-same bounds (``runs/spares.rst``), and its function is that of 1.2.
+same bounds (``runs/spares.rst``), and its function is that of 1.2. Release
+1.4 is the 1.3 layout with ECO 2, made in metal alone on 19 of its spare
+cells (ECO 2, below): the read-and-clear aliases of the counters and ``ID``
+revision 3. No cell, pin or clock buffer moves, and the scan chains are those
+of 1.3 (``runs/eco2.rst``).
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the routed layouts, release 1.1's
-into ``build/handoff/``, release 1.2's into ``build/eco1/handoff/`` and
-release 1.3's into ``build/spares/handoff/``. The LEF abstract and the
-Liberty views are also committed, in ``views/``, ``views/eco1/`` and
-``views/spares/``. ``make views`` renews them, and ``make signoff`` builds the
+into ``build/handoff/``, release 1.2's into ``build/eco1/handoff/``, release
+1.3's into ``build/spares/handoff/`` and release 1.4's into
+``build/eco2/handoff/``. The LEF abstract and the Liberty views are also
+committed, in ``views/``, ``views/eco1/``, ``views/spares/`` and
+``views/eco2/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones. A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. ``views/`` holds the views of release 1.1, from the layout
 of route-13, and ``views/eco1/`` those of release 1.2, from the ECO 1 layout
 (``make eco1-views``, held to a fresh build by the sign-off of level
 ``trf_slice_eco1``), and ``views/spares/`` those of release 1.3 (``make
-spares-views``, held by level ``trf_slice_spares``). The three abstracts are
-the same, since neither change moves a pin or a cell of the release. The
+spares-views``, held by level ``trf_slice_spares``), and ``views/eco2/``
+those of release 1.4 (``make eco2-views``, held by level
+``trf_slice_eco2``). The four abstracts are the same, since no change moves
+a pin or a cell of the release. The
 Liberty views of 1.2 differ from those of 1.1 only in the last digits of a
 few port figures. Those of 1.3 carry the spares' 121.7 um2 in the cell area,
 and their port figures differ from 1.2's by at most 0.93 ps at SS and
@@ -312,10 +319,57 @@ or stays off the chains with a written reason. Its clock must come from an
 ungated leaf of the clock tree near the group, which adds a sink to that
 leaf, so the port-register spread and hold must be checked again, and an
 ECO level's frozen clock tree must list it. ``make spares-check`` and the
-scan check describe 1.3 as built, so an ECO that takes spares must tell
-them which. ``runs/spares.rst`` gives ECO 1 mapped onto the groups in this
-way: its farthest gate lies 28 um from its flop and its farthest input
-35 um from its group.
+scan check read the spares that an ECO takes from a committed list
+(``eco/eco2/spares_taken.csv`` for ECO 2), with the inputs that stay on
+their tie. A taken spare must then be connected and untied, and every other
+spare must be as in 1.3. ``runs/spares.rst`` gives ECO 1 mapped onto the
+groups in this way: its farthest gate lies 28 um from its flop and its
+farthest input 35 um from its group.
+
+ECO 2
+-----
+
+Release 1.4 takes 19 spares, all gates, in eight groups, and no flop. The
+layout stage ``flow/eco2.tcl`` ran the steps above on the routed 1.3
+database, with the router at a fixed eight threads:
+
+1. it read the list of taken spares, found the held address registers, the
+   write strobe, the read multiplexer's ``access_mapped`` copy and the
+   response gate by query, and stopped on anything it did not find exactly
+   once,
+2. cleared dont_touch on each listed spare, moved its inputs from the tie to
+   their nets (the AOI22 of group 0_1 keeps B1 and B2 on its own tie, as a
+   NAND2) and put its output on its load,
+3. moved ``ID`` bit 0 back to its 1.1 gate and left the output of ECO 1's
+   OA21 open,
+4. destroyed the wires of the 46 nets whose pins changed and routed them
+   incrementally, with no fill or decap change.
+
+The groups that gave cells, and what they still hold:
+
+====== ====== ====== ====== ====== ====== ====== ====== ======
+group  inv    buf    nand2  nor2   aoi22  oai22  xor2   sdff
+====== ====== ====== ====== ====== ====== ====== ====== ======
+0_1    4      1      0      0      0      1      1      1
+0_2    4      1      0      0      1      1      1      1
+2_1    4      0      2      2      1      1      1      1
+4_1    4      0      2      2      1      1      1      1
+6_1    4      0      2      2      1      1      1      1
+8_1    4      0      2      2      1      1      1      1
+9_1    3      1      2      2      1      1      1      1
+10_1   2      1      0      1      1      1      1      1
+====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The other 70 groups are whole. In all, 309 inverters, 74 buffers, 150 NAND2,
+151 NOR2, 77 AOI22, 78 OAI22, 78 XOR2 and 78 flops are left. With the NAND2
+and NOR2 of the two decode groups and of group 10_1 taken, the nearest free
+NAND2 lies up to 32.6 um from a logic cell and the nearest NOR2 up to
+32.2 um, near the west edge and the register file. The other kinds keep the
+20 um cover, but for the OAI22 at 20.12 um as in 1.3 and the AOI22 at
+24.5 um (``make eco2-check`` prints this and writes
+``build/eco2/spares_left.csv``). ``doc/eco2_spares.png`` shows the taken
+spares and their nets. The 16 scan chains and their lengths are those of
+the table above.
 
 Supply
 ======
