@@ -646,3 +646,147 @@ the fix column of every other row says what was made.
        stage, the sign-off at ``trf_slice_spares`` and the release run,
        and the README states release 1.3.
      - ``make signoff`` (``make spares-signoff`` for the level)
+
+Review of ECO 2
+===============
+
+A fresh review read the ECO 2 sections of the specification and the
+interface, the plan (``runs/eco2.rst``), the patch, the stage
+``flow/eco2.tcl``, the list of taken spares, the register file, the crossing,
+the bus slave and both constraint files. We compared the netlists of the
+routed 1.3 and 1.4 layouts instance by instance, simulated the patched RTL
+in a bench of our own (not kept) and timed the 1.4 DEF with its final SPEF
+in OpenROAD at SS and FF, in both modes. These cases held:
+
+- In the netlist exactly the 19 listed spares, ``rebuffer7993``,
+  ``rebuffer1798``, ``u_cfg_regs/_2260_``, ``u_cfg_regs/_2821_``, the
+  ``ID`` bit 0 flop and ``eco1_id_bit0`` changed. The decode is haddr[15:6] == 0x007 from the
+  QN nets of ``held_address``. In 1.3 the strobe ``u_cfg_regs/_0827_``
+  had one load, ``rebuffer7993``, so every register enable and every
+  counter clear, the ECO 1 AO31s included, now sits behind
+  ``eco2_strobe``. ``_2260_/B`` moved from ``net7343`` (the strobe
+  inverted by ``rebuffer7993``, then buffered) to ``eco2_strobe_n``, which
+  has the same sense. Every read multiplexer gate on ``access_mapped`` is
+  fed from ``net1782`` (now ``mapped | alias``). The mapped flop's other
+  loads are its own load-enable AO32 and its scan successor.
+- A read at 0x1C0 returns the count and leaves 0. With an event in every
+  core cycle, the read acted in a cycle with an event, returned 83 and
+  left 1, and 83 plus the later base read of 317 gave the 400 events. A
+  write of 0x1234 to 0x1C0 clears the counter. Reads at 0x100, 0x110,
+  0x1BC, 0x1E8 and 0x1FC return 0, and writes at 0x110, 0x1BC and 0x1E8
+  leave ``DUP_THRESHOLD`` and the counters as they were. A read-and-clear
+  whose access cycle was the first cycle of a core reset (``stage`` high
+  with ``rst_n`` low) left 0 and ended in ERROR.
+- ``held_address`` loads only on a fabric request. That needs an idle
+  crossing, and ``core_free`` returns only after the acknowledge once
+  ``request_synced`` is low. The address therefore stays the same from two
+  or more core cycles before ``core_request`` until after ``stage`` falls,
+  so the alias needs no register, and ``stage`` is low whenever the address
+  changes.
+- The response logic on the old strobe and ``access_mapped`` decides only
+  the constant start, which needs index 0x22 or 0x23. An alias index is
+  0x30 to 0x3F, so the response equals that of the patched RTL.
+- ``ID`` reads 0x54524603 in simulation. In the layout the bit 0 flop's D
+  is back on ``u_ahb_slave/_098_``, which the same ``_236_`` (OAI221) and
+  ``_237_`` (INV) drive as in the 1.1 layout.
+- No spare flop is taken. All 78 SDFHx1 spares are identical in the 1.3
+  and 1.4 netlists, with D, SI, SE and CLK on their TIELO cells and QN
+  open.
+- At SS in ``func`` the worst path through the spares is the fabric path
+  from ``held_address[10]`` to ``g_counter[3].value[0]/D`` (the ECO 1
+  AO31), +367.6 ps against the one-period bound. The worst core path is
+  from ``access_write`` to the ``g_counter[6]`` gate enable, +494.7 ps.
+  The read gate of the crossing through ``_2260_`` has +504.6 ps, and the
+  read data through ``spare_10_1_nor2_0`` has +388.0 ps. In ``shift`` the
+  core paths through the merge have +9306.7 ps.
+- At FF the worst hold through the new nets is +64.6 ps, from ``stage``
+  through ``_2258_``, ``spare_10_1_inv_0``, ``_2260_`` and ``_2821_`` to
+  ``const_write/D``. The read data through ``spare_10_1_nor2_0`` has
+  +141.9 ps. The decode paths start in the fabric, and like every crossing
+  they have no hold check.
+
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R46
+     - serious
+     - ECO 2 has no bench or model patch. The patched copy still
+       expects ``ID`` 0x54524602 in ``trf_tb_pkg.sv`` and ``trf_model.py``,
+       so ``make eco2-xcheck`` fails with "ID reads 54524603". The
+       registers run of ``make eco2-bench`` checks "ID after reset"
+       against the same constant. The first is one of the ECO 2 sign-off
+       checks and the second a step of the level's run. No run
+       reads or writes an alias or the unmapped offsets from 0x100 to 0x1FF.
+     - Open. Add ``eco/eco2/tb.patch`` and ``eco/eco2/model.patch``. They
+       should set ``ID`` to 0x54524603 and answer the ``_RC`` offsets in
+       the model. A read_and_clear run should check a read-and-clear
+       against an event at each shift (read plus remainder equal the
+       events), a saturated counter, a write to an alias, reads and writes
+       at 0x100, 0x1BC and 0x1E8 to 0x1FC, and an alias access that meets a
+       core reset.
+     - ``make eco2-xcheck`` and ``make eco2-bench`` with the new run, none
+       yet
+   * - R47
+     - minor
+     - The plan, the specification and the patch's comment say the
+       testbench asserts that the crossing holds ``request_address``
+       through the access. No such assertion exists in ``tb/`` or in any
+       ECO patch. The property holds in the RTL and in our simulation, but
+       the unregistered decode depends on it and nothing checks it.
+     - Open. Assert in the ECO 2 bench that
+       ``u_crossing.held_address`` does not change while
+       ``u_crossing.core_request`` or ``u_cfg_regs.stage`` is high, or
+       take the sentence out of the three places.
+     - none yet
+   * - R48
+     - minor
+     - In ``shift`` the timer finds no path, constrained or not, through
+       the QN, SI or D pin of ``held_address[10]``, on 1.4 and on 1.3
+       alike, nor on 1.4 through the QN of any of the ten decode inputs or
+       on 1.3 through that of ``held_write_data[3]``. So the 13
+       decode spares and that part of chain 0 are not timed in shift mode.
+       The stage's own spare check runs in ``func`` only.
+     - Open. Find which case value stops the fabric registers of the
+       crossing in the shift view (the held clock gate is the first
+       suspect), time them at 10 ns, and add a ``shift`` pass to the
+       stage's spare check.
+     - none yet. ``make eco2-scan-shift`` covers the chain's function, not
+       its timing
+   * - R49
+     - minor
+     - The specification says the change uses "19 spare gates of seven
+       groups". The layout takes them from eight groups (0_1, 0_2, 2_1,
+       4_1, 6_1, 8_1, 9_1 and 10_1).
+     - Open. Say eight groups.
+     - document change
+   * - R50
+     - note
+     - The figures of the plan and the stage are smaller than those of the
+       final database. The stage prints +125.2 ps after routing for the
+       decode, and the final SPEF at SS gives +367.6 ps for the same path.
+       The plan gives +203 ps for the read gate path before the change,
+       and the final 1.4 database has +504.6 ps there. The stage takes ``slack_max`` over both corners,
+       and we did not find what makes the difference.
+     - None needed. Every figure is positive, and the final one is the
+       larger. The run record should quote the final figures beside the
+       stage's.
+     - none yet
+   * - R51
+     - note
+     - ECO 1's OA21 ``eco1_id_bit0`` now has an open output, but its
+       inputs stay on ``u_ahb_slave/_078_``, ``net503`` and ``_098_``, the
+       ``ID`` bit 0 net. It is not named ``spare_*``, so the spare check
+       and a later ECO can't find it, and it is not "like an untaken
+       spare", whose inputs are tied.
+     - None needed. The load on ``_098_`` is timed in the final database,
+       and the bit reads 1 as in 1.1. A later ECO that wants the cell must
+       first move its inputs to a tie.
+     - none yet
