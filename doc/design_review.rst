@@ -754,18 +754,22 @@ The findings:
        on 1.3 through that of ``held_write_data[3]``. So the 13
        decode spares and that part of chain 0 are not timed in shift mode.
        The stage's own spare check runs in ``func`` only.
-     - Open. Find which case value stops the fabric registers of the
-       crossing in the shift view (the held clock gate is the first
-       suspect), time them at 10 ns, and add a ``shift`` pass to the
-       stage's spare check.
-     - none yet. ``make eco2-scan-shift`` covers the chain's function, not
-       its timing
+     - None needed in the design. The held registers are clocked through
+       a clock gate whose test enable is ``scan_en``, held at 1 in
+       ``shift``, and the layout tool's timer propagates no edge through
+       such a gate. The sign-off command times them: its ``shift`` view at
+       SS has +3.96 ns from ``held_address[12]`` and ``[10]`` through the
+       decode into ``held_read_data`` and the counter 1 gate (run
+       eco2-1). The stage's own slack report is an estimate in ``func``
+       only, and the record says so.
+     - sign-off ``slack`` (``shift`` at SS, FF); ``make eco2-scan-shift``
+       for the chain's function
    * - R49
      - minor
      - The specification says the change uses "19 spare gates of seven
        groups". The layout takes them from eight groups (0_1, 0_2, 2_1,
        4_1, 6_1, 8_1, 9_1 and 10_1).
-     - Open. Say eight groups.
+     - Made. The specification says eight groups.
      - document change
    * - R50
      - note
@@ -775,10 +779,12 @@ The findings:
        The plan gives +203 ps for the read gate path before the change,
        and the final 1.4 database has +504.6 ps there. The stage takes ``slack_max`` over both corners,
        and we did not find what makes the difference.
-     - None needed. Every figure is positive, and the final one is the
-       larger. The run record should quote the final figures beside the
-       stage's.
-     - none yet
+     - None needed. Every figure is positive. The sign-off command's
+       timing of the 1.4 layout, with its derates and uncertainty, gives
+       +151.1 ps at SS for the alias paths (``held_address[12]`` into
+       ``held_read_data[21]`` and the counter 1 gate), between the stage's
+       figure and ours, and the run record quotes it beside the stage's.
+     - sign-off ``slack`` (run eco2-1)
    * - R51
      - note
      - ECO 1's OA21 ``eco1_id_bit0`` now has an open output, but its
@@ -788,5 +794,6 @@ The findings:
        spare", whose inputs are tied.
      - None needed. The load on ``_098_`` is timed in the final database,
        and the bit reads 1 as in 1.1. A later ECO that wants the cell must
-       first move its inputs to a tie.
-     - none yet
+       first move its inputs to a tie. The specification and the plan no
+       longer liken it to a spare.
+     - sign-off ``slack`` and ``equiv``

@@ -805,10 +805,11 @@ because the crossing holds ``request_address`` in fabric registers from
 before the request until after the response, which the testbench asserts.
 That path is one of the fabric-to-core paths that the constraints bound at
 one core period. ``ID`` bit 0 goes back to its 1.1 gate, and the OA21 that
-ECO 1 put in front of it is left with its output open.
+ECO 1 put in front of it is left with its output open and its inputs on
+their nets.
 
 The change is made in metal alone on the 1.3 layout, with 19 spare gates of
-seven groups (``runs/eco2.rst``, ``eco/eco2/spares_taken.csv``). The decode
+eight groups (``runs/eco2.rst``, ``eco/eco2/spares_taken.csv``). The decode
 sits in the two groups nearest the address registers at the west edge, four
 spare buffers carry it 155 um east, and the groups beside the strobe merge
 it into the register enables and the read multiplexer. The response logic,

@@ -351,7 +351,7 @@ move_load $response_mapped $mapped
 
 # ID bit 0 loads 1 again on an ID read, which is what its 1.1 gate did
 # before ECO 1 put an OA21 in front of it. The flop takes that gate back,
-# and the OA21 is left with its output open, as a spare would be.
+# and the OA21 is left with its output open and its inputs on their nets.
 set bit0 [register {u_ahb_slave/ahb_hrdata??0??$_SDFF_PP0_}]
 set id_gate [[driver_of [pin_net $bit0 D]] getInst]
 if {[master_of $id_gate] ne "OA21x2_ASAP7_75t_R"} { error "eco2: ID bit 0 is fed by [master_of $id_gate]" }

@@ -38,7 +38,8 @@ the constraints bound at one core period.
 
 ID bit 0 loads 1 again, as it did in release 1.1. ECO 1 had put an OA21 in
 front of the bit 0 flop to clear that bit. The stage connects the flop back
-to the 1.1 gate and leaves the OA21's output open, like an untaken spare.
+to the 1.1 gate and leaves the OA21's output open, with its inputs on their
+nets.
 
 Mapping
 =======
