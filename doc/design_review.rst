@@ -339,11 +339,16 @@ findings:
      - The interface and the specification say that events between a read
        and a later clear are counted by neither, give the 24-cycle gap of
        back-to-back transfers, and tell software that needs exact totals to
-       read without clearing and take differences.
+       read without clearing and take differences. Release 1.4 adds a
+       read-and-clear alias of each counter at its offset plus 0x100,
+       which clears in the cycle in which the read samples, so a series of
+       them loses no event. A read at the base offset followed by a clear
+       still loses the events between them, and the interface says so.
      - ``counter_clear`` (at every shift the event is counted by exactly
        one of the read and the clear). The same run measures the gap as
        24 or 21 core cycles, by the place of the fabric edge, and prints
-       both as FIGURE lines
+       both as FIGURE lines. ``counter_read_clear`` (1.4) adds up a series
+       of read-and-clears under traffic to the model's totals
    * - R25
      - moderate
      - ``ID`` had no fields, so a driver that checks for 0x54524601, the
@@ -499,11 +504,15 @@ the fix column of every other row says what was made.
        (a kind missing, an output that drives a net, a tie without loads),
        and the scan check fails on a taken flop that keeps its
        ``spare_`` name.
-     - Made in part. The integration notes give the steps of a metal-only
-       ECO, tie nets included, and the stage writes the spares FIXED. The
-       checks still describe 1.3 as built and take no list of taken
-       cells, which the next ECO must add.
-     - none yet for an ECO layout
+     - Made. The integration notes give the steps of a metal-only ECO, tie
+       nets included, and the stage writes the spares FIXED. From 1.4 the
+       spare check and the scan check read the spares that an ECO takes
+       from a committed list (``eco/eco2/spares_taken.csv``): a taken spare
+       must be connected and untied but for the inputs the list leaves on
+       its own tie, and every other spare must be as in 1.3. A taken spare
+       left tied and an untaken spare connected each fail the check.
+     - ``make eco2-check``, ``make eco2-check-case``, ``make
+       eco2-scan-shift``
    * - R36
      - minor
      - The floorplan cuts the rows 2 um from an SRAM, places the end cap
@@ -537,8 +546,11 @@ the fix column of every other row says what was made.
      - The stage adds the stacked columns to its placement cost, as it does
        for M1 and M2 wire, or reports the access points of each open
        output.
-     - the stage's route report (``route_drc.rpt``, empty) for the inputs,
-       none yet for the outputs
+     - the stage's route report (``route_drc.rpt``, empty) for the inputs.
+       In 1.4 the outputs of the 19 taken spares were routed, those of
+       group 0_1 under the strap pair of column 0 among them, with 2
+       markers after the first pass and none after the second
+       (``runs/eco2.rst``)
    * - R38
      - minor
      - The spare flop has CLK, D, SE and SI on ``low_2`` and QN open. In
