@@ -42,3 +42,7 @@ eco2-scan-shift: $(ECO2_CHECKS_DIR)/trf_slice_final.v $(CHECKS_DIR)/cells.v
 	  || { grep -v warning $(ECO2_SCAN_DIR)/shift.log | tail -20; exit 1; }
 	grep -v warning $(ECO2_SCAN_DIR)/shift.log
 	grep -q "SCAN PASS" $(ECO2_SCAN_DIR)/shift.log
+
+# One run of the top-level testbench outside sign-off, on a file list
+# $(call bench_sim,FILE LIST,PLUSARGS)
+bench_sim = $(SIM_RUN) -f $(1) --top trf_slice_tb --timescale 1ns/1ps $(2)
