@@ -841,6 +841,8 @@ eco2-synth: $(ECO2_SYNTH_DIR)/trf_slice.v
 eco2-early: $(ECO2_SYNTH_DIR)/trf_slice.v
 	signoff run $(ECO2_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco2_early
 
+include eco/eco2/bench.mk
+
 # The stage on the routed 1.3 database. It takes the spares of the committed
 # list and changes only wires and vias. Its result is the filled database of
 # the flow variant eco2, whose final report and GDS merge are the stock steps.

@@ -92,7 +92,7 @@ define eco2_held_runs
 	number=0; while read -r plusargs; do \
 	  number=$$((number + 1)); log=$(3)/run_$$(printf %02d $$number).log; \
 	  echo "$$plusargs" > $$log.args; \
-	  $(SIM_RUN) -f $(3)/files.f --top trf_slice_tb --timescale 1ns/1ps $$plusargs > $$log 2>&1; \
+	  $(call bench_sim,$(3)/files.f,$$plusargs) > $$log 2>&1; \
 	  echo $$? > $$log.rc; \
 	done < $(3)/runs.txt
 endef
