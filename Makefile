@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout ci-eco signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
 
 all: bench
 
@@ -50,6 +50,7 @@ ci-bench: bench-ci
 ci-sim: xcheck xcheck-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
+ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 ci:
@@ -58,10 +59,12 @@ ci:
 	@$(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
 	$(MAKE) --no-print-directory ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
+	wait $$eco2; eco2_status=$$?; \
 	failed=0; \
-	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status layout:$$layout_status; do \
+	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status layout:$$layout_status; do \
 	  name=$${part%%:*}; status=$${part##*:}; \
 	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
 	  else echo "== ci-$$name: FAIL ($$status)"; tail -40 $(CI_LOGS)/$$name.log; failed=1; fi; \
