@@ -143,3 +143,60 @@ nets_rerouted        120     46 nets get new pins (the spares' nets, their tie
 
 ``[frozen]`` keeps ports, placement, base layers, pins, pin order, outline and
 the clock tree, with no ``except``.
+
+The run
+=======
+
+The stage (``make eco2-layout``) reads the routed 1.3 database and the list
+of taken spares, finds the signals by query, takes the spares, moves ``ID``
+bit 0, destroys the wires of every touched net and routes them
+incrementally, all with the router at eight threads. The stock final report
+and GDS merge of flow variant ``eco2`` follow (``make eco2-final``). The
+first run on the real database passed, with these lines among its report::
+
+    eco2: response: u_cfg_regs/_2821_/A2 and u_cfg_regs/_2260_/B
+    eco2: strobe: u_cfg_regs/_0827_ into u_cfg_regs/rebuffer7993/A, mapped: rebuffer1798/A on net1781
+    eco2: ID: bit 0 on u_ahb_slave/_098_, eco1_id_bit0 output open
+    eco2: nets touched: 46
+    eco2: antenna violations: 0
+    eco2: routed: spare_0_1_nor2_1 setup 125.240845 hold INF
+
+Detailed routing of the 46 nets left 2 markers after its first pass and
+none after the second, in about a second, and the outputs of all 19 taken
+spares were routed, those of group 0_1 under the M5 strap pair of column 0
+among them (design review R37). After routing, the stage's own estimate of
+the paths through the spares was +125.2 ps of setup at SS and +117.7 ps of
+hold, both corners loaded in one session. Run a second time after a comment
+changed, the stage wrote the same DEF byte for byte. Before it, the three
+mappings that failed and the fourth were run as the stage up to global
+routing in a scratch folder (Mappings tried, above). The kit has no antenna
+rules, so the antenna count shows nothing.
+
+.. image:: ../doc/eco2_spares.png
+   :width: 700
+   :alt: routed 1.4 layout without straps: the 19 taken spares circled, their nets drawn, the other spare groups highlighted
+
+``make eco2-picture`` draws the layout without supply straps or other
+wires. The spare groups are highlighted, the 19 taken spares circled, and
+their nets drawn: the decode at the west edge, the alias along the lower
+group row and the merge beside the strobe at x = 170 um.
+
+The spare check with the list (``make eco2-check``) gives::
+
+    spare_check: farthest logic cell from an untaken spare nand2: 32.59 um, 1048 cells over 20 um
+    spare_check: farthest logic cell from an untaken spare nor2: 32.16 um, 948 cells over 20 um
+    spare_check: farthest logic cell from an untaken spare aoi22: 24.54 um, 91 cells over 20 um
+    spare_check: farthest logic cell from an untaken spare oai22: 20.12 um, 1 cells over 20 um
+    spare_check: spares left: inv 309 of 312, buf 74 of 78, nand2 150 of 156, nor2 151 of 156, aoi22 77 of 78, oai22 78 of 78, xor2 78 of 78, sdff 78 of 78, 8 of 78 groups partly taken
+    spare_check: PASS taken: 19 in place, inputs driven by logic or by their own ties as listed, outputs loaded
+    spare_check: PASS untaken: 1229 untaken spares as in build/spares/final/trf_slice.def, outputs open
+    spare_check: PASS, 78 groups, 19 spares taken, the rest as in the start layout
+
+Every other kind keeps the 20 um cover (inverter 18.25 um, buffer 19.57,
+XOR2 19.41, flop 19.39). The NAND2 and NOR2 cover is gone near the west
+edge and beside the register file, where groups 0_1, 0_2 and 10_1 gave
+theirs, so a later change there reaches 32 um for them. The group cover,
+measured to the group centres, is unchanged at 18.52 um. The check fails on
+both bad cases (``make eco2-check-case``): a listed spare left on its ties,
+and a spare connected without being listed. The scan trace with the list
+found the 16 chains of 1.3 unchanged and all 78 spare flops off them.

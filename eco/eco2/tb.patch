@@ -11,20 +11,16 @@
      ]
 --- a/tb/address_held_check.sv
 +++ b/tb/address_held_check.sv
-@@ -0,0 +1,55 @@
+@@ -0,0 +1,50 @@
 +`timescale 1ns/1ps
 +
-+// Always-on check of the property that the read-and-clear aliases rest on:
-+// inside cfg_regs, request_address keeps its value from the core cycle in
-+// which request is high through the cycle in which response is high. The
-+// register file decodes the alias from that address in the access cycle,
-+// with no register of its own, so the crossing must hold it.
++// Request address held through each register access
 +//
-+// The check is bound into cfg_regs, so it is not in the bench of design.json:
-+// sign-off refuses a bench that reaches inside the design, and runs the same
-+// bench on netlists, where cfg_regs has other ports. make
-+// eco2-bench-address-check runs every bench run with it on the RTL, and make
-+// eco2-bench-address-held shows it failing on an address that moves.
++// The read-and-clear alias is decoded from request_address in the access
++// cycle, with no register, so the crossing must hold the address from the
++// request to the response. The check is bound into cfg_regs and runs in the
++// project's own simulation (make eco2-bench-address-check), not in the
++// sign-off bench, which may not reach inside the design.
 +module address_held_check (
 +  input logic        clk,
 +  input logic        rst_n,
@@ -33,8 +29,7 @@
 +  input logic [15:0] request_address
 +);
 +
-+  // An access is open from the edge that samples its request to the edge
-+  // that samples its response; held is its address at the request.
++  // an access is open from its request to its response
 +  logic        open = 1'b0;
 +  logic [15:0] held;
 +  int          accesses = 0;
