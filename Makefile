@@ -101,10 +101,12 @@ include tools/checks.mk
 FORCE:
 
 # $(call content_stamp,INPUT FILES,EXTRA TEXT)
+# The parts of make ci run side by side and may renew one stamp at once, so
+# each writes its own temporary file and renames it.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # RTL sources: the design's file list, packages first
@@ -117,8 +119,8 @@ $(SYNTH_DIR)/files.txt: FORCE
 	  $(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))'; \
 	else \
 	  ls $(abspath rtl)/*_pkg.sv; ls $(abspath rtl)/*.sv | grep -v '_pkg.sv$$'; \
-	fi > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	fi > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # SLVT-free platform copy
 $(STAMPS)/platform.hash: scripts/platform_copy.tcl FORCE
