@@ -54,14 +54,16 @@ ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-ad
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds
-# the whole run up (20 minutes one at a time, 1.4).
+# the whole run up (20 minutes one at a time, 1.4). The layout part is the
+# longest chain, so the others run at a lower priority and take the cores
+# it leaves (17 minutes at equal priority).
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory platform > $(CI_LOGS)/platform.log 2>&1 || { tail -20 $(CI_LOGS)/platform.log; exit 1; }
-	@$(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
+	@nice -n 10 $(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
-	$(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
 	wait $$eco2; eco2_status=$$?; \
