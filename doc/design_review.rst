@@ -737,15 +737,17 @@ The findings:
        against the same constant. The first is one of the ECO 2 sign-off
        checks and the second a step of the level's run. No run
        reads or writes an alias or the unmapped offsets from 0x100 to 0x1FF.
-     - Open. Add ``eco/eco2/tb.patch`` and ``eco/eco2/model.patch``. They
-       should set ``ID`` to 0x54524603 and answer the ``_RC`` offsets in
-       the model. A read_and_clear run should check a read-and-clear
-       against an event at each shift (read plus remainder equal the
-       events), a saturated counter, a write to an alias, reads and writes
-       at 0x100, 0x1BC and 0x1E8 to 0x1FC, and an alias access that meets a
-       core reset.
-     - ``make eco2-xcheck`` and ``make eco2-bench`` with the new run, none
-       yet
+     - Made. ``eco/eco2/tb.patch`` and ``eco/eco2/model.patch`` set ``ID``
+       to 0x54524603, and the test ``counter_read_clear`` (run
+       ``+test=fab_reset,counter_read_clear``) checks series of
+       read-and-clears under traffic against the model's totals, a
+       read-and-clear at six shifts of an event, two saturated counters, a
+       write to each alias, every other offset from 0x100 to 0x1FC, the
+       first cycle of a core reset and the first access after it, and a
+       clearing write at the base offset between two read-and-clears. On
+       the 1.3 RTL it fails, naming all ten counters.
+     - ``counter_read_clear``, ``make eco2-bench-old-rtl``, ``make
+       eco2-xcheck``
    * - R47
      - minor
      - The plan, the specification and the patch's comment say the
@@ -753,11 +755,14 @@ The findings:
        through the access. No such assertion exists in ``tb/`` or in any
        ECO patch. The property holds in the RTL and in our simulation, but
        the unregistered decode depends on it and nothing checks it.
-     - Open. Assert in the ECO 2 bench that
-       ``u_crossing.held_address`` does not change while
-       ``u_crossing.core_request`` or ``u_cfg_regs.stage`` is high, or
-       take the sentence out of the three places.
-     - none yet
+     - Made. ``tb/address_held_check.sv`` (added by the bench patch) is
+       bound into ``cfg_regs`` and asserts that ``request_address`` keeps
+       its value from the request to the response. The sign-off bench may
+       not reach inside the design, so every bench run is repeated with
+       the check in the project's own simulation, and it fails on a
+       crossing that flips address bit 8 after the request.
+     - ``make eco2-bench-address-check``, ``make
+       eco2-bench-address-held``
    * - R48
      - minor
      - In ``shift`` the timer finds no path, constrained or not, through
