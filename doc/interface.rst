@@ -175,12 +175,15 @@ that same cycle is kept, as for a clearing write: the counter restarts at 1
 and the value returned does not include it. A write to an alias clears the
 counter like a write at the base offset. All other offsets from 0x100 to
 0x1FF stay unmapped, including 0x1E8 to 0x1FC. A read-and-clear acts in the
-same core cycle after the fabric edge as any other access (the testbench run
+seventh or the sixth core cycle after the fabric edge that samples its
+address phase, as any other access does (the testbench run
 ``+test=fab_reset,counter_read_clear`` prints ``FIGURE
 read_and_clear_cycle_late_edge`` and ``_early_edge``). A read at the base
 offset followed by a clearing write still loses the events between them,
-and so does a read-and-clear followed by a clearing write (``FIGURE
-read_and_clear_to_clear_gap_early_edge`` of the same run). At one event
+and a clearing write that follows a read-and-clear back to back drops the
+24 or 21 core cycles' events since it (``FIGURE
+read_and_clear_to_clear_gap_late_edge`` and ``_early_edge`` of the same
+run). At one event
 every 9 core cycles a counter saturates after about 0.7 ms. A write of
 CONST_WDATA_HI stores {CONST_WDATA_HI, CONST_WDATA_LO} at CONST_ADDR and then
 increments CONST_ADDR by one, so a class loads with 16 writes per SRAM.

@@ -200,3 +200,91 @@ measured to the group centres, is unchanged at 18.52 um. The check fails on
 both bad cases (``make eco2-check-case``): a listed spare left on its ties,
 and a spare connected without being listed. The scan trace with the list
 found the 16 chains of 1.3 unchanged and all 78 spare flops off them.
+
+Sign-off
+========
+
+A first whole sign-off of the level on the development build (eco2-1,
+00:39 to 01:05 UTC) ran before the bench patch existed. Everything but the
+function passed: ``frozen`` (7 of 7: no change to the ports, the clock tree,
+the placement of any cell, the base layers, the pins, their order or the
+outline), ``equiv`` and ``rtl`` (the ECO netlist equal to the patched RTL's
+synthesis and to the patched RTL), ``crossings`` (the alias paths are
+qualified by the held address, as the other request fields are), timing,
+LVS, DRC, routing, drop and power, and the goals (0 cells added, removed,
+moved or resized, 49 nets rerouted against a bound of 120). The bench,
+coverage, mutants and gate-level runs failed on ``ID after reset reads
+0x54524603, expected 0x54524602``, because the 1.2 bench still expected
+revision 2, and ``record`` had no row for the level. The 49 rerouted nets
+are the 46 with new pins, the net that lost ECO 1's OA21 output, and two of
+1.3 whose wires the router moved aside (``_0453_`` and
+``u_const_store/_0431_``).
+
+The sign-off command's own timing of the 1.4 layout gives +151.1 ps at SS
+for the alias paths (from ``held_address[12]`` into ``held_read_data[21]``
+and the counter 1 gate, against the one-period bound of the fabric-to-core
+paths), beside the stage's estimate of +125.2 ps. In ``shift`` the same paths
+bound setup at +3,963.1 ps against 5 ns, where 1.3 had +4,454.9 ps on other
+paths. Hold at FF did not move.
+
+From the clean clone of ``cff2bc5``, ``make signoff SIGNOFF_ARGS=--record``
+(signoff-13) rebuilt the ECO 2 layout, byte for byte the development one,
+and signed it off with the patched bench::
+
+    PASS  frozen       7 of 7 items passed, 388 s
+    PASS  bench        16 of 16 items passed, 1109 s
+    PASS  drc          3 of 3 items passed, 2245 s
+    PASS  mutants      2 of 2 items passed, 2409 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS trf_slice_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+``equiv``, ``rtl``, ``crossings`` and timing gave what eco2-1 gave, and the
+goals read 0 cells added, removed, moved or resized and 49 nets rerouted.
+The patched bench covers 98.7% of lines and 96.9% of branches and caught 29
+of 30 mutants and 18 of 20 in control logic. Two survivors are the
+equivalent ones of earlier releases. The third, a control mutant that holds
+``stale_waiting`` of layer 1's stub buffer at 1 (``stub_buffer.sv:136``),
+lies outside the ECO's logic and was drawn at this level only. No test
+catches it yet, and it is listed as open. ``--record`` added the level's
+figures to ``runs/signoff.csv``, and the own checks passed on the layout
+(the clock report, the Vt mix with the spares apart, the four-state runs of
+the patched RTL from reset and four random starts, the scan shift through
+the 16 chains with the list, the read-back of ``views/eco2`` with the die
+bounds, and the spare check with the list and its two bad cases).
+
+Before and after
+================
+
+The 1.3 column comes from signoff-13 at ``trf_slice_spares``, the 1.4 column
+from signoff-13 at ``trf_slice_eco2``. Wire length and vias count the signal
+nets of the final DEF, the port-register spread is the sign-off command's,
+and the mean clock arrival is the layout's own clock report.
+
+=============================== ============== ==============
+figure                          1.3            1.4
+=============================== ============== ==============
+setup, func at SS               +61.2 ps       +60.3 ps
+setup, shift at SS              +4,454.9 ps    +3,963.1 ps
+hold, func and shift at FF      +8.3 ps        +8.3 ps
+port registers from their mean  9.6 ps         10.3 ps
+mean core clock arrival at SS   467.5 ps       468.4 ps
+core clock skew                 29.3 ps        29.3 ps
+drop VDD / VSS                  2.25 / 2.68%   2.25 / 2.68%
+power at the bench workload     57.859 mW      57.859 mW
+leakage                         1.4332 mW      1.4332 mW
+RVT share of the function       90.8%          90.8%
+placed cells (spares)           77,155 (1,248) 77,155 (1,248)
+standard-cell area              12,666.8 um2   12,666.8 um2
+signal wire length              536,041 um     536,512 um
+vias                            727,244        727,587
+=============================== ============== ==============
+
+The func setup path (``u_stub_fetch/coord_valid`` into a lane multiplier)
+lost 0.9 ps, and the clock arrived 0.9 ps later with the port-register
+spread 0.7 ps wider. The alias wire runs along the lower group row at
+y = 23.1 um, beside the clock trunk at y = 23.2 um, for most of its 155 um,
+and its coupling loads the trunk. All stay well inside their limits (30 ps
+for the port registers). The shift setup figure is now that of the alias
+paths, which cross from the fabric registers to the core under the 5 ns
+bound of ``shift``. The ECO added 471 um of signal wire (0.09%) and 343
+vias.

@@ -15,10 +15,59 @@ Release run
 ===========
 
 Release 1.4 is commit ``cff2bc5``. It was built from a fresh clone of that
-commit with an empty build folder. ``make signoff SIGNOFF_ARGS=--record``
-(signoff-13) ran from 02:47 UTC. Each level's whole sign-off took about 43
-minutes on this machine, so the release runs (``signoff run CONFIG
---release -j 7``, each into its own folder) ran beside it, one at a time,
-each once its level had been signed off by ``make signoff``.
+commit with an empty build folder by ``make signoff SIGNOFF_ARGS=--record``
+(signoff-13, 02:47 to 06:13 UTC). It rebuilt the 1.1 layout and its views,
+signed them off and ran the own checks, then did the same for the ECO 1
+layout, the spares layout and the ECO 2 layout::
 
-RESULTS
+    SIGNOFF PASS trf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS trf_slice_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS trf_slice_spares: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS trf_slice_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+Each level's whole sign-off took 43 to 46 minutes on this machine (it took
+15 to 18 in the 1.3 session), and the flow, the ECO stages and the own
+checks the rest. The ECO 2 layout of the clean build is byte for byte the
+one of the development build, and the views that the run built are byte for
+byte the committed ones in ``views/``, ``views/eco1/``, ``views/spares/``
+and ``views/eco2/``.
+
+The own checks passed on all four layouts: the clock report, the Vt mix
+(90.8% RVT and no SLVT, with the 1,248 spares counted apart and all RVT),
+the four-state runs of the released and of both patched RTLs from reset and
+from four random starts, the scan shift through 16 chains (with the 78
+spare flops off them on 1.3 and 1.4), the equivalence of 1.1's placed
+netlist with its RTL, the read-back of the four sets of views with the die
+bounds of the four GDS files, on 1.3 the spare check with its bad cases,
+and on 1.4 the spare check with the list of taken spares and its bad
+cases. ``--record`` left the figures of the three earlier levels as they
+were and added those of ``trf_slice_eco2`` to ``runs/signoff.csv``.
+
+Release runs not run
+====================
+
+``signoff run --release`` has not run on 1.4. A release run is a whole
+sign-off, about 43 minutes a level here, so the four take about three hours
+one after the other. The first one was started beside ``make signoff``
+(``--out build/signoff/release_trf_slice``), while the ECO 1 level ran. The
+two together took the machine to 44.5 GB of its 47 GB, and a guard stopped
+the release run at 15 minutes, before the sign-off itself was at risk. With
+``make signoff`` ending at 06:13, the four runs could not end within the
+session, so they remain open, from the same commit and build. Release 1.3
+(``e37d56a``) passed its release runs at the three earlier levels, whose
+layouts and views this build reproduced byte for byte.
+
+CI
+==
+
+CI now runs five parts side by side. A dry run of ``.ci/run`` on a fresh
+clone passed in 20 minutes 7 seconds with each ECO part running its targets
+one at a time, and in 16 minutes 54 seconds with three at a time, where the
+layout part, the longest chain, ended last. An earlier dry run failed its
+ECO 2 part on a race between two parts renewing the platform's content
+stamp, which now goes through a temporary file of each part's own. The
+bench and ECO parts now run at a lower priority than the layout part. That
+last change was not timed in a whole dry run, since the machine was then
+running ``make signoff``. Its ECO 2 part alone on that commit, at the
+lowest priority beside ``make signoff``, two targets at a time and four
+threads each, passed in 24 minutes.

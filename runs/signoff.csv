@@ -33,6 +33,30 @@ trf_slice_eco1,setup_slack_ns,0.061234
 trf_slice_eco1,synth_cells,62454
 trf_slice_eco1,timed_endpoints,78528
 trf_slice_eco1,wire_length_um,534883
+trf_slice_eco2,bench_access_cycle_early_edge,6
+trf_slice_eco2,bench_access_cycle_late_edge,7
+trf_slice_eco2,bench_clear_to_read_and_clear_gap_early_edge,21
+trf_slice_eco2,bench_read_and_clear_cycle_early_edge,6
+trf_slice_eco2,bench_read_and_clear_cycle_late_edge,7
+trf_slice_eco2,bench_read_and_clear_to_clear_gap_early_edge,21
+trf_slice_eco2,bench_read_and_clear_to_clear_gap_late_edge,24
+trf_slice_eco2,bench_read_clear_gap_early_edge,21
+trf_slice_eco2,bench_read_clear_gap_late_edge,24
+trf_slice_eco2,bench_track_interval,9
+trf_slice_eco2,bench_window_latency,27
+trf_slice_eco2,cell_area_um2,12666.8
+trf_slice_eco2,core_area_um2,28129.3
+trf_slice_eco2,die_area_um2,28294.2
+trf_slice_eco2,excepted_endpoints,2642
+trf_slice_eco2,exceptions,16
+trf_slice_eco2,hold_slack_ns,0.008322
+trf_slice_eco2,max_delays_ns,6.188
+trf_slice_eco2,period_ns,1.188
+trf_slice_eco2,power_mw,57.8595
+trf_slice_eco2,setup_slack_ns,0.060273
+trf_slice_eco2,synth_cells,62523
+trf_slice_eco2,timed_endpoints,78528
+trf_slice_eco2,wire_length_um,536512
 trf_slice_spares,bench_access_cycle_early_edge,6
 trf_slice_spares,bench_access_cycle_late_edge,7
 trf_slice_spares,bench_read_clear_gap_early_edge,21
