@@ -65,9 +65,9 @@ clone passed in 20 minutes 7 seconds with each ECO part running its targets
 one at a time, and in 16 minutes 54 seconds with three at a time, where the
 layout part, the longest chain, ended last. An earlier dry run failed its
 ECO 2 part on a race between two parts renewing the platform's content
-stamp, which now goes through a temporary file of each part's own. The
-bench and ECO parts now run at a lower priority than the layout part. That
-last change was not timed in a whole dry run, since the machine was then
-running ``make signoff``. Its ECO 2 part alone on that commit, at the
-lowest priority beside ``make signoff``, two targets at a time and four
-threads each, passed in 24 minutes.
+stamp, which now goes through a temporary file of each part's own. With the
+bench and ECO parts at a lower priority than the layout part, a dry run of
+``f0ba46a`` (the release commit and its records) passed its five parts in
+17 minutes 49 seconds, so the priority gained nothing: the layout part
+still ended last, at 17.4 minutes. CI stays under its 20 minutes, but not
+by much, and that is listed as open.
