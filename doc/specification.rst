@@ -802,7 +802,9 @@ counter gate that a clearing write opens, in the cycle in which the read
 data is sampled, and the counter restarts at 0 or at 1 as after a clearing
 write. Offsets 0x1E8 to 0x1FC reach no register. The decode needs no register
 because the crossing holds ``request_address`` in fabric registers from
-before the request until after the response, which the testbench asserts.
+before the request until after the response. A check bound into the
+register file asserts it in every testbench run of the project's own
+simulation (``make eco2-bench-address-check``).
 That path is one of the fabric-to-core paths that the constraints bound at
 one core period. ``ID`` bit 0 goes back to its 1.1 gate, and the OA21 that
 ECO 1 put in front of it is left with its output open and its inputs on

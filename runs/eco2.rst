@@ -32,7 +32,9 @@ and the counter loads 0 or, with an event in that cycle, 1 (the ECO 1
 behaviour of a clearing write). The alias needs no register, because the
 crossing holds ``request_address`` in fabric registers
 (``u_crossing/held_address``) from before the request until after the
-response. The testbench asserts that property. The path from those
+response. A check bound into ``cfg_regs`` asserts that property in every
+testbench run of the project's own simulation, since the sign-off bench may
+not reach inside the design. The path from those
 registers into the core is one of the existing fabric-to-core paths, which
 the constraints bound at one core period.
 
