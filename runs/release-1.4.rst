@@ -43,19 +43,29 @@ and on 1.4 the spare check with the list of taken spares and its bad
 cases. ``--record`` left the figures of the three earlier levels as they
 were and added those of ``trf_slice_eco2`` to ``runs/signoff.csv``.
 
-Release runs not run
-====================
+Release runs
+============
 
-``signoff run --release`` has not run on 1.4. A release run is a whole
-sign-off, about 43 minutes a level here, so the four take about three hours
-one after the other. The first one was started beside ``make signoff``
-(``--out build/signoff/release_trf_slice``), while the ECO 1 level ran. The
-two together took the machine to 44.5 GB of its 47 GB, and a guard stopped
-the release run at 15 minutes, before the sign-off itself was at risk. With
-``make signoff`` ending at 06:13, the four runs could not end within the
-session, so they remain open, from the same commit and build. Release 1.3
-(``e37d56a``) passed its release runs at the three earlier levels, whose
-layouts and views this build reproduced byte for byte.
+``signoff run signoff/trf_slice_eco2.toml --release -j 12`` ran on the same
+clone and build after ``make signoff`` and the CI dry run below (06:33 to
+07:04 UTC), with every recorded figure within its bar and the views
+rebuilt::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS trf_slice_eco2: 31 passed; not applicable: antenna, levels, faults
+
+The release runs of ``trf_slice``, ``trf_slice_eco1`` and
+``trf_slice_spares`` have not run on 1.4. A release run is a whole
+sign-off, 32 to 46 minutes a level here. The first of them was started
+beside ``make signoff`` (``--out build/signoff/release_trf_slice``) while
+the ECO 1 level ran. The two together took the machine to 44.5 GB of its
+47 GB, and a guard stopped the release run at 15 minutes, before the
+sign-off itself was at risk. After ``make signoff`` ended at 06:13, the
+level that ECO 2 adds went first, and the other three could not end within
+the session. They remain open, from the same commit and build. Release 1.3
+(``e37d56a``) passed its release runs at those three levels, whose layouts
+and views this build reproduced byte for byte, and whose recorded figures
+``make signoff`` left as they were.
 
 CI
 ==
