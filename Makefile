@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
 
 all: bench
 
@@ -38,6 +38,33 @@ bench:
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci
 
+# A mutant that holds a layer's stale_waiting at 1 in its stale drop survives
+# every test, because the layer's enable is only ever set while it waits. The
+# proof shows the drop equal to the enable from any state, so that mutant is
+# equivalent. The bad case lets the enable pick a layer that is not waiting.
+PROOF_DIR := build/proof
+PROOF_RTL := rtl/trf_pkg.sv rtl/stub_buffer.sv rtl/clock_gate.sv rtl/stub_ram.sv
+
+define stale_drop_proof
+yosys -q -l $(2) -p 'read_slang --ignore-assertions --empty-blackboxes tb/formal_boxes.sv $(PROOF_RTL) $(1) tb/stale_drop_check.sv --top stub_store; \
+  hierarchy -top stub_store; proc; memory -nomap; memory_map; flatten; opt_clean; \
+  delete t:ICGx1_ASAP7_75t_R t:fakeram7_256x34; setundef -undriven -anyseq; async2sync; \
+  select -assert-count 1 w:u_stale_drop_check.mismatch; \
+  sat -seq 1 -prove u_stale_drop_check.mismatch 0 -verify'
+endef
+
+stale-drop-proof:
+	@mkdir -p $(PROOF_DIR)
+	$(call stale_drop_proof,rtl/stub_store.sv,$(PROOF_DIR)/stale_drop.log)
+	grep "SAT proof finished - no model found: SUCCESS" $(PROOF_DIR)/stale_drop.log
+
+stale-drop-proof-case:
+	@mkdir -p $(PROOF_DIR)
+	sed -f tests/cases/stale_enable_not_waiting.sed rtl/stub_store.sv > $(PROOF_DIR)/stub_store_bad.sv
+	! cmp -s rtl/stub_store.sv $(PROOF_DIR)/stub_store_bad.sv
+	! $(call stale_drop_proof,$(PROOF_DIR)/stub_store_bad.sv,$(PROOF_DIR)/stale_drop_bad.log)
+	grep "SAT proof finished - model found: FAIL" $(PROOF_DIR)/stale_drop_bad.log
+
 # constraints and taps of the placed design in every mode and corner
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out build/signoff/early
@@ -47,7 +74,7 @@ early: place
 CI_LOGS := build/ci
 
 ci-bench: bench-ci
-ci-sim: xcheck xcheck-case
+ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early

@@ -1,0 +1,1 @@
+s/waiting & (~waiting + 3'd1)/~waiting \& (waiting + 3'd1)/
