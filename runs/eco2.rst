@@ -245,9 +245,14 @@ goals read 0 cells added, removed, moved or resized and 49 nets rerouted.
 The patched bench covers 98.7% of lines and 96.9% of branches and caught 29
 of 30 mutants and 18 of 20 in control logic. Two survivors are the
 equivalent ones of earlier releases. The third, a control mutant that holds
-``stale_waiting`` of layer 1's stub buffer at 1 (``stub_buffer.sv:136``),
-lies outside the ECO's logic and was drawn at this level only. No test
-catches it yet, and it is listed as open. ``--record`` added the level's
+``stale_waiting`` of layer 1's stub buffer at 1 in its stale drop
+(``stub_buffer.sv:136``), lies outside the ECO's logic and was drawn at
+this level only. It is equivalent as well, because the stub store sets a
+layer's stale enable only while that layer waits, so the drop already
+equals the enable. ``make stale-drop-proof`` proves that equality for all
+six layers from any state of the stub store, and fails on a store whose
+enable picks a layer that is not waiting (``make
+stale-drop-proof-case``). ``--record`` added the level's
 figures to ``runs/signoff.csv``, and the own checks passed on the layout
 (the clock report, the Vt mix with the spares apart, the four-state runs of
 the patched RTL from reset and four random starts, the scan shift through
