@@ -46,26 +46,28 @@ were and added those of ``trf_slice_eco2`` to ``runs/signoff.csv``.
 Release runs
 ============
 
-``signoff run signoff/trf_slice_eco2.toml --release -j 12`` ran on the same
-clone and build after ``make signoff`` and the CI dry run below (06:33 to
-07:04 UTC), with every recorded figure within its bar and the views
-rebuilt::
+``signoff run --release -j 12`` then ran on the same clone and build, one
+configuration at a time, each with its own ``--out``: ``trf_slice_eco2``
+first (06:33 to 07:04 UTC), then ``trf_slice`` (07:22 to 07:44),
+``trf_slice_eco1`` (07:44 to 08:07) and ``trf_slice_spares`` (08:07 to
+08:35). Each passed with every recorded figure within its bar and the views
+rebuilt byte for byte::
 
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS trf_slice_eco1: 31 passed; not applicable: antenna, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS trf_slice_spares: 31 passed; not applicable: antenna, levels, faults
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF PASS trf_slice_eco2: 31 passed; not applicable: antenna, levels, faults
 
-The release runs of ``trf_slice``, ``trf_slice_eco1`` and
-``trf_slice_spares`` have not run on 1.4. A release run is a whole
-sign-off, 32 to 46 minutes a level here. The first of them was started
-beside ``make signoff`` (``--out build/signoff/release_trf_slice``) while
-the ECO 1 level ran. The two together took the machine to 44.5 GB of its
-47 GB, and a guard stopped the release run at 15 minutes, before the
-sign-off itself was at risk. After ``make signoff`` ended at 06:13, the
-level that ECO 2 adds went first, and the other three could not end within
-the session. They remain open, from the same commit and build. Release 1.3
-(``e37d56a``) passed its release runs at those three levels, whose layouts
-and views this build reproduced byte for byte, and whose recorded figures
-``make signoff`` left as they were.
+A first attempt at the ``trf_slice`` release run went beside ``make
+signoff`` while the ECO 1 level ran. The two together took the machine to
+44.5 GB of its 47 GB, and a guard stopped the release run at 15 minutes,
+before the sign-off itself was at risk. Alone, a release run took 21 to 31
+minutes. The release runs read the clone's ``runs/signoff.csv`` with the
+rows that ``--record`` had added, which are the committed ones.
 
 CI
 ==
@@ -79,5 +81,5 @@ stamp, which now goes through a temporary file of each part's own. With the
 bench and ECO parts at a lower priority than the layout part, a dry run of
 ``f0ba46a`` (the release commit and its records) passed its five parts in
 17 minutes 49 seconds, so the priority gained nothing: the layout part
-still ended last, at 17.4 minutes. CI stays under its 20 minutes, but not
-by much, and that is listed as open.
+still ended last, at 17.4 minutes. CI itself passed the landing of
+``fe1bc1c`` (these records) in 11.3 minutes.

@@ -53,4 +53,4 @@ release-1.3,e37d56a,release (signoff-12 build),0.061,0.000,0.008,4,0,12667,views
 eco2,92645b1,ECO 2 stage (GDS),0.060,0.000,0.008,,0,12667,19 spares taken in 8 groups (decode of haddr[15:6] at the west edge; 4 buffers; merge beside the strobe); 46 nets rerouted incrementally; 2 router markers after the first pass and none after the second; no cell added moved or resized; a second run wrote the same DEF
 eco2-1,623b2b6,sign-off trf_slice_eco2 (development build),0.060,0.000,0.008,,0,12667,frozen equiv rtl crossings slack drc lvs goals pass (49 nets rerouted of 120); bench coverage mutants gatesim fail on ID revision 3 against the 1.2 bench; record has no row
 signoff-13,cff2bc5,sign-off (route-13 eco1 spares and eco2),0.060,0.000,0.008,4,0,12667,SIGNOFF PASS at trf_slice (29 passed) trf_slice_eco1 (30) trf_slice_spares (30) and trf_slice_eco2 (30) from a clean checkout and empty build; eco2 recorded; own checks pass on all four layouts; views byte for byte the committed ones; release runs of 1.4 not run (about 43 min a level; two side by side went past the 47 GB)
-release-1.4,cff2bc5,release (signoff-13 build),0.060,0.000,0.008,4,0,12667,signoff run --release: SIGNOFF PASS at trf_slice_eco2 (31 passed; record 26 of 26); release runs of trf_slice trf_slice_eco1 and trf_slice_spares not run on 1.4 (about 40 min each; they did not fit in the session)
+release-1.4,cff2bc5,release (signoff-13 build),0.060,0.000,0.008,4,0,12667,views of 1.1 1.2 1.3 and 1.4 byte for byte the committed ones; signoff run --release: SIGNOFF PASS at trf_slice (30 passed; record 17 of 17) trf_slice_eco1 and trf_slice_spares (31 passed; record 21 of 21 each) and trf_slice_eco2 (31 passed; record 26 of 26)
