@@ -1,4 +1,4 @@
-# Settings that the release and its ECO levels share
+# Settings that the levels of both speed grades share
 
 # Supply bumps in two rows, at y = 30 and 62 um, alternating VDD and VSS
 # about 54 um apart along each row, the nets the other way round in the
@@ -52,15 +52,6 @@ sources.VSS = [
     ["M9", 355.0, 62.0],
     ["M9", 355.0, 69.0],
 ]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/trf_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trf_slice.shift.sdc"]
 
 # SRAMs; the kit ships no model of the 128x64 one
 [[macro]]

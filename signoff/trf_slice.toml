@@ -1,4 +1,4 @@
-include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml"]
+include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml", "signoff/trf_slice.modes.toml"]
 design = "design.json"
 
 [files]

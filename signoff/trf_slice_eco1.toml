@@ -1,6 +1,6 @@
 # ECO 1 on the routed release 1.1 layout: event counters keep the event of a
 # clearing write's cycle, and ID reads 0x54524602 (release 1.2)
-include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml"]
+include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml", "signoff/trf_slice.modes.toml"]
 design = "build/eco1/design.json"
 
 [files]

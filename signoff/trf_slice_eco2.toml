@@ -2,7 +2,7 @@
 # read-and-clear aliases of the event counters at their offsets plus 0x100,
 # and ID reads 0x54524603 (release 1.4). The design is the 1.2 RTL with the
 # patches of eco/eco2.
-include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml"]
+include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml", "signoff/trf_slice.modes.toml"]
 design = "build/eco2/design.json"
 
 [files]

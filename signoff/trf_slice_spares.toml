@@ -1,6 +1,6 @@
 # Spare-cell groups on the routed release 1.2 layout (release 1.3). Spares
 # add no function, so the design and its synthesis are those of 1.2.
-include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml"]
+include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml", "signoff/trf_slice.modes.toml"]
 design = "build/eco1/design.json"
 
 [files]
