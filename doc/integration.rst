@@ -32,11 +32,14 @@ Hand-off views
 ``make handoff`` builds every view from the routed layouts, release 1.1's
 into ``build/handoff/``, release 1.2's into ``build/eco1/handoff/``, release
 1.3's into ``build/spares/handoff/`` and release 1.4's into
-``build/eco2/handoff/``. The LEF abstract and the Liberty views are also
+``build/eco2/handoff/`` (``make release-handoff``, ``make eco1-handoff``,
+``make spares-handoff`` and ``make eco2-handoff`` build one set each). The
+LEF abstract and the Liberty views are also
 committed, in ``views/``, ``views/eco1/``, ``views/spares/`` and
 ``views/eco2/``. ``make views`` renews them, and ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
-the new ones. A whole sign-off that passes therefore vouches for the views
+the new ones (the ``[[rebuilt]]`` entries of each level's configuration
+in ``signoff/``). A whole sign-off that passes therefore vouches for the views
 in ``views/`` too. ``views/`` holds the views of release 1.1, from the layout
 of route-13, and ``views/eco1/`` those of release 1.2, from the ECO 1 layout
 (``make eco1-views``, held to a fresh build by the sign-off of level
@@ -66,6 +69,8 @@ SDC             ``build/handoff/trf_slice.func.sdc``,   modes ``func`` and
                 ``build/eco1/handoff/``
 1.3 views       ``views/spares/`` and                   as above
                 ``build/spares/handoff/``
+1.4 views       ``views/eco2/`` and                     as above
+                ``build/eco2/handoff/``
 =============== ======================================= ===========================
 
 Each Liberty view is written in its own session from the functional SDC
@@ -77,6 +82,9 @@ views, and the slow view's port figures against the layout's own timing
 under the same port budgets. On route-13 the input hold figures agreed
 within 0.01 ps, and the slow view's input setup figures were at most 1.10 ps
 pessimistic (``ahb_haddr[9]``), inside the check's 1.5 ps on that side.
+``make eco1-check-views``, ``make spares-check-views`` and ``make
+eco2-check-views`` read the views of 1.2, 1.3 and 1.4 back against their own
+layouts in the same way.
 
 What the views leave out or estimate
 ------------------------------------

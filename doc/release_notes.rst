@@ -1,0 +1,174 @@
+==========================================
+Neodesha-TRF sector slice: release notes
+==========================================
+
+Every release of ``trf_slice`` is a routed layout with its hand-off views,
+signed off at a level of its own. In the base grade (841.7 MHz) each release
+from 1.2 on is a change on the routed layout of the release before, so one
+checkout rebuilds and signs off 1.1 at level ``trf_slice``, 1.2 at
+``trf_slice_eco1``, 1.3 at ``trf_slice_spares`` and 1.4 at
+``trf_slice_eco2``, all with the same locked limits.
+
+The RTL and the constraints are those of 1.0. The RTL of 1.2 is that of 1.0
+with ``eco/eco1/rtl.patch``, which 1.3 keeps, and the RTL of 1.4 adds
+``eco/eco2/rtl.patch``. The RTL was frozen at ``8d0f1c5`` and changed after
+freeze for the second design review, the reset crossing and the area
+recovery (``runs/rtl-freeze.rst``). The run table is ``runs/runs.csv``,
+and the recorded sign-off figures are in ``runs/signoff.csv``. How a release is checked and signed off is described
+in ``doc/verification.rst``.
+
+Figures by release
+==================
+
+======= =========== ===================== ======== ======= ========= ============ ======= ======
+release commit      level                 setup    hold    port regs drop VDD/VSS power   cells
+======= =========== ===================== ======== ======= ========= ============ ======= ======
+1.4     ``cff2bc5`` ``trf_slice_eco2``    +60.3 ps +8.3 ps 10.3 ps   2.25/2.68%   57.9 mW 75,907 and 1,248 spares
+1.3     ``e37d56a`` ``trf_slice_spares``  +61.2 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,907 and 1,248 spares
+1.2     ``38a5c10`` ``trf_slice_eco1``    +61.2 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,907
+1.1     ``1268c24`` ``trf_slice``         +61.3 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,891
+1.0     ``dc0b9a7`` ``trf_slice``         +87.8 ps +9.2 ps 12.3 ps   2.24/2.74%   58.5 mW 76,268
+======= =========== ===================== ======== ======= ========= ============ ======= ======
+
+Setup is taken at the slow corner and hold at the fast one, in both modes.
+Port registers gives their spread from the mean arrival, power is at the
+bench workload at TT, and cells counts the placed standard cells, with the
+spares of 1.3 apart. The figures of 1.4 come from signoff-13, those of 1.3
+from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
+signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
+those of 1.0 from signoff-8.
+
+Release 1.5 (fast grade)
+========================
+
+Release 1.5 is being brought up and has not been signed off. It is the
+function of release 1.4 with the core clock at 921.9 MHz (1084.7 ps), in the
+same outline, pins, bumps and supply straps. It will be signed off at its
+own level ``trf_slice_fast`` with the constraints ``constraints/trf_slice_fast.func.sdc``
+and ``constraints/trf_slice_fast.shift.sdc``.
+
+Release 1.4
+===========
+
+Release 1.4 (``cff2bc5``) is the routed layout of 1.3 with ECO 2, made in
+metal alone on 19 of its spare cells. Each event counter gains a
+read-and-clear alias at its offset plus 0x100, and ``ID`` reads 0x54524603.
+ECO 2 moved pins between nets and changed only wires and vias
+(``runs/eco2.rst``, ``doc/eco2_spares.png``). Its alias wire runs 155 um
+beside the clock trunk, which slows the trunk by 0.9 ps and widens the
+port-register spread by 0.7 ps. signoff-13 signed off all four levels from a
+clean clone, and the release runs passed at all four
+(``runs/release-1.4.rst``).
+
+Open items at 1.4
+-----------------
+
+* The long-edge pin orders (``doc/pin_tables.rst``) are the block's proposal
+  to the owners of the track finder and the regionizer. No agreement with
+  them is on record.
+* Global routing leaves 4 tracks over its adjusted capacity before detailed
+  routing (route-13; 5 on route-12, 4,152 before route-8). Every such edge
+  still has free tracks under its full capacity, and detailed routing
+  clears them with no marker.
+* Lane counts other than 12 and 13 reach a longer interval than the plan's
+  bound: 17, 16, 14 and 13 cycles at 8 to 11 lanes, and 9 at 14 to 16 where
+  the bound is 8 (``model/schedule.py`` prints both). The design uses 12
+  lanes, the fewest that meet the track-interval target.
+* Two mutants survive (29 of 30 and 19 of 20 caught) that no test can catch
+  because they are equivalent: a root-sum bit of the parameter tree at 12
+  lanes, and a skip register that is only read once it is written. Those
+  two rest on the reasoning in ``runs/mutants-1.rst``, not on a proof. At
+  level ``trf_slice_eco2`` the draw also held a control mutant that keeps
+  ``stale_waiting`` of layer 1's stub buffer at 1 in its stale drop
+  (``stub_buffer.sv:136``, 18 of 20 in control logic, floor 70%). It is
+  equivalent too: a layer's stale enable is set only while the layer waits,
+  and ``make stale-drop-proof`` proves the stale drop of every layer equal
+  to its enable from any state, so no test can catch it. The proof fails on
+  a stub store whose enable picks a layer that is not waiting (``make
+  stale-drop-proof-case``), and both run in CI.
+* The Liberty views carry no on-chip variation in their clock-to-output
+  arcs (up to 42 ps at SS), which the top must add back
+  (``doc/integration.rst``).
+* The views hold no input driver. With an ideal edge and no input delay,
+  the bus write data would miss hold at its crossing registers by up to
+  4.2 ps at SS (``ahb_hwdata[11]``, the layout's own timing under the
+  views' SDC, as ``make check-views`` prints it on 1.1 and 1.2) and by
+  2.5 ps on 1.1 and 2.8 ps on 1.2 at FF (the same timing at the fast
+  corner). The specification's driver gives +8.4 ps at FF, and the
+  integration notes ask the top to time these pins with its own drivers.
+  Earlier notes gave 3.6 and 2.6 ps, which no run of the released layout
+  reproduces.
+* The spare cover is held to the centre of each group (18.52 um at most).
+  Cell by cell, one logic cell lies 20.12 um from the nearest spare OAI22,
+  and after a change of ECO 1's size the register file's groups would have
+  no AOI22 left within 40 um of some counters (design review R39). After
+  ECO 2 the nearest free NAND2 lies up to 32.6 um from a logic cell and the
+  nearest NOR2 up to 32.2 um, near the west edge and the register file,
+  where groups 0_1, 0_2 and 10_1 gave theirs (``make eco2-check``).
+* The untaken spares' open outputs were never routed. ECO 2 routed the
+  outputs of the 19 it took with no marker, so pin access is shown for
+  those (design review R37). The kit has no antenna rules, so nothing
+  bounds the length of an ECO net into a spare input (R40).
+* ECO 2's alias decode has no register, so it rests on the crossing holding
+  the address through each access. The sign-off bench may not reach inside
+  the design, so the check of that property runs in the project's own
+  simulation (``make eco2-bench-address-check``), not in the sign-off
+  command's bench, coverage or gate-level runs.
+* The equivalence check that CI runs on the placed netlist ends undecided
+  on routed netlists, 1.1's and 1.2's alike. The ECO netlist's equivalence
+  rests on the sign-off command's ``equiv`` and ``rtl`` checks.
+* A read of a counter at its base offset followed by a clear still loses
+  the events between them (24 or 21 core cycles for back-to-back
+  transfers, by the place of the fabric edge, which the bench run
+  ``registers,counter_clear,...`` prints as FIGURE lines; design review
+  R24). From release 1.4 the read-and-clear alias at the offset plus 0x100
+  loses none, and software that needs exact counts per interval uses it.
+* A core reset beats a clear (design review R28), but the bench can show
+  the order only with a one-cycle reset in scan mode, since the functional
+  reset lasts two core cycles and zeroes the counter in its second. For
+  that pulse the bench's early-release check of the core reset is skipped
+  while ``scan_mode`` is 1.
+* A constant reload under full load delays releases like a late end-of-event
+  word (design review R23): each access moves later dispatches by up to two
+  cycles, and three of them brought a release 19 cycles after E+2's first
+  stub in ``contract_bus``, still without a lost stub. It is documented, not
+  prevented.
+* The block has one level, so no flat-timing script across a hierarchy is
+  needed.
+
+Release 1.3
+===========
+
+Release 1.3 (``e37d56a``) is the routed layout of 1.2 with 78 groups of
+spare cells in its free sites, so that a later change can be made in metal
+alone. No cell moved, the function is that of 1.2 and ``ID`` still reads
+0x54524602 (``runs/spares.rst``, ``doc/spares.png``, the release run in
+``runs/release-1.3.rst``).
+
+Release 1.2
+===========
+
+Release 1.2 (``38a5c10``) is the routed layout of 1.1 with ECO 1, which
+added 16 cells in free sites beside eleven flops and moved no cell of 1.1.
+A clearing write now keeps the event of its own cycle in all ten event
+counters, and ``ID`` reads 0x54524602 (``runs/eco1.rst``,
+``doc/eco1_cells.png``, the release run in ``runs/release-1.2.rst``).
+
+Release 1.1
+===========
+
+Release 1.1 (``1268c24``) moved the core one row up inside the unchanged
+outline. In 1.0 the bottom row's rails, strap ends and cell labels reached
+up to 0.037 um below the die (``doc/corner_sw.png``), which an integrator's
+boundary check rejects. The cause, the fix and the release run are in
+``runs/release-1.1.rst``.
+
+Release 1.0
+===========
+
+Release 1.0 (``dc0b9a7``) is the hand-off build: the RTL with the area
+recovery, the layout of route-12 and the hand-off views committed from it
+(``runs/release-1.0.rst``). The runs that led to it are recorded in
+``runs/``: the area recovery in ``area-1.rst`` and ``area-2.rst``, global
+routing in ``route-8.rst`` and ``route-10.rst``, and the sign-off in
+``signoff-7.rst``.

@@ -1,0 +1,51 @@
+==========================================
+Neodesha-TRF sector slice: verification
+==========================================
+
+Two commands check the block. ``make ci`` is the test command that CI runs
+on every landing, and it stops at global placement. ``make signoff`` builds
+every level of the base grade to GDS and signs it off, and runs outside CI.
+
+Continuous integration
+======================
+
+``make ci`` runs five parts side by side, each with its own log in
+``build/ci/``:
+
+* the testbench with coverage and mutants, through ``signoff run --only
+  lock,design,bench,coverage,mutants``
+* the four-state runs, and the proof of the stub store's stale drop with its
+  bad case
+* the patched bench of ECO 1 with coverage and mutants, ``signoff run
+  --early`` on the patched RTL's synthesis at the ECO's level and at the
+  spares' level, and the ECO's new test on the 1.1 RTL and its reset test on
+  an RTL where the clear beats the reset, where both must fail
+* the patched bench of ECO 2 with coverage and mutants, its new test on the
+  1.3 RTL, where it must fail, the address-hold check on every bench run and
+  on a crossing that moves the address, where it must fail, and ``signoff
+  run --early`` at the ECO 2 level
+* the model self-check, the schedule check, the flow through global
+  placement with its floorplan, pin-table, Vt and constraint checks, the
+  abstract's shapes inside the die, the scan shift through all 16 chains,
+  the equivalence of the placed netlist with the RTL, each own check's bad
+  case, and ``signoff run --early`` on the placed design
+
+Sign-off
+========
+
+``make signoff`` rebuilds the 1.1 layout to GDS, builds its hand-off views,
+and runs the whole sign-off and the project's own checks (clock budgets, Vt
+mix, four-state runs, scan shift, equivalence, read-back of the views and
+every shape of the GDS and the abstract inside the die). Then it does the
+same for ECO 1: the patched RTL's synthesis, the ECO stage on the routed
+database, its views, the sign-off at level ``trf_slice_eco1`` and the own
+checks on the ECO layout. For the spares it runs the plan, the spare stage
+on the ECO layout, its views, the sign-off at level ``trf_slice_spares`` and
+the own checks with the spare check and its bad cases. For ECO 2 it runs the
+stage on the spares layout, its views, the sign-off at level
+``trf_slice_eco2`` and the own checks with the list of taken spares. It
+runs all four levels before it reports a failure.
+
+A release is then held to its recorded figures by ``signoff run --release``
+at each level, on the same build, one level at a time
+(``runs/release-1.4.rst``).
