@@ -1,8 +1,5 @@
 # Routed layout with its supply straps and signal wires hidden, so that the
 # cells and SRAMs show, about 1600 pixels wide
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG, PICTURE_CELLS (name
-# pattern), PICTURE_NETS (optional, a file of instance names whose signal
-# nets are drawn)
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

@@ -1,6 +1,5 @@
 # Holds a placed trf_slice and the flow settings to the floorplan and scan
-# targets. Environment: LAYOUT_DEF, LAYOUT_LEFS, FLOW_CONFIG, SYNTH_AREA_FILE,
-# PENDING_FILE
+# targets
 foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
 }

@@ -1,6 +1,4 @@
 # Read-back of the hand-off views against the routed layout
-# Environment: PLATFORM_DIR, VIEWS_DIR, VIEWS_DB, VIEWS_SPEF, VIEWS_SDC,
-# VIEWS_NETLIST
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set views $::env(VIEWS_DIR)
 set corners {SS TT FF}

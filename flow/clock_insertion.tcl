@@ -1,7 +1,5 @@
 # Clock insertion delay of the routed block at one corner, from the clock
 # pin to the register and SRAM clock pins
-# Environment: PLATFORM_DIR, REPORT_DB, REPORT_SDC, REPORT_SPEF,
-# REPORT_CORNER (SS, TT or FF), REPORT_FILE
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner $::env(REPORT_CORNER)
 

@@ -1,6 +1,5 @@
 # Global-route congestion over the placement density, from a DEF and the
 # router's congestion report, about 1200 pixels wide
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_REPORT, PICTURE_PNG
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

@@ -1,6 +1,5 @@
 # ECO 1 on the routed release 1.1 layout: event counters keep the event of a
 # clearing write's cycle, and ID reads 0x54524602
-# Environment: PLATFORM_DIR, ECO_DB, ECO_SDC, ECO_OUT, ECO_REPORT
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 

@@ -1,7 +1,4 @@
-# ECO 2 on the spare cells of the routed release 1.3 layout: read-and-clear
-# aliases of the event counters, and ID reads 0x54524603. Metal only.
-# Environment: PLATFORM_DIR, ECO_DB, ECO_SDC, ECO_OUT, ECO_REPORT, ECO_TAKEN,
-# ECO_THREADS
+# ECO 2 in metal on the spares of the routed release 1.3 layout
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 

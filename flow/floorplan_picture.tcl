@@ -1,7 +1,6 @@
 # Floorplan picture of the routed block, about 1000 pixels wide: the SRAM
 # row, the cells coloured by unit and the M8 and M9 supply straps, with no
 # signal wires
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

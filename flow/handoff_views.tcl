@@ -1,13 +1,11 @@
-# One hand-off view of the routed block. Liberty is written in a session of
-# its own for each corner, because with several corners loaded the fast view
-# takes the slow corner's clock-to-output and hides hold at the top.
-# Environment: PLATFORM_DIR, HANDOFF_DB, HANDOFF_VIEW (lef, lib), HANDOFF_OUT,
-# and for lib: HANDOFF_SDC, HANDOFF_SPEF, HANDOFF_CORNER (SS, TT or FF)
+# One hand-off view of the routed block
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 
+# One corner per session. With several corners loaded the fast view takes
+# the slow corner's clock-to-output and hides hold at the top.
 if {$view eq "lib"} {
     set tag $::env(HANDOFF_CORNER)
     foreach vt {RVT LVT} {

@@ -1,6 +1,5 @@
 # Routed layout picture from a DEF, about 1600 pixels wide, with the clock
 # trunk, branches and taps picked out and the supply mesh left out
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

@@ -1,5 +1,4 @@
 # Placement picture from a DEF, about 1600 pixels wide
-# Environment: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

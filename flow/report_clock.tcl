@@ -1,6 +1,4 @@
 # Clock insertion, skew and port register spread of a layout, both corners
-# Environment: PLATFORM_DIR, REPORT_DB, REPORT_SDC, REPORT_DIR, REPORT_SPEF
-# (else placement estimates), REPORT_EDIT (a script run on the layout first)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 

@@ -1,6 +1,5 @@
 # Fast-corner hold of a saved database, with placement parasitics before
 # the clock tree is built and extracted ones after.
-# Environment: PLATFORM_DIR, REPORT_DB, REPORT_SDC, REPORT_DIR
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SIMPLE} {

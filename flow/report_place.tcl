@@ -1,6 +1,5 @@
 # Slow-corner timing of the placed design, with the checks that hold the
 # flow: no unconstrained endpoint, legal placement, every supply pin joined.
-# Environment: PLATFORM_DIR, REPORT_DB, REPORT_SDC, REPORT_DIR
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {

@@ -1,5 +1,4 @@
 # Spare-cell groups in the free sites of the routed release 1.2 layout
-# Environment: PLATFORM_DIR, SPARES_DB, SPARES_GRID, SPARES_OUT, SPARES_REPORT
 read_db $::env(SPARES_DB)
 # The router's thread count is pinned, so that the stage repeats exactly.
 # It has always run at one thread, which this keeps.

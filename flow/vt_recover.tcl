@@ -1,5 +1,4 @@
 # LVT cells with setup slack back to RVT on the routed design
-# Environment: PLATFORM_DIR, STAGE_DB, STAGE_SDC, STAGE_OUT, VT_MIN_RVT
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 

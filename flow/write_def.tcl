@@ -1,3 +1,3 @@
-# DEF of a saved stage. Environment: STAGE_DB, STAGE_DEF
+# DEF of a saved stage
 read_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)

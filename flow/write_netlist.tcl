@@ -1,4 +1,4 @@
-# Verilog netlist of a saved stage. Environment: STAGE_DB, STAGE_NETLIST
+# Verilog netlist of a saved stage
 read_db $::env(STAGE_DB)
 
 # Taps and fillers have no signal pins and no logic view, so they are left out.
