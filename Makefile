@@ -403,20 +403,21 @@ $(BUDGET_SDC): $(SYNTH_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-# $(call handoff_views,RESULTS FOLDER,FINAL FOLDER,HANDOFF FOLDER)
+# $(call handoff_views,RESULTS FOLDER,FINAL FOLDER,HANDOFF FOLDER[,SDC NAME,BUDGET SDC])
 define handoff_views
 	rm -rf $(3)
 	mkdir -p $(3)/work
 	cp $(2)/trf_slice.gds $(1)/6_final.spef $(3)/
 	mv $(3)/6_final.spef $(3)/trf_slice.spef
-	cp constraints/trf_slice.func.sdc constraints/trf_slice.shift.sdc $(3)/
+	cp constraints/$(or $(4),trf_slice).func.sdc $(3)/trf_slice.func.sdc
+	cp constraints/$(or $(4),trf_slice).shift.sdc $(3)/trf_slice.shift.sdc
 	STAGE_DB=$(1)/6_final.odb STAGE_NETLIST=$(3)/trf_slice.v \
 	  $(call pnr_script,flow/write_netlist.tcl) > $(3)/work/netlist.log
 	PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(1)/6_final.odb HANDOFF_VIEW=lef HANDOFF_OUT=$(3)/trf_slice.lef \
 	  $(call pnr_script,flow/handoff_views.tcl) > $(3)/work/lef.log
 	for corner in $(HANDOFF_CORNERS); do \
 	  PLATFORM_DIR=$(LAYOUT_LIBS) HANDOFF_DB=$(1)/6_final.odb HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(BUDGET_SDC) HANDOFF_SPEF=$(3)/trf_slice.spef \
+	    HANDOFF_SDC=$(or $(5),$(BUDGET_SDC)) HANDOFF_SPEF=$(3)/trf_slice.spef \
 	    HANDOFF_OUT=$(3)/trf_slice_$$corner.lib \
 	    $(call pnr_script,flow/handoff_views.tcl) > $(3)/work/lib_$$corner.log || exit 1; \
 	done
@@ -976,3 +977,121 @@ doc/eco2_spares.png: $(STAMPS)/eco2_picture.hash scripts/eco_cells_picture.py
 	$(PYTHON) scripts/eco_cells_picture.py $(ECO2_FINAL)/trf_slice.def $(ECO2_REPORTS)/layout.png $@ --prefix spare_ --names $(ECO2_TAKEN)
 
 eco2-picture: doc/eco2_spares.png
+
+# ---------------------------------------------------------------------------
+# Faster speed grade: the function of 1.4 at 921.9 MHz, release 1.5
+# ---------------------------------------------------------------------------
+# The grade is the routed 1.4 layout with Vt swaps alone: RVT and LVT cells
+# share footprint and pins, so every cell and wire stays where it is.
+FAST_DIR := build/fast
+FAST_CONFIG := signoff/trf_slice_fast.toml
+FAST_SDC := constraints/trf_slice_fast.func.sdc
+FAST_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/fast
+FAST_FINAL := $(FAST_DIR)/final
+FAST_REPORTS := $(FLOW_REPORTS)/fast
+FAST_INPUTS := flow/fast_vt.tcl $(FAST_SDC)
+
+# The layout session's extraction reads paths up to 24 ps slower than
+# sign-off's and SRAM reads 3 ps faster (runs/fast-1.rst), so swaps aim at
+# 5 ps of setup and 3 ps of hold in its own timer.
+FAST_SETUP_MARGIN := 5
+FAST_HOLD_MARGIN := 3
+FAST_RECOVER_BAND := 10
+
+.PHONY: fast-layout fast-final fast-early
+
+$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND))
+
+$(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
+	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
+	mkdir -p $(FAST_RESULTS)
+	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(ECO2_RESULTS)/6_final.odb FAST_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  FAST_SDC=$(FAST_SDC) FAST_OUT=$(FAST_RESULTS)/vt.odb FAST_SDC_OUT=$(FAST_RESULTS)/6_1_fill.sdc \
+	  FAST_REPORT=$(FAST_REPORTS)/stage FAST_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
+	  FAST_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FAST_RECOVER_BAND=$(FAST_RECOVER_BAND) \
+	  $(call pnr_script,flow/fast_vt.tcl) > $(FLOW_WORK)/fast.log 2>&1 \
+	  || { grep '^fast:' $(FLOW_WORK)/fast.log | tail -20; tail -5 $(FLOW_WORK)/fast.log; exit 1; }
+	grep '^fast:' $(FLOW_WORK)/fast.log
+	cp $(FAST_RESULTS)/6_1_fill.sdc $(FAST_RESULTS)/5_route.sdc
+	mv $(FAST_RESULTS)/vt.odb $@
+
+fast-layout: $(FAST_RESULTS)/6_1_fill.odb
+
+$(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
+	rm -f $(FAST_RESULTS)/6_final.* $(FAST_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=fast do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=fast do-gds)
+	mkdir -p $(FAST_FINAL)
+	cp $(FAST_RESULTS)/6_final.gds $(FAST_FINAL)/trf_slice.gds
+	cp $(FAST_RESULTS)/6_final.def $@
+
+fast-final: $(FAST_FINAL)/trf_slice.def
+
+# Constraints and taps before layout, on the synthesized netlist of 1.4
+fast-early: $(ECO2_SYNTH_DIR)/trf_slice.v
+	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
+
+# Hand-off views of release 1.5, committed in views/fast
+FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
+FAST_VIEWS_DIR := views/fast
+FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
+
+.PHONY: fast-handoff fast-views fast-check-clock fast-check-vt fast-check-views fast-picture
+
+$(FAST_BUDGET_SDC): $(FAST_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+fast-handoff: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	$(call handoff_views,$(FAST_RESULTS),$(FAST_FINAL),$(FAST_HANDOFF_DIR),trf_slice_fast,$(FAST_BUDGET_SDC))
+
+fast-views: fast-handoff
+	mkdir -p $(FAST_VIEWS_DIR)
+	cp $(addprefix $(FAST_HANDOFF_DIR)/,$(VIEW_FILES)) $(FAST_VIEWS_DIR)/
+
+# The project's own checks on the fast layout
+fast-check-clock: $(FAST_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_SDC) REPORT_SPEF=$(FAST_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(FAST_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/fast_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/fast_check_clock.log; exit 1; }
+	cat $(FAST_REPORTS)/check_clock/clock.rpt
+
+fast-check-vt: $(FAST_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+fast-check-views: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	mkdir -p $(FAST_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_DB=$(FAST_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(FAST_RESULTS)/6_final.spef VIEWS_SDC=$(FAST_BUDGET_SDC) VIEWS_NETLIST=$(FAST_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(FAST_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(FAST_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(FAST_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(FAST_VIEWS_DIR)/trf_slice.lef --gds $(FAST_FINAL)/trf_slice.gds
+
+include scripts/dropin.mk
+include tools/fast_checks.mk
+
+# Sign-off of the fast grade at its own level
+FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-scan-shift fast-check-views fast-dropin-check fast-dropin-check-case
+
+.PHONY: fast-signoff
+
+fast-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v fast-final fast-handoff
+	mkdir -p build/signoff
+	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
+	tail -3 build/signoff/trf_slice_fast.log
+	$(MAKE) -k $(FAST_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_fast.rc)" = 0 && test $$checks = 0
+
+# Layout picture of the fast grade, its LVT cells coloured
+$(STAMPS)/fast_picture.hash: flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def)
+
+doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
+	mkdir -p $(FAST_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
+	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
+	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@
+
+fast-picture: doc/fast_lvt.png
