@@ -989,7 +989,7 @@ FAST_SDC := constraints/trf_slice_fast.func.sdc
 FAST_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/fast
 FAST_FINAL := $(FAST_DIR)/final
 FAST_REPORTS := $(FLOW_REPORTS)/fast
-FAST_INPUTS := flow/fast_vt.tcl $(FAST_SDC)
+FAST_INPUTS := flow/fast_vt.tcl flow/fast_shift_hold.tcl $(FAST_SDC) constraints/trf_slice_fast.shift.sdc
 
 # The layout session's extraction reads paths up to 24 ps slower than
 # sign-off's and SRAM reads 3 ps faster (runs/fast-1.rst), so swaps aim at
@@ -997,22 +997,33 @@ FAST_INPUTS := flow/fast_vt.tcl $(FAST_SDC)
 FAST_SETUP_MARGIN := 5
 FAST_HOLD_MARGIN := 3
 FAST_RECOVER_BAND := 10
+FAST_REGISTER_HOLD := 15
 
 .PHONY: fast-layout fast-final fast-early
 
 $(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,$(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND))
+	$(call content_stamp,$(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
+
+# $(call fast_shift_hold,DATABASE,REGISTER LIST,LOG)
+fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(2) $(call pnr_script,flow/fast_shift_hold.tcl) > $(3) 2>&1 \
+	|| { tail -5 $(3); exit 1; }
 
 $(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
 	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	mkdir -p $(FAST_RESULTS)
+	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
+	$(call fast_shift_hold,$(ECO2_RESULTS)/6_final.odb,$(FAST_REPORTS)/stage/shift_hold_start.txt,$(FLOW_WORK)/fast_shift_start.log)
 	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(ECO2_RESULTS)/6_final.odb FAST_SPEF=$(ECO2_RESULTS)/6_final.spef \
 	  FAST_SDC=$(FAST_SDC) FAST_OUT=$(FAST_RESULTS)/vt.odb FAST_SDC_OUT=$(FAST_RESULTS)/6_1_fill.sdc \
 	  FAST_REPORT=$(FAST_REPORTS)/stage FAST_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
 	  FAST_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FAST_RECOVER_BAND=$(FAST_RECOVER_BAND) \
+	  FAST_SHIFT_HOLD=$(FAST_REPORTS)/stage/shift_hold_start.txt FAST_REGISTER_HOLD=$(FAST_REGISTER_HOLD) \
 	  $(call pnr_script,flow/fast_vt.tcl) > $(FLOW_WORK)/fast.log 2>&1 \
 	  || { grep '^fast:' $(FLOW_WORK)/fast.log | tail -20; tail -5 $(FLOW_WORK)/fast.log; exit 1; }
 	grep '^fast:' $(FLOW_WORK)/fast.log
+	$(call fast_shift_hold,$(FAST_RESULTS)/vt.odb,$(FAST_REPORTS)/stage/shift_hold_end.txt,$(FLOW_WORK)/fast_shift_end.log)
+	grep '^shift_hold:' $(FLOW_WORK)/fast_shift_end.log
+	awk '/^shift_hold: worst hold/ { found = 1; if ($$4 < $(FAST_HOLD_MARGIN)) exit 1 } END { if (!found) exit 1 }' $(FLOW_WORK)/fast_shift_end.log
 	cp $(FAST_RESULTS)/6_1_fill.sdc $(FAST_RESULTS)/5_route.sdc
 	mv $(FAST_RESULTS)/vt.odb $@
 
@@ -1092,6 +1103,6 @@ doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
 	mkdir -p $(FAST_REPORTS)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
 	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
-	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@
+	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO2_FINAL)/trf_slice.def
 
 fast-picture: doc/fast_lvt.png
