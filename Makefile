@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
 
 all: bench
 
@@ -64,6 +64,7 @@ stale-drop-proof-case:
 	! cmp -s rtl/stub_store.sv $(PROOF_DIR)/stub_store_bad.sv
 	! $(call stale_drop_proof,$(PROOF_DIR)/stub_store_bad.sv,$(PROOF_DIR)/stale_drop_bad.log)
 	grep "SAT proof finished - model found: FAIL" $(PROOF_DIR)/stale_drop_bad.log
+include formal/proofs.mk
 
 # constraints and taps of the placed design in every mode and corner
 early: place
@@ -74,7 +75,7 @@ early: place
 CI_LOGS := build/ci
 
 ci-bench: bench-ci
-ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case
+ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
