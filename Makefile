@@ -990,7 +990,7 @@ FAST_SDC := constraints/trf_slice_fast.func.sdc
 FAST_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/fast
 FAST_FINAL := $(FAST_DIR)/final
 FAST_REPORTS := $(FLOW_REPORTS)/fast
-FAST_INPUTS := flow/fast_vt.tcl flow/fast_shift_hold.tcl $(FAST_SDC) constraints/trf_slice_fast.shift.sdc
+FAST_INPUTS := flow/fast_eco.tcl flow/fast_vt.tcl flow/fast_shift_hold.tcl $(FAST_SDC) constraints/trf_slice_fast.shift.sdc
 
 # The layout session's extraction reads paths up to 24 ps slower than
 # sign-off's and SRAM reads 3 ps faster (runs/fast-1.rst), so swaps aim at
@@ -999,22 +999,41 @@ FAST_SETUP_MARGIN := 5
 FAST_HOLD_MARGIN := 3
 FAST_RECOVER_BAND := 10
 FAST_REGISTER_HOLD := 15
+FAST_THREADS := 8
+FAST_CORE_PERIOD_NS := 1.0847
 
-.PHONY: fast-layout fast-final fast-early
+.PHONY: fast-src fast-layout fast-final fast-early
+
+# The design file of 1.4 with the core clock at the grade's period, so that
+# the bench and the power workload run at 921.9 MHz
+$(FAST_DIR)/design.json: $(ECO2_DIR)/design.json scripts/grade_design.py
+	mkdir -p $(FAST_DIR)
+	$(PYTHON) scripts/grade_design.py $< --clock clk_core=$(FAST_CORE_PERIOD_NS) > $@.new
+	mv $@.new $@
+
+fast-src: $(FAST_DIR)/design.json
 
 $(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def FORCE
 	$(call content_stamp,$(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
 
-# $(call fast_shift_hold,DATABASE,REGISTER LIST,LOG)
-fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(ECO2_RESULTS)/6_final.spef \
-	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(2) $(call pnr_script,flow/fast_shift_hold.tcl) > $(3) 2>&1 \
-	|| { tail -5 $(3); exit 1; }
+# $(call fast_shift_hold,DATABASE,SPEF,REGISTER LIST,LOG)
+fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(2) \
+	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(3) $(call pnr_script,flow/fast_shift_hold.tcl) > $(4) 2>&1 \
+	|| { tail -5 $(4); exit 1; }
 
+# The metal change first, on the 1.4 database, then the Vt swaps on its
+# extracted parasitics, then hold in shift again
 $(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
 	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
 	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	$(call fast_shift_hold,$(ECO2_RESULTS)/6_final.odb,$(FAST_REPORTS)/stage/shift_hold_start.txt,$(FLOW_WORK)/fast_shift_start.log)
-	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(ECO2_RESULTS)/6_final.odb FAST_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  ECO_SDC=$(FAST_SDC) ECO_OUT=$(FAST_RESULTS)/eco.odb ECO_REPORT=$(FAST_REPORTS)/stage \
+	  ECO_THREADS=$(FAST_THREADS) ECO_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
+	  $(call pnr_script,flow/fast_eco.tcl) > $(FLOW_WORK)/fast_eco.log 2>&1 \
+	  || { grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log | tail -20; tail -5 $(FLOW_WORK)/fast_eco.log; exit 1; }
+	grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log
+	$(call fast_shift_hold,$(FAST_RESULTS)/eco.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_start.txt,$(FLOW_WORK)/fast_shift_start.log)
+	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(FAST_RESULTS)/eco.odb FAST_SPEF=$(FAST_REPORTS)/stage/fast_eco.spef \
 	  FAST_SDC=$(FAST_SDC) FAST_OUT=$(FAST_RESULTS)/vt.odb FAST_SDC_OUT=$(FAST_RESULTS)/6_1_fill.sdc \
 	  FAST_REPORT=$(FAST_REPORTS)/stage FAST_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
 	  FAST_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FAST_RECOVER_BAND=$(FAST_RECOVER_BAND) \
@@ -1022,7 +1041,7 @@ $(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
 	  $(call pnr_script,flow/fast_vt.tcl) > $(FLOW_WORK)/fast.log 2>&1 \
 	  || { grep '^fast:' $(FLOW_WORK)/fast.log | tail -20; tail -5 $(FLOW_WORK)/fast.log; exit 1; }
 	grep '^fast:' $(FLOW_WORK)/fast.log
-	$(call fast_shift_hold,$(FAST_RESULTS)/vt.odb,$(FAST_REPORTS)/stage/shift_hold_end.txt,$(FLOW_WORK)/fast_shift_end.log)
+	$(call fast_shift_hold,$(FAST_RESULTS)/vt.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_end.txt,$(FLOW_WORK)/fast_shift_end.log)
 	grep '^shift_hold:' $(FLOW_WORK)/fast_shift_end.log
 	awk '/^shift_hold: worst hold/ { found = 1; if ($$4 < $(FAST_HOLD_MARGIN)) exit 1 } END { if (!found) exit 1 }' $(FLOW_WORK)/fast_shift_end.log
 	cp $(FAST_RESULTS)/6_1_fill.sdc $(FAST_RESULTS)/5_route.sdc
@@ -1041,7 +1060,7 @@ $(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
 fast-final: $(FAST_FINAL)/trf_slice.def
 
 # Constraints and taps before layout, on the synthesized netlist of 1.4
-fast-early: $(ECO2_SYNTH_DIR)/trf_slice.v
+fast-early: $(ECO2_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
 	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
 
 # Hand-off views of release 1.5, committed in views/fast
@@ -1049,7 +1068,7 @@ FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
 FAST_VIEWS_DIR := views/fast
 FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
 
-.PHONY: fast-handoff fast-views fast-check-clock fast-check-vt fast-check-views fast-picture
+.PHONY: fast-handoff fast-views fast-check-clock fast-check-vt fast-check-vt-case fast-check-views fast-picture
 
 $(FAST_BUDGET_SDC): $(FAST_SDC)
 	mkdir -p $(dir $@)
@@ -1069,8 +1088,17 @@ fast-check-clock: $(FAST_FINAL)/trf_slice.def
 	  || { tail -3 $(FLOW_WORK)/fast_check_clock.log; exit 1; }
 	cat $(FAST_REPORTS)/check_clock/clock.rpt
 
+# Registers may be LVT in this grade, up to the plan's bound; latches,
+# clock gates and the spares stay RVT.
+FAST_LVT_FLOPS := 20
+
 fast-check-vt: $(FAST_FINAL)/trf_slice.def
-	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares -lvt_flops $(FAST_LVT_FLOPS) $<
+
+fast-check-vt-case:
+	mkdir -p $(FAST_REPORTS)
+	! tclsh scripts/vt_mix.tcl -lvt_flops 1 tests/cases/vt_lvt_clock_gate.v > $(FAST_REPORTS)/vt_case.log
+	grep "FAIL, 1 LVT latches or clock gates" $(FAST_REPORTS)/vt_case.log
 
 fast-check-views: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
 	mkdir -p $(FAST_REPORTS)/views
@@ -1085,11 +1113,11 @@ include scripts/dropin.mk
 include tools/fast_checks.mk
 
 # Sign-off of the fast grade at its own level
-FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-scan-shift fast-check-views fast-dropin-check fast-dropin-check-case
+FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-check-vt-case fast-scan-shift fast-check-views fast-dropin-check fast-dropin-check-case
 
 .PHONY: fast-signoff
 
-fast-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v fast-final fast-handoff
+fast-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
 	mkdir -p build/signoff
 	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
 	tail -3 build/signoff/trf_slice_fast.log

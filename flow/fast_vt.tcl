@@ -52,9 +52,8 @@ proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
 proc total_setup {} { sta::time_sta_ui [sta::total_negative_slack_cmd max] }
 
 # Cells that may change Vt: standard cells outside the clock network and
-# the spares, and clock gates whose enable misses. An LVT gate has 14 ps
-# less setup at SS and passes the clock a few picoseconds earlier, which
-# the session times at both corners. A register may go to LVT only where
+# the spares. Clock gates and clock buffers keep RVT, so that the tree
+# stays as released. A register may go to LVT only where
 # its paths in scan shift keep the hold floor at FF, since its faster
 # clock-to-output eats into the hold slack of the next register on its
 # chain.
@@ -70,9 +69,8 @@ set register_floor $::env(FAST_REGISTER_HOLD)
 proc swappable {inst} {
     if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} { return 0 }
     set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|TAPCELL|DECAP|DHL|DLL|TIE)} $master]} { return 0 }
+    if {[regexp {^(FILLER|TAPCELL|DECAP|ICG|DHL|DLL|TIE)} $master]} { return 0 }
     if {![regexp {_ASAP7_75t_[RL]$} $master]} { return 0 }
-    if {[string match ICG* $master]} { return 1 }
     if {[regexp {^(DFF|SDF)} $master]} {
         set name [$inst getName]
         if {![dict exists $::register_hold $name] || [dict get $::register_hold $name] < $::register_floor} { return 0 }
@@ -90,18 +88,13 @@ proc twin {master flavour} {
     return $name
 }
 
-# A register counts its data input too, for the paths that it ends, and a
-# clock gate only its enable.
+# A register counts its data input too, for the paths that it ends.
 proc output_slack {inst} {
     set slack ""
-    set master [[$inst getMaster] getName]
-    set register [regexp {^(DFF|SDF)} $master]
-    set gate [string match ICG* $master]
+    set register [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         set pin_name [[$iterm getMTerm] getName]
-        if {$gate} {
-            if {$pin_name ne "ENA"} continue
-        } elseif {!([$iterm isOutputSignal] || ($register && $pin_name eq "D"))} continue
+        if {!([$iterm isOutputSignal] || ($register && $pin_name eq "D"))} continue
         set pin [get_pins -quiet [pin_pattern $inst $iterm]]
         if {$pin eq ""} continue
         set pin_slack [get_property $pin slack_max]

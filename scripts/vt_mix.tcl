@@ -3,19 +3,23 @@
 # zero, registers and clock gates RVT; RVT share of the standard cells,
 # filler, tap and decap excluded.
 # With -spares, cells named spare_* are counted apart and must all be RVT.
-# Usage: tclsh scripts/vt_mix.tcl [-min_rvt PERCENT] [-spares] FILE
+# With -lvt_flops N, up to N flops may be LVT (the faster grade); latches
+# and clock gates stay RVT.
+# Usage: tclsh scripts/vt_mix.tcl [-min_rvt PERCENT] [-spares] [-lvt_flops N] FILE
 
 set min_rvt ""
 set spares 0
+set lvt_flops_allowed 0
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
         -min_rvt { set argv [lassign $argv -> min_rvt] }
         -spares { set argv [lrange $argv 1 end]; set spares 1 }
+        -lvt_flops { set argv [lassign $argv -> lvt_flops_allowed] }
         default { puts stderr "vt_mix: unknown option [lindex $argv 0]"; exit 2 }
     }
 }
 if {[llength $argv] != 1} {
-    puts stderr "usage: vt_mix.tcl \[-min_rvt PERCENT\] \[-spares\] NETLIST.v|LAYOUT.def"
+    puts stderr "usage: vt_mix.tcl \[-min_rvt PERCENT\] \[-spares\] \[-lvt_flops N\] NETLIST.v|LAYOUT.def"
     exit 2
 }
 set path [lindex $argv 0]
@@ -47,6 +51,7 @@ set counts(SL) 0
 set counts(other) 0
 set physical 0
 set lvt_registers 0
+set lvt_flops 0
 set spare_count 0
 set spare_other 0
 foreach {name master} $masters {
@@ -60,7 +65,9 @@ foreach {name master} $masters {
         incr physical
         continue
     }
-    if {$flavour eq "L" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+    if {$flavour eq "L" && [regexp {^(DFF|SDF)} $master]} {
+        incr lvt_flops
+    } elseif {$flavour eq "L" && [regexp {^(DHL|DLL|ICG)} $master]} {
         incr lvt_registers
     }
     if {[info exists counts($flavour)]} {
@@ -95,8 +102,14 @@ if {$counts(other) > 0} {
     puts "vt_mix: FAIL, $counts(other) instances of neither RVT nor LVT"
     set failed 1
 }
+if {$lvt_flops > $lvt_flops_allowed} {
+    puts "vt_mix: FAIL, $lvt_flops LVT flops, $lvt_flops_allowed allowed"
+    set failed 1
+} elseif {$lvt_flops > 0} {
+    puts "vt_mix: $lvt_flops LVT flops, $lvt_flops_allowed allowed"
+}
 if {$lvt_registers > 0} {
-    puts "vt_mix: FAIL, $lvt_registers LVT flops, latches or clock gates; registers stay RVT"
+    puts "vt_mix: FAIL, $lvt_registers LVT latches or clock gates; they stay RVT"
     set failed 1
 }
 if {$min_rvt ne "" && $rvt_share < $min_rvt} {

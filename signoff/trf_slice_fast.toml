@@ -4,7 +4,7 @@
 # `-D layout=build/eco2/final` times the release 1.4 layout against this
 # grade's constraints (runs/fast-1.rst).
 include = ["signoff/trf_slice_fast.limits.toml", "signoff/trf_slice.common.toml"]
-design = "build/eco2/design.json"
+design = "build/fast/design.json"
 
 [vars]
 layout = "build/fast/final"
