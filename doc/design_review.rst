@@ -814,3 +814,216 @@ The findings:
        first move its inputs to a tie. The specification and the plan no
        longer liken it to a spare.
      - sign-off ``slack`` and ``equiv``
+
+Review of the faster grade
+==========================
+
+A fresh review read the plan for release 1.5 (level ``trf_slice_fast``,
+921.9 MHz) against the specification, the interface and integration notes
+and both limits files. We read the grade's sign-off configuration and
+constraints, the step 1 record (``runs/fast-1.rst``), the step 2 plan
+(``runs/fast-2.rst``), the stages ``flow/fast_vt.tcl``,
+``flow/fast_shift_hold.tcl`` and ``flow/fast_correlate.tcl``, the grade's
+make rules, ``scripts/vt_mix.tcl`` and the crossing RTL. Cell figures come
+from the kit's NLDM Liberty files at 20 ps input slew, and SRAM figures from
+the fakeram views. We ran no timing, layout or sign-off. Every slack below
+is quoted from ``fast-1`` or computed in the row from the figures it names.
+These cases held:
+
+- The SRAM reads are set by the fakeram access of 218 ps, derated to
+  239.8 ps, and by the SRAM clock pins, which sit 40.2 ps behind the mean
+  register at SS (497.0 against 456.8 ps). A Vt swap reaches neither, only
+  the read multiplexer behind them. The worst SRAM read keeps +513.9 ps at
+  1084.7 ps, so none needs a swap.
+- The lane paths from ``u_stub_fetch/coord_valid`` close without an LVT
+  register. Their eight RVT logic cells hold about 312 ps (``fast-1``'s nine
+  cells of about 45 ps, less the register's 92.7 ps). LVT is 20 to 24%
+  faster at SS (INVx1 19.7%, NAND2xp5 21.7%, FAx1 23.7%, AO21x1 23.9%),
+  which gives 62 to 75 ps. Sign-off needs 43.0 ps, and the stage needs
+  60.3 ps in its own timer (-55.3 ps plus its 5 ps margin).
+- The crossing bounds keep their argument at the new period. The held
+  address loads on the fabric edge that raises ``request_level``, and the
+  first core edge that can act on the request comes two core periods after
+  the first one that sees it. A fabric-to-core word therefore has at least
+  two core periods against a bound of one, and a core-to-fabric word at
+  least one fabric period (4,158 ps). The grade's SDC moves both bounds and
+  the reset bound with the core period. The alias decode, the worst
+  crossing, has +47.8 ps at sign-off and +25.8 ps in the stage's timer. We
+  did not estimate the synchronizers' MTBF, whose resolution time shrinks by
+  103.3 ps, because the kit gives no time constant.
+- The 5 ps setup margin covers the 3.4 ps by which the stage's extraction
+  reads the SRAM read faster than sign-off (+517.3 against +513.9 ps).
+  Logic paths read 6 to 24 ps slower there, which costs extra swaps and no
+  failure.
+- Shift needs nothing of its own. Its constraints are the base grade's at
+  100 MHz, its setup slack is +3,963.1 ps, and with registers kept RVT
+  (R52) no swap reaches a QN to SI link, so its hold at FF moves only where
+  the functional hold does.
+- The cycle goals are those of the RTL. The grade's event is 18 x 23 = 414
+  core cycles with 46 dispatch slots at II = 9 for the 42 tracks of the
+  throughput target, and the 32-cycle window latency is 34.7 ns at
+  1084.7 ps.
+
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R52
+     - serious
+     - The plan lets registers go LVT, which the specification forbids (flops,
+       clock gates and clock buffers are RVT). ``swappable`` in
+       ``flow/fast_vt.tcl`` admits every ``DFF*`` and ``SDF*`` cell with 15 ps
+       of shift hold, and ``fast-1`` counts the launching ``coord_valid``
+       register among the nine RVT cells of its lane estimate.
+       ``scripts/vt_mix.tcl`` fails on any LVT flop, latch or clock gate, and
+       ``make fast-check-vt`` is one of the grade's sign-off checks, so a
+       layout with one LVT register can't sign off. An LVT SDFHx1 is 24 to 26
+       ps faster from clock to QN at SS (72.9 and 72.3 against 96.6 and 98.7
+       ps, rise and fall at 2.88 fF) and 8.7 to 9.5 ps faster at FF, which the
+       15 ps floor would have absorbed.
+     - Proposed: ``swappable`` refuses every register, latch and clock gate, as
+       ``vt_mix.tcl`` does, and the shift-hold survey and its 15 ps floor leave
+       the plan. The lanes close without the register (above). If the grade is
+       to have LVT registers, the specification's Vt rule and ``vt_mix.tcl``
+       change first, with a written reason.
+     - ``make fast-check-vt``
+   * - R53
+     - serious
+     - The 56 paths from ``trk_out_ready`` to the duplicate-window gate enables
+       don't close by Vt swaps. The enable must settle within 1084.7 - 450 -
+       115 - 79.8 - 35 = 404.9 ps of the mean clock edge (period, port budget,
+       the gate's clock ahead of the mean register, ICGx5 setup at SS,
+       uncertainty), and the worst path holds 405.1 ps of cells and 29.8 ps of
+       wire, 30.0 ps over before derates. The plan's own estimate, 25 ps from
+       five RVT cells, leaves -13.6 ps at sign-off rather than a few
+       picoseconds. ``fast-1`` also puts four hold buffers on these paths for
+       the port's hold at FF, and an LVT buffer is 17 to 18% faster there
+       (HB1xp67 20.8 to 17.1 ps, BUFx2 17.6 to 14.5 ps), so step 2 will return
+       any that step 1 swapped unless that hold has 15 ps to spare. The gate
+       stays RVT (an LVT ICGx5 would set up in 56.8 instead of 80.1 ps at 80 ps
+       enable and 40 ps clock slew). The limits keep the budget at 450 ps. The
+       base grade's share of the period, 450 x 1084.7 / 1188 = 410.9 ps, would
+       leave +0.5 ps at sign-off and -2.4 ps in a layout session.
+     - Proposed: the plan says that Vt swaps don't close this class, and first
+       finds which endpoints the hold buffers serve. If they serve the
+       registers behind the port (``trk_out_valid``, ``track_sent``), whose
+       clock is near the mean, and not the gates, whose clock comes 115 ps
+       early, the window-gate cone is fed from the port side of the buffers.
+       That moves a few buffer connections, which the frozen logic allows,
+       takes up to about 80 ps off (four buffers at the plan's 20 ps) and needs
+       an incremental route and a fresh extraction. Otherwise the grade needs a
+       ``trk_out_ready`` budget of at most 400 ps agreed with the regionizer's
+       owners (450 ps less the session's 41.5 ps and the 5 ps margin), or an
+       RTL change and a new implementation.
+     - sign-off ``setup/func/SS`` at ``trf_slice_fast``; open
+   * - R54
+     - serious
+     - The grade's level names ``build/eco2/design.json``, which
+       ``scripts/eco_design.py`` copies from ``design.json`` with ``clk_core``
+       at 1.188 ns (period and target). The sign-off command adds
+       ``+period_ns=1.188`` to every bench run and takes power from the
+       ``workload`` run, which must clock ``clk_core`` within 1% of the SDC's
+       period. 1188 ps is 9.5% over 1084.7 ps, so the power item of
+       ``trf_slice_fast`` fails, and the drop, which is judged at that power,
+       with it. Step 1 ran ``--only timing`` and could not show this. No bench
+       run has yet had the grade's 3.83 core cycles per fabric cycle (4158 /
+       1084.7, against 3.5 at the base clock).
+     - Proposed: a design file for the grade (``build/fast/design.json``), made
+       from that of ECO 2 with ``clk_core`` at 1.0847 ns, which
+       ``signoff/trf_slice_fast.toml`` names. The bench, gate simulation and
+       power then run at the grade's clock.
+     - sign-off ``bench``, ``power`` and ``ir`` at ``trf_slice_fast``
+   * - R55
+     - serious
+     - At the grade's power the VSS drop comes within 0.07 points of 3%, and
+       the package and chip grid keep under 0.5 mV on VSS. Static drop scales
+       with current. Logic power rises by 1188 / 1084.7 = 1.095, the SRAM
+       figure by 1.65 / 1.5 = 1.10, and leakage (1.4332 of 57.859 mW) not at
+       all. The swaps add under 1 uW. Cell leakage is 1.4332 - 11 x 0.1289 =
+       0.015 mW (the fakeram views give 128.9 uW per SRAM), and an LVT cell
+       leaks 9.4 to 9.8 times its RVT twin at TT, so 900 swaps add about 900 x
+       8.7 x 0.11 nW = 0.9 uW (0.11 nW is the mean RVT cell that this total
+       gives over the 68,918 RVT and 6,989 LVT cells of 1.4). From the 2.25%
+       VDD and 2.68% VSS of 1.4 at the queue SRAM, the grade comes to 2.46 to
+       2.48% and 2.93 to 2.95%. Route-11's 2.74% VSS (signoff-7) would give
+       2.99 to 3.01%. The package and chip grid keep 0.52 to 0.54% on VDD and
+       0.05 to 0.07% on VSS (0.36 to 0.50 mV at 0.70 V), against the 0.32% (2.2
+       mV) that the integration notes give now. The bumps and straps stay. The
+       north row has a VDD bump 8 um from the die's centre, where the queue
+       SRAM stands (x = 196.2 um), while the nearest VSS bumps are in the south
+       row (x = 193.0 um) or 49 and 59 um away in the north row (139.0 and
+       247.0 um).
+     - Proposed: the drop of the 1.4 layout is run at the grade's level, after
+       R54 and before the Vt stage, since the swaps don't move it. The
+       integration notes give the grade's chip-side budget, and the chip's
+       owners accept it before the grade goes on.
+     - sign-off ``ir`` at ``trf_slice_fast``; open for the chip-side budget
+   * - R56
+     - minor
+     - ``make fast-layout`` can't run the plan as written. ``flow/fast_vt.tcl``
+       reads ``FAST_SHIFT_HOLD`` and ``FAST_REGISTER_HOLD``, which the make
+       rule doesn't set, so it stops before the first swap, and no target runs
+       ``flow/fast_shift_hold.tcl`` to write the file. The plan's hold cells
+       (goal ``cells_added`` at most 40) have no code in the stage, and adding
+       them would reroute nets while the stage times with the start's SPEF
+       throughout. ``doc/fast_lvt.png`` needs ``scripts/vt_picture.py``, which
+       is not in the project. No goal bounds the swaps themselves
+       (``cells_resized``), which ``fast-1`` puts near 900.
+     - Proposed: with R52 the two variables go with the register branch. The
+       plan says that the stage adds no hold cell and ``cells_added`` becomes
+       0, or the stage gets a hold-cell step with its own route and extraction.
+       A goal on ``cells_resized`` is set above the 900 of ``fast-1``, and the
+       picture script is added or its rule removed.
+     - ``make fast-layout``, and the goals of ``trf_slice_fast``
+   * - R57
+     - minor
+     - The stage checks hold only in ``func``, only at the outputs of the cells
+       that it swapped, and with 3 ps of margin, and its timer was compared
+       with sign-off on one hold endpoint (+7.7 against +8.3 ps). Its
+       extraction has a median 11% more capacitance per net, which slows data
+       and clock paths alike, so its error on a short path has no known sign.
+       Two kinds of path lose hold when cells go LVT: the hold buffers on
+       ``trk_out_ready`` (R53) and, while registers may swap (R52), each QN to
+       SI link in ``shift`` whose launching flop goes LVT. The stage never
+       times ``shift`` after the swaps.
+     - Proposed: the run record lists every hold endpoint under 20 ps at FF in
+       both timers on the start (sign-off's FF table of ``fast_step1`` and the
+       stage's report). The stage ends with ``flow/fast_shift_hold.tcl`` on its
+       result with the shift SDC and stops on any figure under 3 ps.
+     - sign-off ``hold`` at FF in ``func`` and ``shift`` at ``trf_slice_fast``
+   * - R58
+     - note
+     - Step 4 turns fill and decap cells beside an LVT cell into LVT, so that
+       the implant has no gap. The kit's KLayout deck (``asap7.lydrc``) has no
+       width or spacing rule on the LVT layer (98/0), and its only Vt rule,
+       VT.AUX.2, forbids overlap of LVT, SLVT and SRAMVT. The step therefore
+       mends no marker that sign-off checks, and it changes the masters of
+       cells that have no Liberty view, which neither power nor drop sees.
+     - Proposed: the plan gives the step's reason as practice for a real
+       implant rule, or leaves the step out. The run record counts the fill and
+       decap cells that it changed.
+     - sign-off ``drc`` at ``trf_slice_fast``, and the stage's fill count
+   * - R59
+     - minor
+     - The grade has no documents of its own. The specification's clock table,
+       the interface's port table and the integration notes give 1,188 ps
+       (841.7 MHz) alone. At 1084.7 ps several statements change. The event has
+       414 core cycles and 46 dispatch slots, so 42 tracks leave 36 free
+       cycles, and at full load the queue catches up within an event after a
+       constant access (R23). The core cycle in which a bus access acts, and
+       the 21 to 24 cycle gap of R24, are given for 3.5 core cycles per fabric
+       cycle, and the grade has 3.83. The views will show the reset bound as a
+       1084.7 ps arc. Power at the bench workload rises to about 63.2 mW
+       ((57.859 - 1.433) x 1.095 + 1.433), and the chip-side drop budget falls
+       (R55).
+     - Proposed: a section on the faster grade in each of the three documents
+       gives these once, with the figures of its sign-off, and says that the
+       port budgets stay in picoseconds.
+     - document change
