@@ -78,7 +78,7 @@ ci-bench: bench-ci
 ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
-ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
+ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds
@@ -526,9 +526,10 @@ signoff: final release-handoff
 	$(MAKE) eco1-signoff; echo $$? > build/signoff/trf_slice_eco1.all
 	$(MAKE) spares-signoff; echo $$? > build/signoff/trf_slice_spares.all
 	$(MAKE) eco2-signoff; echo $$? > build/signoff/trf_slice_eco2.all
+	$(MAKE) fast-signoff; echo $$? > build/signoff/trf_slice_fast.all
 	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0 \
-	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0
+	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0 && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -1068,7 +1069,7 @@ FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
 FAST_VIEWS_DIR := views/fast
 FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
 
-.PHONY: fast-handoff fast-views fast-check-clock fast-check-vt fast-check-vt-case fast-check-views fast-picture
+.PHONY: fast-handoff fast-views fast-clock-insertion fast-check-clock fast-check-vt fast-check-vt-case fast-check-views fast-picture
 
 $(FAST_BUDGET_SDC): $(FAST_SDC)
 	mkdir -p $(dir $@)
@@ -1080,6 +1081,19 @@ fast-handoff: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
 fast-views: fast-handoff
 	mkdir -p $(FAST_VIEWS_DIR)
 	cp $(addprefix $(FAST_HANDOFF_DIR)/,$(VIEW_FILES)) $(FAST_VIEWS_DIR)/
+
+# Clock insertion delays of the fast layout at each corner, for the
+# integration notes
+fast-clock-insertion: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	mkdir -p $(FAST_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_BUDGET_SDC) \
+	    REPORT_SPEF=$(FAST_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(FAST_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/fast_clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/fast_clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(FAST_REPORTS)/handoff/clock_insertion_*.rpt
 
 # The project's own checks on the fast layout
 fast-check-clock: $(FAST_FINAL)/trf_slice.def

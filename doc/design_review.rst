@@ -801,6 +801,13 @@ The findings:
        +151.1 ps at SS for the alias paths (``held_address[12]`` into
        ``held_read_data[21]`` and the counter 1 gate), between the stage's
        figure and ours, and the run record quotes it beside the stage's.
+       The correlation of ``runs/fast-1.rst`` later found that the layout
+       tool's own extraction reads logic paths 6 to 24 ps slower than
+       sign-off's (the alias decode by 23.5 ps), and that
+       ``extract_parasitics`` in a session with two corners, as in
+       ``flow/eco2.tcl``, annotates neither corner. That accounts for the
+       stage's figure beside sign-off's, but not for the +367.6 and
+       +504.6 ps of the review's own session, whose set-up was not kept.
      - sign-off ``slack`` (run eco2-1)
    * - R51
      - note
@@ -888,12 +895,18 @@ The findings:
        ps faster from clock to QN at SS (72.9 and 72.3 against 96.6 and 98.7
        ps, rise and fall at 2.88 fF) and 8.7 to 9.5 ps faster at FF, which the
        15 ps floor would have absorbed.
-     - Proposed: ``swappable`` refuses every register, latch and clock gate, as
-       ``vt_mix.tcl`` does, and the shift-hold survey and its 15 ps floor leave
-       the plan. The lanes close without the register (above). If the grade is
-       to have LVT registers, the specification's Vt rule and ``vt_mix.tcl``
-       change first, with a written reason.
-     - ``make fast-check-vt``
+     - Made otherwise. A stage run with every register refused left the 39
+       paths from the origin registers (``u_cfg_regs/g_origin``) through the
+       coordinate adders to ``u_stub_fetch/coord`` at -19.6 ps in its timer,
+       because such a register's QN drives 16.4 fF at 142 ps of slew
+       (159.5 ps from clock to output at SS). The specification now allows
+       at most 20 LVT flops in the faster grade, each with 15 ps of shift
+       hold at FF on the start, and ``vt_mix.tcl -lvt_flops N`` holds that
+       bound while latches and clock gates stay refused. The stage took 11
+       flops to LVT, and ends with the shift-hold survey on its result
+       (+7.7 ps).
+     - ``make fast-check-vt``, ``make fast-check-vt-case``; sign-off hold in
+       ``shift`` at FF (+8.1 ps)
    * - R53
      - serious
      - The 56 paths from ``trk_out_ready`` to the duplicate-window gate enables
@@ -922,7 +935,17 @@ The findings:
        ``trk_out_ready`` budget of at most 400 ps agreed with the regionizer's
        owners (450 ps less the session's 41.5 ps and the 5 ps margin), or an
        RTL change and a new implementation.
-     - sign-off ``setup/func/SS`` at ``trf_slice_fast``; open
+
+       Made. The input buffer's net of ``trk_out_ready`` feeds two gates of
+       the track output (``_307_``, ``_304_``) and the window's NOR3
+       ``remap8238``. ``flow/fast_eco.tcl`` moves the NOR3's input to the
+       output of the port's first hold buffer, ahead of the other three and
+       of the input buffer, and routes the two nets again. Before any swap
+       the window paths then have +46.4 ps in the stage's timer, and the
+       hold through the moved pin is +9.0 ps at FF. Sign-off gives +57.7 ps
+       at the worst window gate (``icg_copy_869``).
+     - sign-off ``setup/func/SS`` at ``trf_slice_fast`` (+9.9 ps, a lane
+       path)
    * - R54
      - serious
      - The grade's level names ``build/eco2/design.json``, which
@@ -935,10 +958,10 @@ The findings:
        with it. Step 1 ran ``--only timing`` and could not show this. No bench
        run has yet had the grade's 3.83 core cycles per fabric cycle (4158 /
        1084.7, against 3.5 at the base clock).
-     - Proposed: a design file for the grade (``build/fast/design.json``), made
-       from that of ECO 2 with ``clk_core`` at 1.0847 ns, which
-       ``signoff/trf_slice_fast.toml`` names. The bench, gate simulation and
-       power then run at the grade's clock.
+     - Made. ``scripts/grade_design.py`` writes ``build/fast/design.json``
+       from that of ECO 2 with ``clk_core`` at 1.0847 ns, and the level
+       names it. At that clock two runs of the locked bench fail their
+       calibration of the counter clears (``tb/pending``).
      - sign-off ``bench``, ``power`` and ``ir`` at ``trf_slice_fast``
    * - R55
      - serious
@@ -976,11 +999,12 @@ The findings:
        throughout. ``doc/fast_lvt.png`` needs ``scripts/vt_picture.py``, which
        is not in the project. No goal bounds the swaps themselves
        (``cells_resized``), which ``fast-1`` puts near 900.
-     - Proposed: with R52 the two variables go with the register branch. The
-       plan says that the stage adds no hold cell and ``cells_added`` becomes
-       0, or the stage gets a hold-cell step with its own route and extraction.
-       A goal on ``cells_resized`` is set above the 900 of ``fast-1``, and the
-       picture script is added or its rule removed.
+     - Made. The make rule sets both variables and runs the shift-hold
+       survey before and after the swaps. No hold cell was needed, and the
+       stage adds none. ``scripts/vt_picture.py`` draws ``doc/fast_lvt.png``.
+       The swaps stay without a goal, since the goals were set before the
+       stage first ran. The run record counts them (870 cells to LVT, 425
+       back, 5,030 fill cells).
      - ``make fast-layout``, and the goals of ``trf_slice_fast``
    * - R57
      - minor
@@ -993,10 +1017,11 @@ The findings:
        ``trk_out_ready`` (R53) and, while registers may swap (R52), each QN to
        SI link in ``shift`` whose launching flop goes LVT. The stage never
        times ``shift`` after the swaps.
-     - Proposed: the run record lists every hold endpoint under 20 ps at FF in
-       both timers on the start (sign-off's FF table of ``fast_step1`` and the
-       stage's report). The stage ends with ``flow/fast_shift_hold.tcl`` on its
-       result with the shift SDC and stops on any figure under 3 ps.
+     - Made in part. The stage ends with ``flow/fast_shift_hold.tcl`` on its
+       result with the shift SDC and stops on a worst hold under 3 ps
+       (+7.7 ps). The list of hold endpoints under 20 ps in both timers was
+       not made. Sign-off's hold at FF is +8.1 ps in both modes against
+       +8.3 ps on 1.4.
      - sign-off ``hold`` at FF in ``func`` and ``shift`` at ``trf_slice_fast``
    * - R58
      - note
@@ -1006,9 +1031,8 @@ The findings:
        VT.AUX.2, forbids overlap of LVT, SLVT and SRAMVT. The step therefore
        mends no marker that sign-off checks, and it changes the masters of
        cells that have no Liberty view, which neither power nor drop sees.
-     - Proposed: the plan gives the step's reason as practice for a real
-       implant rule, or leaves the step out. The run record counts the fill and
-       decap cells that it changed.
+     - Kept as practice for a real implant rule, which the deck does not
+       check. The stage changed 5,030 fill and decap cells.
      - sign-off ``drc`` at ``trf_slice_fast``, and the stage's fill count
    * - R59
      - minor
@@ -1023,7 +1047,8 @@ The findings:
        1084.7 ps arc. Power at the bench workload rises to about 63.2 mW
        ((57.859 - 1.433) x 1.095 + 1.433), and the chip-side drop budget falls
        (R55).
-     - Proposed: a section on the faster grade in each of the three documents
-       gives these once, with the figures of its sign-off, and says that the
-       port budgets stay in picoseconds.
+     - Made. The specification's clock table gives both grades, the
+       interface's port table names both clocks, and the integration notes
+       have a section on the grades with the faster grade's clock insertion
+       and power.
      - document change

@@ -26,6 +26,62 @@ cells (ECO 2, below): the read-and-clear aliases of the counters and ``ID``
 revision 3. No cell, pin or clock buffer moves, and the scan chains are those
 of 1.3 (``runs/eco2.rst``).
 
+Speed grades
+============
+
+The block comes in two speed grades that fit the same slot. Both have the
+function and ``ID`` of release 1.4, so software can't tell them apart, and
+the same outline, pins, supply straps and bumps. The abstracts of 1.4 and
+1.5 are the same file byte for byte (``make fast-dropin-check``).
+
+============ ================ ========================= ====================
+grade        core clock       level, release            views
+============ ================ ========================= ====================
+base         841.7 MHz,       ``trf_slice_eco2``, 1.4   ``views/eco2/``
+             1.188 ns
+faster       921.9 MHz,       ``trf_slice_fast``, 1.5   ``views/fast/``
+             1.0847 ns
+============ ================ ========================= ====================
+
+The faster grade runs the core clock at the bunch clock times 23, so an
+event of 18 bunch crossings is 414 core cycles instead of 378, room for 46
+tracks at 9 cycles each. The fabric clock, the port budgets (450 ps in and
+500 ps out on the core ports, in picoseconds, not a share of the period)
+and the reset and scan requirements are those of the base grade. Its
+layout is that of 1.4 with LVT swaps on the same footprints and one pin
+moved in metal, so the clock tree, the spares and the scan chains are
+those of 1.4, and the steps of a metal-only change below hold for it too.
+Its Liberty views must be used with its own clock: each view holds the
+reset bound and the crossing bounds of its grade.
+
+The faster grade's insertion delays (``make fast-clock-insertion``, same
+method as the table under Clocks below):
+
+====== ======== ========= ====== ====== ======= ====== ======== =======
+corner clock    sinks     count  min ps mean ps max ps early ps late ps
+====== ======== ========= ====== ====== ======= ====== ======== =======
+SS     clk_core registers 18,517 441.8  457.8   471.3  408.7    507.3
+SS     clk_core SRAMs     11     482.2  498.1   515.6  447.8    550.5
+SS     clk_fab  registers 113    182.5  186.1   188.7  169.2    201.7
+TT     clk_core registers 18,517 317.4  329.6   339.8  294.4    364.2
+TT     clk_core SRAMs     11     345.2  356.5   367.6  321.2    392.1
+TT     clk_fab  registers 113    128.7  131.6   133.1  119.6    142.6
+FF     clk_core registers 18,517 246.4  256.4   264.5  228.8    283.1
+FF     clk_core SRAMs     11     267.5  276.1   283.2  249.1    302.3
+FF     clk_fab  registers 113    98.4   100.6   102.8  91.5     110.1
+====== ======== ========= ====== ====== ======= ====== ======== =======
+
+The top balances its tree on these means as for the base grade, and puts
+back the views' missing on-chip variation with the same 5% cell delay
+derate each way on the block's instance (What the views leave out, below).
+At the bench workload the faster grade draws 63.2 mW at TT, 47.1 mW of it in
+the SRAMs, and its static drop is 2.46% on VDD and 2.93% on VSS (signoff-14,
+with 1.65 mW for each SRAM). The package and the chip grid above the bumps
+may therefore take at most 0.54% of the supply on VDD and 0.07% on VSS
+(3.8 mV and 0.5 mV at 0.70 V) under this grade, against 0.75% and 0.32%
+under the base grade. Whether the chip can hold VSS to that is not known
+here.
+
 Hand-off views
 ==============
 
@@ -71,6 +127,8 @@ SDC             ``build/handoff/trf_slice.func.sdc``,   modes ``func`` and
                 ``build/spares/handoff/``
 1.4 views       ``views/eco2/`` and                     as above
                 ``build/eco2/handoff/``
+1.5 views       ``views/fast/`` and                     as above, with the
+                ``build/fast/handoff/``                 faster grade's SDC
 =============== ======================================= ===========================
 
 Each Liberty view is written in its own session from the functional SDC

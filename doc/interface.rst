@@ -12,7 +12,7 @@ Ports
 =================== ===== ===== ======= ===========================================
 port                dir   width clock   function
 =================== ===== ===== ======= ===========================================
-clk_core            in    1             core clock, 841.7 MHz
+clk_core            in    1             core clock, 841.7 MHz (base), 921.9 MHz (fast)
 rst_core_n          in    1     async   core reset, active low
 clk_fab             in    1             fabric clock, 240.5 MHz
 rst_fab_n           in    1     async   fabric reset, active low

@@ -38,14 +38,33 @@ from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
 signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
 those of 1.0 from signoff-8.
 
-Release 1.5 (fast grade)
-========================
+Release 1.5 (faster grade)
+==========================
 
-Release 1.5 is being brought up and has not been signed off. It is the
-function of release 1.4 with the core clock at 921.9 MHz (1084.7 ps), in the
-same outline, pins, bumps and supply straps. It will be signed off at its
-own level ``trf_slice_fast`` with the constraints ``constraints/trf_slice_fast.func.sdc``
-and ``constraints/trf_slice_fast.shift.sdc``.
+Release 1.5 is the function and ``ID`` of release 1.4 with the core clock at
+921.9 MHz (1084.7 ps, the bunch clock times 23), in the outline, pins,
+bumps and supply straps of 1.4, at level ``trf_slice_fast`` with the
+constraints ``constraints/trf_slice_fast.func.sdc`` and
+``constraints/trf_slice_fast.shift.sdc``. It is not signed off yet.
+
+Timed at the new clock, the 1.4 layout missed setup by 43.0 ps at 231
+endpoints, every one of them on cell delay (``runs/fast-1.rst``, with the
+correlation of the layout timer with sign-off). The grade is therefore the
+routed 1.4 layout with a metal change of one pin and Vt swaps on the same
+footprints (``runs/fast-2.rst``): the duplicate window's gate enables take
+``trk_out_ready`` ahead of the port's hold buffers, 870 logic cells and 11
+flops go to LVT, and fill beside them follows their Vt. No cell moved, was
+added or removed, and the clock tree, the spares and the scan chains are
+those of 1.4. ``doc/fast_lvt.png`` shows the LVT cells.
+
+Its sign-off on the development build (signoff-14) passed timing
+(+9.9 ps at SS, +8.1 ps hold at FF), frozen, goals, drop (2.46% VDD, 2.93%
+VSS), DRC, LVS and routing, and the project's own checks. Two runs of the
+locked bench calibrate the counter clears for 3.5 core cycles per fabric
+cycle and find no calibration point at 3.83, so they, coverage, mutants and
+their gate-level runs stand in ``tb/pending``, and the level ends open. The
+clean-checkout sign-off of the five levels and the release runs are still
+to be made (``runs/release-1.5.rst``).
 
 Release 1.4
 ===========

@@ -24,15 +24,24 @@ a testbench needs are in ``doc/interface.rst``.
 Clocks, resets and modes
 ========================
 
-=========== ============ ==================== ============ ============================
-clock port  SDC clock    func period          shift period domain
-=========== ============ ==================== ============ ============================
-clk_core    clk_core     1.188 ns (841.7 MHz) 10.0 ns      everything but the bus slave
-clk_fab     clk_fab      4.158 ns (240.5 MHz) 10.0 ns      AHB-Lite slave
-=========== ============ ==================== ============ ============================
+=========== ============ ====================== ====================== ============ ============================
+clock port  SDC clock    func period, base      func period, faster    shift period domain
+=========== ============ ====================== ====================== ============ ============================
+clk_core    clk_core     1.188 ns (841.7 MHz)   1.0847 ns (921.9 MHz)  10.0 ns      everything but the bus slave
+clk_fab     clk_fab      4.158 ns (240.5 MHz)   4.158 ns (240.5 MHz)   10.0 ns      AHB-Lite slave
+=========== ============ ====================== ====================== ============ ============================
 
-The core clock is the bunch clock times 21, so an event period of 18 bunch
-crossings is 378 core cycles. The two clocks are asynchronous.
+The block comes in two speed grades with the same RTL, function and ``ID``,
+and the same outline, pins and supply bumps, so either drops into the same
+slot and software can't tell them apart. In the base grade (level
+``trf_slice``, releases 1.0 to 1.4) the core clock is the bunch clock
+times 21, so an event period of 18 bunch crossings is 378 core cycles. In
+the faster grade (level ``trf_slice_fast``, release 1.5) it is the bunch
+clock times 23, and an event is 414 core cycles. Cycle counts in the rest
+of this document are those of the base grade. The faster grade keeps every
+per-track figure (one track per 9 cycles, a window latency of at most 32
+cycles) and gains 36 cycles per event, which is room for 46 tracks instead
+of 42. The two clocks are asynchronous.
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_fab_n``). A
 reset is asserted asynchronously into a two-stage reset synchronizer and
@@ -704,7 +713,11 @@ Vt and scan
 Synthesis uses the RVT and LVT libraries of a platform copy that leaves out
 every SLVT view. Flops, clock gates and clock buffers are RVT. After routing,
 LVT cells with slack are swapped back to RVT until RVT is at least 30% of the
-standard cells (filler, tap and decap excluded). Scan flops are swapped in
+standard cells (filler, tap and decap excluded). The faster grade is the
+routed 1.4 layout with Vt swaps (``runs/fast-2.rst``): logic cells on paths
+short of the new period go to LVT, and so do at most 20 flops whose paths
+need it and whose scan-shift hold at FF has 15 ps or more. Clock gates,
+clock buffers and the spares stay RVT. Scan flops are swapped in
 after the floorplan and stitched by location after a first global placement
 into 16 chains: chain 0 holds the 111 fabric-clock flops, and chains 1 to 15
 1,234 or 1,235 core flops each. The four reset-synchronizer flops and, from

@@ -4,7 +4,7 @@ Neodesha-TRF sector slice: verification
 
 Two commands check the block. ``make ci`` is the test command that CI runs
 on every landing, and it stops at global placement. ``make signoff`` builds
-every level of the base grade to GDS and signs it off, and runs outside CI.
+every level of both grades to GDS and signs it off, and runs outside CI.
 
 Continuous integration
 ======================
@@ -14,16 +14,19 @@ Continuous integration
 
 * the testbench with coverage and mutants, through ``signoff run --only
   lock,design,bench,coverage,mutants``
-* the four-state runs, and the proof of the stub store's stale drop with its
-  bad case
+* the four-state runs, and the proofs of the stub store's stale drop, the
+  parameter tree's root sum at 12 lanes and the skipped range's reset
+  value, each with its bad case
 * the patched bench of ECO 1 with coverage and mutants, ``signoff run
   --early`` on the patched RTL's synthesis at the ECO's level and at the
   spares' level, and the ECO's new test on the 1.1 RTL and its reset test on
   an RTL where the clear beats the reset, where both must fail
 * the patched bench of ECO 2 with coverage and mutants, its new test on the
   1.3 RTL, where it must fail, the address-hold check on every bench run and
-  on a crossing that moves the address, where it must fail, and ``signoff
-  run --early`` at the ECO 2 level
+  on a crossing that moves the address, where it must fail, ``signoff run
+  --early`` at the ECO 2 level and at the faster grade's level, the faster
+  grade's drop-in check of its committed abstract against that of 1.4 with
+  its bad case, and the bad case of its Vt check
 * the model self-check, the schedule check, the flow through global
   placement with its floorplan, pin-table, Vt and constraint checks, the
   abstract's shapes inside the die, the scan shift through all 16 chains,
@@ -43,8 +46,11 @@ checks on the ECO layout. For the spares it runs the plan, the spare stage
 on the ECO layout, its views, the sign-off at level ``trf_slice_spares`` and
 the own checks with the spare check and its bad cases. For ECO 2 it runs the
 stage on the spares layout, its views, the sign-off at level
-``trf_slice_eco2`` and the own checks with the list of taken spares. It
-runs all four levels before it reports a failure.
+``trf_slice_eco2`` and the own checks with the list of taken spares. For
+the faster grade it runs the metal change and the Vt swaps on the 1.4
+layout, its views, the sign-off at level ``trf_slice_fast`` and the own
+checks with the drop-in check. It runs all five levels before it reports a
+failure.
 
 A release is then held to its recorded figures by ``signoff run --release``
 at each level, on the same build, one level at a time

@@ -133,8 +133,9 @@ All figures are in ps. What the columns show:
   sign-off's SPEF read into the layout session, the paths read within
   0.3 ps, and hold within 0.5 ps.
 - **Corners loaded in one session.** ``extract_parasitics`` in a session
-  with the slow and the fast corner defined annotated neither, so the paths
-  were timed without wires: hundreds of picoseconds optimistic on setup, and
+  with the slow and the fast corner defined annotated neither
+  (``report_parasitic_annotation``: 81,636 unannotated drivers), so the
+  paths were timed without wires: hundreds of picoseconds optimistic on setup, and
   50 ps pessimistic on hold at the SRAM inputs, whose clock then arrives too
   early. The flow therefore extracts once and reads the SPEF for each
   corner, as sign-off does.

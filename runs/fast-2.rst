@@ -63,3 +63,110 @@ cells_added    40       room for hold cells on a few short paths
 ``[frozen]`` keeps ports, placement, clock_tree, logic, pins, pin_order
 and outline from the 1.4 layout, and leaves base_layers out because the
 implants change.
+
+What changed on the way
+=======================
+
+Three trial runs of the Vt stage on the 1.4 database, each timed by sign-off
+(``--only timing``), showed two classes that Vt swaps of logic cells alone
+do not close. The goals above were set before the first make run of the
+stage and did not change.
+
+================================= ============= ============ ==================================
+trial                             stage, setup  sign-off     what was left
+================================= ============= ============ ==================================
+logic cells only                  -19.6 ps      not run      39 paths from ``u_cfg_regs/g_origin``
+                                                             to ``u_stub_fetch/coord``
+logic cells and registers         -7.3 ps       -3.4 ps      7 of the 56 paths from
+                                                             ``trk_out_ready`` to the window gates
+and 41 clock gates to LVT         +5.0 ps       not judged   ``frozen`` fails on ``clock_tree``
+================================= ============= ============ ==================================
+
+- **Origin registers.** ``g_origin[11].value[0]`` drives the coordinate
+  adders of every layer from its QN, 16.4 fF at 142 ps of slew, so its
+  clock-to-output is 159.5 ps at SS. Every cell behind it was already LVT.
+  An LVT register is at least 24 ps faster from clock to output at SS. The stage therefore lets a
+  register go LVT when its worst path misses and its least hold slack in
+  scan shift at FF, on the start, is 15 ps or more, since its faster
+  clock-to-output comes off the hold slack of the next register on its
+  chain. The specification and ``scripts/vt_mix.tcl`` (``-lvt_flops``)
+  allow at most 20 such flops in this grade. The stage took 11.
+- **Window gates.** The enable of each duplicate-window clock gate comes
+  from ``trk_out_ready``, whose 450 ps budget counts from the mean register
+  clock, while the gate takes its clock 115 ps earlier and needs 80 ps of
+  setup (ICGx5, RVT). Four hold buffers and the input buffer stand between
+  the pin and the gates' logic, because the same net feeds two gates of the
+  track output whose registers need the hold delay. Swapping the gates to
+  LVT closed the class but changes clock tree cells, which the level keeps.
+  ``flow/fast_eco.tcl`` instead moves the window's one load on that net,
+  the NOR3 ``remap8238``, to the output of the port's first buffer and
+  routes the two nets again. The window paths then have +46.4 ps before any
+  swap, and the hold through the moved pin is +9.0 ps at FF. This is a
+  metal change of one pin, which the plan did not foresee. The goal on
+  ``cells_added`` stays unused.
+
+Result
+======
+
+``make fast-final`` (commit ``f7c72a8``) ran the metal change, the swaps
+and the stock final steps:
+
+.. code-block:: text
+
+   fast_eco: moved u_dup_window/remap8238/A to net9666
+   fast_eco: routed: setup -55.3 ps, hold 7.7 ps
+   fast: start: setup -55.3 ps, TNS -3672.9 ps, hold 7.7 ps, RVT 68918, LVT 6989, SLVT 0, RVT share 90.8%
+   fast: round 1, 870 cells to LVT: setup 5.0 ps, TNS 0.0 ps, hold 7.7 ps, RVT 68048, LVT 7859, SLVT 0, RVT share 89.6%
+   fast: recovery, 425 cells back to RVT: setup 5.0 ps, TNS 0.0 ps, hold 7.7 ps, RVT 68473, LVT 7434, SLVT 0, RVT share 90.2%
+   fast: 5030 fill cells changed Vt
+   shift_hold: worst hold 7.7 ps
+
+The detailed route of the two nets left no marker. The recovery stops once
+failing batches have been halved below ten cells, so of the 6,096 LVT cells
+with over 15 ps of slack only 425 went back; leakage is far inside its budget (below), so we left it
+there.
+
+The sign-off of the level (signoff-14, ``make fast-signoff`` on the
+development build)
+passed timing, frozen, goals, DRC, LVS, routing, power and drop, and failed
+only in the bench items of ``tb/pending`` (the counter-clear calibrations of
+the locked bench at 3.83 core cycles per fabric cycle) and the record:
+
+========================== ==================== ====================
+figure                     1.4 at 841.7 MHz     1.5 at 921.9 MHz
+========================== ==================== ====================
+setup, func, SS            +60.3 ps             +9.9 ps
+TNS, func, SS              0                    0
+setup, shift, SS           +3,963.1 ps          +3,963.1 ps
+hold, func and shift, FF   +8.3 ps              +8.1 ps
+port-register spread       10.3 ps              10.3 ps
+clock latency, SS          474.1 ps             474.1 ps
+clock skew                 29.3 ps              29.3 ps
+drop VDD / VSS             2.25 / 2.68%         2.46 / 2.93%
+power, workload, TT        57.86 mW             63.16 mW
+leakage, TT                1.4332 mW            1.4335 mW
+RVT share                  90.8%                90.2%
+LVT cells (flops)          6,989 (0)            7,434 (11)
+cells                      75,907 and 1,248     75,907 and 1,248
+                           spares               spares
+cell area                  12,666.8 um2         12,666.8 um2
+wire length                536,512 um           536,515 um
+vias                       727,587              727,588
+========================== ==================== ====================
+
+The 1.4 figures are those of its release run (``runs/release-1.4.rst``).
+Power and drop rest on the SRAMs' typical views and the 1.65 mW per SRAM of
+the limits. The worst setup path is a lane path from
+``u_stub_fetch/coord_valid`` (+9.9 ps), 4.9 ps better than the stage read
+it, inside the correlation of ``fast-1``. ``frozen`` counted 0 cells added,
+moved or removed, 1,295 resized (the logic swaps and the fill) and 2 nets
+rerouted. The abstract is byte for byte that of 1.4, and ``make
+fast-dropin-check`` holds it to it.
+
+Not done
+========
+
+- The counter-clear runs of the bench are not judged at this clock
+  (``tb/pending``), and with them coverage, mutants and two gate-level runs.
+- The hold list under 20 ps in both timers, asked by design review R57, was
+  not made.

@@ -54,3 +54,6 @@ eco2,92645b1,ECO 2 stage (GDS),0.060,0.000,0.008,,0,12667,19 spares taken in 8 g
 eco2-1,623b2b6,sign-off trf_slice_eco2 (development build),0.060,0.000,0.008,,0,12667,frozen equiv rtl crossings slack drc lvs goals pass (49 nets rerouted of 120); bench coverage mutants gatesim fail on ID revision 3 against the 1.2 bench; record has no row
 signoff-13,cff2bc5,sign-off (route-13 eco1 spares and eco2),0.060,0.000,0.008,4,0,12667,SIGNOFF PASS at trf_slice (29 passed) trf_slice_eco1 (30) trf_slice_spares (30) and trf_slice_eco2 (30) from a clean checkout and empty build; eco2 recorded; own checks pass on all four layouts; views byte for byte the committed ones; release runs of 1.4 not run (about 43 min a level; two side by side went past the 47 GB)
 release-1.4,cff2bc5,release (signoff-13 build),0.060,0.000,0.008,4,0,12667,views of 1.1 1.2 1.3 and 1.4 byte for byte the committed ones; signoff run --release: SIGNOFF PASS at trf_slice (30 passed; record 17 of 17) trf_slice_eco1 and trf_slice_spares (31 passed; record 21 of 21 each) and trf_slice_eco2 (31 passed; record 26 of 26)
+fast-1,96f4feb,timing of the 1.4 layout at 1084.7 ps (sign-off --only timing),-0.043,-2.971,0.008,,,12667,231 of 39113 endpoints miss at SS in func: 123 lane (121 from coord_valid) 56 trk_out_ready to window gates 39 stub fetch 11 parameter and chi-square 2 other; layout timer correlated with sign-off on three paths (runs/fast-1.rst)
+fast-2,f7c72a8,metal change and Vt stage (GDS),0.005,0.000,0.008,,0,12667,stage's own timer; one pin moved (remap8238/A to the port's first hold buffer) and 2 nets routed with no marker; 870 logic cells and 11 flops to LVT and 425 back; 5030 fill cells follow their neighbours' Vt; shift hold +7.7 ps after
+signoff-14,f7c72a8,sign-off trf_slice_fast (development build),0.010,0.000,0.008,,0,12667,timing frozen goals drop (2.46/2.93%) drc lvs routing pass; bench coverage mutants gatesim fail on the locked bench's counter-clear calibration at 3.83 core cycles per fabric cycle (tb/pending); record has no row; own checks pass

@@ -48,9 +48,11 @@ for name, (x, y) in cells.items():
     colour = "orange" if name in earlier else "red"
     draw[colour].append(f"rectangle {px:.1f},{py - row:.1f} {px + 2:.1f},{py:.1f}")
 
-command = ["convert", args.layout_png]
+# Thousands of shapes overflow one command line, so they go in batches.
+source = args.layout_png
 for colour, shapes in draw.items():
-    if shapes:
-        command += ["-fill", colour, "-stroke", "none", "-draw", " ".join(shapes)]
-subprocess.run(command + [args.output_png], check=True)
+    for start in range(0, len(shapes), 500):
+        subprocess.run(["convert", source, "-fill", colour, "-stroke", "none",
+                        "-draw", " ".join(shapes[start:start + 500]), args.output_png], check=True)
+        source = args.output_png
 print(f"vt_picture: {len(cells)} LVT cells, {len(draw['red'])} of them new")
