@@ -429,9 +429,9 @@ define handoff_views
 endef
 
 # make handoff builds the views of every release from its layout: 1.1 into
-# build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff
-# and 1.4 into build/eco2/handoff
-handoff: release-handoff eco1-handoff spares-handoff eco2-handoff
+# build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff,
+# 1.4 into build/eco2/handoff and 1.5 into build/fast/handoff
+handoff: release-handoff eco1-handoff spares-handoff eco2-handoff fast-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))

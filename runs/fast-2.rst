@@ -163,6 +163,31 @@ moved or removed, 1,295 resized (the logic swaps and the fill) and 2 nets
 rerouted. The abstract is byte for byte that of 1.4, and ``make
 fast-dropin-check`` holds it to it.
 
+The ten worst paths after the change, split as in ``fast-1`` (a layout
+session on the final database with signoff-15's SS parasitics):
+
+======== ====== ===== ==== ==== ==========================================
+slack    cell   wire  RVT  LVT  startpoint to endpoint
+======== ====== ===== ==== ==== ==========================================
++5.4     914.6  43.0  8    12   ``lane_oldest[0][2]`` to ``target_high[5]``
++9.5     913.7  24.0  8    10   ``coord_valid`` to lane 7 ``sum[15]``
++10.2    950.8  9.3   2    20   ``g_origin[1].value[0]`` to ``coord[18]``
++10.7    909.1  28.8  6    14   ``coord_valid`` to lane 6 ``sum[11]``
++11.1    910.6  30.2  8    14   ``coord_valid`` to lane 0 ``carry[21]``
++11.3    917.5  31.4  4    16   ``coord_valid`` to lane 1 ``sum[19]``
++11.4    918.4  25.4  9    12   ``coord_valid`` to lane 6 ``sum[14]``
++11.6    952.5  8.9   2    20   ``g_origin[1].value[0]`` to ``coord[27]``
++11.6    918.2  20.2  6    14   ``coord_valid`` to lane 8 ``sum[21]``
++11.7    919.6  28.0  6    15   ``coord_valid`` to lane 1 ``sum[21]``
+======== ====== ===== ==== ==== ==========================================
+
+Sign-off reads the lane paths within 0.4 ps of this session, as in
+``fast-1``, but the stub store path to ``target_high[5]`` at +15.9 ps,
+10.5 ps better. The session gives that path 18.9 ps of clock reconvergence
+credit, and the lane paths about 31 ps. We did not find where sign-off's
+credit differs, so the correlation of ``fast-1`` holds for the paths it
+covers, and this one is an exception on the safe side.
+
 Not done
 ========
 
