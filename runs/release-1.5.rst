@@ -18,11 +18,13 @@ signoff-14  ``f7c72a8`` whole sign-off of ``trf_slice_fast`` on the      SIGNOFF
                         development build, and the own checks            mutants, gatesim (the counter
                                                                          clears at 3.83 core cycles per
                                                                          fabric cycle), record
-signoff-15  see below   the same with ``--record`` and the bench items   see below
-                        in ``tb/pending``
+signoff-15  ``3a63aa0`` the same with ``--record`` and the bench items   SIGNOFF OPEN: 26 passed, bench,
+                        in ``tb/pending``                                coverage, mutants and gatesim
+                                                                         open on ``tb/pending``; 15
+                                                                         figures recorded
 =========== =========== ================================================ ===============================
 
-The own checks of signoff-14 passed: clock budgets (port registers 11.1 ps
+The own checks of both runs passed: clock budgets (port registers 11.1 ps
 from the mean at SS, 6.0 ps at FF), Vt mix (90.2% RVT, 11 LVT flops of at
 most 20, spares RVT) and its bad case, scan shift through all 16 chains,
 the read-back of the views, every shape inside the die, and the drop-in

@@ -57,3 +57,4 @@ release-1.4,cff2bc5,release (signoff-13 build),0.060,0.000,0.008,4,0,12667,views
 fast-1,96f4feb,timing of the 1.4 layout at 1084.7 ps (sign-off --only timing),-0.043,-2.971,0.008,,,12667,231 of 39113 endpoints miss at SS in func: 123 lane (121 from coord_valid) 56 trk_out_ready to window gates 39 stub fetch 11 parameter and chi-square 2 other; layout timer correlated with sign-off on three paths (runs/fast-1.rst)
 fast-2,f7c72a8,metal change and Vt stage (GDS),0.005,0.000,0.008,,0,12667,stage's own timer; one pin moved (remap8238/A to the port's first hold buffer) and 2 nets routed with no marker; 870 logic cells and 11 flops to LVT and 425 back; 5030 fill cells follow their neighbours' Vt; shift hold +7.7 ps after
 signoff-14,f7c72a8,sign-off trf_slice_fast (development build),0.010,0.000,0.008,,0,12667,timing frozen goals drop (2.46/2.93%) drc lvs routing pass; bench coverage mutants gatesim fail on the locked bench's counter-clear calibration at 3.83 core cycles per fabric cycle (tb/pending); record has no row; own checks pass
+signoff-15,3a63aa0,sign-off trf_slice_fast --record (development build),0.010,0.000,0.008,,0,12667,SIGNOFF OPEN: 26 passed; bench coverage mutants gatesim open on the tb/pending rows (locked bench's counter-clear calibration at 3.83 core cycles per fabric cycle); 15 figures recorded; own checks pass
