@@ -65,6 +65,7 @@ stale-drop-proof-case:
 	! $(call stale_drop_proof,$(PROOF_DIR)/stub_store_bad.sv,$(PROOF_DIR)/stale_drop_bad.log)
 	grep "SAT proof finished - model found: FAIL" $(PROOF_DIR)/stale_drop_bad.log
 include formal/proofs.mk
+include checks/skip_wrap.mk
 
 # constraints and taps of the placed design in every mode and corner
 early: place
