@@ -33,6 +33,11 @@ Continuous integration
   the equivalence of the placed netlist with the RTL, each own check's bad
   case, and ``signoff run --early`` on the placed design
 
+``make skip-wrap-check`` stays outside ``make ci``. It drives the stub store
+past a wrap of the event tags after a skip, and fails on the released RTL,
+whose skipped range flags the same tags again 256 events later
+(``runs/skip-wrap.rst``).
+
 Sign-off
 ========
 
