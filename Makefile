@@ -79,7 +79,7 @@ ci-bench: bench-ci
 ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
-ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case
+ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds
@@ -1138,6 +1138,39 @@ fast-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final f
 	tail -3 build/signoff/trf_slice_fast.log
 	$(MAKE) -k $(FAST_SIGNOFF_CHECKS); checks=$$?; \
 	  test "$$(cat build/signoff/trf_slice_fast.rc)" = 0 && test $$checks = 0
+
+# Hold at FF in both modes: every endpoint under 20 ps in the layout
+# session against sign-off's figures, on the database and the FF parasitics
+# of the level's sign-off (run fast-signoff first). Design review R57.
+FAST_HOLD_BOUND := 20
+FAST_HOLD_LISTED := 40
+FAST_SIGNOFF_DIR := build/signoff/trf_slice_fast
+
+.PHONY: fast-hold-list fast-hold-list-case
+
+fast-hold-list: $(FAST_FINAL)/trf_slice.def
+	mkdir -p $(FAST_REPORTS)/hold_list
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(FAST_RESULTS)/6_final.odb HOLD_SDC=constraints/trf_slice_fast.$$mode.sdc \
+	    HOLD_SPEF=$(FAST_SIGNOFF_DIR)/parasitics/FF.spef HOLD_LIMIT=$(FAST_HOLD_LISTED) \
+	    HOLD_OUT=$(FAST_REPORTS)/hold_list/$$mode.tsv $(call pnr_script,flow/fast_hold_list.tcl) \
+	    > $(FAST_REPORTS)/hold_list/$$mode.log 2>&1 || { tail -5 $(FAST_REPORTS)/hold_list/$$mode.log; exit 1; }; \
+	  grep '^hold_list:' $(FAST_REPORTS)/hold_list/$$mode.log || exit 1; \
+	done
+	$(PYTHON) scripts/hold_compare.py --bound $(FAST_HOLD_BOUND) --listed $(FAST_HOLD_LISTED) \
+	  --mode func $(FAST_REPORTS)/hold_list/func.tsv $(FAST_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	  --mode shift $(FAST_REPORTS)/hold_list/shift.tsv $(FAST_SIGNOFF_DIR)/timing/shift/FF/sta.tsv \
+	  > $(FAST_REPORTS)/hold_list/hold_list.rst
+	cat $(FAST_REPORTS)/hold_list/hold_list.rst
+
+# A layout list with a line that does not parse must stop the comparison
+fast-hold-list-case:
+	mkdir -p build/cases
+	! $(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_unparsed.tsv \
+	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list.log 2>&1
+	grep "expected 'endpoint<TAB>slack'" build/cases/hold_list.log
+	$(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_good.tsv \
+	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list_good.log
 
 # Layout picture of the fast grade, its LVT cells coloured
 $(STAMPS)/fast_picture.hash: flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def FORCE
