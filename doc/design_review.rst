@@ -1017,12 +1017,15 @@ The findings:
        ``trk_out_ready`` (R53) and, while registers may swap (R52), each QN to
        SI link in ``shift`` whose launching flop goes LVT. The stage never
        times ``shift`` after the swaps.
-     - Made in part. The stage ends with ``flow/fast_shift_hold.tcl`` on its
+     - Made. The stage ends with ``flow/fast_shift_hold.tcl`` on its
        result with the shift SDC and stops on a worst hold under 3 ps
-       (+7.7 ps). The list of hold endpoints under 20 ps in both timers was
-       not made. Sign-off's hold at FF is +8.1 ps in both modes against
-       +8.3 ps on 1.4.
-     - sign-off ``hold`` at FF in ``func`` and ``shift`` at ``trf_slice_fast``
+       (+7.7 ps). ``make fast-hold-list`` lists the hold endpoints under
+       20 ps at FF in both modes and both timers, on sign-off's parasitics
+       (``runs/fast-hold.rst``): 7,773 in sign-off in each mode, the layout
+       session at most 0.5 ps more optimistic on any of them. Sign-off's
+       hold at FF is +8.1 ps in both modes against +8.3 ps on 1.4.
+     - sign-off ``hold`` at FF in ``func`` and ``shift`` at
+       ``trf_slice_fast``, and ``make fast-hold-list`` (``runs/fast-hold.rst``)
    * - R58
      - note
      - Step 4 turns fill and decap cells beside an LVT cell into LVT, so that

@@ -194,4 +194,4 @@ Not done
 - The counter-clear runs of the bench are not judged at this clock
   (``tb/pending``), and with them coverage, mutants and two gate-level runs.
 - The hold list under 20 ps in both timers, asked by design review R57, was
-  not made.
+  made later, on the build of signoff-16 (``runs/fast-hold.rst``).
