@@ -45,7 +45,7 @@ Release 1.5 is the function and ``ID`` of release 1.4 with the core clock at
 921.9 MHz (1084.7 ps, the bunch clock times 23), in the outline, pins,
 bumps and supply straps of 1.4, at level ``trf_slice_fast`` with the
 constraints ``constraints/trf_slice_fast.func.sdc`` and
-``constraints/trf_slice_fast.shift.sdc``. It is not signed off yet.
+``constraints/trf_slice_fast.shift.sdc``. It is not signed off.
 
 Timed at the new clock, the 1.4 layout missed setup by 43.0 ps at 231
 endpoints, every one of them on cell delay (``runs/fast-1.rst``, with the
@@ -57,14 +57,18 @@ flops go to LVT, and fill beside them follows their Vt. No cell moved, was
 added or removed, and the clock tree, the spares and the scan chains are
 those of 1.4. ``doc/fast_lvt.png`` shows the LVT cells.
 
-Its sign-off on the development build (signoff-14) passed timing
-(+9.9 ps at SS, +8.1 ps hold at FF), frozen, goals, drop (2.46% VDD, 2.93%
-VSS), DRC, LVS and routing, and the project's own checks. Two runs of the
+Its sign-off in the clean-checkout ``make signoff`` of the five levels
+(signoff-16, commit ``75ed319``, 2 h 58 min) passed timing (+9.9 ps at SS,
++8.1 ps hold at FF), frozen, goals, drop (2.46% VDD, 2.93% VSS), DRC, LVS,
+routing and record, and the project's own checks, with the same figures as
+on the development build (signoff-14 and signoff-15). Two runs of the
 locked bench calibrate the counter clears for 3.5 core cycles per fabric
 cycle and find no calibration point at 3.83, so they, coverage, mutants and
-their gate-level runs stand in ``tb/pending``, and the level ends open. The
-clean-checkout sign-off of the five levels and the release runs are still
-to be made (``runs/release-1.5.rst``).
+their gate-level runs stand in ``tb/pending``, and the level ends SIGNOFF
+OPEN. FASTREL_NOTE The same run passed the four base
+levels again. Hold at FF was compared endpoint by endpoint between the
+layout timer and sign-off (``runs/fast-hold.rst``). The runs are in
+``runs/release-1.5.rst``.
 
 Release 1.4
 ===========

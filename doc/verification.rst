@@ -26,7 +26,8 @@ Continuous integration
   on a crossing that moves the address, where it must fail, ``signoff run
   --early`` at the ECO 2 level and at the faster grade's level, the faster
   grade's drop-in check of its committed abstract against that of 1.4 with
-  its bad case, and the bad case of its Vt check
+  its bad case, the bad case of its Vt check, and the bad case of its hold
+  comparison (a layout list with a line that does not parse)
 * the model self-check, the schedule check, the flow through global
   placement with its floorplan, pin-table, Vt and constraint checks, the
   abstract's shapes inside the die, the scan shift through all 16 chains,
@@ -55,7 +56,10 @@ stage on the spares layout, its views, the sign-off at level
 the faster grade it runs the metal change and the Vt swaps on the 1.4
 layout, its views, the sign-off at level ``trf_slice_fast`` and the own
 checks with the drop-in check. It runs all five levels before it reports a
-failure.
+failure. After it, ``make fast-hold-list`` compares the hold endpoints under
+20 ps at FF of the layout timer with sign-off's, on the faster grade's
+sign-off parasitics (``runs/fast-hold.rst``); it reports figures and judges
+nothing.
 
 A release is then held to its recorded figures by ``signoff run --release``
 at each level, on the same build, one level at a time

@@ -4,8 +4,9 @@ release-1.5: the faster grade's release
 
 Release 1.5 is the faster speed grade of the block at level
 ``trf_slice_fast``: the function of 1.4 at 921.9 MHz, made on the routed 1.4
-layout (``runs/fast-1.rst``, ``runs/fast-2.rst``). It is not released yet.
-This record holds what has run and what the release still needs.
+layout (``runs/fast-1.rst``, ``runs/fast-2.rst``). It is not signed off:
+its level ends SIGNOFF OPEN on two runs of the locked bench. This record
+holds what has run and what stays open.
 
 What has run
 ============
@@ -22,22 +23,47 @@ signoff-15  ``3a63aa0`` the same with ``--record`` and the bench items   SIGNOFF
                         in ``tb/pending``                                coverage, mutants and gatesim
                                                                          open on ``tb/pending``; 15
                                                                          figures recorded
+signoff-16  ``75ed319`` ``make signoff`` of the five levels from a clean SIGNOFF PASS at the four base
+                        clone with an empty build folder, 12:25 to       levels (30, 31, 31 and 31
+                        15:23 UTC (2 h 58 min)                           passed); SIGNOFF OPEN at
+                                                                         ``trf_slice_fast`` (27 passed,
+                                                                         the same four items open);
+                                                                         make exit 0
+fast-hold   ``bfd961b`` ``make fast-hold-list`` on the signoff-16 build  7,773 hold endpoints under
+                                                                         20 ps in each mode; layout
+                                                                         timer never more than 0.5 ps
+                                                                         above sign-off
+                                                                         (``runs/fast-hold.rst``)
+release-1.5 ``bfd961b`` ``signoff run --release`` at ``trf_slice_fast``  FASTREL_RESULT
+                        on the signoff-16 build, ``--out``
+                        ``build/signoff/fast_release``
 =========== =========== ================================================ ===============================
 
-The own checks of both runs passed: clock budgets (port registers 11.1 ps
+Signoff-16 ran on a clone of ``75ed319``. The commits after it, up to the
+one that holds this record, add the hold comparison and change documents
+and run records only; none is an input of a layout or a view. Its figures
+are those of signoff-13 (base levels) and signoff-15 (fast grade) to the
+last digit: setup +60.3 ps and hold +8.3 ps on 1.4, setup +9.9 ps, hold
++8.1 ps, drop 2.46% VDD and 2.93% VSS, power 63.16 mW and leakage
+1.4335 mW on 1.5, with 0 cells added, removed or moved, 1,295 resized and
+2 nets rerouted. Every committed view of the five levels (``views/``) is
+byte for byte the one that the run built. The stages of the fast grade
+printed the same lines as on the development build (870 cells to LVT, 425
+back, 5,030 fill cells, worst shift hold +7.7 ps).
+
+The own checks of signoff-14, signoff-15 and signoff-16 passed: clock budgets (port registers 11.1 ps
 from the mean at SS, 6.0 ps at FF), Vt mix (90.2% RVT, 11 LVT flops of at
 most 20, spares RVT) and its bad case, scan shift through all 16 chains,
 the read-back of the views, every shape inside the die, and the drop-in
 check of the abstract with its bad case.
 
-What the release still needs
-============================
+What stays open
+===============
 
-- ``make signoff`` from a clean clone with an empty build folder, which now
-  builds and signs off five levels. Signoff-13 took 3 h 26 min for four, so
-  the release session must plan for about four and a half hours.
-- ``signoff run --release`` at each of the five levels on that build, one
-  at a time, about 25 minutes each.
 - The bench items of ``tb/pending`` stay open until the counter-clear tests
   can calibrate at 3.83 core cycles per fabric cycle. The bench is locked,
-  so the release of 1.5 ends SIGNOFF OPEN, not PASS, unless that changes.
+  so the level ends SIGNOFF OPEN, not PASS, and ``signoff run --release``,
+  which allows nothing open, can't pass at ``trf_slice_fast``.
+- The release runs of the four base levels were made on the build of
+  signoff-13 (``runs/release-1.4.rst``) and were not repeated on the build
+  of signoff-16, at about 43 minutes a level.
