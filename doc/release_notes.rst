@@ -65,7 +65,8 @@ on the development build (signoff-14 and signoff-15). Two runs of the
 locked bench calibrate the counter clears for 3.5 core cycles per fabric
 cycle and find no calibration point at 3.83, so they, coverage, mutants and
 their gate-level runs stand in ``tb/pending``, and the level ends SIGNOFF
-OPEN. FASTREL_NOTE The same run passed the four base
+OPEN. Its release run on the same build ends SIGNOFF FAIL on those four
+items alone, since a release allows nothing open. The same make run passed the four base
 levels again. Hold at FF was compared endpoint by endpoint between the
 layout timer and sign-off (``runs/fast-hold.rst``). The runs are in
 ``runs/release-1.5.rst``.

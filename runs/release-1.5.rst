@@ -34,9 +34,12 @@ fast-hold   ``bfd961b`` ``make fast-hold-list`` on the signoff-16 build  7,773 h
                                                                          timer never more than 0.5 ps
                                                                          above sign-off
                                                                          (``runs/fast-hold.rst``)
-release-1.5 ``bfd961b`` ``signoff run --release`` at ``trf_slice_fast``  FASTREL_RESULT
-                        on the signoff-16 build, ``--out``
-                        ``build/signoff/fast_release``
+release-1.5 ``bfd961b`` ``signoff run --release`` at ``trf_slice_fast``  SIGNOFF FAIL: 27 passed, record
+                        on the signoff-16 build, ``--out``               17 of 17; bench, coverage,
+                        ``build/signoff/fast_release``, 15:42 to 16:16   mutants and gatesim failed (the
+                        UTC                                              four ``tb/pending`` items,
+                                                                         which a release may not leave
+                                                                         open)
 =========== =========== ================================================ ===============================
 
 Signoff-16 ran on a clone of ``75ed319``. The commits after it, up to the
@@ -63,7 +66,8 @@ What stays open
 - The bench items of ``tb/pending`` stay open until the counter-clear tests
   can calibrate at 3.83 core cycles per fabric cycle. The bench is locked,
   so the level ends SIGNOFF OPEN, not PASS, and ``signoff run --release``,
-  which allows nothing open, can't pass at ``trf_slice_fast``.
+  which allows nothing open, fails at ``trf_slice_fast`` on them alone
+  (release-1.5 above).
 - The release runs of the four base levels were made on the build of
   signoff-13 (``runs/release-1.4.rst``) and were not repeated on the build
   of signoff-16, at about 43 minutes a level.
