@@ -40,6 +40,10 @@ release-1.5 ``bfd961b`` ``signoff run --release`` at ``trf_slice_fast``  SIGNOFF
                         UTC                                              four ``tb/pending`` items,
                                                                          which a release may not leave
                                                                          open)
+release-    ``bfd961b`` ``signoff run --release`` at ``trf_slice_eco2``, SIGNOFF PASS at each: 31, 30
+base                    ``trf_slice`` and ``trf_slice_eco1`` on the      and 31 passed, record 26 of 26,
+                        signoff-16 build, one at a time, 16:17 to 17:48  17 of 17 and 21 of 21;
+                        UTC; ``trf_slice_spares`` not run                ``trf_slice_spares`` not run
 =========== =========== ================================================ ===============================
 
 Signoff-16 ran on a clone of ``75ed319``. The commits after it, up to the
@@ -68,6 +72,7 @@ What stays open
   so the level ends SIGNOFF OPEN, not PASS, and ``signoff run --release``,
   which allows nothing open, fails at ``trf_slice_fast`` on them alone
   (release-1.5 above).
-- The release runs of the four base levels were made on the build of
-  signoff-13 (``runs/release-1.4.rst``) and were not repeated on the build
-  of signoff-16, at about 43 minutes a level.
+- The release run of ``trf_slice_spares`` (1.3) was made on the build of
+  signoff-13 (``runs/release-1.4.rst``) and not repeated on the build of
+  signoff-16, for lack of session time; the other three base levels passed
+  theirs again (release-base above).

@@ -61,3 +61,4 @@ signoff-15,3a63aa0,sign-off trf_slice_fast --record (development build),0.010,0.
 signoff-16,75ed319,sign-off (all five levels from a clean checkout),0.010,0.000,0.008,,0,12667,make signoff from a clean clone and an empty build folder in 2 h 58 min (12:25 to 15:23 UTC): SIGNOFF PASS at trf_slice (30 passed) trf_slice_eco1 trf_slice_spares and trf_slice_eco2 (31 each); SIGNOFF OPEN at trf_slice_fast (27 passed; bench coverage mutants gatesim open on tb/pending); own checks pass on all five layouts; every committed view byte for byte the built one; figures those of signoff-13 and signoff-15
 fast-hold,bfd961b,hold list at FF in both timers (signoff-16 build),,,0.008,,,12667,make fast-hold-list: 7773 endpoints under 20 ps in sign-off in func and in shift; layout session at most 0.5 ps more optimistic on any of them; worst u_dup_window/send_valid +8.1 ps (runs/fast-hold.rst)
 release-1.5,bfd961b,release run of trf_slice_fast (signoff-16 build),0.010,0.000,0.008,,0,12667,signoff run --release in 33.7 min: SIGNOFF FAIL with 27 passed and record 17 of 17; bench coverage mutants and gatesim failed on the four tb/pending items (the locked bench's counter-clear calibration at 3.83 core cycles per fabric cycle) which a release may not leave open
+release-base,bfd961b,release runs of three base levels (signoff-16 build),0.060,0.000,0.008,,0,12667,signoff run --release one at a time: SIGNOFF PASS at trf_slice_eco2 (31 passed; record 26 of 26; 30 min) trf_slice (30; 17 of 17; 29 min) and trf_slice_eco1 (31; 21 of 21; 32 min); trf_slice_spares not run for lack of session time (it passed on the signoff-13 build)
