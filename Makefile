@@ -1183,3 +1183,59 @@ doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
 	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO2_FINAL)/trf_slice.def
 
 fast-picture: doc/fast_lvt.png
+
+# ---------------------------------------------------------------------------
+# Release 1.6: repairs of event framing and dispatch, in a new layout run
+# ---------------------------------------------------------------------------
+# The copy takes the 1.4 sources (the released ones with the patches of
+# eco/eco1 and eco/eco2) and then the patches of eco/r16; rtl/ stays as it
+# is. The repairs add a skip mark per event and stream, more logic than the
+# spares of 1.3 can carry, so the patched RTL goes through the whole flow in
+# the outline, pins and power grid of 1.4 (runs/r16.rst).
+R16_DIR := build/r16
+R16_SRC := $(R16_DIR)/src
+R16_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/r16/*.patch))
+R16_CONFIG := signoff/trf_slice_r16.toml
+
+.PHONY: r16-src r16-bench r16-bench-ci r16-synth r16-early
+
+$(STAMPS)/r16_src.hash: scripts/eco_design.py FORCE
+	$(call content_stamp,scripts/eco_design.py $(R16_PATCHES) $(ECO1_SOURCES))
+
+$(R16_DIR)/design.json: $(STAMPS)/r16_src.hash
+	rm -rf $(R16_SRC)
+	mkdir -p $(R16_SRC)
+	cp -r rtl tb model design.json $(R16_SRC)/
+	for patch in $(R16_PATCHES); do patch -s -d $(R16_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(R16_SRC)/design.json $(R16_SRC) > $@.new
+	mv $@.new $@
+
+r16-src: $(R16_DIR)/design.json
+
+r16-bench: $(R16_DIR)/design.json
+	signoff run $(R16_CONFIG) --only lock,design,bench --out build/signoff/r16_bench
+
+r16-bench-ci: $(R16_DIR)/design.json
+	signoff run $(R16_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/r16_ci
+
+R16_SYNTH_DIR := $(R16_DIR)/synth
+
+$(R16_SYNTH_DIR)/files.txt: $(R16_DIR)/design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("$<"))["files"]))' > $@
+
+$(STAMPS)/r16_synth.hash: $(R16_SYNTH_DIR)/files.txt $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(R16_SYNTH_DIR)/files.txt $$(cat $(R16_SYNTH_DIR)/files.txt) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(R16_SYNTH_DIR)/trf_slice.v: $(STAMPS)/r16_synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(R16_SYNTH_DIR)/run
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(R16_SYNTH_DIR)/files.txt),$(abspath $(SYNTH_SDC)),$(abspath $(R16_SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(R16_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R16_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(R16_SYNTH_DIR)/run/trf_slice.v $@
+	set -o pipefail; tclsh scripts/vt_mix.tcl $@ | tee $(R16_SYNTH_DIR)/vt_mix.txt
+
+r16-synth: $(R16_SYNTH_DIR)/trf_slice.v
+
+r16-early: $(R16_SYNTH_DIR)/trf_slice.v
+	signoff run $(R16_CONFIG) --early $< -j $(JOBS) --out build/signoff/r16_early
+
+-include eco/r16/bench.mk

@@ -107,16 +107,32 @@ They were fitted with their own event's stubs, because every track word
 carries its tag and is checked before it is queued. A word of E+1 that
 arrives while E is expected is never fetched from E's slot: it waits, like
 every track of E+1, until both stub lanes have passed E+1.
-The store remembers the most recent skipped range of each stream, which is
-enough with two events in flight.
+
+Each stream keeps a skip bit for each of the last 128 events that it
+closed, addressed by bits 6:0 of the tag. Closing an event writes its bit:
+1 when a skip closed it, 0 when its own marker did. An end token that the
+track input inserts for a skip carries the skip in bit 62 of its queue word
+as well. A token reads the bits of its event at dispatch, once the streams
+have closed the event, so a skip marks every event that it closed until
+that event's end-of-event word is out, whatever the streams send after it.
+A track waits in the queue ahead of its event's end token, so it is at
+most 128 events behind the track input and its bit is its own event's.
 
 A stream is said to have passed event X when it is synchronized and
-1 <= (E - X) mod 256 <= 127. A stub lane has passed X only once its layer
-buffers hold no stub of X either, so a fetch never reads a stub that is
-still buffered. A track (or an end-of-event word) of event X is
-dispatched only after both stub lanes have passed X. Dispatch therefore waits
-only for markers that can still arrive: a lane that skipped X, or that
-synchronized past X after a reset, has passed it.
+1 <= (E - X) mod 256 <= 127, or when (E - X) mod 256 = 128 and the stream
+closed X by a skip. The second case is that of a skip of d = 127, which
+leaves the lane 128 events past the first event that it closed. A stub lane
+must therefore stay within 127 events of the oldest event not yet
+dispatched, or 128 when a skip took it there. Further ahead its tags no
+longer tell the events apart, and dispatch stops until the lane's tags come
+round again.
+
+A stub lane has passed X only once its layer buffers hold no stub of X
+either, so a fetch never reads a stub that is still buffered. A track (or
+an end-of-event word) of event X is dispatched only after both stub lanes
+have passed X. Dispatch therefore waits only for markers that can still
+arrive: a lane that skipped X, or that synchronized past X after a reset,
+has passed it.
 
 After a core reset every stream is unsynchronized. The stub store and the
 track queue discard each stream up to and including its first end-of-event
