@@ -1239,3 +1239,191 @@ r16-early: $(R16_SYNTH_DIR)/trf_slice.v
 	signoff run $(R16_CONFIG) --early $< -j $(JOBS) --out build/signoff/r16_early
 
 -include eco/r16/bench.mk
+
+# Layout of release 1.6: the stock stages of the release's flow, with the
+# patched netlist, in the flow variant r16_run, then the spare groups of 1.3
+# on their committed grid in the variant r16. Settings, hooks, outline, pins
+# and power grid are those of every release.
+R16_RUN_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/r16_run
+R16_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/r16
+R16_FINAL := $(R16_DIR)/final
+R16_REPORTS := $(FLOW_REPORTS)/r16
+R16_NETLIST = $(abspath $(R16_SYNTH_DIR)/trf_slice.v)
+r16_run = $(call orfs_run,FLOW_VARIANT=r16_run SYNTH_NETLIST_FILES=$(R16_NETLIST) $(1))
+
+.PHONY: r16-floorplan r16-place r16-cts r16-route r16-vt r16-layout r16-final
+
+$(STAMPS)/r16_floorplan.hash: $(FLOORPLAN_INPUTS) $(R16_SYNTH_DIR)/trf_slice.v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS) $(R16_SYNTH_DIR)/trf_slice.v $(STAMPS)/platform.hash)
+
+$(R16_RUN_RESULTS)/2_floorplan.def: $(STAMPS)/r16_floorplan.hash
+	mkdir -p $(R16_RUN_RESULTS)
+	rm -f $(R16_RUN_RESULTS)/[12]_*
+	cp $(R16_SYNTH_DIR)/trf_slice.v $(R16_RUN_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(R16_RUN_RESULTS)/1_2_yosys.sdc
+	$(call r16_run,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	STAGE_DB=$(R16_RUN_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/r16_write_def_2.log
+
+r16-floorplan: $(R16_RUN_RESULTS)/2_floorplan.def
+
+$(STAMPS)/r16_place.hash: $(PLACE_INPUTS) $(R16_RUN_RESULTS)/2_floorplan.def FORCE
+	$(call content_stamp,$(PLACE_INPUTS) $(R16_RUN_RESULTS)/2_floorplan.def)
+
+$(R16_RUN_RESULTS)/3_place.def: $(STAMPS)/r16_place.hash
+	rm -f $(R16_RUN_RESULTS)/3_*
+	$(call r16_run,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(R16_RUN_RESULTS)/3_6_place_repair_timing.odb $(R16_RUN_RESULTS)/3_place.odb
+	STAGE_DB=$(R16_RUN_RESULTS)/3_place.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/r16_write_def_3.log
+	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) REPORT_DB=$(R16_RUN_RESULTS)/3_place.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_DIR=$(R16_REPORTS)/place $(call pnr_script,flow/report_place.tcl) > $(FLOW_WORK)/r16_report_place.log \
+	  || { tail -3 $(FLOW_WORK)/r16_report_place.log; exit 1; }
+	@if grep -i "not found" $(FLOW_WORK)/r16_report_place.log; then echo "constraints name objects that the design lacks"; exit 1; fi
+	set -o pipefail; tclsh scripts/vt_mix.tcl $@ | tee $(R16_REPORTS)/place/vt_mix.txt
+	cat $(R16_REPORTS)/place/summary_slow.rpt $(R16_REPORTS)/place/units_slow.rpt
+
+r16-place: $(R16_RUN_RESULTS)/3_place.def
+
+$(STAMPS)/r16_cts.hash: $(CTS_INPUTS) $(R16_RUN_RESULTS)/3_place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS) $(R16_RUN_RESULTS)/3_place.def)
+
+$(R16_RUN_RESULTS)/4_cts.def: $(STAMPS)/r16_cts.hash
+	rm -f $(R16_RUN_RESULTS)/4_*
+	$(call r16_run,do-4_1_cts do-4_cts)
+	STAGE_DB=$(R16_RUN_RESULTS)/4_cts.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/r16_write_def_4.log
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(R16_RUN_RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) \
+	  REPORT_DIR=$(R16_REPORTS)/cts $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/r16_report_cts.log \
+	  || echo "r16 cts: the clock report failed, see $(FLOW_WORK)/r16_report_cts.log"
+	cat $(R16_REPORTS)/cts/clock.rpt $(R16_REPORTS)/cts/summary.rpt
+
+r16-cts: $(R16_RUN_RESULTS)/4_cts.def
+
+$(STAMPS)/r16_route.hash: $(ROUTE_INPUTS) $(R16_RUN_RESULTS)/4_cts.def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS) $(R16_RUN_RESULTS)/4_cts.def)
+
+$(R16_RUN_RESULTS)/5_3_fillcell.def: $(STAMPS)/r16_route.hash
+	rm -f $(R16_RUN_RESULTS)/5_[123]_*
+	$(call r16_run,do-5_1_grt do-5_2_route do-5_3_fillcell)
+	STAGE_DB=$(R16_RUN_RESULTS)/5_3_fillcell.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/r16_write_def_5.log
+
+r16-route: $(R16_RUN_RESULTS)/5_3_fillcell.def
+
+$(STAMPS)/r16_vt.hash: $(VT_INPUTS) $(R16_RUN_RESULTS)/5_3_fillcell.def FORCE
+	$(call content_stamp,$(VT_INPUTS) $(R16_RUN_RESULTS)/5_3_fillcell.def)
+
+$(R16_RUN_RESULTS)/5_route.def: $(STAMPS)/r16_vt.hash
+	rm -f $(R16_RUN_RESULTS)/5_route.*
+	mkdir -p $(R16_REPORTS)/route
+	PLATFORM_DIR=$(LAYOUT_LIBS) STAGE_DB=$(R16_RUN_RESULTS)/5_3_fillcell.odb STAGE_SDC=$(SYNTH_SDC) \
+	  STAGE_OUT=$(R16_RUN_RESULTS)/5_route.odb VT_MIN_RVT=$(VT_MIN_RVT) $(call pnr_script,flow/vt_recover.tcl) > $(FLOW_WORK)/r16_vt_recover.log \
+	  || { tail -5 $(FLOW_WORK)/r16_vt_recover.log; exit 1; }
+	grep '^vt:' $(FLOW_WORK)/r16_vt_recover.log
+	$(call r16_run,do-5_route.sdc)
+	STAGE_DB=$(R16_RUN_RESULTS)/5_route.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(FLOW_WORK)/r16_write_def_5_route.log
+	set -o pipefail; tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) $@ | tee $(R16_REPORTS)/route/vt_mix.txt
+
+r16-vt: $(R16_RUN_RESULTS)/5_route.def
+
+$(STAMPS)/r16_run_final.hash: flow/final.mk flow/final_rc.tcl $(R16_RUN_RESULTS)/5_route.def FORCE
+	$(call content_stamp,flow/final.mk flow/final_rc.tcl $(R16_RUN_RESULTS)/5_route.def)
+
+$(R16_RUN_RESULTS)/6_final.def: $(STAMPS)/r16_run_final.hash
+	rm -f $(R16_RUN_RESULTS)/6_*
+	$(call r16_run,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# Spare groups on the grid of release 1.3, which follows the outline and the
+# SRAM row that every release shares
+R16_SPARES_INPUTS := flow/spares.tcl $(SPARES_DIR)/grid.csv
+
+$(STAMPS)/r16_layout.hash: $(R16_SPARES_INPUTS) $(R16_RUN_RESULTS)/6_final.def FORCE
+	$(call content_stamp,$(R16_SPARES_INPUTS) $(R16_RUN_RESULTS)/6_final.def)
+
+$(R16_RESULTS)/6_1_fill.odb: $(STAMPS)/r16_layout.hash
+	rm -rf $(R16_RESULTS) $(R16_REPORTS)/spares
+	mkdir -p $(R16_RESULTS)
+	cp $(R16_RUN_RESULTS)/5_route.sdc $(R16_RUN_RESULTS)/6_1_fill.sdc $(R16_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) SPARES_DB=$(R16_RUN_RESULTS)/6_final.odb SPARES_GRID=$(SPARES_DIR)/grid.csv \
+	  SPARES_OUT=$(R16_RESULTS)/spares.odb SPARES_REPORT=$(R16_REPORTS)/spares \
+	  $(call pnr_script,flow/spares.tcl) > $(FLOW_WORK)/r16_spares.log 2>&1 \
+	  || { grep '^spares:' $(FLOW_WORK)/r16_spares.log | tail -20; tail -5 $(FLOW_WORK)/r16_spares.log; exit 1; }
+	grep '^spares: \(cells\|removed\|antenna\|[0-9]\)' $(FLOW_WORK)/r16_spares.log
+	mv $(R16_RESULTS)/spares.odb $@
+
+r16-layout: $(R16_RESULTS)/6_1_fill.odb
+
+$(R16_FINAL)/trf_slice.def: $(R16_RESULTS)/6_1_fill.odb
+	rm -f $(R16_RESULTS)/6_final.* $(R16_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=r16 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=r16 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-gds)
+	mkdir -p $(R16_FINAL)
+	cp $(R16_RESULTS)/6_final.gds $(R16_FINAL)/trf_slice.gds
+	cp $(R16_RESULTS)/6_final.def $@
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(R16_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(R16_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(R16_REPORTS)/final $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/r16_report_final.log \
+	  || echo "r16 final: the clock report failed, see $(FLOW_WORK)/r16_report_final.log"
+	cat $(R16_REPORTS)/final/clock.rpt $(R16_REPORTS)/final/summary.rpt
+
+r16-final: $(R16_FINAL)/trf_slice.def
+
+# Hand-off views of release 1.6, committed in views/r16
+R16_HANDOFF_DIR := $(R16_DIR)/handoff
+R16_VIEWS_DIR := views/r16
+
+.PHONY: r16-handoff r16-views r16-check-clock r16-check-vt r16-check-views r16-spares-check r16-dropin-check r16-picture
+
+r16-handoff: $(R16_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(R16_RESULTS),$(R16_FINAL),$(R16_HANDOFF_DIR))
+
+r16-views: r16-handoff
+	mkdir -p $(R16_VIEWS_DIR)
+	cp $(addprefix $(R16_HANDOFF_DIR)/,$(VIEW_FILES)) $(R16_VIEWS_DIR)/
+
+# The project's own checks on the 1.6 layout
+r16-check-clock: $(R16_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(R16_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(R16_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(R16_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/r16_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/r16_check_clock.log; exit 1; }
+	cat $(R16_REPORTS)/check_clock/clock.rpt
+
+r16-check-vt: $(R16_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+r16-check-views: $(R16_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(R16_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(R16_VIEWS_DIR) VIEWS_DB=$(R16_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(R16_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(R16_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(R16_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(R16_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(R16_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(R16_VIEWS_DIR)/trf_slice.lef --gds $(R16_FINAL)/trf_slice.gds
+
+# Groups, names, ties, keep-outs and the cover of the logic
+r16-spares-check: $(R16_FINAL)/trf_slice.def
+	$(PYTHON) scripts/spare_check.py $< $(SPARES_LEFS) --grid $(SPARES_DIR)/grid.csv
+
+# The abstract of 1.6 in the slot of 1.4: size, pin names, layers and shapes
+r16-dropin-check:
+	$(PYTHON) scripts/dropin_check.py --reference views/eco2/trf_slice.lef --candidate $(R16_VIEWS_DIR)/trf_slice.lef
+
+include tools/r16_checks.mk
+
+# Sign-off of release 1.6 at its own level
+R16_SIGNOFF_CHECKS := r16-check-clock r16-check-vt r16-xcheck r16-scan-shift r16-check-views r16-spares-check r16-dropin-check
+
+.PHONY: r16-signoff
+
+r16-signoff: $(R16_SYNTH_DIR)/trf_slice.v r16-final r16-handoff
+	mkdir -p build/signoff
+	signoff run $(R16_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_r16.log 2>&1; echo $$? > build/signoff/trf_slice_r16.rc
+	tail -3 build/signoff/trf_slice_r16.log
+	$(MAKE) -k $(R16_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_r16.rc)" = 0 && test $$checks = 0
+
+# Routed layout picture of 1.6, as that of 1.1
+$(STAMPS)/r16_picture.hash: flow/layout_picture.tcl $(R16_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/layout_picture.tcl $(R16_FINAL)/trf_slice.def)
+
+doc/r16_layout.png: $(STAMPS)/r16_picture.hash
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(R16_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
+	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/r16_picture.log 2>&1
+
+r16-picture: doc/r16_layout.png
