@@ -338,20 +338,34 @@ up to 4 cycles later than on an idle block.
 Constant store
 --------------
 
-Four 256 x 64 SRAMs (``fakeram_256x64``) hold the constants of 32 classes.
-SRAM m feeds lanes 3m to 3m+2 and holds 8 words per class at address
-class x 8 + word. A word carries three coefficients, one for each of its
-lanes, and one side constant:
+Four 256 x 64 SRAMs (``fakeram_256x64``) hold the constants of 32 classes,
+8 words per class at address class x 8 + word. A word holds four 16-bit
+constants, in bits 15:0, 31:16, 47:32 and 63:48. The lanes form four groups
+of consecutive lanes, one per SRAM, the first N_LANES mod 4 groups being one
+lane larger, and each SRAM feeds its own group.
+
+From 12 to 16 lanes, SRAM m holds the constants of coordinates 3m to 3m+2.
+A word carries three coefficients, one for each of the first three lanes of
+the group (lanes 3m to 3m+2 at 12 lanes), and one side constant:
 
 ====== ================================================== ==============================
-word   bits 47:0, lanes 3m+2 to 3m                        bits 63:48, side constant
+word   bits 47:0, coordinates 3m+2 to 3m                  bits 63:48, side constant
 ====== ================================================== ==============================
 0..3   A[word][3m+2], A[word][3m+1], A[word][3m]          0: a[m]; 1..3: b[3m+word-1]
 4..7   B[3m+2][word-4], B[3m+1][word-4], B[3m][word-4]    4..6: w[3m+word-4]; 7: unused
 ====== ================================================== ==============================
 
-Lane bits 15:0 carry lane 3m, bits 31:16 lane 3m+1 and bits 47:32 lane
-3m+2. A track's constants are read in 8 consecutive cycles, so at II = 9 one
+Bits 15:0 carry coordinate 3m, bits 31:16 coordinate 3m+1 and bits 47:32
+coordinate 3m+2. At 13 to 16 lanes a group's fourth lane stays idle.
+
+From 8 to 11 lanes the layout is the one that the schedule search produced
+for the lane count, and it follows no rule. Each constant sits in the SRAM
+of the lane that uses it, in a word that is read no later than the cycle of
+its first use. At 8 lanes, for example, a[0] sits in SRAM 1, word 2, bits
+47:32. The tables at the end of this section give these layouts, and
+constants must be loaded in the layout of the block's lane count.
+
+A track's constants are read in 8 consecutive cycles, so at II = 9 one
 cycle in nine is free for the bus. A bus write assembles a 64-bit word from
 two register writes and writes it whole, waiting for the end of the current
 track's read burst. Dispatch holds while it waits, so the next dispatch comes
@@ -369,6 +383,165 @@ buffers (the ``contract_bus`` run measures a release 19 cycles after E+2's
 first stub after three of them, with no stub lost), but a class reload under
 full load delays releases far enough for a bursting layer to drop stubs.
 Constants should be reloaded between runs or while the load is light.
+
+The word layouts at 8 to 11 lanes are printed by ``python3 model/schedule.py
+--layout --lanes 8 9 10 11``:
+
+.. table:: 8 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[3][9]   A[3][0]    A[3][7]    unused
+   0    1    A[1][4]   A[0][8]    A[0][2]    A[0][5]
+   0    2    A[2][3]   A[2][4]    A[1][9]    A[1][1]
+   0    3    B[10][3]  B[7][3]    A[2][8]    A[2][10]
+   0    4    b[7]      b[10]      B[10][0]   B[7][0]
+   0    5    B[7][2]   B[4][3]    B[10][1]   B[7][1]
+   0    6    B[4][1]   B[4][0]    b[4]       B[10][2]
+   0    7    w[4]      w[10]      w[7]       B[4][2]
+   1    0    A[3][11]  A[3][3]    A[3][6]    unused
+   1    1    A[1][6]   A[0][10]   A[0][0]    A[0][6]
+   1    2    A[2][5]   A[1][10]   a[0]       A[1][2]
+   1    3    B[1][0]   A[2][9]    B[1][3]    A[2][2]
+   1    4    B[5][0]   B[3][3]    b[1]       B[5][3]
+   1    5    b[3]      B[5][1]    B[1][1]    b[5]
+   1    6    B[3][1]   B[5][2]    B[1][2]    B[3][0]
+   1    7    w[3]      w[5]       w[1]       B[3][2]
+   2    0    A[3][8]   A[3][1]    A[3][4]    unused
+   2    1    A[1][5]   A[0][11]   A[0][1]    A[0][7]
+   2    2    A[2][1]   A[2][6]    A[1][8]    A[1][0]
+   2    3    B[6][3]   B[11][3]   A[2][7]    A[2][11]
+   2    4    b[6]      b[11]      B[6][0]    B[11][0]
+   2    5    B[11][2]  B[9][3]    B[6][1]    B[11][1]
+   2    6    B[9][1]   B[9][0]    b[9]       B[6][2]
+   2    7    w[9]      w[6]       w[11]      B[9][2]
+   3    0    A[3][10]  A[3][2]    A[3][5]    unused
+   3    1    A[0][9]   a[3]       A[0][3]    A[0][4]
+   3    2    B[2][3]   A[1][11]   A[1][3]    A[1][7]
+   3    3    B[0][3]   B[8][3]    a[1]       A[2][0]
+   3    4    a[2]      B[0][0]    B[2][0]    b[2]
+   3    5    B[2][1]   B[8][0]    b[0]       b[8]
+   3    6    B[0][2]   B[2][2]    B[8][1]    B[0][1]
+   3    7    w[8]      w[0]       w[2]       B[8][2]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 9 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[2][2]   A[1][7]    A[1][0]    unused
+   0    1    A[2][9]   A[2][10]   A[2][0]    A[2][1]
+   0    2    A[0][10]  A[0][0]    A[0][1]    A[0][2]
+   0    3    A[3][0]   A[3][1]    A[3][2]    A[0][9]
+   0    4    A[3][3]   A[3][4]    A[3][5]    a[0]
+   0    5    A[3][11]  A[3][6]    A[3][7]    A[3][8]
+   0    6    B[6][2]   B[6][1]    A[3][9]    A[3][10]
+   0    7    w[6]      B[6][3]    B[6][0]    b[6]
+   1    0    A[1][9]   A[1][3]    A[1][5]    unused
+   1    1    A[0][4]   A[0][7]    A[2][6]    A[2][7]
+   1    2    B[3][1]   B[10][1]   B[8][1]    B[1][1]
+   1    3    B[8][2]   B[1][2]    b[1]       b[8]
+   1    4    B[3][2]   B[10][2]   b[3]       b[10]
+   1    5    B[3][0]   B[10][0]   B[8][0]    B[1][0]
+   1    6    B[3][3]   B[10][3]   B[8][3]    B[1][3]
+   1    7    w[3]      w[10]      w[8]       w[1]
+   2    0    A[1][11]  A[1][4]    A[1][6]    unused
+   2    1    A[0][5]   A[0][6]    A[2][4]    A[2][5]
+   2    2    B[2][1]   B[5][1]    B[9][1]    B[7][1]
+   2    3    B[9][2]   B[7][2]    b[7]       b[9]
+   2    4    B[2][2]   B[5][2]    b[2]       b[5]
+   2    5    B[2][0]   B[5][0]    B[9][0]    B[7][0]
+   2    6    B[2][3]   B[5][3]    B[9][3]    B[7][3]
+   2    7    w[2]      w[5]       w[9]       w[7]
+   3    0    A[1][10]  A[1][1]    A[1][2]    unused
+   3    1    a[1]      A[2][3]    A[2][8]    A[1][8]
+   3    2    a[2]      A[0][3]    A[0][8]    A[2][11]
+   3    3    B[0][1]   B[4][1]    B[11][1]   A[0][11]
+   3    4    B[4][2]   B[11][2]   b[4]       b[11]
+   3    5    B[11][0]  B[0][2]    b[0]       a[3]
+   3    6    B[4][3]   B[11][3]   B[0][0]    B[4][0]
+   3    7    w[11]     w[0]       w[4]       B[0][3]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 10 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[1][0]   A[1][1]    A[1][2]    unused
+   0    1    A[0][1]   A[0][3]    A[1][10]   A[1][11]
+   0    2    A[0][10]  A[0][11]   a[1]       A[0][0]
+   0    3    a[0]      A[2][0]    A[2][1]    A[2][5]
+   0    4    A[3][1]   A[3][4]    A[2][10]   A[2][11]
+   0    5    A[3][7]   A[3][8]    A[3][9]    A[3][0]
+   0    6    B[7][0]   A[3][10]   A[3][11]   B[7][1]
+   0    7    w[7]      B[7][3]    B[7][2]    b[7]
+   1    0    A[1][3]   A[1][4]    A[1][5]    unused
+   1    1    A[2][4]   A[0][2]    A[0][4]    A[0][5]
+   1    2    A[3][3]   A[3][5]    A[2][2]    A[2][3]
+   1    3    B[0][1]   B[6][1]    a[2]       A[3][2]
+   1    4    B[11][0]  B[0][0]    B[6][0]    B[11][1]
+   1    5    B[6][2]   b[0]       b[6]       b[11]
+   1    6    B[0][3]   B[6][3]    B[11][2]   B[0][2]
+   1    7    w[11]     w[0]       w[6]       B[11][3]
+   2    0    A[0][7]   A[1][7]    A[1][8]    unused
+   2    1    B[9][1]   A[2][8]    A[2][9]    A[0][6]
+   2    2    b[10]     B[5][1]    B[8][1]    B[10][1]
+   2    3    a[3]      B[10][0]   B[9][0]    b[9]
+   2    4    B[5][0]   B[8][0]    b[5]       b[8]
+   2    5    B[5][2]   B[8][2]    B[10][2]   B[9][2]
+   2    6    B[5][3]   B[8][3]    B[10][3]   B[9][3]
+   2    7    w[5]      w[8]       w[10]      w[9]
+   3    0    A[0][9]   A[1][6]    A[1][9]    unused
+   3    1    B[4][1]   A[2][6]    A[2][7]    A[0][8]
+   3    2    b[4]      B[2][1]    B[1][1]    A[3][6]
+   3    3    b[1]      b[2]       B[2][0]    B[4][0]
+   3    4    B[2][2]   B[4][2]    B[3][1]    B[1][0]
+   3    5    B[3][2]   B[3][0]    B[1][2]    b[3]
+   3    6    B[3][3]   B[1][3]    B[2][3]    B[4][3]
+   3    7    w[3]      w[1]       w[2]       w[4]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 11 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[1][2]   A[1][3]    A[1][8]    unused
+   0    1    A[0][7]   A[3][2]    A[3][4]    A[3][8]
+   0    2    A[2][4]   A[2][7]    A[0][3]    A[0][5]
+   0    3    A[2][11]  B[2][1]    B[7][1]    A[2][2]
+   0    4    b[7]      B[0][1]    B[2][3]    B[7][3]
+   0    5    B[7][0]   b[0]       B[0][3]    b[2]
+   0    6    B[2][2]   B[7][2]    B[0][0]    B[2][0]
+   0    7    w[0]      w[2]       w[7]       B[0][2]
+   1    0    A[1][1]   A[1][5]    A[1][7]    unused
+   1    1    A[0][4]   A[3][1]    A[3][3]    A[3][6]
+   1    2    A[2][5]   A[2][8]    A[0][1]    A[0][2]
+   1    3    A[2][10]  B[1][1]    B[6][1]    A[2][3]
+   1    4    b[6]      B[1][3]    B[6][3]    B[4][1]
+   1    5    B[4][0]   b[4]       B[4][3]    b[1]
+   1    6    B[6][2]   B[4][2]    B[1][0]    B[6][0]
+   1    7    w[1]      w[6]       w[4]       B[1][2]
+   2    0    A[1][0]   A[1][4]    A[1][6]    unused
+   2    1    A[3][0]   A[3][5]    A[3][7]    A[1][11]
+   2    2    A[0][6]   A[0][8]    A[3][11]   a[1]
+   2    3    A[2][1]   A[2][6]    A[0][11]   A[0][0]
+   2    4    B[11][1]  B[5][1]    a[0]       A[2][0]
+   2    5    a[2]      B[11][3]   B[5][3]    A[2][9]
+   2    6    B[11][0]  B[5][0]    b[5]       b[11]
+   2    7    w[11]     w[5]       B[11][2]   B[5][2]
+   3    0    A[3][10]  A[1][9]    A[1][10]   unused
+   3    1    a[3]      A[0][9]    A[0][10]   A[3][9]
+   3    2    B[8][1]   B[9][1]    B[3][1]    B[10][1]
+   3    3    B[3][3]   B[10][3]   b[3]       b[10]
+   3    4    B[8][3]   B[9][3]    b[8]       b[9]
+   3    5    B[8][0]   B[9][0]    B[3][0]    B[10][0]
+   3    6    B[8][2]   B[9][2]    B[3][2]    B[10][2]
+   3    7    w[8]      w[9]       w[3]       w[10]
+   ==== ==== ========= ========== ========== ==========
 
 Track quality
 =============

@@ -525,6 +525,15 @@ def build(lanes, interval, attempts):
     return None, None
 
 
+def reach(lanes, attempts):
+    """Schedule at the first interval from the bound that works, with that interval and its attempt."""
+    for interval in range(lower_bound(lanes), PLAN_II[lanes] + 5):
+        s, k = build(lanes, interval, attempts)
+        if s is not None:
+            return s, interval, k
+    return None, None, None
+
+
 # ---------------------------------------------------------------- check
 
 class Register:
@@ -1038,6 +1047,29 @@ def describe(s):
     return "\n".join(rows)
 
 
+def constant_name(const):
+    if const is None:
+        return "unused"
+    return const[0] + "".join(f"[{index}]" for index in const[1:])
+
+
+def layout_table(s):
+    """Constant words of one lane count as a reStructuredText table."""
+    header = ["SRAM", "word", "bits 15:0", "bits 31:16", "bits 47:32", "bits 63:48"]
+    rows = [[str(m), str(w)] + [constant_name(s.words.get((m, w, f))) for f in range(FIELDS)]
+            for m in range(SRAMS) for w in range(WORDS)]
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
+    rule = "   " + " ".join("=" * width for width in widths)
+
+    def line(cells):
+        return ("   " + " ".join(cell.ljust(width) for cell, width in zip(cells, widths))).rstrip()
+
+    lines = [f".. table:: {s.lanes} lanes", "", rule, line(header), rule]
+    lines += [line(row) for row in rows]
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
 # Intervals that this datapath reaches short of the plan. Each coordinate's
 # four predictions, its offset and its weighting stay on one lane, and the
 # parameter tree takes one parameter a cycle, so these lane counts can't reach
@@ -1053,6 +1085,8 @@ def main():
     parser.add_argument("--search", type=int, default=0, metavar="ATTEMPTS",
                         help="search every interval from the bound with this many attempts")
     parser.add_argument("--show", action="store_true", help="print each reservation table")
+    parser.add_argument("--layout", action="store_true",
+                        help="print the constant word layout of each lane count as reStructuredText and exit")
     parser.add_argument("--lanes", type=int, nargs="*", default=list(range(8, 17)))
     args = parser.parse_args()
 
@@ -1064,20 +1098,25 @@ def main():
         print(f"{args.load}: {'bad' if faults else 'good'} schedule, {s.lanes} lanes, II {s.interval}")
         return 1 if faults else 0
 
+    if args.layout:
+        for lanes in args.lanes:
+            s, _, _ = reach(lanes, args.search)
+            if s is None:
+                print(f"FAIL no schedule for {lanes} lanes")
+                return 1
+            print(layout_table(s))
+        return 0
+
     schedules = {}
     failed = []
     print("lanes  bound  plan  reached")
     for lanes in args.lanes:
         bound = lower_bound(lanes)
-        reached = None
-        for interval in range(bound, PLAN_II[lanes] + 5):
-            s, k = build(lanes, interval, args.search)
-            if s is not None:
-                reached = interval
-                schedules[lanes] = s
-                if k is not None and args.search:
-                    print(f"    found: FOUND[({lanes}, {interval})] = {k}")
-                break
+        s, reached, k = reach(lanes, args.search)
+        if s is not None:
+            schedules[lanes] = s
+            if k is not None and args.search:
+                print(f"    found: FOUND[({lanes}, {reached})] = {k}")
         if reached is None and args.show:
             for reason, count in sorted(REASONS.items(), key=lambda item: -item[1])[:6]:
                 print(f"    {count:5}  {reason}")
