@@ -51,8 +51,11 @@ clock only. ``trk_in_ready`` is low from the first edge after the pin falls.
 From the second edge on, ``trk_out_valid`` is low, and ``ahb_hreadyout`` is
 high with ``ahb_hresp`` at OKAY, as AHB-Lite asks of a slave in reset. The
 outputs keep these values until at least the third edge after the pin
-rises, when the synchronized reset is released. Before the second edge the
-neighbours must ignore ``trk_out_valid`` and the bus outputs.
+rises, when the synchronized reset is released. The stub lanes take words
+from the first edge after the release, one edge before the first edge with
+``trk_in_ready`` high, and a marker taken on that edge synchronizes its
+lane. Before the second edge the neighbours must ignore ``trk_out_valid`` and
+the bus outputs.
 
 Stub word
 =========
@@ -114,13 +117,19 @@ IDLE and BUSY transfers get a zero-wait OKAY. Addresses in the table marked
 *fabric* are answered in the fabric domain with no wait state, even while the
 core is in reset. All others cross into the core domain and are answered
 with wait states. Unmapped addresses read as zero, and writes to them and to
-read-only registers are ignored, with an OKAY response.
+read-only registers are ignored, with an OKAY response. Bits outside a
+register's fields read as zero and are ignored on a write. The ORIGIN
+registers, for example, read 0 in bits 31:17 and not the sign of their
+17-bit value.
 
 ====== ================ ====== ========== ===========================================
 offset name             access reset      fields
 ====== ================ ====== ========== ===========================================
 0x000  ID               R      0x54524603 fabric; 31:8 block code 0x545246, 7:0 revision
-0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy
+0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy:
+                                          1 from a core access's address phase until at
+                                          most 3 fabric cycles after the access completes,
+                                          and from either reset until the crossing is idle
 0x010  DUP_THRESHOLD    RW     3          2:0 shared stubs that make a duplicate; 0 off
 0x014  CHI2_CUT_PHI     RW     0xFFFFF    19:0 r-phi chi-square cut
 0x018  CHI2_CUT_Z       RW     0xFFFFF    19:0 r-z chi-square cut
@@ -149,9 +158,19 @@ offset name             access reset      fields
 
 The revision in ``ID`` is 1 in releases 1.0 and 1.1, 2 in releases 1.2
 and 1.3 and 3 in release 1.4, so software should recognise the block by the
-block code alone. Counters
-saturate at 0xFFFF, and a write of any value clears one. A read or a clear
-acts in one core cycle. In simulation at the nominal periods the fabric
+block code alone.
+
+A STATUS read whose address phase is sampled on the edge that completes a
+core access, or on one of the next two fabric edges, can read bit 1 as 1,
+and a later one reads 0. In simulation at the nominal clocks only the first
+two read 1. The third allows for a synchronizer that resolves late and for
+crossing paths at their bound of one core period. The cleared acknowledge
+then reaches the fabric at most five core periods (5.9 ns in the base grade)
+after the fabric withdraws the request on the edge that raises
+``ahb_hreadyout``, which is less than two fabric periods (8.3 ns).
+
+Counters saturate at 0xFFFF, and a write of any value clears one. A read or
+a clear acts in one core cycle. In simulation at the nominal periods the fabric
 edges fall alternately 0.11 ns before and 0.48 ns after a core edge, and the
 access acts in the seventh or the sixth core cycle after the fabric edge that
 samples the address phase (the testbench run

@@ -126,13 +126,17 @@ not counted as stubs or marker errors.
 
 A reset that the three streams see in the same event brings them back in
 step. A stub lane whose marker falls inside the reset synchronizes one event
-later than the track input, and the tracks of that event then find no stubs:
-they lose every layer and are dropped, and only the event's end-of-event
-word is sent. In the other direction, when the track input synchronizes to a
-later event than the stub lanes, the slot of the event that no track will
-release is freed by the next release, because a release frees every slot of
-its event or an older one. At full load the event two after it can lose stubs
-while it waits for that slot.
+later than the track input, and the tracks of that event find none of its
+stubs. When the other lane is in step, it has written the event's stubs, and
+the tracks lose only the late lane's three layers (``LAYER_MISSING``, counted
+in ``POINTER_MISSES``). A track is then dropped only when no layer remains.
+When both lanes are late, every track of the event loses every layer and is
+dropped, and only the event's end-of-event word is sent. In the other
+direction, when the track input synchronizes to a later event than the stub
+lanes, the slot of the event that no track will release is freed by the next
+release, because a release frees every slot of its event or an older one. At
+full load the event two after it can lose stubs while it waits for that
+slot.
 
 Stub store
 ==========
@@ -205,12 +209,18 @@ Track queue and dispatch
 
 The track input is a 64-bit valid/ready word: class, event tag, the ``last``
 flag, a 6-bit layer mask and one 7-bit stub pointer per layer. An input
-register and a skid register take the word, and a 128 x 64 SRAM
-(``fakeram7_128x64``) holds up to 128 words behind them (131 words in all),
-with an empty bypass so that a word reaches dispatch two cycles after it was
-accepted on an idle block. A dispatch read of the queue SRAM drops
-``trk_in_ready`` for that cycle. ``trk_in_ready`` is also gated by the
-registered reset, so it falls on the clock edge at which the core enters
+register takes the word, and a skid register beside it catches a word that
+arrives while ``trk_in_ready`` falls. From the input register the word moves
+to a head register in front of dispatch or, while the head is taken, into a
+128 x 64 SRAM (``fakeram7_128x64``), which refills the head register. An
+empty queue is bypassed, so that a word reaches dispatch two cycles after it
+was accepted on an idle block. With dispatch stopped the block takes 130
+words before ``trk_in_ready`` stays low: 128 in the SRAM, one in the head
+register and one in the input register. The skid register stays empty,
+because ``trk_in_ready`` falls on the edge that fills the SRAM, and the word
+taken on that edge goes to the input register. A dispatch read of the queue
+SRAM drops ``trk_in_ready`` for that cycle. ``trk_in_ready`` is also gated by
+the registered reset, so it falls on the clock edge at which the core enters
 reset and no word is taken while the core is in reset.
 
 Dispatch issues one token every II cycles at most. A token is a track, or an
@@ -240,8 +250,8 @@ in the same cycle. The pointer of each layer in the mask is compared with
 that layer's write count for the slot, and a pointer at or above the count
 removes the layer from the mask, sets ``LAYER_MISSING`` and counts one in
 ``POINTER_MISSES`` per track. So no unwritten row is ever used. A track whose
-mask becomes empty is dropped and counted in ``EMPTY_TRACKS``; if it carried
-``last`` it still ends its event.
+mask becomes empty is dropped and counted in ``EMPTY_TRACKS``, and takes no
+window entry. If it carried ``last``, it still ends its event.
 
 The raw coordinates are converted to sector-local ones:
 phi = sat16(phi_raw - ORIGIN_PHI[layer]) and
