@@ -142,13 +142,17 @@ not counted as stubs or marker errors.
 
 A reset that the three streams see in the same event brings them back in
 step. A stub lane whose marker falls inside the reset synchronizes one event
-later than the track input, and the tracks of that event then find no stubs:
-they lose every layer and are dropped, and only the event's end-of-event
-word is sent. In the other direction, when the track input synchronizes to a
-later event than the stub lanes, the slot of the event that no track will
-release is freed by the next release, because a release frees every slot of
-its event or an older one. At full load the event two after it can lose stubs
-while it waits for that slot.
+later than the track input, and the tracks of that event find none of its
+stubs. When the other lane is in step, it has written the event's stubs, and
+the tracks lose only the late lane's three layers (``LAYER_MISSING``, counted
+in ``POINTER_MISSES``). A track is then dropped only when no layer remains.
+When both lanes are late, every track of the event loses every layer and is
+dropped, and only the event's end-of-event word is sent. In the other
+direction, when the track input synchronizes to a later event than the stub
+lanes, the slot of the event that no track will release is freed by the next
+release, because a release frees every slot of its event or an older one. At
+full load the event two after it can lose stubs while it waits for that
+slot.
 
 Stub store
 ==========
@@ -221,12 +225,18 @@ Track queue and dispatch
 
 The track input is a 64-bit valid/ready word: class, event tag, the ``last``
 flag, a 6-bit layer mask and one 7-bit stub pointer per layer. An input
-register and a skid register take the word, and a 128 x 64 SRAM
-(``fakeram7_128x64``) holds up to 128 words behind them (131 words in all),
-with an empty bypass so that a word reaches dispatch two cycles after it was
-accepted on an idle block. A dispatch read of the queue SRAM drops
-``trk_in_ready`` for that cycle. ``trk_in_ready`` is also gated by the
-registered reset, so it falls on the clock edge at which the core enters
+register takes the word, and a skid register beside it catches a word that
+arrives while ``trk_in_ready`` falls. From the input register the word moves
+to a head register in front of dispatch or, while the head is taken, into a
+128 x 64 SRAM (``fakeram7_128x64``), which refills the head register. An
+empty queue is bypassed, so that a word reaches dispatch two cycles after it
+was accepted on an idle block. With dispatch stopped the block takes 130
+words before ``trk_in_ready`` stays low: 128 in the SRAM, one in the head
+register and one in the input register. The skid register stays empty,
+because ``trk_in_ready`` falls on the edge that fills the SRAM, and the word
+taken on that edge goes to the input register. A dispatch read of the queue
+SRAM drops ``trk_in_ready`` for that cycle. ``trk_in_ready`` is also gated by
+the registered reset, so it falls on the clock edge at which the core enters
 reset and no word is taken while the core is in reset.
 
 Dispatch issues one token every II cycles at most. A token is a track, or an
@@ -256,8 +266,8 @@ in the same cycle. The pointer of each layer in the mask is compared with
 that layer's write count for the slot, and a pointer at or above the count
 removes the layer from the mask, sets ``LAYER_MISSING`` and counts one in
 ``POINTER_MISSES`` per track. So no unwritten row is ever used. A track whose
-mask becomes empty is dropped and counted in ``EMPTY_TRACKS``; if it carried
-``last`` it still ends its event.
+mask becomes empty is dropped and counted in ``EMPTY_TRACKS``, and takes no
+window entry. If it carried ``last``, it still ends its event.
 
 The raw coordinates are converted to sector-local ones:
 phi = sat16(phi_raw - ORIGIN_PHI[layer]) and
@@ -354,20 +364,34 @@ up to 4 cycles later than on an idle block.
 Constant store
 --------------
 
-Four 256 x 64 SRAMs (``fakeram_256x64``) hold the constants of 32 classes.
-SRAM m feeds lanes 3m to 3m+2 and holds 8 words per class at address
-class x 8 + word. A word carries three coefficients, one for each of its
-lanes, and one side constant:
+Four 256 x 64 SRAMs (``fakeram_256x64``) hold the constants of 32 classes,
+8 words per class at address class x 8 + word. A word holds four 16-bit
+constants, in bits 15:0, 31:16, 47:32 and 63:48. The lanes form four groups
+of consecutive lanes, one per SRAM, the first N_LANES mod 4 groups being one
+lane larger, and each SRAM feeds its own group.
+
+From 12 to 16 lanes, SRAM m holds the constants of coordinates 3m to 3m+2.
+A word carries three coefficients, one for each of the first three lanes of
+the group (lanes 3m to 3m+2 at 12 lanes), and one side constant:
 
 ====== ================================================== ==============================
-word   bits 47:0, lanes 3m+2 to 3m                        bits 63:48, side constant
+word   bits 47:0, coordinates 3m+2 to 3m                  bits 63:48, side constant
 ====== ================================================== ==============================
 0..3   A[word][3m+2], A[word][3m+1], A[word][3m]          0: a[m]; 1..3: b[3m+word-1]
 4..7   B[3m+2][word-4], B[3m+1][word-4], B[3m][word-4]    4..6: w[3m+word-4]; 7: unused
 ====== ================================================== ==============================
 
-Lane bits 15:0 carry lane 3m, bits 31:16 lane 3m+1 and bits 47:32 lane
-3m+2. A track's constants are read in 8 consecutive cycles, so at II = 9 one
+Bits 15:0 carry coordinate 3m, bits 31:16 coordinate 3m+1 and bits 47:32
+coordinate 3m+2. At 13 to 16 lanes a group's fourth lane stays idle.
+
+From 8 to 11 lanes the layout is the one that the schedule search produced
+for the lane count, and it follows no rule. Each constant sits in the SRAM
+of the lane that uses it, in a word that is read no later than the cycle of
+its first use. At 8 lanes, for example, a[0] sits in SRAM 1, word 2, bits
+47:32. The tables at the end of this section give these layouts, and
+constants must be loaded in the layout of the block's lane count.
+
+A track's constants are read in 8 consecutive cycles, so at II = 9 one
 cycle in nine is free for the bus. A bus write assembles a 64-bit word from
 two register writes and writes it whole, waiting for the end of the current
 track's read burst. Dispatch holds while it waits, so the next dispatch comes
@@ -385,6 +409,165 @@ buffers (the ``contract_bus`` run measures a release 19 cycles after E+2's
 first stub after three of them, with no stub lost), but a class reload under
 full load delays releases far enough for a bursting layer to drop stubs.
 Constants should be reloaded between runs or while the load is light.
+
+The word layouts at 8 to 11 lanes are printed by ``python3 model/schedule.py
+--layout --lanes 8 9 10 11``:
+
+.. table:: 8 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[3][9]   A[3][0]    A[3][7]    unused
+   0    1    A[1][4]   A[0][8]    A[0][2]    A[0][5]
+   0    2    A[2][3]   A[2][4]    A[1][9]    A[1][1]
+   0    3    B[10][3]  B[7][3]    A[2][8]    A[2][10]
+   0    4    b[7]      b[10]      B[10][0]   B[7][0]
+   0    5    B[7][2]   B[4][3]    B[10][1]   B[7][1]
+   0    6    B[4][1]   B[4][0]    b[4]       B[10][2]
+   0    7    w[4]      w[10]      w[7]       B[4][2]
+   1    0    A[3][11]  A[3][3]    A[3][6]    unused
+   1    1    A[1][6]   A[0][10]   A[0][0]    A[0][6]
+   1    2    A[2][5]   A[1][10]   a[0]       A[1][2]
+   1    3    B[1][0]   A[2][9]    B[1][3]    A[2][2]
+   1    4    B[5][0]   B[3][3]    b[1]       B[5][3]
+   1    5    b[3]      B[5][1]    B[1][1]    b[5]
+   1    6    B[3][1]   B[5][2]    B[1][2]    B[3][0]
+   1    7    w[3]      w[5]       w[1]       B[3][2]
+   2    0    A[3][8]   A[3][1]    A[3][4]    unused
+   2    1    A[1][5]   A[0][11]   A[0][1]    A[0][7]
+   2    2    A[2][1]   A[2][6]    A[1][8]    A[1][0]
+   2    3    B[6][3]   B[11][3]   A[2][7]    A[2][11]
+   2    4    b[6]      b[11]      B[6][0]    B[11][0]
+   2    5    B[11][2]  B[9][3]    B[6][1]    B[11][1]
+   2    6    B[9][1]   B[9][0]    b[9]       B[6][2]
+   2    7    w[9]      w[6]       w[11]      B[9][2]
+   3    0    A[3][10]  A[3][2]    A[3][5]    unused
+   3    1    A[0][9]   a[3]       A[0][3]    A[0][4]
+   3    2    B[2][3]   A[1][11]   A[1][3]    A[1][7]
+   3    3    B[0][3]   B[8][3]    a[1]       A[2][0]
+   3    4    a[2]      B[0][0]    B[2][0]    b[2]
+   3    5    B[2][1]   B[8][0]    b[0]       b[8]
+   3    6    B[0][2]   B[2][2]    B[8][1]    B[0][1]
+   3    7    w[8]      w[0]       w[2]       B[8][2]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 9 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[2][2]   A[1][7]    A[1][0]    unused
+   0    1    A[2][9]   A[2][10]   A[2][0]    A[2][1]
+   0    2    A[0][10]  A[0][0]    A[0][1]    A[0][2]
+   0    3    A[3][0]   A[3][1]    A[3][2]    A[0][9]
+   0    4    A[3][3]   A[3][4]    A[3][5]    a[0]
+   0    5    A[3][11]  A[3][6]    A[3][7]    A[3][8]
+   0    6    B[6][2]   B[6][1]    A[3][9]    A[3][10]
+   0    7    w[6]      B[6][3]    B[6][0]    b[6]
+   1    0    A[1][9]   A[1][3]    A[1][5]    unused
+   1    1    A[0][4]   A[0][7]    A[2][6]    A[2][7]
+   1    2    B[3][1]   B[10][1]   B[8][1]    B[1][1]
+   1    3    B[8][2]   B[1][2]    b[1]       b[8]
+   1    4    B[3][2]   B[10][2]   b[3]       b[10]
+   1    5    B[3][0]   B[10][0]   B[8][0]    B[1][0]
+   1    6    B[3][3]   B[10][3]   B[8][3]    B[1][3]
+   1    7    w[3]      w[10]      w[8]       w[1]
+   2    0    A[1][11]  A[1][4]    A[1][6]    unused
+   2    1    A[0][5]   A[0][6]    A[2][4]    A[2][5]
+   2    2    B[2][1]   B[5][1]    B[9][1]    B[7][1]
+   2    3    B[9][2]   B[7][2]    b[7]       b[9]
+   2    4    B[2][2]   B[5][2]    b[2]       b[5]
+   2    5    B[2][0]   B[5][0]    B[9][0]    B[7][0]
+   2    6    B[2][3]   B[5][3]    B[9][3]    B[7][3]
+   2    7    w[2]      w[5]       w[9]       w[7]
+   3    0    A[1][10]  A[1][1]    A[1][2]    unused
+   3    1    a[1]      A[2][3]    A[2][8]    A[1][8]
+   3    2    a[2]      A[0][3]    A[0][8]    A[2][11]
+   3    3    B[0][1]   B[4][1]    B[11][1]   A[0][11]
+   3    4    B[4][2]   B[11][2]   b[4]       b[11]
+   3    5    B[11][0]  B[0][2]    b[0]       a[3]
+   3    6    B[4][3]   B[11][3]   B[0][0]    B[4][0]
+   3    7    w[11]     w[0]       w[4]       B[0][3]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 10 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[1][0]   A[1][1]    A[1][2]    unused
+   0    1    A[0][1]   A[0][3]    A[1][10]   A[1][11]
+   0    2    A[0][10]  A[0][11]   a[1]       A[0][0]
+   0    3    a[0]      A[2][0]    A[2][1]    A[2][5]
+   0    4    A[3][1]   A[3][4]    A[2][10]   A[2][11]
+   0    5    A[3][7]   A[3][8]    A[3][9]    A[3][0]
+   0    6    B[7][0]   A[3][10]   A[3][11]   B[7][1]
+   0    7    w[7]      B[7][3]    B[7][2]    b[7]
+   1    0    A[1][3]   A[1][4]    A[1][5]    unused
+   1    1    A[2][4]   A[0][2]    A[0][4]    A[0][5]
+   1    2    A[3][3]   A[3][5]    A[2][2]    A[2][3]
+   1    3    B[0][1]   B[6][1]    a[2]       A[3][2]
+   1    4    B[11][0]  B[0][0]    B[6][0]    B[11][1]
+   1    5    B[6][2]   b[0]       b[6]       b[11]
+   1    6    B[0][3]   B[6][3]    B[11][2]   B[0][2]
+   1    7    w[11]     w[0]       w[6]       B[11][3]
+   2    0    A[0][7]   A[1][7]    A[1][8]    unused
+   2    1    B[9][1]   A[2][8]    A[2][9]    A[0][6]
+   2    2    b[10]     B[5][1]    B[8][1]    B[10][1]
+   2    3    a[3]      B[10][0]   B[9][0]    b[9]
+   2    4    B[5][0]   B[8][0]    b[5]       b[8]
+   2    5    B[5][2]   B[8][2]    B[10][2]   B[9][2]
+   2    6    B[5][3]   B[8][3]    B[10][3]   B[9][3]
+   2    7    w[5]      w[8]       w[10]      w[9]
+   3    0    A[0][9]   A[1][6]    A[1][9]    unused
+   3    1    B[4][1]   A[2][6]    A[2][7]    A[0][8]
+   3    2    b[4]      B[2][1]    B[1][1]    A[3][6]
+   3    3    b[1]      b[2]       B[2][0]    B[4][0]
+   3    4    B[2][2]   B[4][2]    B[3][1]    B[1][0]
+   3    5    B[3][2]   B[3][0]    B[1][2]    b[3]
+   3    6    B[3][3]   B[1][3]    B[2][3]    B[4][3]
+   3    7    w[3]      w[1]       w[2]       w[4]
+   ==== ==== ========= ========== ========== ==========
+
+.. table:: 11 lanes
+
+   ==== ==== ========= ========== ========== ==========
+   SRAM word bits 15:0 bits 31:16 bits 47:32 bits 63:48
+   ==== ==== ========= ========== ========== ==========
+   0    0    A[1][2]   A[1][3]    A[1][8]    unused
+   0    1    A[0][7]   A[3][2]    A[3][4]    A[3][8]
+   0    2    A[2][4]   A[2][7]    A[0][3]    A[0][5]
+   0    3    A[2][11]  B[2][1]    B[7][1]    A[2][2]
+   0    4    b[7]      B[0][1]    B[2][3]    B[7][3]
+   0    5    B[7][0]   b[0]       B[0][3]    b[2]
+   0    6    B[2][2]   B[7][2]    B[0][0]    B[2][0]
+   0    7    w[0]      w[2]       w[7]       B[0][2]
+   1    0    A[1][1]   A[1][5]    A[1][7]    unused
+   1    1    A[0][4]   A[3][1]    A[3][3]    A[3][6]
+   1    2    A[2][5]   A[2][8]    A[0][1]    A[0][2]
+   1    3    A[2][10]  B[1][1]    B[6][1]    A[2][3]
+   1    4    b[6]      B[1][3]    B[6][3]    B[4][1]
+   1    5    B[4][0]   b[4]       B[4][3]    b[1]
+   1    6    B[6][2]   B[4][2]    B[1][0]    B[6][0]
+   1    7    w[1]      w[6]       w[4]       B[1][2]
+   2    0    A[1][0]   A[1][4]    A[1][6]    unused
+   2    1    A[3][0]   A[3][5]    A[3][7]    A[1][11]
+   2    2    A[0][6]   A[0][8]    A[3][11]   a[1]
+   2    3    A[2][1]   A[2][6]    A[0][11]   A[0][0]
+   2    4    B[11][1]  B[5][1]    a[0]       A[2][0]
+   2    5    a[2]      B[11][3]   B[5][3]    A[2][9]
+   2    6    B[11][0]  B[5][0]    b[5]       b[11]
+   2    7    w[11]     w[5]       B[11][2]   B[5][2]
+   3    0    A[3][10]  A[1][9]    A[1][10]   unused
+   3    1    a[3]      A[0][9]    A[0][10]   A[3][9]
+   3    2    B[8][1]   B[9][1]    B[3][1]    B[10][1]
+   3    3    B[3][3]   B[10][3]   b[3]       b[10]
+   3    4    B[8][3]   B[9][3]    b[8]       b[9]
+   3    5    B[8][0]   B[9][0]    B[3][0]    B[10][0]
+   3    6    B[8][2]   B[9][2]    B[3][2]    B[10][2]
+   3    7    w[8]      w[9]       w[3]       w[10]
+   ==== ==== ========= ========== ========== ==========
 
 Track quality
 =============
