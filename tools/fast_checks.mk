@@ -1,5 +1,5 @@
 # Scan shift through every chain of the fast grade's netlist. Its function
-# is that of ECO 2, so the four-state runs of ECO 2 cover its RTL.
+# is that of release 1.6, so the four-state runs of 1.6 cover its RTL.
 
 FAST_CHECKS_DIR := $(CHECKS_DIR)/fast
 FAST_SCAN_DIR := $(FAST_CHECKS_DIR)/scan
@@ -14,7 +14,7 @@ $(FAST_CHECKS_DIR)/trf_slice_final.v: $(FAST_FINAL)/trf_slice.def flow/write_net
 fast-scan-shift: $(FAST_CHECKS_DIR)/trf_slice_final.v $(CHECKS_DIR)/cells.v
 	@mkdir -p $(FAST_SCAN_DIR)
 	$(PYTHON) scripts/scan_chains.py $< --models $(SCAN_MODELS) --table $(FAST_SCAN_DIR)/chains.hex \
-	  --spares 'spare_*' --taken $(ECO2_TAKEN)
+	  --spares 'spare_*'
 	$(call scan_files,$<,$(FAST_SCAN_DIR)/files.f)
 	$(call scan_shift,$(FAST_SCAN_DIR),$(FAST_SCAN_DIR)/chains.hex,$(FAST_SCAN_DIR)/shift.log) \
 	  || { grep -v warning $(FAST_SCAN_DIR)/shift.log | tail -20; exit 1; }
