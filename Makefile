@@ -431,8 +431,9 @@ endef
 
 # make handoff builds the views of every release from its layout: 1.1 into
 # build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff,
-# 1.4 into build/eco2/handoff and 1.5 into build/fast/handoff
-handoff: release-handoff eco1-handoff spares-handoff eco2-handoff fast-handoff
+# 1.4 into build/eco2/handoff, 1.6 into build/r16/handoff and the faster
+# grade, 1.7, into build/fast/handoff
+handoff: release-handoff eco1-handoff spares-handoff eco2-handoff r16-handoff fast-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
@@ -527,10 +528,12 @@ signoff: final release-handoff
 	$(MAKE) eco1-signoff; echo $$? > build/signoff/trf_slice_eco1.all
 	$(MAKE) spares-signoff; echo $$? > build/signoff/trf_slice_spares.all
 	$(MAKE) eco2-signoff; echo $$? > build/signoff/trf_slice_eco2.all
+	$(MAKE) r16-signoff; echo $$? > build/signoff/trf_slice_r16.all
 	$(MAKE) fast-signoff; echo $$? > build/signoff/trf_slice_fast.all
 	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0 \
-	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0 && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
+	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0 && test "$$(cat build/signoff/trf_slice_r16.all)" = 0 \
+	  && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -982,209 +985,6 @@ doc/eco2_spares.png: $(STAMPS)/eco2_picture.hash scripts/eco_cells_picture.py
 eco2-picture: doc/eco2_spares.png
 
 # ---------------------------------------------------------------------------
-# Faster speed grade: the function of 1.4 at 921.9 MHz, release 1.5
-# ---------------------------------------------------------------------------
-# The grade is the routed 1.4 layout with Vt swaps alone: RVT and LVT cells
-# share footprint and pins, so every cell and wire stays where it is.
-FAST_DIR := build/fast
-FAST_CONFIG := signoff/trf_slice_fast.toml
-FAST_SDC := constraints/trf_slice_fast.func.sdc
-FAST_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/fast
-FAST_FINAL := $(FAST_DIR)/final
-FAST_REPORTS := $(FLOW_REPORTS)/fast
-FAST_INPUTS := flow/fast_eco.tcl flow/fast_vt.tcl flow/fast_shift_hold.tcl $(FAST_SDC) constraints/trf_slice_fast.shift.sdc
-
-# The layout session's extraction reads paths up to 24 ps slower than
-# sign-off's and SRAM reads 3 ps faster (runs/fast-1.rst), so swaps aim at
-# 5 ps of setup and 3 ps of hold in its own timer.
-FAST_SETUP_MARGIN := 5
-FAST_HOLD_MARGIN := 3
-FAST_RECOVER_BAND := 10
-FAST_REGISTER_HOLD := 15
-FAST_THREADS := 8
-FAST_CORE_PERIOD_NS := 1.0847
-
-.PHONY: fast-src fast-layout fast-final fast-early
-
-# The design file of 1.4 with the core clock at the grade's period, so that
-# the bench and the power workload run at 921.9 MHz
-$(FAST_DIR)/design.json: $(ECO2_DIR)/design.json scripts/grade_design.py
-	mkdir -p $(FAST_DIR)
-	$(PYTHON) scripts/grade_design.py $< --clock clk_core=$(FAST_CORE_PERIOD_NS) > $@.new
-	mv $@.new $@
-
-fast-src: $(FAST_DIR)/design.json
-
-$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,$(FAST_INPUTS) $(ECO2_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
-
-# $(call fast_shift_hold,DATABASE,SPEF,REGISTER LIST,LOG)
-fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(2) \
-	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(3) $(call pnr_script,flow/fast_shift_hold.tcl) > $(4) 2>&1 \
-	|| { tail -5 $(4); exit 1; }
-
-# The metal change first, on the 1.4 database, then the Vt swaps on its
-# extracted parasitics, then hold in shift again
-$(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
-	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef \
-	  ECO_SDC=$(FAST_SDC) ECO_OUT=$(FAST_RESULTS)/eco.odb ECO_REPORT=$(FAST_REPORTS)/stage \
-	  ECO_THREADS=$(FAST_THREADS) ECO_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
-	  $(call pnr_script,flow/fast_eco.tcl) > $(FLOW_WORK)/fast_eco.log 2>&1 \
-	  || { grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log | tail -20; tail -5 $(FLOW_WORK)/fast_eco.log; exit 1; }
-	grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log
-	$(call fast_shift_hold,$(FAST_RESULTS)/eco.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_start.txt,$(FLOW_WORK)/fast_shift_start.log)
-	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(FAST_RESULTS)/eco.odb FAST_SPEF=$(FAST_REPORTS)/stage/fast_eco.spef \
-	  FAST_SDC=$(FAST_SDC) FAST_OUT=$(FAST_RESULTS)/vt.odb FAST_SDC_OUT=$(FAST_RESULTS)/6_1_fill.sdc \
-	  FAST_REPORT=$(FAST_REPORTS)/stage FAST_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
-	  FAST_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FAST_RECOVER_BAND=$(FAST_RECOVER_BAND) \
-	  FAST_SHIFT_HOLD=$(FAST_REPORTS)/stage/shift_hold_start.txt FAST_REGISTER_HOLD=$(FAST_REGISTER_HOLD) \
-	  $(call pnr_script,flow/fast_vt.tcl) > $(FLOW_WORK)/fast.log 2>&1 \
-	  || { grep '^fast:' $(FLOW_WORK)/fast.log | tail -20; tail -5 $(FLOW_WORK)/fast.log; exit 1; }
-	grep '^fast:' $(FLOW_WORK)/fast.log
-	$(call fast_shift_hold,$(FAST_RESULTS)/vt.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_end.txt,$(FLOW_WORK)/fast_shift_end.log)
-	grep '^shift_hold:' $(FLOW_WORK)/fast_shift_end.log
-	awk '/^shift_hold: worst hold/ { found = 1; if ($$4 < $(FAST_HOLD_MARGIN)) exit 1 } END { if (!found) exit 1 }' $(FLOW_WORK)/fast_shift_end.log
-	cp $(FAST_RESULTS)/6_1_fill.sdc $(FAST_RESULTS)/5_route.sdc
-	mv $(FAST_RESULTS)/vt.odb $@
-
-fast-layout: $(FAST_RESULTS)/6_1_fill.odb
-
-$(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
-	rm -f $(FAST_RESULTS)/6_final.* $(FAST_FINAL)/trf_slice.*
-	$(call orfs_run,FLOW_VARIANT=fast do-6_final.sdc do-6_report)
-	$(call orfs_run,FLOW_VARIANT=fast do-gds)
-	mkdir -p $(FAST_FINAL)
-	cp $(FAST_RESULTS)/6_final.gds $(FAST_FINAL)/trf_slice.gds
-	cp $(FAST_RESULTS)/6_final.def $@
-
-fast-final: $(FAST_FINAL)/trf_slice.def
-
-# Constraints and taps before layout, on the synthesized netlist of 1.4
-fast-early: $(ECO2_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
-	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
-
-# Hand-off views of release 1.5, committed in views/fast
-FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
-FAST_VIEWS_DIR := views/fast
-FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
-
-.PHONY: fast-handoff fast-views fast-clock-insertion fast-check-clock fast-check-vt fast-check-vt-case fast-check-views fast-picture
-
-$(FAST_BUDGET_SDC): $(FAST_SDC)
-	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-
-fast-handoff: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
-	$(call handoff_views,$(FAST_RESULTS),$(FAST_FINAL),$(FAST_HANDOFF_DIR),trf_slice_fast,$(FAST_BUDGET_SDC))
-
-fast-views: fast-handoff
-	mkdir -p $(FAST_VIEWS_DIR)
-	cp $(addprefix $(FAST_HANDOFF_DIR)/,$(VIEW_FILES)) $(FAST_VIEWS_DIR)/
-
-# Clock insertion delays of the fast layout at each corner, for the
-# integration notes
-fast-clock-insertion: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
-	mkdir -p $(FAST_REPORTS)/handoff
-	for corner in $(HANDOFF_CORNERS); do \
-	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_BUDGET_SDC) \
-	    REPORT_SPEF=$(FAST_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
-	    REPORT_FILE=$(FAST_REPORTS)/handoff/clock_insertion_$$corner.rpt \
-	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/fast_clock_insertion_$$corner.log 2>&1 \
-	    || { tail -3 $(FLOW_WORK)/fast_clock_insertion_$$corner.log; exit 1; }; \
-	done
-	cat $(FAST_REPORTS)/handoff/clock_insertion_*.rpt
-
-# The project's own checks on the fast layout
-fast-check-clock: $(FAST_FINAL)/trf_slice.def
-	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_SDC) REPORT_SPEF=$(FAST_RESULTS)/6_final.spef \
-	  REPORT_DIR=$(FAST_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/fast_check_clock.log \
-	  || { tail -3 $(FLOW_WORK)/fast_check_clock.log; exit 1; }
-	cat $(FAST_REPORTS)/check_clock/clock.rpt
-
-# Registers may be LVT in this grade, up to the plan's bound; latches,
-# clock gates and the spares stay RVT.
-FAST_LVT_FLOPS := 20
-
-fast-check-vt: $(FAST_FINAL)/trf_slice.def
-	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares -lvt_flops $(FAST_LVT_FLOPS) $<
-
-fast-check-vt-case:
-	mkdir -p $(FAST_REPORTS)
-	! tclsh scripts/vt_mix.tcl -lvt_flops 1 tests/cases/vt_lvt_clock_gate.v > $(FAST_REPORTS)/vt_case.log
-	grep "FAIL, 1 LVT latches or clock gates" $(FAST_REPORTS)/vt_case.log
-
-fast-check-views: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
-	mkdir -p $(FAST_REPORTS)/views
-	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_DB=$(FAST_RESULTS)/6_final.odb \
-	  VIEWS_SPEF=$(FAST_RESULTS)/6_final.spef VIEWS_SDC=$(FAST_BUDGET_SDC) VIEWS_NETLIST=$(FAST_HANDOFF_DIR)/trf_slice.v \
-	  $(call pnr_script,flow/check_views.tcl) > $(FAST_REPORTS)/views/views.log 2>&1; status=$$?; \
-	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(FAST_REPORTS)/views/views.log; \
-	  test $$status -eq 0 || { tail -3 $(FAST_REPORTS)/views/views.log; exit 1; }
-	$(PYTHON) scripts/die_bounds.py --lef $(FAST_VIEWS_DIR)/trf_slice.lef --gds $(FAST_FINAL)/trf_slice.gds
-
-include scripts/dropin.mk
-include tools/fast_checks.mk
-
-# Sign-off of the fast grade at its own level
-FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-check-vt-case fast-scan-shift fast-check-views fast-dropin-check fast-dropin-check-case
-
-.PHONY: fast-signoff
-
-fast-signoff: $(ECO2_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
-	mkdir -p build/signoff
-	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
-	tail -3 build/signoff/trf_slice_fast.log
-	$(MAKE) -k $(FAST_SIGNOFF_CHECKS); checks=$$?; \
-	  test "$$(cat build/signoff/trf_slice_fast.rc)" = 0 && test $$checks = 0
-
-# Hold at FF in both modes: every endpoint under 20 ps in the layout
-# session against sign-off's figures, on the database and the FF parasitics
-# of the level's sign-off (run fast-signoff first). Design review R57.
-FAST_HOLD_BOUND := 20
-FAST_HOLD_LISTED := 40
-FAST_SIGNOFF_DIR := build/signoff/trf_slice_fast
-
-.PHONY: fast-hold-list fast-hold-list-case
-
-fast-hold-list: $(FAST_FINAL)/trf_slice.def
-	mkdir -p $(FAST_REPORTS)/hold_list
-	for mode in func shift; do \
-	  PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(FAST_RESULTS)/6_final.odb HOLD_SDC=constraints/trf_slice_fast.$$mode.sdc \
-	    HOLD_SPEF=$(FAST_SIGNOFF_DIR)/parasitics/FF.spef HOLD_LIMIT=$(FAST_HOLD_LISTED) \
-	    HOLD_OUT=$(FAST_REPORTS)/hold_list/$$mode.tsv $(call pnr_script,flow/fast_hold_list.tcl) \
-	    > $(FAST_REPORTS)/hold_list/$$mode.log 2>&1 || { tail -5 $(FAST_REPORTS)/hold_list/$$mode.log; exit 1; }; \
-	  grep '^hold_list:' $(FAST_REPORTS)/hold_list/$$mode.log || exit 1; \
-	done
-	$(PYTHON) scripts/hold_compare.py --bound $(FAST_HOLD_BOUND) --listed $(FAST_HOLD_LISTED) \
-	  --mode func $(FAST_REPORTS)/hold_list/func.tsv $(FAST_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
-	  --mode shift $(FAST_REPORTS)/hold_list/shift.tsv $(FAST_SIGNOFF_DIR)/timing/shift/FF/sta.tsv \
-	  > $(FAST_REPORTS)/hold_list/hold_list.rst
-	cat $(FAST_REPORTS)/hold_list/hold_list.rst
-
-# A layout list with a line that does not parse must stop the comparison
-fast-hold-list-case:
-	mkdir -p build/cases
-	! $(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_unparsed.tsv \
-	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list.log 2>&1
-	grep "expected 'endpoint<TAB>slack'" build/cases/hold_list.log
-	$(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_good.tsv \
-	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list_good.log
-
-# Layout picture of the fast grade, its LVT cells coloured
-$(STAMPS)/fast_picture.hash: flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def)
-
-doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
-	mkdir -p $(FAST_REPORTS)
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
-	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
-	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO2_FINAL)/trf_slice.def
-
-fast-picture: doc/fast_lvt.png
-
-# ---------------------------------------------------------------------------
 # Release 1.6: repairs of event framing and dispatch, in a new layout run
 # ---------------------------------------------------------------------------
 # The copy takes the 1.4 sources (the released ones with the patches of
@@ -1427,3 +1227,207 @@ doc/r16_layout.png: $(STAMPS)/r16_picture.hash
 	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/r16_picture.log 2>&1
 
 r16-picture: doc/r16_layout.png
+
+# ---------------------------------------------------------------------------
+# Faster speed grade: the function of 1.6 at 921.9 MHz, release 1.7
+# ---------------------------------------------------------------------------
+# The grade is the routed 1.6 layout with Vt swaps alone: RVT and LVT cells
+# share footprint and pins, so every cell and wire stays where it is.
+FAST_DIR := build/fast
+FAST_CONFIG := signoff/trf_slice_fast.toml
+FAST_SDC := constraints/trf_slice_fast.func.sdc
+FAST_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/fast
+FAST_FINAL := $(FAST_DIR)/final
+FAST_REPORTS := $(FLOW_REPORTS)/fast
+FAST_INPUTS := flow/fast_eco.tcl flow/fast_vt.tcl flow/fast_shift_hold.tcl $(FAST_SDC) constraints/trf_slice_fast.shift.sdc
+
+# The layout session's extraction reads paths up to 24 ps slower than
+# sign-off's and SRAM reads 3 ps faster (runs/fast-1.rst), so swaps aim at
+# 5 ps of setup and 3 ps of hold in its own timer.
+FAST_SETUP_MARGIN := 5
+FAST_HOLD_MARGIN := 3
+FAST_RECOVER_BAND := 10
+FAST_REGISTER_HOLD := 15
+FAST_THREADS := 8
+FAST_CORE_PERIOD_NS := 1.0847
+
+.PHONY: fast-src fast-layout fast-final fast-early
+
+# The design file of 1.6 with the core clock at the grade's period, so that
+# the bench and the power workload run at 921.9 MHz
+$(FAST_DIR)/design.json: $(R16_DIR)/design.json scripts/grade_design.py
+	mkdir -p $(FAST_DIR)
+	$(PYTHON) scripts/grade_design.py $< --clock clk_core=$(FAST_CORE_PERIOD_NS) > $@.new
+	mv $@.new $@
+
+fast-src: $(FAST_DIR)/design.json
+
+$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(R16_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(FAST_INPUTS) $(R16_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
+
+# $(call fast_shift_hold,DATABASE,SPEF,REGISTER LIST,LOG)
+fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(2) \
+	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(3) $(call pnr_script,flow/fast_shift_hold.tcl) > $(4) 2>&1 \
+	|| { tail -5 $(4); exit 1; }
+
+# The metal change first (none when the port has no hold chain), on the 1.6
+# database, then the Vt swaps on its
+# extracted parasitics, then hold in shift again
+$(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
+	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
+	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(R16_RESULTS)/6_final.odb ECO_SPEF=$(R16_RESULTS)/6_final.spef \
+	  ECO_SDC=$(FAST_SDC) ECO_OUT=$(FAST_RESULTS)/eco.odb ECO_REPORT=$(FAST_REPORTS)/stage \
+	  ECO_THREADS=$(FAST_THREADS) ECO_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
+	  $(call pnr_script,flow/fast_eco.tcl) > $(FLOW_WORK)/fast_eco.log 2>&1 \
+	  || { grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log | tail -20; tail -5 $(FLOW_WORK)/fast_eco.log; exit 1; }
+	grep '^fast_eco:' $(FLOW_WORK)/fast_eco.log
+	$(call fast_shift_hold,$(FAST_RESULTS)/eco.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_start.txt,$(FLOW_WORK)/fast_shift_start.log)
+	PLATFORM_DIR=$(LAYOUT_LIBS) FAST_DB=$(FAST_RESULTS)/eco.odb FAST_SPEF=$(FAST_REPORTS)/stage/fast_eco.spef \
+	  FAST_SDC=$(FAST_SDC) FAST_OUT=$(FAST_RESULTS)/vt.odb FAST_SDC_OUT=$(FAST_RESULTS)/6_1_fill.sdc \
+	  FAST_REPORT=$(FAST_REPORTS)/stage FAST_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
+	  FAST_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FAST_RECOVER_BAND=$(FAST_RECOVER_BAND) \
+	  FAST_SHIFT_HOLD=$(FAST_REPORTS)/stage/shift_hold_start.txt FAST_REGISTER_HOLD=$(FAST_REGISTER_HOLD) \
+	  $(call pnr_script,flow/fast_vt.tcl) > $(FLOW_WORK)/fast.log 2>&1 \
+	  || { grep '^fast:' $(FLOW_WORK)/fast.log | tail -20; tail -5 $(FLOW_WORK)/fast.log; exit 1; }
+	grep '^fast:' $(FLOW_WORK)/fast.log
+	$(call fast_shift_hold,$(FAST_RESULTS)/vt.odb,$(FAST_REPORTS)/stage/fast_eco.spef,$(FAST_REPORTS)/stage/shift_hold_end.txt,$(FLOW_WORK)/fast_shift_end.log)
+	grep '^shift_hold:' $(FLOW_WORK)/fast_shift_end.log
+	awk '/^shift_hold: worst hold/ { found = 1; if ($$4 < $(FAST_HOLD_MARGIN)) exit 1 } END { if (!found) exit 1 }' $(FLOW_WORK)/fast_shift_end.log
+	cp $(FAST_RESULTS)/6_1_fill.sdc $(FAST_RESULTS)/5_route.sdc
+	mv $(FAST_RESULTS)/vt.odb $@
+
+fast-layout: $(FAST_RESULTS)/6_1_fill.odb
+
+$(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
+	rm -f $(FAST_RESULTS)/6_final.* $(FAST_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=fast do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=fast do-gds)
+	mkdir -p $(FAST_FINAL)
+	cp $(FAST_RESULTS)/6_final.gds $(FAST_FINAL)/trf_slice.gds
+	cp $(FAST_RESULTS)/6_final.def $@
+
+fast-final: $(FAST_FINAL)/trf_slice.def
+
+# Constraints and taps before layout, on the synthesized netlist of 1.6
+fast-early: $(R16_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
+	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
+
+# Hand-off views of release 1.7, committed in views/fast
+FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
+FAST_VIEWS_DIR := views/fast
+FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
+
+.PHONY: fast-handoff fast-views fast-clock-insertion fast-check-clock fast-check-vt fast-check-vt-case fast-check-views fast-picture
+
+$(FAST_BUDGET_SDC): $(FAST_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+fast-handoff: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	$(call handoff_views,$(FAST_RESULTS),$(FAST_FINAL),$(FAST_HANDOFF_DIR),trf_slice_fast,$(FAST_BUDGET_SDC))
+
+fast-views: fast-handoff
+	mkdir -p $(FAST_VIEWS_DIR)
+	cp $(addprefix $(FAST_HANDOFF_DIR)/,$(VIEW_FILES)) $(FAST_VIEWS_DIR)/
+
+# Clock insertion delays of the fast layout at each corner, for the
+# integration notes
+fast-clock-insertion: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	mkdir -p $(FAST_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_BUDGET_SDC) \
+	    REPORT_SPEF=$(FAST_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(FAST_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/fast_clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/fast_clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(FAST_REPORTS)/handoff/clock_insertion_*.rpt
+
+# The project's own checks on the fast layout
+fast-check-clock: $(FAST_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(FAST_RESULTS)/6_final.odb REPORT_SDC=$(FAST_SDC) REPORT_SPEF=$(FAST_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(FAST_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/fast_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/fast_check_clock.log; exit 1; }
+	cat $(FAST_REPORTS)/check_clock/clock.rpt
+
+# Registers may be LVT in this grade, up to the plan's bound; latches,
+# clock gates and the spares stay RVT.
+FAST_LVT_FLOPS := 20
+
+fast-check-vt: $(FAST_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares -lvt_flops $(FAST_LVT_FLOPS) $<
+
+fast-check-vt-case:
+	mkdir -p $(FAST_REPORTS)
+	! tclsh scripts/vt_mix.tcl -lvt_flops 1 tests/cases/vt_lvt_clock_gate.v > $(FAST_REPORTS)/vt_case.log
+	grep "FAIL, 1 LVT latches or clock gates" $(FAST_REPORTS)/vt_case.log
+
+fast-check-views: $(FAST_FINAL)/trf_slice.def $(FAST_BUDGET_SDC)
+	mkdir -p $(FAST_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_DB=$(FAST_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(FAST_RESULTS)/6_final.spef VIEWS_SDC=$(FAST_BUDGET_SDC) VIEWS_NETLIST=$(FAST_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(FAST_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(FAST_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(FAST_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(FAST_VIEWS_DIR)/trf_slice.lef --gds $(FAST_FINAL)/trf_slice.gds
+
+include scripts/dropin.mk
+include tools/fast_checks.mk
+
+# Sign-off of the fast grade at its own level
+FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-check-vt-case fast-scan-shift fast-check-views fast-dropin-check fast-dropin-check-case
+
+.PHONY: fast-signoff
+
+fast-signoff: $(R16_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
+	mkdir -p build/signoff
+	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
+	tail -3 build/signoff/trf_slice_fast.log
+	$(MAKE) -k $(FAST_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_fast.rc)" = 0 && test $$checks = 0
+
+# Hold at FF in both modes: every endpoint under 20 ps in the layout
+# session against sign-off's figures, on the database and the FF parasitics
+# of the level's sign-off (run fast-signoff first). Design review R57.
+FAST_HOLD_BOUND := 20
+FAST_HOLD_LISTED := 40
+FAST_SIGNOFF_DIR := build/signoff/trf_slice_fast
+
+.PHONY: fast-hold-list fast-hold-list-case
+
+fast-hold-list: $(FAST_FINAL)/trf_slice.def
+	mkdir -p $(FAST_REPORTS)/hold_list
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(FAST_RESULTS)/6_final.odb HOLD_SDC=constraints/trf_slice_fast.$$mode.sdc \
+	    HOLD_SPEF=$(FAST_SIGNOFF_DIR)/parasitics/FF.spef HOLD_LIMIT=$(FAST_HOLD_LISTED) \
+	    HOLD_OUT=$(FAST_REPORTS)/hold_list/$$mode.tsv $(call pnr_script,flow/fast_hold_list.tcl) \
+	    > $(FAST_REPORTS)/hold_list/$$mode.log 2>&1 || { tail -5 $(FAST_REPORTS)/hold_list/$$mode.log; exit 1; }; \
+	  grep '^hold_list:' $(FAST_REPORTS)/hold_list/$$mode.log || exit 1; \
+	done
+	$(PYTHON) scripts/hold_compare.py --bound $(FAST_HOLD_BOUND) --listed $(FAST_HOLD_LISTED) \
+	  --mode func $(FAST_REPORTS)/hold_list/func.tsv $(FAST_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	  --mode shift $(FAST_REPORTS)/hold_list/shift.tsv $(FAST_SIGNOFF_DIR)/timing/shift/FF/sta.tsv \
+	  > $(FAST_REPORTS)/hold_list/hold_list.rst
+	cat $(FAST_REPORTS)/hold_list/hold_list.rst
+
+# A layout list with a line that does not parse must stop the comparison
+fast-hold-list-case:
+	mkdir -p build/cases
+	! $(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_unparsed.tsv \
+	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list.log 2>&1
+	grep "expected 'endpoint<TAB>slack'" build/cases/hold_list.log
+	$(PYTHON) scripts/hold_compare.py --listed 40 --mode func tests/cases/hold_list_good.tsv \
+	  tests/cases/hold_list_signoff.tsv > build/cases/hold_list_good.log
+
+# Layout picture of the fast grade, its LVT cells coloured
+$(STAMPS)/fast_picture.hash: flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(FAST_FINAL)/trf_slice.def)
+
+doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
+	mkdir -p $(FAST_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
+	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
+	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(R16_FINAL)/trf_slice.def
+
+fast-picture: doc/fast_lvt.png

@@ -52,34 +52,35 @@ while 1 {
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
     lappend chain [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
 }
-if {[llength $chain] < 3} { error "fast_eco: trk_out_ready has [expr {[llength $chain] - 1}] buffers, no hold chain" }
-note "trk_out_ready passes [expr {[llength $chain] - 1}] buffers: [lmap net $chain {$net getName}]"
-
-global_route -start_incremental
-
 # The window's loads move to the output of the port's first buffer. Their
 # cone ends at clock gates that take the clock 115 ps before the mean
 # register, so it needs no hold delay, while the track output's loads keep
-# the whole chain.
+# the whole chain. A layout whose port has no chain needs no move.
 set target [lindex $chain 1]
-set touched [list [lindex $chain end] $target]
-set moved 0
-foreach iterm [[lindex $chain end] getITerms] {
-    if {![$iterm isInputSignal] || ![string match u_dup_window/* [[$iterm getInst] getName]]} continue
-    $iterm disconnect
-    $iterm connect $target
-    note "moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$target getName]"
-    incr moved
-}
-if {!$moved} { error "fast_eco: no duplicate window load on [[lindex $chain end] getName]" }
+if {[llength $chain] < 3} {
+    note "trk_out_ready passes [expr {[llength $chain] - 1}] buffers, no hold chain: nothing to move"
+} else {
+    note "trk_out_ready passes [expr {[llength $chain] - 1}] buffers: [lmap net $chain {$net getName}]"
+    global_route -start_incremental
+    set touched [list [lindex $chain end] $target]
+    set moved 0
+    foreach iterm [[lindex $chain end] getITerms] {
+        if {![$iterm isInputSignal] || ![string match u_dup_window/* [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $target
+        note "moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$target getName]"
+        incr moved
+    }
+    if {!$moved} { error "fast_eco: no duplicate window load on [[lindex $chain end] getName]" }
 
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/route_drc.rpt -verbose 1
+    check_placement -verbose
 }
-set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/route_drc.rpt -verbose 1
-check_placement -verbose
 
 # Timing on the routed change, extracted once and read for both corners
 define_process_corner -ext_model_index 0 X
