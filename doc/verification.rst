@@ -39,6 +39,14 @@ past a wrap of the event tags after a skip, and fails on the released RTL,
 whose skipped range flags the same tags again 256 events later
 (``runs/skip-wrap.rst``).
 
+Release 1.6 has bench targets of its own, also outside ``make ci``. ``make
+r16-bench`` runs the patched bench, whose runs hold the framing and dispatch
+tests of 1.6 at the design's 12 lanes. ``make r16-bench-lanes8`` runs the
+dispatch test at 8 lanes in the simulator, ``make r16-bench-old-rtl`` shows
+the new tests failing on the 1.4 RTL beside two controls that pass there,
+and ``make r16-skip-wrap-check`` runs the skip-wrap check on the 1.6 stub
+store, which passes it.
+
 Sign-off
 ========
 
