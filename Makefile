@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 ci-r16 signoff clean
 
 all: bench
 
@@ -71,7 +71,7 @@ include checks/skip_wrap.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out build/signoff/early
 
-# The test command of the README. Its three parts share no files, so they
+# The test command of the README. Its parts share no files, so they
 # run side by side, each with its own log, and the end of each log is shown.
 CI_LOGS := build/ci
 
@@ -79,7 +79,9 @@ ci-bench: bench-ci
 ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
-ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
+ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
+ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early \
+	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds
@@ -93,11 +95,12 @@ ci:
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-r16 > $(CI_LOGS)/r16.log 2>&1 & r16=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
-	wait $$eco2; eco2_status=$$?; \
+	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; \
 	failed=0; \
-	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status layout:$$layout_status; do \
+	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status r16:$$r16_status layout:$$layout_status; do \
 	  name=$${part%%:*}; status=$${part##*:}; \
 	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
 	  else echo "== ci-$$name: FAIL ($$status)"; tail -40 $(CI_LOGS)/$$name.log; failed=1; fi; \
@@ -1431,3 +1434,17 @@ doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
 	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(R16_FINAL)/trf_slice.def
 
 fast-picture: doc/fast_lvt.png
+
+# Clock insertion delay of 1.6 at each corner, for the integration notes
+.PHONY: r16-clock-insertion
+
+r16-clock-insertion: $(R16_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(R16_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(R16_RESULTS)/6_final.odb REPORT_SDC=$(BUDGET_SDC) \
+	    REPORT_SPEF=$(R16_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(R16_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/r16_clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/r16_clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(R16_REPORTS)/handoff/clock_insertion_$(corner).rpt)
