@@ -1229,7 +1229,15 @@ doc/r16_layout.png: $(STAMPS)/r16_picture.hash
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(R16_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
 	  $(call view_script,flow/layout_picture.tcl) > $(FLOW_WORK)/r16_picture.log 2>&1
 
-r16-picture: doc/r16_layout.png
+# Floorplan picture of 1.6 for the README: SRAM row, units and supply straps
+$(STAMPS)/r16_floorplan_picture.hash: flow/floorplan_picture.tcl $(R16_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,flow/floorplan_picture.tcl $(R16_FINAL)/trf_slice.def)
+
+doc/r16_floorplan.png: $(STAMPS)/r16_floorplan_picture.hash
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(R16_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $@) \
+	  $(call view_script,flow/floorplan_picture.tcl) > $(FLOW_WORK)/r16_floorplan_picture.log 2>&1
+
+r16-picture: doc/r16_layout.png doc/r16_floorplan.png
 
 # ---------------------------------------------------------------------------
 # Faster speed grade: the function of 1.6 at 921.9 MHz, release 1.7
