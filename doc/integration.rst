@@ -11,138 +11,139 @@ straps are the block's supply pins. What the ports do is in
 ``doc/interface.rst``. These notes give what the top needs to place, feed,
 clock and time the block.
 
-The figures below come from the routed layout of route-13, the layout of
-release 1.1 (``runs/runs.csv`` and ``runs/release-1.1.rst``), unless another
-run is named. Release 1.2 is that layout with ECO 1, which added 16 cells
-beside eleven flops and moved no cell, pin or clock buffer. Its ports,
-pins, clock insertion, supply and drop are those of 1.1 to within 0.1 ps
-and 0.01% (``runs/eco1.rst``), and what changes for software is in
-``doc/interface.rst`` (counter clears and the ``ID`` revision). Release 1.3
-is the 1.2 layout with 78 groups of spare cells (Spare cells, below). Its
-ports, pins, clocks, supply and timing are again those of 1.1 to within the
-same bounds (``runs/spares.rst``), and its function is that of 1.2. Release
-1.4 is the 1.3 layout with ECO 2, made in metal alone on 19 of its spare
-cells (ECO 2, below): the read-and-clear aliases of the counters and ``ID``
-revision 3. No cell, pin or clock buffer moves, and the scan chains are those
-of 1.3 (``runs/eco2.rst``).
+The figures below are those of release 1.6 unless another release is named.
+Release 1.6 is the function of 1.4 with four repairs to event framing and
+dispatch (``doc/specification.rst`` and ``runs/r16.rst``) and ``ID``
+revision 4. It is a new layout run of the repaired RTL, not an ECO. The whole
+flow ran in the outline, pins, bumps and power grid of 1.4, and the 78 spare
+groups of 1.3 were then placed again on the same grid (``make r16-final``).
+Its clock tree, scan chains and placement are new, and its abstract is that
+of 1.4. Sign-off figures of 1.6 come from signoff-17, a run of the sign-off
+command at level ``trf_slice_r16`` on the development build without the
+testbench items and the record (``build/signoff/r16_phys/report.json``).
+The recorded sign-off of 1.6 that followed (signoff-19,
+``build/signoff/trf_slice_r16/report.json``) passed at the same level with
+every one of those figures unchanged. Other figures name the make target or
+report they come from.
+
+Releases 1.1 to 1.4 share the routed layout of route-13 (``runs/runs.csv``
+and ``runs/release-1.1.rst``). Release 1.2 adds the 16 cells of ECO 1 beside
+eleven flops, 1.3 adds the spare groups, and 1.4 makes ECO 2 in metal alone
+on 19 of those spares, for the counters' read-and-clear aliases and ``ID``
+revision 3. None of them moves a cell, pin or clock buffer. Up to 1.3 the
+ports, pins, clock insertion, supply and drop are those of 1.1 to within
+0.1 ps and 0.01% (``runs/eco1.rst`` and ``runs/spares.rst``), and in 1.4 the
+core clock arrives 0.9 ps later (``runs/eco2.rst``). A figure given here for
+those releases is route-13's.
 
 Speed grades
 ============
 
-The block comes in two speed grades that fit the same slot. Both have the
-function and ``ID`` of release 1.4, so software can't tell them apart, and
-the same outline, pins, supply straps and bumps. The abstracts of 1.4 and
-1.5 are the same file byte for byte (``make fast-dropin-check``).
+The block comes in two speed grades that fit the same slot. In the current
+hand-off both have the function and ``ID`` of release 1.6, so software can't
+tell them apart, and both keep the outline, pins, supply straps and bumps of
+1.4. The abstracts of 1.4, 1.6 and 1.7 are the same file byte for byte, and
+``make r16-dropin-check`` and ``make fast-dropin-check`` check the
+abstracts of 1.6 and 1.7 against the slot of 1.4.
 
 ============ ================ ========================= ====================
 grade        core clock       level, release            views
 ============ ================ ========================= ====================
-base         841.7 MHz,       ``trf_slice_eco2``, 1.4   ``views/eco2/``
+base         841.7 MHz,       ``trf_slice_r16``, 1.6    ``views/r16/``
              1.188 ns
-faster       921.9 MHz,       ``trf_slice_fast``, 1.5   ``views/fast/``
+faster       921.9 MHz,       ``trf_slice_fast``, 1.7   ``views/fast/``
              1.0847 ns
 ============ ================ ========================= ====================
+
+A top that still takes release 1.4 (level ``trf_slice_eco2``) finds its
+views in ``views/eco2/``. Release 1.5, the faster grade of 1.4, is
+superseded by 1.7, and its views are no longer in the repository.
 
 The faster grade runs the core clock at the bunch clock times 23, so an
 event of 18 bunch crossings is 414 core cycles instead of 378, room for 46
 tracks at 9 cycles each. The fabric clock, the port budgets (450 ps in and
 500 ps out on the core ports, in picoseconds, not a share of the period)
 and the reset and scan requirements are those of the base grade. Its
-layout is that of 1.4 with LVT swaps on the same footprints and one pin
-moved in metal, so the clock tree, the spares and the scan chains are
-those of 1.4, and the steps of a metal-only change below hold for it too.
-Its Liberty views must be used with its own clock: each view holds the
-reset bound and the crossing bounds of its grade.
+layout is that of 1.6 with Vt swaps on the same footprints and no change
+in metal. The Vt stage of ``make fast-final`` moved 1,102 cells to LVT and
+162 LVT cells back to RVT, which leaves five LVT flops and an RVT share of
+92.5% (``build/reports/fast/stage/fast_vt.rpt`` and ``make
+fast-check-vt``). The metal change of 1.5, which fed the duplicate
+window's gate enables from ``trk_out_ready`` ahead of the port's hold
+buffers, has nothing to move on 1.6, where that port drives a single buffer
+(``build/reports/fast/stage/fast_eco.rpt``). The clock tree, the spares and
+the scan chains of 1.7 are therefore those of 1.6, and the steps of a
+metal-only change below hold for it too. Its Liberty views must be used
+with its own clock, because each view holds the reset bound and the
+crossing bounds of its grade.
 
-The faster grade's insertion delays (``make fast-clock-insertion``, same
-method as the table under Clocks below):
+Release 1.7 is not signed off. The testbench calibrates its counter
+clears for 3.5 core cycles per fabric cycle and finds no calibration point
+at the grade's 3.83, so those runs stand in ``tb/pending``. The figures of
+1.7 in these notes come from signoff-18, a run of the same kind at level
+``trf_slice_fast`` (``build/signoff/fast_phys/report.json``).
 
-====== ======== ========= ====== ====== ======= ====== ======== =======
-corner clock    sinks     count  min ps mean ps max ps early ps late ps
-====== ======== ========= ====== ====== ======= ====== ======== =======
-SS     clk_core registers 18,517 441.8  457.8   471.3  408.7    507.3
-SS     clk_core SRAMs     11     482.2  498.1   515.6  447.8    550.5
-SS     clk_fab  registers 113    182.5  186.1   188.7  169.2    201.7
-TT     clk_core registers 18,517 317.4  329.6   339.8  294.4    364.2
-TT     clk_core SRAMs     11     345.2  356.5   367.6  321.2    392.1
-TT     clk_fab  registers 113    128.7  131.6   133.1  119.6    142.6
-FF     clk_core registers 18,517 246.4  256.4   264.5  228.8    283.1
-FF     clk_core SRAMs     11     267.5  276.1   283.2  249.1    302.3
-FF     clk_fab  registers 113    98.4   100.6   102.8  91.5     110.1
-====== ======== ========= ====== ====== ======= ====== ======== =======
-
-The top balances its tree on these means as for the base grade, and puts
-back the views' missing on-chip variation with the same 5% cell delay
-derate each way on the block's instance (What the views leave out, below).
-At the bench workload the faster grade draws 63.2 mW at TT, 47.1 mW of it in
-the SRAMs, and its static drop is 2.46% on VDD and 2.93% on VSS (signoff-14,
-with 1.65 mW for each SRAM). The package and the chip grid above the bumps
-may therefore take at most 0.54% of the supply on VDD and 0.07% on VSS
-(3.8 mV and 0.5 mV at 0.70 V) under this grade, against 0.75% and 0.32%
-under the base grade. Whether the chip can hold VSS to that is not known
-here.
+The faster grade's insertion delays (``make fast-clock-insertion``) are
+those of 1.6 in the table under Clocks, at every corner and to the report's
+0.1 ps. The top balances its tree on the same means as for the base grade,
+and puts back the views' missing on-chip variation with the same 5% cell
+delay derate each way on the block's instance (What the views leave out,
+below). Its power is given with that of 1.6 below, and its supply margin
+is the smallest of any release (Supply).
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed layouts, release 1.1's
-into ``build/handoff/``, release 1.2's into ``build/eco1/handoff/``, release
-1.3's into ``build/spares/handoff/`` and release 1.4's into
-``build/eco2/handoff/`` (``make release-handoff``, ``make eco1-handoff``,
-``make spares-handoff`` and ``make eco2-handoff`` build one set each). The
-LEF abstract and the Liberty views are also
-committed, in ``views/``, ``views/eco1/``, ``views/spares/`` and
-``views/eco2/``. ``make views`` renews them, and ``make signoff`` builds the
+``make handoff`` builds the views of every release below from its routed
+layout, into the folders of the table. ``make r16-handoff``, ``make
+fast-handoff``, ``make eco2-handoff``, ``make spares-handoff``, ``make
+eco1-handoff`` and ``make release-handoff`` build one set each. The LEF
+abstract and the Liberty views are also committed, and ``make r16-views``,
+``make fast-views``, ``make eco2-views``, ``make spares-views``, ``make
+eco1-views`` and ``make views`` renew them. ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
-the new ones (the ``[[rebuilt]]`` entries of each level's configuration
-in ``signoff/``). A whole sign-off that passes therefore vouches for the views
-in ``views/`` too. ``views/`` holds the views of release 1.1, from the layout
-of route-13, and ``views/eco1/`` those of release 1.2, from the ECO 1 layout
-(``make eco1-views``, held to a fresh build by the sign-off of level
-``trf_slice_eco1``), and ``views/spares/`` those of release 1.3 (``make
-spares-views``, held by level ``trf_slice_spares``), and ``views/eco2/``
-those of release 1.4 (``make eco2-views``, held by level
-``trf_slice_eco2``). The four abstracts are the same, since no change moves
-a pin or a cell of the release. The
-Liberty views of 1.2 differ from those of 1.1 only in the last digits of a
-few port figures. Those of 1.3 carry the spares' 121.7 um2 in the cell area,
-and their port figures differ from 1.2's by at most 0.93 ps at SS and
-0.53 ps at FF, where the router moved wires aside for the tie nets.
+the new ones (the ``[[rebuilt]]`` entries of each level's configuration in
+``signoff/``). A whole sign-off that passes therefore vouches for the
+committed views too. Every committed abstract is the same file byte for
+byte, since no release from 1.1 on moves a pin.
 
-=============== ======================================= ===========================
-view            file                                    corner
-=============== ======================================= ===========================
-LEF abstract    ``views/trf_slice.lef``                 \-
-Liberty         ``views/trf_slice_SS.lib``              SS, 0.63 V, 100 C
-Liberty         ``views/trf_slice_TT.lib``              TT, 0.70 V, 25 C
-Liberty         ``views/trf_slice_FF.lib``              FF, 0.77 V, 0 C
-GDS             ``build/handoff/trf_slice.gds``         \-
-netlist         ``build/handoff/trf_slice.v``           \-
-SPEF            ``build/handoff/trf_slice.spef``        the kit's one RC set
-SDC             ``build/handoff/trf_slice.func.sdc``,   modes ``func`` and
-                ``build/handoff/trf_slice.shift.sdc``   ``shift``
-1.2 views       ``views/eco1/`` and                     as above
-                ``build/eco1/handoff/``
-1.3 views       ``views/spares/`` and                   as above
-                ``build/spares/handoff/``
-1.4 views       ``views/eco2/`` and                     as above
-                ``build/eco2/handoff/``
-1.5 views       ``views/fast/`` and                     as above, with the
-                ``build/fast/handoff/``                 faster grade's SDC
-=============== ======================================= ===========================
+================ ========================================== ===========================
+view             file                                       corner
+================ ========================================== ===========================
+LEF abstract     ``views/r16/trf_slice.lef``                \-
+Liberty          ``views/r16/trf_slice_SS.lib``             SS, 0.63 V, 100 C
+Liberty          ``views/r16/trf_slice_TT.lib``             TT, 0.70 V, 25 C
+Liberty          ``views/r16/trf_slice_FF.lib``             FF, 0.77 V, 0 C
+GDS              ``build/r16/handoff/trf_slice.gds``        \-
+netlist          ``build/r16/handoff/trf_slice.v``          \-
+SPEF             ``build/r16/handoff/trf_slice.spef``       the kit's one RC set
+SDC              ``build/r16/handoff/trf_slice.func.sdc``,  modes ``func`` and
+                 ``build/r16/handoff/trf_slice.shift.sdc``  ``shift``
+1.7 views        ``views/fast/`` and                        as above, with the
+                 ``build/fast/handoff/``                    faster grade's SDC
+1.4 views        ``views/eco2/`` and                        as above
+                 ``build/eco2/handoff/``
+1.3 views        ``views/spares/`` and                      as above
+                 ``build/spares/handoff/``
+1.2 views        ``views/eco1/`` and                        as above
+                 ``build/eco1/handoff/``
+1.1 views        ``views/`` and ``build/handoff/``          as above
+================ ========================================== ===========================
 
 Each Liberty view is written in its own session from the functional SDC
 without its ``set_driving_cell`` line, so the top's own drivers and wires
-are not counted twice. ``make check-views`` reads the committed views back
-against the routed layout: the abstract's size, pins, edges, layers,
-obstructions and supply pins, the arcs of every port in all three Liberty
-views, and the slow view's port figures against the layout's own timing
-under the same port budgets. On route-13 the input hold figures agreed
-within 0.01 ps, and the slow view's input setup figures were at most 1.10 ps
-pessimistic (``ahb_haddr[9]``), inside the check's 1.5 ps on that side.
-``make eco1-check-views``, ``make spares-check-views`` and ``make
-eco2-check-views`` read the views of 1.2, 1.3 and 1.4 back against their own
-layouts in the same way.
+are not counted twice. ``make r16-check-views`` reads the committed views of
+1.6 back against the routed layout. It compares the abstract's size, pins,
+edges, layers, obstructions and supply pins, the arcs of every port in all
+three Liberty views, and the slow view's port figures against the layout's
+own timing under the same port budgets. On 1.6 the input hold figures agree
+within 0.01 ps, and the slow view's input setup and late clock-to-output
+figures are at most 1.03 ps (``ahb_haddr[9]``) and 1.28 ps
+(``trk_in_ready``) pessimistic, inside the check's 1.5 ps on that side
+(``build/reports/r16/views/views.log``). ``make fast-check-views``, ``make
+eco2-check-views``, ``make spares-check-views``, ``make eco1-check-views``
+and ``make check-views`` read the views of the other releases back against
+their own layouts in the same way.
 
 What the views leave out or estimate
 ------------------------------------
@@ -159,29 +160,35 @@ What the views leave out or estimate
   no port path crosses clocks, so the port arcs do not change.
 * The clock-to-output arcs and the clock tree delays of the views carry no
   on-chip variation, while the setup and hold checks of the inputs carry the
-  block's 5%. The read-back found the layout's late and early output
-  arrivals apart from the views' figures by that 5%, up to 42 ps at SS. The
-  top must put it back, for example with a cell delay derate (not a check
-  derate) of 5% each way on the block's instance.
+  block's 5%. The read-back of 1.6 found the layout's late and early output
+  arrivals apart from the views' figures by that 5%, up to 46.9 ps at SS.
+  The top must put it back, for example with a cell delay derate (not a
+  check derate) of 5% each way on the block's instance.
 * The views hold no driver, so their input checks assume an ideal edge at
-  the pin. With that edge and no input delay, the fabric's write data
-  (``ahb_hwdata``) would miss hold at its crossing registers by up to 4.2 ps
-  at SS and 2.5 ps at FF on route-13 (2.8 ps at FF on the 1.2 layout), in
-  the layout's own timing under the views' SDC. The specification's ``BUFx4``
-  driver turns that into +8.4 ps at FF and +25 ps at SS, and any real driver and
-  wire from the bus master does the same, so the top's own hold check at
-  these pins must include them.
+  the pin. With that edge and no input delay, every input of 1.6 keeps at
+  least 12.1 ps of slack at SS in the layout's own timing under the views'
+  SDC (hold of ``stub_b_data[0]``, ``make r16-check-views``). On route-13
+  the fabric's write data (``ahb_hwdata``) missed hold at its crossing
+  registers in the same timing, by up to 4.2 ps at SS and 2.5 ps at FF
+  (2.8 ps at FF on the 1.2 layout), and the specification's ``BUFx4``
+  driver turned that into +8.4 ps at FF and +25 ps at SS. Any real driver
+  and wire from the bus master adds delay in the same way, so the top's own
+  hold check at these pins must include them.
 * The reset pins carry a setup arc against their clock, from the block's own
   one-cycle bound on the wire to its synchronizers (see Resets below).
-* The views have no leakage or switching power. The block's power at the
-  bench workload is 57.9 mW at TT, 43.1 mW of it in the SRAMs (the sign-off
-  of route-13, an estimate for the same reason as above).
-* The ``area`` of the Liberty cell is that of its cells and SRAMs
-  (17,831 um2), not of the outline (28,294 um2).
+* The views have no leakage or switching power. At the bench workload
+  release 1.6 draws 59.68 mW at TT, 43.08 mW of it in the SRAMs and
+  1.43 mW of it leakage (signoff-17), and 1.7 draws 65.15 mW, 47.13 mW of
+  it in the SRAMs (signoff-18). Releases 1.1 to 1.4 draw 57.9 mW (the
+  sign-off of route-13). All are estimates for the same reason as above.
+* The ``area`` of the Liberty cell is that of its cells and SRAMs, not of
+  the outline (28,294 um2). It is 18,424 um2 in the views of 1.6 and 1.7,
+  17,956 um2 in those of 1.3 and 1.4, 17,834 um2 in those of 1.2 and
+  17,831 um2 in those of 1.1.
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
   across the block. Every shape of the abstract and of the GDS, labels
-  included, lies inside the die (``make check-views``). The core starts one
-  row above the south edge for this, and the bottom row's rails stand
+  included, lies inside the die (``make r16-check-views``). The core starts
+  one row above the south edge for this, and the bottom row's rails stand
   0.261 um clear of it.
 * The abstract has no antenna figures on its pins. Antennas on the nets into
   the block are checked at the top on the merged GDS.
@@ -197,8 +204,9 @@ Every signal pin is 0.024 um wide along its edge and 0.084 um deep, on M5
 on the long edges and on M4 on the west edge, and none is on the east edge.
 The tables are generated by ``make pin-tables`` from the placed layout (pins
 are fixed at the floorplan), and ``make check-pin-tables`` holds them to
-it. Positions are the centre of the
-pin along its edge, from the die's south-west corner.
+it. Every release has these pins, and the frozen check of signoff-17 found
+no pin of 1.6 moved from 1.4. Positions are the centre of the pin along its
+edge, from the die's south-west corner.
 
 The north and south orders are the block's proposal to the owners of the
 track finder and of the regionizer. No agreement on them is on record yet.
@@ -213,41 +221,48 @@ Clocks
 ======
 
 The insertion delays below are the clock arrival at the block's sinks with
-an ideal edge at the clock pin, from ``make clock-insertion`` with each
-corner's libraries and the flow's SPEF. Min, mean and max are taken midway
-between the early and late arrival of each sink, which leaves out the SDC's
-5% on-chip variation. The last two columns keep it.
+an ideal edge at the clock pin, from ``make r16-clock-insertion`` on the 1.6
+layout with each corner's libraries and the flow's SPEF. Min, mean and max
+are taken midway between the early and late arrival of each sink, which
+leaves out the SDC's 5% on-chip variation. The last two columns keep it.
 
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 corner clock    sinks     count  min ps mean ps max ps early ps late ps
 ====== ======== ========= ====== ====== ======= ====== ======== =======
-SS     clk_core registers 18,517 440.8  456.8   470.4  407.7    506.6
-SS     clk_core SRAMs     11     481.5  497.0   513.8  447.1    548.7
-SS     clk_fab  registers 113    182.5  186.1   188.6  169.2    201.6
-TT     clk_core registers 18,517 316.6  328.9   339.0  293.6    363.4
-TT     clk_core SRAMs     11     344.7  355.7   366.3  320.6    390.8
-TT     clk_fab  registers 113    128.7  131.6   133.0  119.6    142.6
-FF     clk_core registers 18,517 245.7  255.8   263.9  228.2    282.4
-FF     clk_core SRAMs     11     267.0  275.4   282.6  248.7    301.6
-FF     clk_fab  registers 113    98.4   100.6   102.8  91.5     110.1
+SS     clk_core registers 18,851 450.7  463.3   477.0  416.4    512.1
+SS     clk_core SRAMs     11     488.5  496.5   513.0  452.5    549.4
+SS     clk_fab  registers 113    106.6  111.0   113.8  98.2     123.8
+TT     clk_core registers 18,851 324.0  333.9   344.9  300.2    370.0
+TT     clk_core SRAMs     11     351.5  356.4   366.9  326.9    392.8
+TT     clk_fab  registers 113    74.7   79.1    81.5   69.1     88.5
+FF     clk_core registers 18,851 251.5  260.2   269.7  233.6    288.8
+FF     clk_core SRAMs     11     272.2  276.7   283.9  253.8    303.6
+FF     clk_fab  registers 113    56.9   61.3    63.6   52.7     68.9
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 
 A real driver adds its own delay. With the flow's ``BUFx4`` on the pin the
-mean core latency at SS is 467.5 ps, and the fabric one 211.0 ps (the final
-clock report of the same layout).
+mean core latency at SS is 474.0 ps, and the fabric one 131.7 ps (the final
+clock report of 1.6, ``build/reports/r16/final/clock.rpt``).
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. The chip's tree must therefore reach the
 block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
 ahead of the neighbours' port registers, so that the mean arrival inside the
-block meets their clock: 456.8 ps at SS, 328.9 ps at TT and 255.8 ps at FF.
-The block's port registers lie within 30 ps of that mean (10.3 ps at SS and
-5.9 ps at FF in the final clock report). The Liberty views give the
-earliest and the latest sink, without on-chip variation, as the clock tree
-delays of the clock pins (429 and 523 ps at SS, the latest being an SRAM),
-so a tree at the top must be balanced on the mean above and not on either
-end. ``clk_fab`` (west edge, M4, 44.220 um) needs the same only loosely, because
-the bus budgets are 2.0 ns each way.
+block meets their clock. For 1.6 and 1.7 that is 463.3 ps at SS, 333.9 ps at
+TT and 260.2 ps at FF. Releases 1.1 to 1.4 have the tree of route-13, whose
+means are 456.8, 328.9 and 255.8 ps for ``clk_core`` and 186.1, 131.6 and
+100.6 ps for ``clk_fab`` (``make clock-insertion``). The block's port
+registers lie within 30 ps of the mean. The final clock report of 1.6 finds
+its 327 port registers within 11.3 ps at SS and 6.0 ps at FF, and the
+sign-off's own check, which counts 356, within 13.0 ps at SS (signoff-17).
+The Liberty views give the earliest and the latest sink, without on-chip
+variation, as the clock tree delays of the clock pins (438 and 523 ps at SS
+in the views of 1.6, the latest being an SRAM), so a tree at the top must be
+balanced on the mean above and not on either end. ``clk_fab`` (west edge,
+M4, 44.220 um) needs the same only loosely, because the bus budgets are
+2.0 ns each way. Note that on 1.6 the mean insertion at SS is 6.5 ps longer
+for ``clk_core`` and 75 ps shorter for ``clk_fab`` than on route-13, so a top
+balanced for 1.4 must be checked again.
 
 Resets
 ======
@@ -285,41 +300,47 @@ Scan
 Every flop but the four reset synchronizer flops is a scan flop, on 16
 chains that run from ``scan_in[k]`` to ``scan_out[k]``, both on the west
 edge. Chain 0 holds the fabric registers and chains 1 to 15 the core
-registers, so no chain mixes clocks. The chains were stitched by location
-after a first global placement. Their lengths below were traced in the
-routed layout. The kit's scan flop has an inverting output, and the
-inversions come from the trace of the placed netlist that the scan shift
-simulation uses, whose chains are the same.
+registers, so no chain mixes clocks. The chains are stitched by location
+after a first global placement, so the new layout run of 1.6 has chains of
+its own, which 1.7 keeps. The kit's scan flop has an inverting output.
+``make r16-scan-shift`` traces the length and the inversions of each chain
+in the routed netlist of 1.6, and then shifts a pattern through every chain
+in simulation. The table gives them beside those of releases 1.1 to 1.4,
+traced on route-13.
 
-===== ========= ====== ==========
-chain clock     flops  inversions
-===== ========= ====== ==========
-0     clk_fab   111    115
-1     clk_core  1,234  1,234
-2     clk_core  1,234  1,236
-3     clk_core  1,235  1,273
-4     clk_core  1,234  1,288
-5     clk_core  1,234  1,246
-6     clk_core  1,235  1,239
-7     clk_core  1,234  1,266
-8     clk_core  1,234  1,294
-9     clk_core  1,235  1,297
-10    clk_core  1,234  1,240
-11    clk_core  1,234  1,250
-12    clk_core  1,235  1,269
-13    clk_core  1,234  1,244
-14    clk_core  1,234  1,236
-15    clk_core  1,235  1,281
-===== ========= ====== ==========
+===== ========= ====== ============== ====== ==============
+\     \         1.6 and 1.7           1.1 to 1.4
+----- --------- --------------------- ---------------------
+chain clock     flops  inversions     flops  inversions
+===== ========= ====== ============== ====== ==============
+0     clk_fab   111    115            111    115
+1     clk_core  1,256  1,278          1,234  1,234
+2     clk_core  1,257  1,287          1,234  1,236
+3     clk_core  1,256  1,266          1,235  1,273
+4     clk_core  1,257  1,275          1,234  1,288
+5     clk_core  1,257  1,285          1,234  1,246
+6     clk_core  1,256  1,280          1,235  1,239
+7     clk_core  1,257  1,285          1,234  1,266
+8     clk_core  1,256  1,300          1,234  1,294
+9     clk_core  1,257  1,319          1,235  1,297
+10    clk_core  1,257  1,319          1,234  1,240
+11    clk_core  1,256  1,280          1,234  1,250
+12    clk_core  1,257  1,261          1,235  1,269
+13    clk_core  1,256  1,298          1,234  1,244
+14    clk_core  1,257  1,275          1,234  1,236
+15    clk_core  1,257  1,315          1,235  1,281
+===== ========= ====== ============== ====== ==============
 
-The 16 chains hold 18,626 flops, so a full load takes 1,235 shift cycles.
-An odd number of inversions means that ``scan_out[k]`` gives the complement
-of the bit that entered ``scan_in[k]``.
+The 16 chains of 1.6 hold 18,960 flops, so a full load takes 1,257 shift
+cycles (18,626 flops and 1,235 cycles in 1.1 to 1.4). An odd number of
+inversions means that ``scan_out[k]`` gives the complement of the bit that
+entered ``scan_in[k]``.
 
 ============ ============= ============ ========================================
 mode         ``scan_mode`` ``scan_en``  clocks
 ============ ============= ============ ========================================
-functional   0             0            841.7 MHz core, 240.5 MHz fabric
+functional   0             0            841.7 MHz core (921.9 MHz in the faster
+                                        grade), 240.5 MHz fabric
 shift        1             1            both 100 MHz (10.0 ns) from the tester
 ============ ============= ============ ========================================
 
@@ -335,11 +356,17 @@ unread.
 Spare cells
 ===========
 
-Release 1.3 carries 78 groups of spare cells for metal-only changes. They
-stand on the grid of the specification's floorplan (group rows every
-15.12 um, a column at the centre of every SRAM-row channel and of every
-SRAM), outside the SRAM halos and pin keep-outs, and every logic cell lies
-within 20 um of a group's centre. ``doc/spares.png`` shows them.
+From release 1.3 the block carries 78 groups of spare cells for metal-only
+changes. They stand on the grid of the specification's floorplan (group
+rows every 15.12 um, a column at the centre of every SRAM-row channel and
+of every SRAM), outside the SRAM halos and pin keep-outs. Release 1.6 places
+the same groups again on the same committed grid after its new layout run,
+with all 1,248 spares untaken, and 1.7 keeps them as they are. On 1.6 every
+logic cell lies within 18.90 um of a group's centre. Kind by kind, the
+nearest spare buffer lies up to 20.52 um from one logic cell and the nearest
+spare flop up to 21.11 um from 11 of them, and every other kind lies within
+20 um (``make r16-spares-check``). ``doc/spares.png`` shows the groups on
+the 1.3 layout.
 
 ============== ===================== ===== =====================================
 kind           cell                  count inputs
@@ -361,13 +388,13 @@ group drives the net ``spare_<column>_<row>_low_<n>``. Columns count from 0
 at the west edge and rows from 0 at the south edge. Every input is low,
 outputs are open, and the flop is on no scan chain and no clock, so its
 state is never known and never read. The spares are RVT and hold
-121.7 um2, 0.97% of the standard-cell area. The instance counts and the
-Vt share elsewhere in these notes leave them out, and the scan chains above
-do not hold them.
+121.7 um2, 0.94% of the 13,013.2 um2 of logic cells of 1.6 (0.97% of the
+standard-cell area of 1.2). The instance counts and the Vt share elsewhere
+in these notes leave them out, and the scan chains above do not hold them.
 
-A metal-only change on 1.3 finds a spare by name and place: the groups
-nearest the loads, by the position of their cells. It takes the gates it
-needs and then, on the routed database:
+A metal-only change on 1.3, 1.6 or 1.7 finds a spare by name and place: the
+groups nearest the loads, by the position of their cells. It takes the gates
+it needs and then, on the routed database:
 
 1. clears the cells' dont_touch flag, which the stage sets in the
    database so that no repair or cleanup touches them (a DEF does not carry
@@ -388,16 +415,17 @@ ECO level's frozen clock tree must list it. ``make spares-check`` and the
 scan check read the spares that an ECO takes from a committed list
 (``eco/eco2/spares_taken.csv`` for ECO 2), with the inputs that stay on
 their tie. A taken spare must then be connected and untied, and every other
-spare must be as in 1.3. ``runs/spares.rst`` gives ECO 1 mapped onto the
+spare must be as placed. ``runs/spares.rst`` gives ECO 1 mapped onto the
 groups in this way: its farthest gate lies 28 um from its flop and its
 farthest input 35 um from its group.
 
-ECO 2
------
+ECO 2 in release 1.4
+--------------------
 
-Release 1.4 takes 19 spares, all gates, in eight groups, and no flop. The
-layout stage ``flow/eco2.tcl`` ran the steps above on the routed 1.3
-database, with the router at a fixed eight threads:
+Release 1.4 takes 19 spares, all gates, in eight groups, and no flop. These
+spares are taken in 1.4 alone, since 1.6 and 1.7 carry every spare
+untaken. The layout stage ``flow/eco2.tcl`` ran the steps above on the
+routed 1.3 database, with the router at a fixed eight threads:
 
 1. it read the list of taken spares, found the held address registers, the
    write strobe, the read multiplexer's ``access_mapped`` copy and the
@@ -411,7 +439,7 @@ database, with the router at a fixed eight threads:
 4. destroyed the wires of the 46 nets whose pins changed and routed them
    incrementally, with no fill or decap change.
 
-The groups that gave cells, and what they still hold:
+The groups of 1.4 that gave cells, and what they still hold:
 
 ====== ====== ====== ====== ====== ====== ====== ====== ======
 group  inv    buf    nand2  nor2   aoi22  oai22  xor2   sdff
@@ -426,16 +454,16 @@ group  inv    buf    nand2  nor2   aoi22  oai22  xor2   sdff
 10_1   2      1      0      1      1      1      1      1
 ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The other 70 groups are whole. In all, 309 inverters, 74 buffers, 150 NAND2,
-151 NOR2, 77 AOI22, 78 OAI22, 78 XOR2 and 78 flops are left. With the NAND2
-and NOR2 of the two decode groups and of group 10_1 taken, the nearest free
-NAND2 lies up to 32.6 um from a logic cell and the nearest NOR2 up to
-32.2 um, near the west edge and the register file. The other kinds keep the
-20 um cover, but for the OAI22 at 20.12 um as in 1.3 and the AOI22 at
-24.5 um (``make eco2-check`` prints this and writes
+The other 70 groups of 1.4 are whole. In all, 309 inverters, 74 buffers,
+150 NAND2, 151 NOR2, 77 AOI22, 78 OAI22, 78 XOR2 and 78 flops are left.
+With the NAND2 and NOR2 of the two decode groups and of group 10_1 taken,
+the nearest free NAND2 lies up to 32.6 um from a logic cell and the nearest
+NOR2 up to 32.2 um, near the west edge and the register file. The other
+kinds keep the 20 um cover, but for the OAI22 at 20.12 um as in 1.3 and the
+AOI22 at 24.5 um (``make eco2-check`` prints this and writes
 ``build/eco2/spares_left.csv``). ``doc/eco2_spares.png`` shows the taken
-spares and their nets. The 16 scan chains and their lengths are those of
-the table above.
+spares and their nets. The scan chains of 1.4 are those of route-13 in the
+table above.
 
 Supply
 ======
@@ -458,12 +486,24 @@ VDD   62     88.2, 196.2, 304.2
 VSS   62     31.0, 139.0, 247.0, 355.0
 ===== ====== ====================
 
-The block's static drop is analysed from these bumps down, with 1.5 mW for
-each SRAM. In the sign-off of route-13, VDD drops 2.25% and VSS 2.68%, both
-at the queue SRAM, which is 75% and 89% of the specification's 3% for each
-rail. Because the drops of the levels add, the package and the chip grid
-above the bumps may take at most the remaining 0.75% of the supply on VDD
-and 0.32% on VSS, about 5.2 mV and 2.2 mV at 0.70 V.
+The block's static drop is analysed from these bumps down, with a fixed
+power for each SRAM. Because the drops of the levels add, the package and
+the chip grid above the bumps may take at most what the block leaves of the
+specification's 3% on each rail, given below in mV at 0.70 V.
+
+=========== ======== ======== ======== ============= ============= =======================
+release     per SRAM VDD drop VSS drop left on VDD   left on VSS   run
+=========== ======== ======== ======== ============= ============= =======================
+1.6         1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-17
+1.7         1.65 mW  2.53%    2.98%    0.47%, 3.3 mV 0.02%, 0.1 mV signoff-18
+1.1 to 1.4  1.5 mW   2.25%    2.68%    0.75%, 5.2 mV 0.32%, 2.2 mV sign-off of route-13
+=========== ======== ======== ======== ============= ============= =======================
+
+On 1.6 and 1.7 VDD drops most at the stub SRAM
+``u_stub_store/u_stub_ram_3`` and VSS at the queue SRAM, and on route-13
+both drop most at the queue SRAM. Under the faster grade the package and the
+chip grid are left almost nothing on VSS, and whether the chip can hold VSS
+to that is not known here.
 
 SLVT-free kit
 =============
@@ -488,10 +528,15 @@ views. RVT and LVT stay as shipped.
 ``scripts/vt_mix.tcl`` then proves the result on the design itself. It
 counts the flavour of every instance of a netlist or a DEF, leaves out
 filler, tap and decap cells, and fails on any SLVT instance, on any cell of
-neither RVT nor LVT, on an LVT flop, latch or clock gate, and, with
-``-min_rvt 30``, on an RVT share under 30%. The flow runs it after synthesis,
-after placement (``make check-vt``), after the Vt recovery that swaps LVT
-cells with slack back to RVT (``make vt``) and on the final layout (``make
-check-vt-final``). On the route-13 layout it counted 75,891 standard cells:
-68,902 RVT (90.8%), 6,989 LVT and no SLVT. ``make check-cases`` shows it
-refusing ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.
+neither RVT nor LVT, on an LVT latch or clock gate, on an LVT flop beyond
+those allowed (none in the base grade, 20 in the faster one), and, with
+``-min_rvt 30``, on an RVT share under 30%. The flow runs it after
+synthesis, after placement (``make check-vt``), after the Vt recovery that
+swaps LVT cells with slack back to RVT (``make vt``) and on the final layout
+(``make check-vt-final``, ``make r16-check-vt`` and ``make
+fast-check-vt``). On the 1.6 layout it counts 79,687 standard cells, 74,684
+of them RVT (93.7%), 5,003 LVT and none SLVT, with the 1,248 spares counted
+apart and all RVT. The Vt recovery of the 1.6 run swapped no cell, since
+the share already met 30%. On 1.7 it counts 73,744 RVT (92.5%) and 5,943
+LVT, five of them flops. ``make check-cases`` shows it refusing
+``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.

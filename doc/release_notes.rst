@@ -3,15 +3,18 @@ Neodesha-TRF sector slice: release notes
 ==========================================
 
 Every release of ``trf_slice`` is a routed layout with its hand-off views,
-signed off at a level of its own. In the base grade (841.7 MHz) each release
-from 1.2 on is a change on the routed layout of the release before, so one
-checkout rebuilds and signs off 1.1 at level ``trf_slice``, 1.2 at
-``trf_slice_eco1``, 1.3 at ``trf_slice_spares`` and 1.4 at
-``trf_slice_eco2``, all with the same locked limits.
+signed off at a level of its own. In the base grade (841.7 MHz) releases 1.2
+to 1.4 are changes on the routed layout of the release before, and 1.6 is a
+new layout run of the repaired RTL in the slot of 1.4. One checkout
+rebuilds and signs off 1.1 at level ``trf_slice``, 1.2 at
+``trf_slice_eco1``, 1.3 at ``trf_slice_spares``, 1.4 at ``trf_slice_eco2``
+and 1.6 at ``trf_slice_r16``, all with the same locked limits, and the
+faster grade (921.9 MHz) of 1.6, release 1.7, at ``trf_slice_fast``.
 
 The RTL and the constraints are those of 1.0. The RTL of 1.2 is that of 1.0
-with ``eco/eco1/rtl.patch``, which 1.3 keeps, and the RTL of 1.4 adds
-``eco/eco2/rtl.patch``. The RTL was frozen at ``8d0f1c5`` and changed after
+with ``eco/eco1/rtl.patch``, which 1.3 keeps, the RTL of 1.4 adds
+``eco/eco2/rtl.patch``, and that of 1.6 and 1.7 adds ``eco/r16/rtl.patch``.
+The RTL was frozen at ``8d0f1c5`` and changed after
 freeze for the second design review, the reset crossing and the area
 recovery (``runs/rtl-freeze.rst``). The run table is ``runs/runs.csv``,
 and the recorded sign-off figures are in ``runs/signoff.csv``. How a release is checked and signed off is described
@@ -38,81 +41,68 @@ from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
 signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
 those of 1.0 from signoff-8.
 
-Release 1.5 (faster grade)
+Release 1.7 (faster grade)
 ==========================
 
-Release 1.5 is the function and ``ID`` of release 1.4 with the core clock at
+Release 1.7 is the function and ``ID`` of release 1.6 with the core clock at
 921.9 MHz (1084.7 ps, the bunch clock times 23), in the outline, pins,
-bumps and supply straps of 1.4, at level ``trf_slice_fast`` with the
-constraints ``constraints/trf_slice_fast.func.sdc`` and
-``constraints/trf_slice_fast.shift.sdc``. It is not signed off.
+bumps and supply straps of 1.4 and 1.6, at level ``trf_slice_fast`` with
+the constraints ``constraints/trf_slice_fast.func.sdc`` and
+``constraints/trf_slice_fast.shift.sdc``. It is the routed 1.6 layout with
+Vt swaps on the same footprints: 1,102 cells to LVT and 162 back, 5 LVT
+flops, and fill beside them following their Vt. The 1.6 layout's
+``trk_out_ready`` drives a single buffer, so the metal change that 1.5
+needed has nothing to move, and no cell moved, was added or removed
+(``runs/fast-3.rst``). It is not signed off: the bench's counter-clear
+calibration finds no point at 3.83 core cycles per fabric cycle, as for
+1.5, so the level ends SIGNOFF OPEN on the bench, coverage, mutants and
+gate-level runs (``tb/pending``). Release 1.7 supersedes 1.5, the faster
+grade of 1.4, whose views it replaces in ``views/fast/``.
 
-Timed at the new clock, the 1.4 layout missed setup by 43.0 ps at 231
-endpoints, every one of them on cell delay (``runs/fast-1.rst``, with the
-correlation of the layout timer with sign-off). The grade is therefore the
-routed 1.4 layout with a metal change of one pin and Vt swaps on the same
-footprints (``runs/fast-2.rst``): the duplicate window's gate enables take
-``trk_out_ready`` ahead of the port's hold buffers, 870 logic cells and 11
-flops go to LVT, and fill beside them follows their Vt. No cell moved, was
-added or removed, and the clock tree, the spares and the scan chains are
-those of 1.4. ``doc/fast_lvt.png`` shows the LVT cells.
-
-Its sign-off in the clean-checkout ``make signoff`` of the five levels
-(signoff-16, commit ``75ed319``, 2 h 58 min) passed timing (+9.9 ps at SS,
-+8.1 ps hold at FF), frozen, goals, drop (2.46% VDD, 2.93% VSS), DRC, LVS,
-routing and record, and the project's own checks, with the same figures as
-on the development build (signoff-14 and signoff-15). Two runs of the
-locked bench calibrate the counter clears for 3.5 core cycles per fabric
-cycle and find no calibration point at 3.83, so they, coverage, mutants and
-their gate-level runs stand in ``tb/pending``, and the level ends SIGNOFF
-OPEN. Its release run on the same build ends SIGNOFF FAIL on those four
-items alone, since a release allows nothing open. The same make run passed the four base
-levels again. Hold at FF was compared endpoint by endpoint between the
-layout timer and sign-off (``runs/fast-hold.rst``). The runs are in
-``runs/release-1.5.rst``.
-
-Release 1.4
+Release 1.6
 ===========
 
-Release 1.4 (``cff2bc5``) is the routed layout of 1.3 with ECO 2, made in
-metal alone on 19 of its spare cells. Each event counter gains a
-read-and-clear alias at its offset plus 0x100, and ``ID`` reads 0x54524603.
-ECO 2 moved pins between nets and changed only wires and vias
-(``runs/eco2.rst``, ``doc/eco2_spares.png``). Its alias wire runs 155 um
-beside the clock trunk, which slows the trunk by 0.9 ps and widens the
-port-register spread by 0.7 ps. signoff-13 signed off all four levels from a
-clean clone, and the release runs passed at all four
-(``runs/release-1.4.rst``).
+Release 1.6 mends four faults of 1.4 in event framing and dispatch. A stub
+lane's skip of d = 127 is passed, every stream keeps a skip bit for each
+event it closed, so an older skip keeps ``INCOMPLETE`` and a tag that comes
+round again is not flagged, a track word at d = 128 is stale and counted in
+``MARKER_ERRORS_T``, and the dispatch interval counter holds 16, which 8
+lanes need. ``ID`` reads 0x54524604. The skip bits add 334 registers, more
+logic than the spares of 1.3 can take, so the patched RTL
+(``eco/r16/rtl.patch``) went through the whole flow again in the outline,
+pins, bumps and power grid of 1.4, and the 78 spare groups of 1.3 stand
+again on their grid, all untaken. Its abstract is that of 1.4 byte for byte
+(``runs/r16.rst``, ``doc/r16_floorplan.png``).
 
-Open items at 1.4
------------------
+Open items at 1.6 and 1.7
+-------------------------
 
 * The long-edge pin orders (``doc/pin_tables.rst``) are the block's proposal
   to the owners of the track finder and the regionizer. No agreement with
   them is on record.
-* Global routing leaves 4 tracks over its adjusted capacity before detailed
-  routing (route-13; 5 on route-12, 4,152 before route-8). Every such edge
-  still has free tracks under its full capacity, and detailed routing
-  clears them with no marker.
+* Global routing leaves 10 tracks over its adjusted capacity, on 10 gcell
+  edges, before detailed routing on the 1.6 layout (run r16; 4 on route-13,
+  the layout of 1.1 to 1.4, and 4,152 before route-8). Every such edge still
+  has free tracks under its full capacity, and detailed routing clears them
+  with no marker.
 * Lane counts other than 12 and 13 reach a longer interval than the plan's
   bound: 17, 16, 14 and 13 cycles at 8 to 11 lanes, and 9 at 14 to 16 where
   the bound is 8 (``model/schedule.py`` prints both). The design uses 12
   lanes, the fewest that meet the track-interval target.
-* Two mutants survive (29 of 30 and 19 of 20 caught) that no test can catch
-  because they are equivalent: a root-sum bit of the parameter tree at 12
-  lanes, and a skip register that is only read once it is written. Those
-  two rest on the reasoning in ``runs/mutants-1.rst``, not on a proof. At
-  level ``trf_slice_eco2`` the draw also held a control mutant that keeps
-  ``stale_waiting`` of layer 1's stub buffer at 1 in its stale drop
-  (``stub_buffer.sv:136``, 18 of 20 in control logic, floor 70%). It is
-  equivalent too: a layer's stale enable is set only while the layer waits,
-  and ``make stale-drop-proof`` proves the stale drop of every layer equal
-  to its enable from any state, so no test can catch it. The proof fails on
-  a stub store whose enable picks a layer that is not waiting (``make
-  stale-drop-proof-case``), and both run in CI.
+* One mutant of the 30 drawn at level ``trf_slice_r16`` survives (20 of 20
+  caught in control logic): a root-sum bit of the parameter tree, which
+  ``make param-root-proof`` proves equivalent at 12 lanes. The control draw
+  also held a mutant that keeps ``stale_waiting`` of a stub buffer at 1 in
+  its stale drop (``stub_buffer.sv:136``), which the sign-off command
+  counted as proved equivalent, and ``make stale-drop-proof`` proves the
+  stale drop of every layer equal to its enable from any state. Both proofs
+  fail on their bad cases and run in CI. At the levels of 1.1 to 1.4 a
+  second mutant survives, which writes the reset value into the start of
+  lane B's skipped range. It is not equivalent (``make
+  skip-range-proof-case``), and 1.6 no longer has that range.
 * The Liberty views carry no on-chip variation in their clock-to-output
-  arcs (up to 42 ps at SS), which the top must add back
-  (``doc/integration.rst``).
+  arcs (up to 46.9 ps at SS on 1.6, ``make r16-check-views``), which the
+  top must add back (``doc/integration.rst``).
 * The views hold no input driver. With an ideal edge and no input delay,
   the bus write data would miss hold at its crossing registers by up to
   4.2 ps at SS (``ahb_hwdata[11]``, the layout's own timing under the
@@ -121,26 +111,29 @@ Open items at 1.4
   corner). The specification's driver gives +8.4 ps at FF, and the
   integration notes ask the top to time these pins with its own drivers.
   Earlier notes gave 3.6 and 2.6 ps, which no run of the released layout
-  reproduces.
-* The spare cover is held to the centre of each group (18.52 um at most).
-  Cell by cell, one logic cell lies 20.12 um from the nearest spare OAI22,
-  and after a change of ECO 1's size the register file's groups would have
-  no AOI22 left within 40 um of some counters (design review R39). After
-  ECO 2 the nearest free NAND2 lies up to 32.6 um from a logic cell and the
-  nearest NOR2 up to 32.2 um, near the west edge and the register file,
-  where groups 0_1, 0_2 and 10_1 gave theirs (``make eco2-check``).
+  reproduces. These figures were not taken again on 1.6.
+* The spare cover is held to the centre of each group (18.90 um at most on
+  1.6). Cell by cell, one logic cell of 1.6 lies 20.52 um from the nearest
+  spare buffer and 11 lie up to 21.11 um from the nearest spare flop
+  (``make r16-spares-check``). On 1.4, after ECO 2, the nearest free NAND2
+  lies up to 32.6 um from a logic cell and the nearest NOR2 up to 32.2 um
+  (``make eco2-check``), and a change of ECO 1's size would leave the
+  register file's groups no AOI22 within 40 um of some counters (design
+  review R39).
 * The untaken spares' open outputs were never routed. ECO 2 routed the
-  outputs of the 19 it took with no marker, so pin access is shown for
-  those (design review R37). The kit has no antenna rules, so nothing
+  outputs of the 19 it took on 1.4 with no marker, so pin access is shown
+  for those (design review R37). The kit has no antenna rules, so nothing
   bounds the length of an ECO net into a spare input (R40).
-* ECO 2's alias decode has no register, so it rests on the crossing holding
-  the address through each access. The sign-off bench may not reach inside
-  the design, so the check of that property runs in the project's own
-  simulation (``make eco2-bench-address-check``), not in the sign-off
-  command's bench, coverage or gate-level runs.
-* The equivalence check that CI runs on the placed netlist ends undecided
-  on routed netlists, 1.1's and 1.2's alike. The ECO netlist's equivalence
-  rests on the sign-off command's ``equiv`` and ``rtl`` checks.
+* The read-and-clear alias decode has no register, so it rests on the
+  crossing holding the address through each access. The sign-off bench may
+  not reach inside the design, so the check of that property runs in the
+  project's own simulation (``make eco2-bench-address-check``, on the 1.4
+  RTL, whose register file and crossing 1.6 keeps unchanged), not in the
+  sign-off command's bench, coverage or gate-level runs.
+* The equivalence check that CI runs on the placed netlist of 1.1 ends
+  undecided on routed netlists, 1.1's and 1.2's alike. The equivalence of
+  the ECO netlists and of the 1.6 netlist rests on the sign-off command's
+  ``equiv`` and ``rtl`` checks.
 * A read of a counter at its base offset followed by a clear still loses
   the events between them (24 or 21 core cycles for back-to-back
   transfers, by the place of the fabric edge, which the bench run
@@ -159,6 +152,29 @@ Open items at 1.4
   prevented.
 * The block has one level, so no flat-timing script across a hierarchy is
   needed.
+
+Release 1.5 (faster grade of 1.4)
+=================================
+
+Release 1.5 was the function and ``ID`` of 1.4 at 921.9 MHz, the routed 1.4
+layout with one pin moved in metal and 870 logic cells and 11 flops swapped
+to LVT (``runs/fast-1.rst``, ``runs/fast-2.rst``). Like 1.7 it was never
+signed off, for the same bench calibration (signoff-16, SIGNOFF OPEN, and
+its release run in ``runs/release-1.5.rst``). Release 1.7 replaces it.
+
+Release 1.4
+===========
+
+Release 1.4 (``cff2bc5``) is the routed layout of 1.3 with ECO 2, made in
+metal alone on 19 of its spare cells. Each event counter gains a
+read-and-clear alias at its offset plus 0x100, and ``ID`` reads 0x54524603.
+ECO 2 moved pins between nets and changed only wires and vias
+(``runs/eco2.rst``, ``doc/eco2_spares.png``). Its alias wire runs 155 um
+beside the clock trunk, which slows the trunk by 0.9 ps and widens the
+port-register spread by 0.7 ps. signoff-13 signed off all four levels from a
+clean clone, and the release runs passed at all four
+(``runs/release-1.4.rst``). Its open items are those listed at 1.6, with
+the figures of 1.4 where they differ.
 
 Release 1.3
 ===========

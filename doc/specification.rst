@@ -33,11 +33,11 @@ clk_fab     clk_fab      4.158 ns (240.5 MHz)   4.158 ns (240.5 MHz)   10.0 ns  
 
 The block comes in two speed grades with the same RTL, function and ``ID``,
 and the same outline, pins and supply bumps, so either drops into the same
-slot and software can't tell them apart. In the base grade (level
-``trf_slice``, releases 1.0 to 1.4) the core clock is the bunch clock
-times 21, so an event period of 18 bunch crossings is 378 core cycles. In
-the faster grade (level ``trf_slice_fast``, release 1.5) it is the bunch
-clock times 23, and an event is 414 core cycles. Cycle counts in the rest
+slot and software can't tell them apart. In the base grade (release 1.6,
+level ``trf_slice_r16``) the core clock is the bunch clock times 21, so an
+event period of 18 bunch crossings is 378 core cycles. In the faster grade
+(release 1.7, level ``trf_slice_fast``) it is the bunch clock times 23, and
+an event is 414 core cycles. Cycle counts in the rest
 of this document are those of the base grade. The faster grade keeps every
 per-track figure (one track per 9 cycles, a window latency of at most 32
 cycles) and gains 36 cycles per event, which is room for 46 tracks instead

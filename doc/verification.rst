@@ -9,7 +9,7 @@ every level of both grades to GDS and signs it off, and runs outside CI.
 Continuous integration
 ======================
 
-``make ci`` runs five parts side by side, each with its own log in
+``make ci`` runs six parts side by side, each with its own log in
 ``build/ci/``:
 
 * the testbench with coverage and mutants, through ``signoff run --only
@@ -23,29 +23,29 @@ Continuous integration
   an RTL where the clear beats the reset, where both must fail
 * the patched bench of ECO 2 with coverage and mutants, its new test on the
   1.3 RTL, where it must fail, the address-hold check on every bench run and
-  on a crossing that moves the address, where it must fail, ``signoff run
-  --early`` at the ECO 2 level and at the faster grade's level, the faster
-  grade's drop-in check of its committed abstract against that of 1.4 with
-  its bad case, the bad case of its Vt check, and the bad case of its hold
-  comparison (a layout list with a line that does not parse)
+  on a crossing that moves the address, where it must fail, and ``signoff
+  run --early`` at the ECO 2 level
+* the patched bench of release 1.6 with coverage and mutants, whose runs
+  hold its framing and dispatch tests at the design's 12 lanes, the check
+  that the committed cases of those tests are their generator's output, the
+  dispatch test at 8 lanes in the simulator, the new tests on the 1.4 RTL,
+  where they must fail beside two controls that pass there, the skip-wrap
+  check on the 1.6 stub store, ``signoff run --early`` at the 1.6 level and
+  at the faster grade's level, the faster grade's drop-in check of its
+  committed abstract against that of 1.4 with its bad case, the bad case of
+  its Vt check, and the bad case of its hold comparison (a layout list with
+  a line that does not parse)
 * the model self-check, the schedule check, the flow through global
   placement with its floorplan, pin-table, Vt and constraint checks, the
   abstract's shapes inside the die, the scan shift through all 16 chains,
   the equivalence of the placed netlist with the RTL, each own check's bad
   case, and ``signoff run --early`` on the placed design
 
-``make skip-wrap-check`` stays outside ``make ci``. It drives the stub store
-past a wrap of the event tags after a skip, and fails on the released RTL,
-whose skipped range flags the same tags again 256 events later
-(``runs/skip-wrap.rst``).
-
-Release 1.6 has bench targets of its own, also outside ``make ci``. ``make
-r16-bench`` runs the patched bench, whose runs hold the framing and dispatch
-tests of 1.6 at the design's 12 lanes. ``make r16-bench-lanes8`` runs the
-dispatch test at 8 lanes in the simulator, ``make r16-bench-old-rtl`` shows
-the new tests failing on the 1.4 RTL beside two controls that pass there,
-and ``make r16-skip-wrap-check`` runs the skip-wrap check on the 1.6 stub
-store, which passes it.
+The skip-wrap check drives the stub store past a wrap of the event tags
+after a skip. ``make r16-skip-wrap-check`` runs it on the 1.6 store, in
+``make ci``. ``make skip-wrap-check`` runs it on ``rtl/``, the store of
+releases 1.1 to 1.4, where it fails (``runs/skip-wrap.rst``), and stays
+outside ``make ci``.
 
 Sign-off
 ========
@@ -61,10 +61,13 @@ on the ECO layout, its views, the sign-off at level ``trf_slice_spares`` and
 the own checks with the spare check and its bad cases. For ECO 2 it runs the
 stage on the spares layout, its views, the sign-off at level
 ``trf_slice_eco2`` and the own checks with the list of taken spares. For
-the faster grade it runs the metal change and the Vt swaps on the 1.4
-layout, its views, the sign-off at level ``trf_slice_fast`` and the own
-checks with the drop-in check. It runs all five levels before it reports a
-failure. After it, ``make fast-hold-list`` compares the hold endpoints under
+release 1.6 it synthesizes the patched RTL, runs the whole flow and the
+spare stage, builds its views, and runs the sign-off at level
+``trf_slice_r16`` and the own checks with the spare and drop-in checks. For
+the faster grade it runs the metal change (none on 1.6, whose port has no
+hold chain) and the Vt swaps on the 1.6 layout, its views, the sign-off at
+level ``trf_slice_fast`` and the own checks with the drop-in check. It runs
+all six levels before it reports a failure. After it, ``make fast-hold-list`` compares the hold endpoints under
 20 ps at FF of the layout timer with sign-off's, on the faster grade's
 sign-off parasitics (``runs/fast-hold.rst``); it reports figures and judges
 nothing.

@@ -62,3 +62,8 @@ signoff-16,75ed319,sign-off (all five levels from a clean checkout),0.010,0.000,
 fast-hold,bfd961b,hold list at FF in both timers (signoff-16 build),,,0.008,,,12667,make fast-hold-list: 7773 endpoints under 20 ps in sign-off in func and in shift; layout session at most 0.5 ps more optimistic on any of them; worst u_dup_window/send_valid +8.1 ps (runs/fast-hold.rst)
 release-1.5,bfd961b,release run of trf_slice_fast (signoff-16 build),0.010,0.000,0.008,,0,12667,signoff run --release in 33.7 min: SIGNOFF FAIL with 27 passed and record 17 of 17; bench coverage mutants and gatesim failed on the four tb/pending items (the locked bench's counter-clear calibration at 3.83 core cycles per fabric cycle) which a release may not leave open
 release-base,bfd961b,release runs of three base levels (signoff-16 build),0.060,0.000,0.008,,0,12667,signoff run --release one at a time: SIGNOFF PASS at trf_slice_eco2 (31 passed; record 26 of 26; 30 min) trf_slice (30; 17 of 17; 29 min) and trf_slice_eco1 (31; 21 of 21; 32 min); trf_slice_spares not run for lack of session time (it passed on the signoff-13 build)
+r16,b494723,1.6 layout run (GDS),0.031,0.000,0.010,10,0,13135,make r16-final: the 1.6 netlist (66870 cells; 15181.7 um2 at synthesis; 53.97% of the core) through every stage in the 1.4 outline and pins; layout timer +30.8 ps setup at SS and +9.6 ps hold at FF; 0 router markers; RVT 93.7% with no Vt swap; 78 spare groups on the 1.3 grid; farthest logic cell 18.90 um from a group centre
+signoff-17,b494723,sign-off trf_slice_r16 without bench items (development build),0.042,0.000,0.009,,0,13135,signoff run --only every check but bench coverage mutants gatesim record: 25 passed; goals failed only for the bench figures that the run could not measure; drop 2.31/2.73%; power 59.68 mW
+fast-3,b1b473f,Vt stage of the faster grade on the 1.6 layout (GDS),0.005,0.000,0.010,,0,13135,make fast-final on the 1.6 database: no hold chain on trk_out_ready so no metal change; -72.5 ps at the start; 1102 cells to LVT and 162 back; 5 LVT flops; RVT 92.5%; shift hold 9.6 ps
+signoff-18,b1b473f,sign-off trf_slice_fast without bench items (development build),0.008,0.000,0.009,,0,13135,signoff run --only the physical checks: 25 passed; setup +7.8 ps at SS; hold +8.9 ps; drop 2.53/2.98% at 1.65 mW per SRAM; power 65.15 mW; 1264 cells resized; 0 added moved removed or rerouted
+signoff-19,8323b25,sign-off trf_slice_r16 --record (development build),0.042,0.000,0.009,,0,13135,make r16-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS with 30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; figures equal to signoff-17; own checks pass (clock; Vt; four-state; scan shift; views; spares; drop-in)

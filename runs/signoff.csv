@@ -72,6 +72,30 @@ trf_slice_fast,setup_slack_ns,0.009886
 trf_slice_fast,synth_cells,62523
 trf_slice_fast,timed_endpoints,78528
 trf_slice_fast,wire_length_um,536515
+trf_slice_r16,bench_access_cycle_early_edge,6
+trf_slice_r16,bench_access_cycle_late_edge,7
+trf_slice_r16,bench_clear_to_read_and_clear_gap_early_edge,21
+trf_slice_r16,bench_read_and_clear_cycle_early_edge,6
+trf_slice_r16,bench_read_and_clear_cycle_late_edge,7
+trf_slice_r16,bench_read_and_clear_to_clear_gap_early_edge,21
+trf_slice_r16,bench_read_and_clear_to_clear_gap_late_edge,24
+trf_slice_r16,bench_read_clear_gap_early_edge,21
+trf_slice_r16,bench_read_clear_gap_late_edge,24
+trf_slice_r16,bench_track_interval,9
+trf_slice_r16,bench_window_latency,27
+trf_slice_r16,cell_area_um2,13134.9
+trf_slice_r16,core_area_um2,28129.3
+trf_slice_r16,die_area_um2,28294.2
+trf_slice_r16,excepted_endpoints,2638
+trf_slice_r16,exceptions,16
+trf_slice_r16,hold_slack_ns,0.008932
+trf_slice_r16,max_delays_ns,6.188
+trf_slice_r16,period_ns,1.188
+trf_slice_r16,power_mw,59.6763
+trf_slice_r16,setup_slack_ns,0.041558
+trf_slice_r16,synth_cells,66859
+trf_slice_r16,timed_endpoints,79910
+trf_slice_r16,wire_length_um,569061
 trf_slice_spares,bench_access_cycle_early_edge,6
 trf_slice_spares,bench_access_cycle_late_edge,7
 trf_slice_spares,bench_read_clear_gap_early_edge,21
