@@ -66,4 +66,4 @@ r16,b494723,1.6 layout run (GDS),0.031,0.000,0.010,10,0,13135,make r16-final: th
 signoff-17,b494723,sign-off trf_slice_r16 without bench items (development build),0.042,0.000,0.009,,0,13135,signoff run --only every check but bench coverage mutants gatesim record: 25 passed; goals failed only for the bench figures that the run could not measure; drop 2.31/2.73%; power 59.68 mW
 fast-3,b1b473f,Vt stage of the faster grade on the 1.6 layout (GDS),0.005,0.000,0.010,,0,13135,make fast-final on the 1.6 database: no hold chain on trk_out_ready so no metal change; -72.5 ps at the start; 1102 cells to LVT and 162 back; 5 LVT flops; RVT 92.5%; shift hold 9.6 ps
 signoff-18,b1b473f,sign-off trf_slice_fast without bench items (development build),0.008,0.000,0.009,,0,13135,signoff run --only the physical checks: 25 passed; setup +7.8 ps at SS; hold +8.9 ps; drop 2.53/2.98% at 1.65 mW per SRAM; power 65.15 mW; 1264 cells resized; 0 added moved removed or rerouted
-signoff-19,8323b25,sign-off trf_slice_r16 --record (development build),0.042,0.000,0.009,,0,13135,make r16-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS with 30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; figures equal to signoff-17; own checks pass (clock; Vt; four-state; scan shift; views; spares; drop-in)
+signoff-19,fbf13fc,sign-off trf_slice_r16 --record (development build),0.042,0.000,0.009,,0,13135,make r16-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS with 30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; figures equal to signoff-17; own checks pass (clock; Vt; four-state; scan shift; views; spares; drop-in)
