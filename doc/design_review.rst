@@ -52,7 +52,11 @@ requirement was eased. The last column names the testbench run
      - Each stream checks every marker's tag against its expected event.
        Skipped events are closed, counted and flagged, stale markers are
        dropped, and dispatch waits only for markers that can still arrive.
-     - ``markers`` (a lost marker on each stream and a doubled one)
+     - ``markers`` (a lost marker on each stream and a doubled one), and on
+       the 1.6 RTL ``skip_127``, ``skips_lane``, ``skips_track``,
+       ``skips_wrap``, ``skips_reach`` and ``stale_track`` (a skip of 127,
+       several skips per stream, the same tags 256 events on, and track words
+       at d = 128 to 255)
    * - R4
      - serious
      - A pointer to row 120 (the dropped 121st stub) or above a short layer's

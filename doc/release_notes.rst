@@ -150,6 +150,13 @@ Open items at 1.6 and 1.7
   cycles, and three of them brought a release 19 cycles after E+2's first
   stub in ``contract_bus``, still without a lost stub. It is documented, not
   prevented.
+* After a core reset with one stub lane late, the specification says that
+  the tracks of the first event lose only the late lane's layers. That
+  holds when the lane in step synchronizes first. In a one-off simulation
+  of the 1.4 RTL (no target) where the late lane synchronized first, the
+  slots went to the later event, the in-step lane's stubs of the first
+  event were dropped (``STUBS_DROPPED_B`` 3) and its tracks lost every
+  layer.
 * The block has one level, so no flat-timing script across a hierarchy is
   needed.
 

@@ -103,3 +103,52 @@ The bench with coverage and mutants (``make r16-bench-ci``) covered 98.7% of
 the lines and 97.0% of the branches and caught 29 of 30 mutants (20 of 20
 in control logic). The survivor is the parameter tree's root-sum bit, which
 ``make param-root-proof`` proves equivalent at 12 lanes.
+
+Layout
+======
+
+``make r16-final`` ran every stage of the release flow on the 1.6 netlist
+in the flow variant ``r16_run``, then placed the spare groups. The layout
+timer's figures after each stage:
+
+=========================== ========= ======== ===========================
+stage                       setup SS  hold FF  note
+=========================== ========= ======== ===========================
+placement                   +58.9 ps  +15.5 ps repair after legal placement
+clock tree and repair       +28.2 ps  +10.0 ps 16 taps, trunk at 33.21 um
+routing, Vt recovery        +30.8 ps  +9.6 ps  0 markers, RVT 93.7%, no swap
+spare groups and fill       +30.8 ps  +9.6 ps  1,248 cells, 0 antenna faults
+=========================== ========= ======== ===========================
+
+Global routing ended with 10 gcell edges 10 tracks over their adjusted
+capacity, each with free tracks under its full capacity (4 on route-13),
+and detailed routing left no marker. The spare stage took 1,818 fill and
+decap cells out for the groups, and every group's centre stands within
+1.23 um of its grid point.
+
+========================== ======================= =======================
+figure                     1.4 (signoff-13)        1.6 (signoff-19)
+========================== ======================= =======================
+setup at SS, ``func``      +60.3 ps                +41.6 ps
+hold at FF                 +8.3 ps                 +8.9 ps
+port register spread       10.3 ps                 13.0 ps
+drop VDD, VSS              2.25%, 2.68%            2.31%, 2.73%
+power at TT, workload      57.9 mW                 59.7 mW
+placed cells and spares    75,907 and 1,248        79,687 and 1,248
+RVT share                  90.8%                   93.7%
+cells after synthesis      62,523                  66,859
+========================== ======================= =======================
+
+Sign-off
+========
+
+signoff-17 ran every check of level ``trf_slice_r16`` but the bench items
+on the development build. signoff-19 (``make r16-signoff
+SIGNOFF_ARGS=--record``) then ended SIGNOFF PASS with 30 checks passed and
+the same figures, and recorded them in ``runs/signoff.csv``. The project's
+own checks passed on it: clock budgets, Vt mix with the spares apart,
+four-state runs of the patched RTL, scan shift through all 16 chains with
+the 78 spare flops on none, the read-back of the views, the spare check
+and the drop-in check of the abstract against that of 1.4. The worst setup
+path runs from a lane's accumulator to its residual register, and the new
+skip logic is not among the worst paths.
