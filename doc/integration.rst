@@ -23,7 +23,8 @@ command at level ``trf_slice_r16`` on the development build without the
 testbench items and the record (``build/signoff/r16_phys/report.json``).
 The recorded sign-off of 1.6 that followed (signoff-19,
 ``build/signoff/trf_slice_r16/report.json``) passed at the same level with
-every one of those figures unchanged. Other figures name the make target or
+every one of those figures unchanged, and so did signoff-20, the
+clean-clone ``make signoff`` of ``9d2e0c3``. Other figures name the make target or
 report they come from.
 
 Releases 1.1 to 1.4 share the routed layout of route-13 (``runs/runs.csv``

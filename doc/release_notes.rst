@@ -26,6 +26,7 @@ Figures by release
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
 release commit      level                 setup    hold    port regs drop VDD/VSS power   cells
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
+1.6     ``9d2e0c3`` ``trf_slice_r16``     +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.4     ``cff2bc5`` ``trf_slice_eco2``    +60.3 ps +8.3 ps 10.3 ps   2.25/2.68%   57.9 mW 75,907 and 1,248 spares
 1.3     ``e37d56a`` ``trf_slice_spares``  +61.2 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,907 and 1,248 spares
 1.2     ``38a5c10`` ``trf_slice_eco1``    +61.2 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,907
@@ -36,7 +37,8 @@ release commit      level                 setup    hold    port regs drop VDD/VS
 Setup is taken at the slow corner and hold at the fast one, in both modes.
 Port registers gives their spread from the mean arrival, power is at the
 bench workload at TT, and cells counts the placed standard cells, with the
-spares of 1.3 apart. The figures of 1.4 come from signoff-13, those of 1.3
+spares of 1.3 apart. The figures of 1.6 come from signoff-19 and
+signoff-20, those of 1.4 from signoff-13, those of 1.3
 from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
 signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
 those of 1.0 from signoff-8.
@@ -53,7 +55,7 @@ Vt swaps on the same footprints: 1,102 cells to LVT and 162 back, 5 LVT
 flops, and fill beside them following their Vt. The 1.6 layout's
 ``trk_out_ready`` drives a single buffer, so the metal change that 1.5
 needed has nothing to move, and no cell moved, was added or removed
-(``runs/fast-3.rst``). It is not signed off: the bench's counter-clear
+(``runs/fast-3.rst``). It is not signed off (signoff-20, SIGNOFF OPEN): the bench's counter-clear
 calibration finds no point at 3.83 core cycles per fabric cycle, as for
 1.5, so the level ends SIGNOFF OPEN on the bench, coverage, mutants and
 gate-level runs (``tb/pending``). Release 1.7 supersedes 1.5, the faster
@@ -72,7 +74,9 @@ logic than the spares of 1.3 can take, so the patched RTL
 (``eco/r16/rtl.patch``) went through the whole flow again in the outline,
 pins, bumps and power grid of 1.4, and the 78 spare groups of 1.3 stand
 again on their grid, all untaken. Its abstract is that of 1.4 byte for byte
-(``runs/r16.rst``, ``doc/r16_floorplan.png``).
+(``runs/r16.rst``, ``doc/r16_floorplan.png``). signoff-20, a clean-clone
+``make signoff`` of ``9d2e0c3``, passed at its level and again at the four
+levels of 1.1 to 1.4 (``runs/release-1.6.rst``).
 
 Open items at 1.6 and 1.7
 -------------------------

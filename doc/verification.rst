@@ -74,4 +74,4 @@ nothing.
 
 A release is then held to its recorded figures by ``signoff run --release``
 at each level, on the same build, one level at a time
-(``runs/release-1.4.rst``).
+(``runs/release-1.6.rst``).

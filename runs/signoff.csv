@@ -59,19 +59,19 @@ trf_slice_eco2,timed_endpoints,78528
 trf_slice_eco2,wire_length_um,536512
 trf_slice_fast,bench_track_interval,9
 trf_slice_fast,bench_window_latency,27
-trf_slice_fast,cell_area_um2,12666.8
+trf_slice_fast,cell_area_um2,13134.9
 trf_slice_fast,core_area_um2,28129.3
 trf_slice_fast,die_area_um2,28294.2
-trf_slice_fast,excepted_endpoints,2642
+trf_slice_fast,excepted_endpoints,2638
 trf_slice_fast,exceptions,16
-trf_slice_fast,hold_slack_ns,0.008062
+trf_slice_fast,hold_slack_ns,0.008932
 trf_slice_fast,max_delays_ns,6.0847
 trf_slice_fast,period_ns,1.0847
-trf_slice_fast,power_mw,63.1597
-trf_slice_fast,setup_slack_ns,0.009886
-trf_slice_fast,synth_cells,62523
-trf_slice_fast,timed_endpoints,78528
-trf_slice_fast,wire_length_um,536515
+trf_slice_fast,power_mw,65.1527
+trf_slice_fast,setup_slack_ns,0.007821
+trf_slice_fast,synth_cells,66859
+trf_slice_fast,timed_endpoints,79910
+trf_slice_fast,wire_length_um,569061
 trf_slice_r16,bench_access_cycle_early_edge,6
 trf_slice_r16,bench_access_cycle_late_edge,7
 trf_slice_r16,bench_clear_to_read_and_clear_gap_early_edge,21
