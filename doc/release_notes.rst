@@ -76,7 +76,8 @@ pins, bumps and power grid of 1.4, and the 78 spare groups of 1.3 stand
 again on their grid, all untaken. Its abstract is that of 1.4 byte for byte
 (``runs/r16.rst``, ``doc/r16_floorplan.png``). signoff-20, a clean-clone
 ``make signoff`` of ``9d2e0c3``, passed at its level and again at the four
-levels of 1.1 to 1.4 (``runs/release-1.6.rst``).
+levels of 1.1 to 1.4, and its release run passed on the same build
+(``runs/release-1.6.rst``).
 
 Open items at 1.6 and 1.7
 -------------------------

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 release-1.6: the repaired base grade and its grade 1.7
-=====================================================
+======================================================
 
 Release 1.6 is the function of 1.4 with the repairs of event framing and
 dispatch, laid out in a new run at level ``trf_slice_r16``
@@ -38,8 +38,10 @@ signoff-20  ``9d2e0c3`` ``make signoff SIGNOFF_ARGS=--record`` of the    SIGNOFF
                                                                          the four ``tb/pending`` items
                                                                          open); every own check passes;
                                                                          make exit 0
-release-1.6 ``9d2e0c3`` ``signoff run --release`` at ``trf_slice_r16``   RELEASE_RESULT
-                        on the signoff-20 build, RELEASE_TIME
+release-1.6 ``9d2e0c3`` ``signoff run --release`` at ``trf_slice_r16``   SIGNOFF PASS: 31 passed,
+                        on the signoff-20 build, ``--out``               record 26 of 26
+                        ``build/signoff/r16_release``, 04:52 to 05:17
+                        UTC
 =========== =========== ================================================ ===============================
 
 In signoff-20 every committed view of the six levels came out byte for

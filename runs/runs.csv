@@ -68,3 +68,4 @@ fast-3,b1b473f,Vt stage of the faster grade on the 1.6 layout (GDS),0.005,0.000,
 signoff-18,b1b473f,sign-off trf_slice_fast without bench items (development build),0.008,0.000,0.009,,0,13135,signoff run --only the physical checks: 25 passed; setup +7.8 ps at SS; hold +8.9 ps; drop 2.53/2.98% at 1.65 mW per SRAM; power 65.15 mW; 1264 cells resized; 0 added moved removed or rerouted
 signoff-19,fbf13fc,sign-off trf_slice_r16 --record (development build),0.042,0.000,0.009,,0,13135,make r16-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS with 30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; figures equal to signoff-17; own checks pass (clock; Vt; four-state; scan shift; views; spares; drop-in)
 signoff-20,9d2e0c3,sign-off (all six levels from a clean checkout),0.042,0.000,0.009,10,0,13135,make signoff SIGNOFF_ARGS=--record from a clean clone and an empty build folder in 2 h 34 min (02:12 to 04:47 UTC): SIGNOFF PASS at trf_slice (29 passed) trf_slice_eco1 trf_slice_spares trf_slice_eco2 and trf_slice_r16 (30 each); SIGNOFF OPEN at trf_slice_fast (26 passed; bench coverage mutants gatesim open on tb/pending); own checks pass; every view byte for byte; recorded figures of the five base levels equal the committed ones; fast rows renewed for 1.7
+release-1.6,9d2e0c3,release run of trf_slice_r16 (signoff-20 build),0.042,0.000,0.009,,0,13135,signoff run --release in 24 min (04:52 to 05:17 UTC): SIGNOFF PASS with 31 passed; record 26 of 26; release runs of the 1.1 to 1.4 levels not repeated on this build; none at trf_slice_fast (not signed off)
