@@ -1240,6 +1240,63 @@ doc/r16_floorplan.png: $(STAMPS)/r16_floorplan_picture.hash
 r16-picture: doc/r16_layout.png doc/r16_floorplan.png
 
 # ---------------------------------------------------------------------------
+# Release 1.8: the slot claim of the stub store after a core reset, ECO 3
+# ---------------------------------------------------------------------------
+# The copy takes the 1.6 sources (the released ones with the patches of
+# eco/eco1, eco/eco2 and eco/r16) and then the patches of eco/eco3; rtl/
+# stays as it is. While one stub lane alone is synchronized, the store
+# claims only the slot of that lane's oldest event, and ID reads 0x54524605.
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := $(R16_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+ECO3_CONFIG := signoff/trf_slice_eco3.toml
+
+.PHONY: eco3-src eco3-bench eco3-bench-ci eco3-synth eco3-early
+
+$(STAMPS)/eco3_src.hash: scripts/eco_design.py FORCE
+	$(call content_stamp,scripts/eco_design.py $(ECO3_PATCHES) $(ECO1_SOURCES))
+
+$(ECO3_DIR)/design.json: $(STAMPS)/eco3_src.hash
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb model design.json $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do patch -s -d $(ECO3_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO3_SRC)/design.json $(ECO3_SRC) > $@.new
+	mv $@.new $@
+
+eco3-src: $(ECO3_DIR)/design.json
+
+eco3-bench: $(ECO3_DIR)/design.json
+	signoff run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/eco3_bench
+
+eco3-bench-ci: $(ECO3_DIR)/design.json
+	signoff run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco3_ci
+
+# Synthesis of the patched RTL, with the release's script and settings. It
+# is the reference of the equivalence check; the layout takes the change in
+# metal on the spares, not from this netlist.
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
+
+$(ECO3_SYNTH_DIR)/files.txt: $(ECO3_DIR)/design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("$<"))["files"]))' > $@
+
+$(STAMPS)/eco3_synth.hash: $(ECO3_SYNTH_DIR)/files.txt $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(ECO3_SYNTH_DIR)/files.txt $$(cat $(ECO3_SYNTH_DIR)/files.txt) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(ECO3_SYNTH_DIR)/trf_slice.v: $(STAMPS)/eco3_synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(ECO3_SYNTH_DIR)/run
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(ECO3_SYNTH_DIR)/files.txt),$(abspath $(SYNTH_SDC)),$(abspath $(ECO3_SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(ECO3_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO3_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(ECO3_SYNTH_DIR)/run/trf_slice.v $@
+
+eco3-synth: $(ECO3_SYNTH_DIR)/trf_slice.v
+
+eco3-early: $(ECO3_SYNTH_DIR)/trf_slice.v
+	signoff run $(ECO3_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco3_early
+
+-include eco/eco3/bench.mk
+
+# ---------------------------------------------------------------------------
 # Faster speed grade: the function of 1.6 at 921.9 MHz, release 1.7
 # ---------------------------------------------------------------------------
 # The grade is the routed 1.6 layout with Vt swaps alone: RVT and LVT cells

@@ -1,0 +1,29 @@
+# ECO 3 on the spare cells of the routed release 1.6 layout, in metal alone:
+# while one stub lane alone is synchronized, the stub store claims only the
+# slot of that lane's oldest event, and ID reads 0x54524605 (release 1.8).
+# The design is the 1.6 RTL with the patches of eco/eco3.
+include = ["signoff/trf_slice.limits.toml", "signoff/trf_slice.common.toml", "signoff/trf_slice.modes.toml"]
+design = "build/eco3/design.json"
+
+[files]
+synth = "build/eco3/synth/trf_slice.v"
+def = "build/eco3/final/trf_slice.def"
+gds = "build/eco3/final/trf_slice.gds"
+
+# Hand-off views of release 1.8: the committed abstract and Liberty views
+# must equal the ones that make eco3-handoff has just built
+[[rebuilt]]
+committed = "views/eco3/trf_slice.lef"
+built = "build/eco3/handoff/trf_slice.lef"
+
+[[rebuilt]]
+committed = "views/eco3/trf_slice_*.lib"
+built = "build/eco3/handoff/trf_slice_*.lib"
+
+# The start is the routed 1.6 layout as make rebuilds it. The change takes
+# spare cells and moves pins between nets, so every cell, fill included,
+# stays where it is, and only wires and vias differ.
+[frozen]
+start = "build/r16/final/trf_slice.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the spares of release 1.6: no cell is added, removed, moved or resized"
