@@ -262,9 +262,10 @@ Integration notes
   with or without tracks, ends with one end-of-event word (empty mask). The
   regionizer must assign words to events by the tag, not by arrival time.
 * After a core reset each stream restarts at the event after its first
-  end-of-event marker. Events before the latest of those restarts produce no
-  tracks, and at full load the first events after a restart in which the
-  streams disagree can lose stubs. Apply the reset so that the three streams
-  see it in the same event.
+  end-of-event marker. An event before the track input's restart has no
+  tracks, and one before a stub lane's restart has none of that lane's stubs
+  (specification, Event framing). At full load the first events after a
+  restart in which the streams disagree can lose stubs. Apply the reset so
+  that the three streams see it in the same event.
 * Pin places, clock insertion delays, reset pulse widths, scan chains, the
   supply bumps and the hand-off views are in ``doc/integration.rst``.

@@ -925,14 +925,16 @@ release 1.3, the 78 spare flops stay off the chains.
 Releases and ECOs
 =================
 
-A released layout changes only by ECO. The released RTL, constraints and
-flow scripts stay as they are, so ``make`` still rebuilds the released
-database exactly and ``make signoff`` still signs it off at level
+A released layout changes by ECO, or by a new layout run in the release's
+outline and pins where an ECO can't carry the change. The released RTL,
+constraints and flow scripts stay as they are, so ``make`` still rebuilds the
+released database exactly and ``make signoff`` still signs it off at level
 ``trf_slice``. A functional change is a set of patches in ``eco/ECO/`` (RTL,
 model, testbench) that make applies to a copy under ``build/``, plus a layout
-script that edits the routed database of the release. The ECO has its own
-sign-off level with the release's limits, a ``[frozen]`` table that names
-what the ECO must not touch, and goals that bound its cells and nets.
+script that edits the routed database of the release or, for a new run, the
+flow's stages on the patched netlist. Each change has its own sign-off level
+with the release's limits and a ``[frozen]`` table that names what it must
+not touch. An ECO also has goals that bound its cells and nets.
 
 =========== ========= ====================================================
 release     level     content
@@ -946,6 +948,13 @@ release     level     content
             _spares   the function of 1.2 (``ID`` still reads 0x54524602)
 1.4         trf_slice ECO 2 in metal alone on the spares of 1.3: read-and-
             _eco2     clear aliases of the counters, ``ID`` reads 0x54524603
+1.5         trf_slice the function of 1.4 at 921.9 MHz, the 1.4 layout with
+            _fast     Vt swaps and one pin moved in metal, never signed off
+1.6         trf_slice event framing and dispatch repaired, a new layout
+            _r16      run in the outline and pins of 1.4, ``ID`` reads
+                      0x54524604
+1.7         trf_slice the function of 1.6 at 921.9 MHz, the 1.6 layout with
+            _fast     Vt swaps alone, not signed off
 =========== ========= ====================================================
 
 ECO 1
