@@ -1,5 +1,5 @@
 # Scan shift through every chain of the fast grade's netlist. Its function
-# is that of release 1.6, so the four-state runs of 1.6 cover its RTL.
+# is that of release 1.8, so the four-state runs of 1.8 cover its RTL.
 
 FAST_CHECKS_DIR := $(CHECKS_DIR)/fast
 FAST_SCAN_DIR := $(FAST_CHECKS_DIR)/scan
