@@ -44,31 +44,39 @@
  // Each lane keeps a skip bit for each of the last 128 events it closed, so an
  // event that a skip closed stays incomplete whatever the lane does later.
  module stub_store
-@@ -174,7 +175,7 @@
-   end
+@@ -175,6 +176,7 @@
  
    // next owner of each slot, bits 7:1
--  logic        target_valid;
-+  logic [1:0]  target_valid;
+   logic        target_valid;
++  logic        target_odd_valid;
    logic [13:0] target_high;
  
    // layers
-@@ -355,12 +356,16 @@
+@@ -217,7 +219,7 @@
+       .arrival_drop  (arrival_drop[l]),
+       .release_valid (release_valid),
+       .release_tag   (release_tag),
+-      .target_valid  (target_valid),
++      .target_valid  ({target_odd_valid, target_valid}),
+       .target_high   (target_high),
+       .fetch_valid   (fetch_valid),
+       .fetch_tag     (fetch_tag),
+@@ -355,12 +357,17 @@
  
    // The two slots serve the oldest event in flight and the one after it, so
    // the odd slot's owner has the oldest event's upper bits in either case.
 +  // While one lane alone is synchronized, the other may still write the event
 +  // before that lane's oldest, whose slot is the one after it: only the oldest
-+  // event's slot is claimed then.
++  // event's slot is claimed then. target_valid is the even slot's claim.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
--      target_valid <= 1'b0;
-+      target_valid <= '0;
+       target_valid <= 1'b0;
++      target_odd_valid <= 1'b0;
        target_high <= '0;
      end else begin
 -      target_valid <= |lane_oldest_valid;
-+      target_valid[0] <= &lane_oldest_valid || |lane_oldest_valid && !oldest_event[0];
-+      target_valid[1] <= &lane_oldest_valid || |lane_oldest_valid && oldest_event[0];
++      target_valid <= &lane_oldest_valid || |lane_oldest_valid && !oldest_event[0];
++      target_odd_valid <= &lane_oldest_valid || |lane_oldest_valid && oldest_event[0];
        target_high[6:0] <= oldest_event[7:1] + 7'(oldest_event[0]);
        target_high[13:7] <= oldest_event[7:1];
      end
