@@ -436,7 +436,7 @@ endef
 # build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff,
 # 1.4 into build/eco2/handoff, 1.6 into build/r16/handoff and the faster
 # grade, 1.7, into build/fast/handoff
-handoff: release-handoff eco1-handoff spares-handoff eco2-handoff r16-handoff fast-handoff
+handoff: release-handoff eco1-handoff spares-handoff eco2-handoff r16-handoff eco3-handoff fast-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
@@ -532,11 +532,12 @@ signoff: final release-handoff
 	$(MAKE) spares-signoff; echo $$? > build/signoff/trf_slice_spares.all
 	$(MAKE) eco2-signoff; echo $$? > build/signoff/trf_slice_eco2.all
 	$(MAKE) r16-signoff; echo $$? > build/signoff/trf_slice_r16.all
+	$(MAKE) eco3-signoff; echo $$? > build/signoff/trf_slice_eco3.all
 	$(MAKE) fast-signoff; echo $$? > build/signoff/trf_slice_fast.all
 	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0 && test "$$(cat build/signoff/trf_slice_r16.all)" = 0 \
-	  && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
+	  && test "$$(cat build/signoff/trf_slice_eco3.all)" = 0 && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -1296,10 +1297,113 @@ eco3-early: $(ECO3_SYNTH_DIR)/trf_slice.v
 
 -include eco/eco3/bench.mk
 
+# The stage on the routed 1.6 database. It takes the spares of the committed
+# list and changes only wires and vias. Its result is the filled database of
+# the flow variant eco3, whose final report and GDS merge are the stock steps.
+ECO3_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/eco3
+ECO3_FINAL := $(ECO3_DIR)/final
+ECO3_REPORTS := $(FLOW_REPORTS)/eco3
+ECO3_TAKEN := eco/eco3/spares_taken.csv
+ECO3_INPUTS := flow/eco3.tcl $(SYNTH_SDC) $(ECO3_TAKEN)
+ECO3_THREADS := 8
+
+.PHONY: eco3-layout eco3-final
+
+$(STAMPS)/eco3_layout.hash: $(ECO3_INPUTS) $(R16_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(ECO3_INPUTS) $(R16_FINAL)/trf_slice.def)
+
+$(ECO3_RESULTS)/6_1_fill.odb: $(STAMPS)/eco3_layout.hash
+	rm -rf $(ECO3_RESULTS) $(ECO3_REPORTS)/stage
+	mkdir -p $(ECO3_RESULTS)
+	cp $(R16_RESULTS)/5_route.sdc $(R16_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(R16_RESULTS)/6_final.odb ECO_SDC=$(SYNTH_SDC) ECO_OUT=$(ECO3_RESULTS)/eco.odb \
+	  ECO_REPORT=$(ECO3_REPORTS)/stage ECO_TAKEN=$(ECO3_TAKEN) ECO_THREADS=$(ECO3_THREADS) \
+	  $(call pnr_script,flow/eco3.tcl) > $(FLOW_WORK)/eco3.log 2>&1 \
+	  || { grep '^eco3:' $(FLOW_WORK)/eco3.log | tail -20; tail -5 $(FLOW_WORK)/eco3.log; exit 1; }
+	grep '^eco3:' $(FLOW_WORK)/eco3.log
+	mv $(ECO3_RESULTS)/eco.odb $@
+
+eco3-layout: $(ECO3_RESULTS)/6_1_fill.odb
+
+$(ECO3_FINAL)/trf_slice.def: $(ECO3_RESULTS)/6_1_fill.odb
+	rm -f $(ECO3_RESULTS)/6_final.* $(ECO3_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=eco3 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=eco3 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-gds)
+	mkdir -p $(ECO3_FINAL)
+	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_FINAL)/trf_slice.gds
+	cp $(ECO3_RESULTS)/6_final.def $@
+
+eco3-final: $(ECO3_FINAL)/trf_slice.def
+
+# Hand-off views of release 1.8, committed in views/eco3
+ECO3_HANDOFF_DIR := $(ECO3_DIR)/handoff
+ECO3_VIEWS_DIR := views/eco3
+
+.PHONY: eco3-handoff eco3-views eco3-check-clock eco3-check-vt eco3-check-views eco3-dropin-check eco3-picture
+
+eco3-handoff: $(ECO3_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(ECO3_RESULTS),$(ECO3_FINAL),$(ECO3_HANDOFF_DIR))
+
+eco3-views: eco3-handoff
+	mkdir -p $(ECO3_VIEWS_DIR)
+	cp $(addprefix $(ECO3_HANDOFF_DIR)/,$(VIEW_FILES)) $(ECO3_VIEWS_DIR)/
+
+# The project's own checks on the ECO 3 layout
+eco3-check-clock: $(ECO3_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO3_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(ECO3_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(ECO3_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/eco3_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/eco3_check_clock.log; exit 1; }
+	cat $(ECO3_REPORTS)/check_clock/clock.rpt
+
+eco3-check-vt: $(ECO3_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+eco3-check-views: $(ECO3_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO3_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(ECO3_VIEWS_DIR) VIEWS_DB=$(ECO3_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(ECO3_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(ECO3_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(ECO3_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(ECO3_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(ECO3_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(ECO3_VIEWS_DIR)/trf_slice.lef --gds $(ECO3_FINAL)/trf_slice.gds
+
+# The abstract of 1.8 in the slot of 1.6
+eco3-dropin-check:
+	$(PYTHON) scripts/dropin_check.py --reference $(R16_VIEWS_DIR)/trf_slice.lef --candidate $(ECO3_VIEWS_DIR)/trf_slice.lef
+
+include tools/eco3_checks.mk
+include eco/eco3/checks.mk
+
+# Sign-off of ECO 3 at its own level
+ECO3_SIGNOFF_CHECKS := eco3-check-clock eco3-check-vt eco3-xcheck eco3-scan-shift eco3-check-views eco3-check \
+	eco3-check-case eco3-dropin-check
+
+.PHONY: eco3-signoff
+
+eco3-signoff: $(ECO3_SYNTH_DIR)/trf_slice.v eco3-final eco3-handoff
+	mkdir -p build/signoff
+	signoff run $(ECO3_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_eco3.log 2>&1; echo $$? > build/signoff/trf_slice_eco3.rc
+	tail -3 build/signoff/trf_slice_eco3.log
+	$(MAKE) -k $(ECO3_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_eco3.rc)" = 0 && test $$checks = 0
+
+# Picture of the taken spares and the nets on them, straps and other wires
+# hidden
+$(STAMPS)/eco3_picture.hash: flow/cells_picture.tcl $(ECO3_FINAL)/trf_slice.def $(ECO3_TAKEN) FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(ECO3_FINAL)/trf_slice.def $(ECO3_TAKEN))
+
+doc/eco3_spares.png: $(STAMPS)/eco3_picture.hash scripts/eco_cells_picture.py
+	mkdir -p $(ECO3_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(ECO3_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(ECO3_REPORTS)/layout.png) \
+	  PICTURE_CELLS='spare_*' PICTURE_NETS=$(abspath $(ECO3_TAKEN)) $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/eco3_picture.log 2>&1
+	$(PYTHON) scripts/eco_cells_picture.py $(ECO3_FINAL)/trf_slice.def $(ECO3_REPORTS)/layout.png $@ --prefix spare_ --names $(ECO3_TAKEN)
+
+eco3-picture: doc/eco3_spares.png
+
 # ---------------------------------------------------------------------------
-# Faster speed grade: the function of 1.6 at 921.9 MHz, release 1.7
+# Faster speed grade: the function of 1.8 at 921.9 MHz, release 1.9
 # ---------------------------------------------------------------------------
-# The grade is the routed 1.6 layout with Vt swaps alone: RVT and LVT cells
+# The grade is the routed 1.8 layout with Vt swaps alone: RVT and LVT cells
 # share footprint and pins, so every cell and wire stays where it is.
 FAST_DIR := build/fast
 FAST_CONFIG := signoff/trf_slice_fast.toml
@@ -1321,30 +1425,30 @@ FAST_CORE_PERIOD_NS := 1.0847
 
 .PHONY: fast-src fast-layout fast-final fast-early
 
-# The design file of 1.6 with the core clock at the grade's period, so that
+# The design file of 1.8 with the core clock at the grade's period, so that
 # the bench and the power workload run at 921.9 MHz
-$(FAST_DIR)/design.json: $(R16_DIR)/design.json scripts/grade_design.py
+$(FAST_DIR)/design.json: $(ECO3_DIR)/design.json scripts/grade_design.py
 	mkdir -p $(FAST_DIR)
 	$(PYTHON) scripts/grade_design.py $< --clock clk_core=$(FAST_CORE_PERIOD_NS) > $@.new
 	mv $@.new $@
 
 fast-src: $(FAST_DIR)/design.json
 
-$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(R16_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,$(FAST_INPUTS) $(R16_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
+$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO3_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(FAST_INPUTS) $(ECO3_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
 
 # $(call fast_shift_hold,DATABASE,SPEF,REGISTER LIST,LOG)
 fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(2) \
 	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(3) $(call pnr_script,flow/fast_shift_hold.tcl) > $(4) 2>&1 \
 	|| { tail -5 $(4); exit 1; }
 
-# The metal change first (none when the port has no hold chain), on the 1.6
+# The metal change first (none when the port has no hold chain), on the 1.8
 # database, then the Vt swaps on its
 # extracted parasitics, then hold in shift again
 $(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
 	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
 	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(R16_RESULTS)/6_final.odb ECO_SPEF=$(R16_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO3_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_RESULTS)/6_final.spef \
 	  ECO_SDC=$(FAST_SDC) ECO_OUT=$(FAST_RESULTS)/eco.odb ECO_REPORT=$(FAST_REPORTS)/stage \
 	  ECO_THREADS=$(FAST_THREADS) ECO_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
 	  $(call pnr_script,flow/fast_eco.tcl) > $(FLOW_WORK)/fast_eco.log 2>&1 \
@@ -1377,11 +1481,11 @@ $(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
 
 fast-final: $(FAST_FINAL)/trf_slice.def
 
-# Constraints and taps before layout, on the synthesized netlist of 1.6
-fast-early: $(R16_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
+# Constraints and taps before layout, on the synthesized netlist of 1.8
+fast-early: $(ECO3_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
 	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
 
-# Hand-off views of release 1.7, committed in views/fast
+# Hand-off views of release 1.9, committed in views/fast
 FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
 FAST_VIEWS_DIR := views/fast
 FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
@@ -1448,7 +1552,7 @@ FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-check-vt-case fast-sc
 
 .PHONY: fast-signoff
 
-fast-signoff: $(R16_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
+fast-signoff: $(ECO3_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
 	mkdir -p build/signoff
 	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
 	tail -3 build/signoff/trf_slice_fast.log
@@ -1496,7 +1600,7 @@ doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
 	mkdir -p $(FAST_REPORTS)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
 	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
-	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(R16_FINAL)/trf_slice.def
+	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO3_FINAL)/trf_slice.def
 
 fast-picture: doc/fast_lvt.png
 
@@ -1513,3 +1617,17 @@ r16-clock-insertion: $(R16_FINAL)/trf_slice.def $(BUDGET_SDC)
 	    || { tail -3 $(FLOW_WORK)/r16_clock_insertion_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(HANDOFF_CORNERS),$(R16_REPORTS)/handoff/clock_insertion_$(corner).rpt)
+
+# Clock insertion delay of 1.8 at each corner, for the integration notes
+.PHONY: eco3-clock-insertion
+
+eco3-clock-insertion: $(ECO3_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO3_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO3_RESULTS)/6_final.odb REPORT_SDC=$(BUDGET_SDC) \
+	    REPORT_SPEF=$(ECO3_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(ECO3_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/eco3_clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/eco3_clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(ECO3_REPORTS)/handoff/clock_insertion_$(corner).rpt)

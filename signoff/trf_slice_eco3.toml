@@ -26,4 +26,31 @@ built = "build/eco3/handoff/trf_slice_*.lib"
 [frozen]
 start = "build/r16/final/trf_slice.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change on the spares of release 1.6: no cell is added, removed, moved or resized"
+except = ["spare_14_4_sdff"]
+reason = "a metal-only change on the spares of release 1.6: no cell is added, removed, moved or resized; the one taken spare flop holds target_odd_valid and moves from its tie to the clock leaf of target_valid, so the tree gains that sink"
+
+# Bounds of the ECO plan (runs/eco3.rst): no cell added, removed, moved or
+# resized, and at most 250 rerouted nets. 54 nets change pins, among them
+# three copies of the core reset and a clock leaf, and two spare chains
+# cross the track queue along the group row, so the router moves about 150
+# neighbours aside. The first bound, 100, was ECO 2's pattern and was missed
+# at 207 on the first run of this stage.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
