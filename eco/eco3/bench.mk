@@ -6,7 +6,9 @@
 # Cases. model/eco3_cases.py comes with eco/eco3/model.patch and runs on the
 # copy's model. Each case is a core reset after which one stub lane
 # synchronizes an event late: lane A, lane B, and lane A again in the control
-# order, in which the lane in step sends its first marker first.
+# order, in which the lane in step sends its first marker first. Their
+# 12-lane runs are among the design file's bench runs, so make eco3-bench
+# runs them.
 
 ECO3_CASES := reset_late_a reset_late_b reset_in_step
 
