@@ -81,7 +81,8 @@ ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case 
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
 ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early \
-	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
+	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case \
+	eco3-bench eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds

@@ -33,8 +33,13 @@ Continuous integration
   check on the 1.6 stub store, ``signoff run --early`` at the 1.6 level and
   at the faster grade's level, the faster grade's drop-in check of its
   committed abstract against that of 1.4 with its bad case, the bad case of
-  its Vt check, and the bad case of its hold comparison (a layout list with
-  a line that does not parse)
+  its Vt check, the bad case of its hold comparison (a layout list with a
+  line that does not parse), and the patched bench of release 1.8 with its
+  core reset tests, in which one stub lane synchronizes an event late: the
+  check that their committed cases are their generator's output, the tests
+  at 8 lanes in the simulator, and the tests on the 1.6 RTL, where the two
+  in which the late lane synchronizes first must fail at their first wrong
+  output word and the control, in which the lane in step does, must pass
 * the model self-check, the schedule check, the flow through global
   placement with its floorplan, pin-table, Vt and constraint checks, the
   abstract's shapes inside the die, the scan shift through all 16 chains,
