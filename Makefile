@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 ci-r16 signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 ci-r16 ci-eco3 signoff clean
 
 all: bench
 
@@ -80,9 +80,9 @@ ci-sim: xcheck xcheck-case stale-drop-proof stale-drop-proof-case param-root-pro
 ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case equiv-case early
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
-ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early \
-	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case \
-	eco3-bench eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8
+ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early
+ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco3-early \
+	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
 # The platform copy comes first, since the layout and ECO parts both read it.
 # Each ECO part runs three of its targets at a time, so that no part holds
@@ -97,11 +97,13 @@ ci:
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-r16 > $(CI_LOGS)/r16.log 2>&1 & r16=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco3 > $(CI_LOGS)/eco3.log 2>&1 & eco3=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
-	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; \
+	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; wait $$eco3; eco3_status=$$?; \
 	failed=0; \
-	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status r16:$$r16_status layout:$$layout_status; do \
+	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status r16:$$r16_status eco3:$$eco3_status \
+	  layout:$$layout_status; do \
 	  name=$${part%%:*}; status=$${part##*:}; \
 	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
 	  else echo "== ci-$$name: FAIL ($$status)"; tail -40 $(CI_LOGS)/$$name.log; failed=1; fi; \
