@@ -33,10 +33,10 @@ clk_fab     clk_fab      4.158 ns (240.5 MHz)   4.158 ns (240.5 MHz)   10.0 ns  
 
 The block comes in two speed grades with the same RTL, function and ``ID``,
 and the same outline, pins and supply bumps, so either drops into the same
-slot and software can't tell them apart. In the base grade (release 1.6,
-level ``trf_slice_r16``) the core clock is the bunch clock times 21, so an
+slot and software can't tell them apart. In the base grade (release 1.8,
+level ``trf_slice_eco3``) the core clock is the bunch clock times 21, so an
 event period of 18 bunch crossings is 378 core cycles. In the faster grade
-(release 1.7, level ``trf_slice_fast``) it is the bunch clock times 23, and
+(release 1.9, level ``trf_slice_fast``) it is the bunch clock times 23, and
 an event is 414 core cycles. Cycle counts in the rest
 of this document are those of the base grade. The faster grade keeps every
 per-track figure (one track per 9 cycles, a window latency of at most 32
@@ -145,7 +145,8 @@ step. A stub lane whose marker falls inside the reset synchronizes one event
 later than the track input, and the tracks of that event find none of its
 stubs. When the other lane is in step, it has written the event's stubs, and
 the tracks lose only the late lane's three layers (``LAYER_MISSING``, counted
-in ``POINTER_MISSES``). A track is then dropped only when no layer remains.
+in ``POINTER_MISSES``), whichever lane synchronizes first. A track is then
+dropped only when no layer remains.
 When both lanes are late, every track of the event loses every layer and is
 dropped, and only the event's end-of-event word is sent. In the other
 direction, when the track input synchronizes to a later event than the stub
@@ -955,7 +956,14 @@ release     level     content
                       0x54524604
 1.7         trf_slice the function of 1.6 at 921.9 MHz, the 1.6 layout with
             _fast     Vt swaps alone, not signed off
+1.8         trf_slice ECO 3 in metal alone on the spares of 1.6: the slot
+            _eco3     claim after a core reset, ``ID`` reads 0x54524605
+1.9         trf_slice the function of 1.8 at 921.9 MHz, the 1.8 layout with
+            _fast     Vt swaps alone
 =========== ========= ====================================================
+
+Releases 1.5, 1.7 and 1.9 share the level ``trf_slice_fast``, which a
+checkout builds for the latest of them only.
 
 ECO 1
 -----
@@ -1040,3 +1048,35 @@ which starts a constant access, keeps the strobe and ``access_mapped``
 without the alias, so the longest path of an access does not grow. No cell
 is added, removed, moved or resized, no spare flop is taken, and the scan
 chains are those of 1.3.
+
+ECO 3
+-----
+
+In release 1.6 the store claimed both slots as soon as one stub lane was
+synchronized after a core reset, for that lane's oldest event and the one
+after it. When the late lane synchronized first, with its oldest event at
+E + 1, the slot of E + 2 was taken before the lane in step had written event
+E, which needs the same slot, and every stub of E on that lane was dropped
+as stale. Release 1.8 claims only the slot of the oldest event while one lane
+alone is synchronized, and both slots once both lanes are, so the first
+event keeps the in-step lane's layers in either order. ``ID`` gets revision
+5. The RTL change is ``eco/eco3/rtl.patch``:
+
+.. code-block:: systemverilog
+
+   target_valid     <= &lane_oldest_valid || |lane_oldest_valid && !oldest_event[0];
+   target_odd_valid <= &lane_oldest_valid || |lane_oldest_valid && oldest_event[0];
+
+and the even slot of each layer takes its next owner with ``target_valid``,
+the odd one with ``target_odd_valid``.
+
+The change is made in metal alone on the 1.6 layout, with 27 spare cells of
+eight groups (``runs/eco3.rst``, ``eco/eco3/spares_taken.csv``). The
+existing ``target_valid`` register keeps the even slot, and the spare flop
+of group 14_4, beside it, holds ``target_odd_valid`` on the same clock leaf. It is on
+no scan chain. Its claim reaches the six odd-slot loads of the layers at
+both ends of the row through spare buffers, and the reset joins it in the
+groups beside them. ``ID`` bit 0 loads 1 on an ``ID`` read through an AOI22
+and two inverters in the group nearest the bus registers. No cell is added,
+removed, moved or resized, and the clock tree gains the spare flop as its
+only new sink.
