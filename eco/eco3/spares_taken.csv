@@ -3,9 +3,9 @@ spare_14_4_inv_0,,lane_oldest_valid[0]
 spare_14_4_inv_1,,lane_oldest_valid[1]
 spare_14_4_inv_2,,lane_oldest[1][0]
 spare_6_4_inv_0,,lane_oldest[0][0]
-spare_8_4_inv_0,,repeater of lane_oldest[0][0], inverted
+spare_8_4_inv_0,,repeater of lane_oldest[0][0] inverted
 spare_10_4_inv_0,,repeater of lane_oldest[0][0]
-spare_12_4_inv_0,,repeater of lane_oldest[0][0], inverted
+spare_12_4_inv_0,,repeater of lane_oldest[0][0] inverted
 spare_14_4_inv_3,,lane_oldest[0][0]
 spare_14_4_nand2_0,,lane_oldest_valid[1] or lane_oldest[0][0]
 spare_14_4_nand2_1,,lane_oldest_valid[1] or not lane_oldest[0][0]
