@@ -84,7 +84,8 @@ ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip
 ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco3-early \
 	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
-# The platform copy comes first, since the layout and ECO parts both read it.
+# The platform copy and the patched source copies come first, since several
+# parts read them and two makes must not write one copy at once.
 # Each ECO part runs three of its targets at a time, so that no part holds
 # the whole run up (20 minutes one at a time, 1.4). The layout part is the
 # longest chain, so the others run at a lower priority and take the cores
@@ -92,6 +93,7 @@ ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory platform > $(CI_LOGS)/platform.log 2>&1 || { tail -20 $(CI_LOGS)/platform.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-src eco2-src r16-src eco3-src > $(CI_LOGS)/sources.log 2>&1 || { tail -20 $(CI_LOGS)/sources.log; exit 1; }
 	@nice -n 10 $(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
