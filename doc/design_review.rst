@@ -42,7 +42,10 @@ requirement was eased. The last column names the testbench run
        each stream through its first end-of-event marker after a core reset,
        and ``trk_in_ready`` is gated by the synchronized reset.
      - ``core_reset`` and ``fab_reset`` (reset alone in mid-traffic and
-       mid-access, an access in the first cycle after each release)
+       mid-access, an access in the first cycle after each release), and on
+       the 1.8 RTL ``reset_late_a``, ``reset_late_b`` and ``reset_in_step``
+       (one stub lane an event late after a core reset, with either lane
+       synchronizing first)
    * - R3
      - serious
      - A lost or doubled end-of-event marker on one stream either stalls
