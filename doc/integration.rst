@@ -11,7 +11,15 @@ straps are the block's supply pins. What the ports do is in
 ``doc/interface.rst``. These notes give what the top needs to place, feed,
 clock and time the block.
 
-The figures below are those of release 1.6 unless another release is named.
+Release 1.8, the base grade now handed off, is the routed layout of release
+1.6 with ECO 3 made in metal on 27 of its spare cells: the stub store's slot
+claim after a core reset, and ``ID`` revision 5 (``runs/eco3.rst``). No cell,
+pin or clock buffer moved. Its timing, drop, power, port figures and clock
+insertion are those of 1.6 to within 0.1 ps (signoff-22 and ``make
+eco3-clock-insertion``), so a figure given below for 1.6 holds for 1.8 as
+well, unless 1.8 is named. The clock tree has one sink more, the spare flop
+that ECO 3 takes, on the leaf of the register beside it.
+
 Release 1.6 is the function of 1.4 with four repairs to event framing and
 dispatch (``doc/specification.rst`` and ``runs/r16.rst``) and ``ID``
 revision 4. It is a new layout run of the repaired RTL, not an ECO. The whole
@@ -41,66 +49,68 @@ Speed grades
 ============
 
 The block comes in two speed grades that fit the same slot. In the current
-hand-off both have the function and ``ID`` of release 1.6, so software can't
+hand-off both have the function and ``ID`` of release 1.8, so software can't
 tell them apart, and both keep the outline, pins, supply straps and bumps of
-1.4. The abstracts of 1.4, 1.6 and 1.7 are the same file byte for byte, and
-``make r16-dropin-check`` and ``make fast-dropin-check`` check the
-abstracts of 1.6 and 1.7 against the slot of 1.4.
+1.4. The abstracts of 1.4, 1.6, 1.8 and 1.9 are the same file byte for byte,
+and ``make r16-dropin-check``, ``make eco3-dropin-check`` and ``make
+fast-dropin-check`` check them against the slot of the release before.
 
 ============ ================ ========================= ====================
 grade        core clock       level, release            views
 ============ ================ ========================= ====================
-base         841.7 MHz,       ``trf_slice_r16``, 1.6    ``views/r16/``
+base         841.7 MHz,       ``trf_slice_eco3``, 1.8   ``views/eco3/``
              1.188 ns
-faster       921.9 MHz,       ``trf_slice_fast``, 1.7   ``views/fast/``
+faster       921.9 MHz,       ``trf_slice_fast``, 1.9   ``views/fast/``
              1.0847 ns
 ============ ================ ========================= ====================
 
-A top that still takes release 1.4 (level ``trf_slice_eco2``) finds its
-views in ``views/eco2/``. Release 1.5, the faster grade of 1.4, is
-superseded by 1.7, and its views are no longer in the repository.
+A top that still takes release 1.6 (level ``trf_slice_r16``) or 1.4
+(``trf_slice_eco2``) finds its views in ``views/r16/`` or ``views/eco2/``.
+Releases 1.5 and 1.7, the faster grades of 1.4 and 1.6, are superseded by
+1.9, and their views are no longer in the repository. Commit ``80e66da``
+still builds 1.7 at level ``trf_slice_fast``.
 
 The faster grade runs the core clock at the bunch clock times 23, so an
 event of 18 bunch crossings is 414 core cycles instead of 378, room for 46
 tracks at 9 cycles each. The fabric clock, the port budgets (450 ps in and
 500 ps out on the core ports, in picoseconds, not a share of the period)
 and the reset and scan requirements are those of the base grade. Its
-layout is that of 1.6 with Vt swaps on the same footprints and no change
-in metal. The Vt stage of ``make fast-final`` moved 1,102 cells to LVT and
+layout is that of 1.8 with Vt swaps on the same footprints and no change
+in metal. The Vt stage of ``make fast-final`` moved 1,103 cells to LVT and
 162 LVT cells back to RVT, which leaves five LVT flops and an RVT share of
 92.5% (``build/reports/fast/stage/fast_vt.rpt`` and ``make
 fast-check-vt``). The metal change of 1.5, which fed the duplicate
 window's gate enables from ``trk_out_ready`` ahead of the port's hold
-buffers, has nothing to move on 1.6, where that port drives a single buffer
+buffers, has nothing to move on 1.8, where that port drives a single buffer
 (``build/reports/fast/stage/fast_eco.rpt``). The clock tree, the spares and
-the scan chains of 1.7 are therefore those of 1.6, and the steps of a
+the scan chains of 1.9 are therefore those of 1.8, and the steps of a
 metal-only change below hold for it too. Its Liberty views must be used
 with its own clock, because each view holds the reset bound and the
 crossing bounds of its grade.
 
-Release 1.7 is not signed off. The testbench calibrates its counter
+Release 1.9 is not signed off. The testbench calibrates its counter
 clears for 3.5 core cycles per fabric cycle and finds no calibration point
 at the grade's 3.83, so those runs stand in ``tb/pending``. The figures of
-1.7 in these notes come from signoff-18, a run of the same kind at level
-``trf_slice_fast`` (``build/signoff/fast_phys/report.json``).
+1.9 in these notes come from signoff-24 at level ``trf_slice_fast``
+(``build/signoff/trf_slice_fast/report.json``).
 
 The faster grade's insertion delays (``make fast-clock-insertion``) are
-those of 1.6 in the table under Clocks, at every corner and to the report's
+those of 1.8 in the table under Clocks, at every corner and to the report's
 0.1 ps. The top balances its tree on the same means as for the base grade,
 and puts back the views' missing on-chip variation with the same 5% cell
 delay derate each way on the block's instance (What the views leave out,
-below). Its power is given with that of 1.6 below, and its supply margin
+below). Its power is given with that of 1.8 below, and its supply margin
 is the smallest of any release (Supply).
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of every release below from its routed
-layout, into the folders of the table. ``make r16-handoff``, ``make
-fast-handoff``, ``make eco2-handoff``, ``make spares-handoff``, ``make
+layout, into the folders of the table. ``make eco3-handoff``, ``make
+r16-handoff``, ``make fast-handoff``, ``make eco2-handoff``, ``make spares-handoff``, ``make
 eco1-handoff`` and ``make release-handoff`` build one set each. The LEF
-abstract and the Liberty views are also committed, and ``make r16-views``,
-``make fast-views``, ``make eco2-views``, ``make spares-views``, ``make
+abstract and the Liberty views are also committed, and ``make eco3-views``,
+``make r16-views``, ``make fast-views``, ``make eco2-views``, ``make spares-views``, ``make
 eco1-views`` and ``make views`` renew them. ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones (the ``[[rebuilt]]`` entries of each level's configuration in
@@ -111,17 +121,19 @@ byte, since no release from 1.1 on moves a pin.
 ================ ========================================== ===========================
 view             file                                       corner
 ================ ========================================== ===========================
-LEF abstract     ``views/r16/trf_slice.lef``                \-
-Liberty          ``views/r16/trf_slice_SS.lib``             SS, 0.63 V, 100 C
-Liberty          ``views/r16/trf_slice_TT.lib``             TT, 0.70 V, 25 C
-Liberty          ``views/r16/trf_slice_FF.lib``             FF, 0.77 V, 0 C
-GDS              ``build/r16/handoff/trf_slice.gds``        \-
-netlist          ``build/r16/handoff/trf_slice.v``          \-
-SPEF             ``build/r16/handoff/trf_slice.spef``       the kit's one RC set
-SDC              ``build/r16/handoff/trf_slice.func.sdc``,  modes ``func`` and
-                 ``build/r16/handoff/trf_slice.shift.sdc``  ``shift``
-1.7 views        ``views/fast/`` and                        as above, with the
+LEF abstract     ``views/eco3/trf_slice.lef``               \-
+Liberty          ``views/eco3/trf_slice_SS.lib``            SS, 0.63 V, 100 C
+Liberty          ``views/eco3/trf_slice_TT.lib``            TT, 0.70 V, 25 C
+Liberty          ``views/eco3/trf_slice_FF.lib``            FF, 0.77 V, 0 C
+GDS              ``build/eco3/handoff/trf_slice.gds``       \-
+netlist          ``build/eco3/handoff/trf_slice.v``         \-
+SPEF             ``build/eco3/handoff/trf_slice.spef``      the kit's one RC set
+SDC              ``build/eco3/handoff/trf_slice.func.sdc``, modes ``func`` and
+                 ``build/eco3/handoff/trf_slice.shift.sdc`` ``shift``
+1.9 views        ``views/fast/`` and                        as above, with the
                  ``build/fast/handoff/``                    faster grade's SDC
+1.6 views        ``views/r16/`` and                         as above
+                 ``build/r16/handoff/``
 1.4 views        ``views/eco2/`` and                        as above
                  ``build/eco2/handoff/``
 1.3 views        ``views/spares/`` and                      as above
@@ -141,8 +153,10 @@ own timing under the same port budgets. On 1.6 the input hold figures agree
 within 0.01 ps, and the slow view's input setup and late clock-to-output
 figures are at most 1.03 ps (``ahb_haddr[9]``) and 1.28 ps
 (``trk_in_ready``) pessimistic, inside the check's 1.5 ps on that side
-(``build/reports/r16/views/views.log``). ``make fast-check-views``, ``make
-eco2-check-views``, ``make spares-check-views``, ``make eco1-check-views``
+(``build/reports/r16/views/views.log``). On 1.8 they are the same but for
+the least input slack, 11.8 ps instead of 12.1 ps, since ``haddr[2]`` also
+feeds ECO 3's ``ID`` gate (``make eco3-check-views``). ``make
+fast-check-views``, ``make eco2-check-views``, ``make spares-check-views``, ``make eco1-check-views``
 and ``make check-views`` read the views of the other releases back against
 their own layouts in the same way.
 
@@ -178,12 +192,12 @@ What the views leave out or estimate
 * The reset pins carry a setup arc against their clock, from the block's own
   one-cycle bound on the wire to its synchronizers (see Resets below).
 * The views have no leakage or switching power. At the bench workload
-  release 1.6 draws 59.68 mW at TT, 43.08 mW of it in the SRAMs and
-  1.43 mW of it leakage (signoff-17), and 1.7 draws 65.15 mW, 47.13 mW of
-  it in the SRAMs (signoff-18). Releases 1.1 to 1.4 draw 57.9 mW (the
+  releases 1.6 and 1.8 draw 59.68 mW at TT, 43.08 mW of it in the SRAMs and
+  1.43 mW of it leakage (signoff-17 and signoff-22), and 1.9 draws 65.16
+  mW, 47.13 mW of it in the SRAMs (signoff-24). Releases 1.1 to 1.4 draw 57.9 mW (the
   sign-off of route-13). All are estimates for the same reason as above.
 * The ``area`` of the Liberty cell is that of its cells and SRAMs, not of
-  the outline (28,294 um2). It is 18,424 um2 in the views of 1.6 and 1.7,
+  the outline (28,294 um2). It is 18,424 um2 in the views of 1.6 to 1.9,
   17,956 um2 in those of 1.3 and 1.4, 17,834 um2 in those of 1.2 and
   17,831 um2 in those of 1.1.
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
@@ -222,21 +236,23 @@ Clocks
 ======
 
 The insertion delays below are the clock arrival at the block's sinks with
-an ideal edge at the clock pin, from ``make r16-clock-insertion`` on the 1.6
-layout with each corner's libraries and the flow's SPEF. Min, mean and max
+an ideal edge at the clock pin, from ``make eco3-clock-insertion`` on the 1.8
+layout with each corner's libraries and the flow's SPEF. ``make
+r16-clock-insertion`` gives 1.6 the same figures to 0.1 ps, with one core
+register fewer. Min, mean and max
 are taken midway between the early and late arrival of each sink, which
 leaves out the SDC's 5% on-chip variation. The last two columns keep it.
 
 ====== ======== ========= ====== ====== ======= ====== ======== =======
 corner clock    sinks     count  min ps mean ps max ps early ps late ps
 ====== ======== ========= ====== ====== ======= ====== ======== =======
-SS     clk_core registers 18,851 450.7  463.3   477.0  416.4    512.1
+SS     clk_core registers 18,852 450.7  463.3   477.0  416.4    512.1
 SS     clk_core SRAMs     11     488.5  496.5   513.0  452.5    549.4
-SS     clk_fab  registers 113    106.6  111.0   113.8  98.2     123.8
-TT     clk_core registers 18,851 324.0  333.9   344.9  300.2    370.0
-TT     clk_core SRAMs     11     351.5  356.4   366.9  326.9    392.8
-TT     clk_fab  registers 113    74.7   79.1    81.5   69.1     88.5
-FF     clk_core registers 18,851 251.5  260.2   269.7  233.6    288.8
+SS     clk_fab  registers 113    106.7  111.0   113.8  98.3     123.8
+TT     clk_core registers 18,852 324.0  333.9   344.9  300.2    370.0
+TT     clk_core SRAMs     11     351.5  356.4   366.9  327.0    392.8
+TT     clk_fab  registers 113    74.8   79.1    81.5   69.1     88.5
+FF     clk_core registers 18,852 251.5  260.2   269.7  233.6    288.8
 FF     clk_core SRAMs     11     272.2  276.7   283.9  253.8    303.6
 FF     clk_fab  registers 113    56.9   61.3    63.6   52.7     68.9
 ====== ======== ========= ====== ====== ======= ====== ======== =======
@@ -249,7 +265,7 @@ Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. The chip's tree must therefore reach the
 block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
 ahead of the neighbours' port registers, so that the mean arrival inside the
-block meets their clock. For 1.6 and 1.7 that is 463.3 ps at SS, 333.9 ps at
+block meets their clock. For 1.6, 1.8 and 1.9 that is 463.3 ps at SS, 333.9 ps at
 TT and 260.2 ps at FF. Releases 1.1 to 1.4 have the tree of route-13, whose
 means are 456.8, 328.9 and 255.8 ps for ``clk_core`` and 186.1, 131.6 and
 100.6 ps for ``clk_fab`` (``make clock-insertion``). The block's port
@@ -303,14 +319,16 @@ chains that run from ``scan_in[k]`` to ``scan_out[k]``, both on the west
 edge. Chain 0 holds the fabric registers and chains 1 to 15 the core
 registers, so no chain mixes clocks. The chains are stitched by location
 after a first global placement, so the new layout run of 1.6 has chains of
-its own, which 1.7 keeps. The kit's scan flop has an inverting output.
+its own, which 1.8 and 1.9 keep. The spare flop that ECO 3 takes for
+``target_odd_valid`` is on no chain, so its state and the logic in front
+of it can't be loaded or observed by scan. The kit's scan flop has an inverting output.
 ``make r16-scan-shift`` traces the length and the inversions of each chain
 in the routed netlist of 1.6, and then shifts a pattern through every chain
 in simulation. The table gives them beside those of releases 1.1 to 1.4,
 traced on route-13.
 
 ===== ========= ====== ============== ====== ==============
-\     \         1.6 and 1.7           1.1 to 1.4
+\     \         1.6 to 1.9            1.1 to 1.4
 ----- --------- --------------------- ---------------------
 chain clock     flops  inversions     flops  inversions
 ===== ========= ====== ============== ====== ==============
@@ -362,7 +380,8 @@ changes. They stand on the grid of the specification's floorplan (group
 rows every 15.12 um, a column at the centre of every SRAM-row channel and
 of every SRAM), outside the SRAM halos and pin keep-outs. Release 1.6 places
 the same groups again on the same committed grid after its new layout run,
-with all 1,248 spares untaken, and 1.7 keeps them as they are. On 1.6 every
+with all 1,248 spares untaken. ECO 3 takes 27 of them in 1.8, and 1.9 keeps
+those of 1.8. On 1.6 every
 logic cell lies within 18.90 um of a group's centre. Kind by kind, the
 nearest spare buffer lies up to 20.52 um from one logic cell and the nearest
 spare flop up to 21.11 um from 11 of them, and every other kind lies within
@@ -393,7 +412,7 @@ state is never known and never read. The spares are RVT and hold
 standard-cell area of 1.2). The instance counts and the Vt share elsewhere
 in these notes leave them out, and the scan chains above do not hold them.
 
-A metal-only change on 1.3, 1.6 or 1.7 finds a spare by name and place: the
+A metal-only change on 1.3, 1.6, 1.8 or 1.9 finds a spare by name and place: the
 groups nearest the loads, by the position of their cells. It takes the gates
 it needs and then, on the routed database:
 
@@ -414,7 +433,8 @@ ungated leaf of the clock tree near the group, which adds a sink to that
 leaf, so the port-register spread and hold must be checked again, and an
 ECO level's frozen clock tree must list it. ``make spares-check`` and the
 scan check read the spares that an ECO takes from a committed list
-(``eco/eco2/spares_taken.csv`` for ECO 2), with the inputs that stay on
+(``eco/eco2/spares_taken.csv`` for ECO 2, ``eco/eco3/spares_taken.csv``
+for ECO 3), with the inputs that stay on
 their tie. A taken spare must then be connected and untied, and every other
 spare must be as placed. ``runs/spares.rst`` gives ECO 1 mapped onto the
 groups in this way: its farthest gate lies 28 um from its flop and its
@@ -424,8 +444,7 @@ ECO 2 in release 1.4
 --------------------
 
 Release 1.4 takes 19 spares, all gates, in eight groups, and no flop. These
-spares are taken in 1.4 alone, since 1.6 and 1.7 carry every spare
-untaken. The layout stage ``flow/eco2.tcl`` ran the steps above on the
+spares are taken in 1.4 alone, since 1.6 carries every spare untaken. The layout stage ``flow/eco2.tcl`` ran the steps above on the
 routed 1.3 database, with the router at a fixed eight threads:
 
 1. it read the list of taken spares, found the held address registers, the
@@ -466,6 +485,51 @@ AOI22 at 24.5 um (``make eco2-check`` prints this and writes
 spares and their nets. The scan chains of 1.4 are those of route-13 in the
 table above.
 
+ECO 3 in release 1.8
+--------------------
+
+Release 1.8 takes 27 spares of eight groups on the 1.6 layout, the flop of
+group 14_4 among them. The layout stage ``flow/eco3.tcl`` ran the steps
+above on the routed 1.6 database, with the router at a fixed eight threads:
+
+1. it read the list of taken spares, found ``target_valid``, its D gate, the
+   claim net and the twelve ``seen_valid`` loads of that net, and ``ID`` bit
+   0's AO32, by query, and stopped on anything it did not find as expected,
+2. built the even and odd claims in groups 14_4 and 12_4, carried
+   ``lane_oldest[0][0]`` east through four spare inverters, moved
+   ``target_valid``'s D to the even claim and left its old AOI21 with its
+   output open,
+3. put the spare flop on ``target_valid``'s clock leaf with D on the odd
+   claim, scan enable and scan input left on their tie, and carried its
+   output through spare buffers to both ends of the row, where the local
+   reset joins it in groups 4_4 and 16_4 in front of the six odd-slot loads,
+4. ORed the ``ID`` read into ``ahb_hrdata[0]`` in group 0_2,
+5. destroyed the wires of the 54 nets whose pins changed and routed them
+   incrementally, and stopped on a negative slack through any pin of a
+   touched net.
+
+====== ====== ====== ====== ====== ====== ====== ====== ======
+group  inv    buf    nand2  nor2   aoi22  oai22  xor2   sdff
+====== ====== ====== ====== ====== ====== ====== ====== ======
+0_2    2      1      2      2      0      1      1      1
+4_4    3      1      2      1      1      1      1      1
+6_4    3      0      2      2      1      1      1      1
+8_4    3      0      2      2      1      1      1      1
+10_4   3      0      2      2      1      1      1      1
+12_4   3      0      2      2      0      1      1      1
+14_4   0      0      0      0      0      1      1      0
+16_4   3      1      2      1      1      1      1      1
+====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The table gives what the groups that gave cells still hold, and the other
+70 groups of 1.8 are whole. In all, 300 inverters, 73 buffers, 154 NAND2,
+152 NOR2, 75 AOI22, 78 OAI22, 78 XOR2 and 77 flops are left. With the
+buffers of the group row at y = 68 um taken from x = 108 to 241 um, the
+nearest free buffer lies up to 31.8 um from a logic cell there, and the
+nearest free AOI22 and flop up to 31.9 and 31.4 um (``make eco3-check``,
+``build/eco3/spares_left.csv``). ``doc/eco3_spares.png`` shows the taken
+spares and their nets.
+
 Supply
 ======
 
@@ -495,12 +559,14 @@ specification's 3% on each rail, given below in mV at 0.70 V.
 =========== ======== ======== ======== ============= ============= =======================
 release     per SRAM VDD drop VSS drop left on VDD   left on VSS   run
 =========== ======== ======== ======== ============= ============= =======================
+1.8         1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-22
+1.9         1.65 mW  2.53%    2.98%    0.47%, 3.3 mV 0.02%, 0.1 mV signoff-24
 1.6         1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-17
 1.7         1.65 mW  2.53%    2.98%    0.47%, 3.3 mV 0.02%, 0.1 mV signoff-18
 1.1 to 1.4  1.5 mW   2.25%    2.68%    0.75%, 5.2 mV 0.32%, 2.2 mV sign-off of route-13
 =========== ======== ======== ======== ============= ============= =======================
 
-On 1.6 and 1.7 VDD drops most at the stub SRAM
+On 1.6 to 1.9 VDD drops most at the stub SRAM
 ``u_stub_store/u_stub_ram_3`` and VSS at the queue SRAM, and on route-13
 both drop most at the queue SRAM. Under the faster grade the package and the
 chip grid are left almost nothing on VSS, and whether the chip can hold VSS
@@ -534,10 +600,10 @@ those allowed (none in the base grade, 20 in the faster one), and, with
 ``-min_rvt 30``, on an RVT share under 30%. The flow runs it after
 synthesis, after placement (``make check-vt``), after the Vt recovery that
 swaps LVT cells with slack back to RVT (``make vt``) and on the final layout
-(``make check-vt-final``, ``make r16-check-vt`` and ``make
-fast-check-vt``). On the 1.6 layout it counts 79,687 standard cells, 74,684
-of them RVT (93.7%), 5,003 LVT and none SLVT, with the 1,248 spares counted
-apart and all RVT. The Vt recovery of the 1.6 run swapped no cell, since
-the share already met 30%. On 1.7 it counts 73,744 RVT (92.5%) and 5,943
-LVT, five of them flops. ``make check-cases`` shows it refusing
+(``make check-vt-final``, ``make r16-check-vt``, ``make eco3-check-vt``
+and ``make fast-check-vt``). On the 1.6 and 1.8 layouts it counts 79,687
+standard cells, 74,684 of them RVT (93.7%), 5,003 LVT and none SLVT, with
+the 1,248 spares counted apart and all RVT. The Vt recovery of the 1.6 run
+swapped no cell, since the share already met 30%. On 1.9 it counts 73,743
+RVT (92.5%) and 5,944 LVT, five of them flops. ``make check-cases`` shows it refusing
 ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.

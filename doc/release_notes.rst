@@ -26,6 +26,7 @@ Figures by release
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
 release commit      level                 setup    hold    port regs drop VDD/VSS power   cells
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
+1.8     ``ba5fe20`` ``trf_slice_eco3``    +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.6     ``9d2e0c3`` ``trf_slice_r16``     +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.4     ``cff2bc5`` ``trf_slice_eco2``    +60.3 ps +8.3 ps 10.3 ps   2.25/2.68%   57.9 mW 75,907 and 1,248 spares
 1.3     ``e37d56a`` ``trf_slice_spares``  +61.2 ps +8.3 ps 9.6 ps    2.25/2.68%   57.9 mW 75,907 and 1,248 spares
@@ -37,11 +38,36 @@ release commit      level                 setup    hold    port regs drop VDD/VS
 Setup is taken at the slow corner and hold at the fast one, in both modes.
 Port registers gives their spread from the mean arrival, power is at the
 bench workload at TT, and cells counts the placed standard cells, with the
-spares of 1.3 apart. The figures of 1.6 come from signoff-19 and
+spares of 1.3 apart. The figures of 1.8 come from signoff-24, those of 1.6 from signoff-19 and
 signoff-20, those of 1.4 from signoff-13, those of 1.3
 from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
 signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
 those of 1.0 from signoff-8.
+
+Release 1.9 (faster grade)
+==========================
+
+Release 1.9 is the function and ``ID`` of release 1.8 at 921.9 MHz, the
+routed 1.8 layout with 1,103 cells to LVT and 162 back and no cell moved,
+added or removed. signoff-24 ends SIGNOFF OPEN at ``trf_slice_fast`` (26
+passed: setup +7.8 ps, hold +8.9 ps, drop 2.53/2.98%, 65.2 mW), open on the
+same bench calibration rows as 1.5 and 1.7 (``tb/pending``). It replaces
+1.7, which commit ``80e66da`` still builds.
+
+Release 1.8
+===========
+
+Release 1.8 (``ba5fe20``) is the routed 1.6 layout with ECO 3 in metal alone
+on 27 spares of eight groups, the flop of group 14_4 among them. After a
+core reset the stub store claims only the slot of the synchronized lane's
+oldest event while one lane alone is synchronized, so the late lane costs
+the first event only its own layers whichever lane synchronizes first, and
+``ID`` reads 0x54524605 (``runs/eco3.rst``, ``doc/eco3_spares.png``). The
+tests ``reset_late_a`` and ``reset_late_b`` fail on the 1.6 RTL and pass on
+1.8, with ``reset_in_step`` as the control. signoff-24, a clean-clone
+``make eco3-signoff fast-signoff SIGNOFF_ARGS=--record`` of ``ba5fe20``,
+passed at ``trf_slice_eco3`` (30 checks). Its release run has no recorded
+result.
 
 Release 1.7 (faster grade)
 ==========================
@@ -79,8 +105,8 @@ again on their grid, all untaken. Its abstract is that of 1.4 byte for byte
 levels of 1.1 to 1.4, and its release run passed on the same build
 (``runs/release-1.6.rst``).
 
-Open items at 1.6 and 1.7
--------------------------
+Open items at 1.6 to 1.9
+------------------------
 
 * The long-edge pin orders (``doc/pin_tables.rst``) are the block's proposal
   to the owners of the track finder and the regionizer. No agreement with
@@ -155,13 +181,9 @@ Open items at 1.6 and 1.7
   cycles, and three of them brought a release 19 cycles after E+2's first
   stub in ``contract_bus``, still without a lost stub. It is documented, not
   prevented.
-* After a core reset with one stub lane late, the specification says that
-  the tracks of the first event lose only the late lane's layers. That
-  holds when the lane in step synchronizes first. In a one-off simulation
-  of the 1.4 RTL (no target) where the late lane synchronized first, the
-  slots went to the later event, the in-step lane's stubs of the first
-  event were dropped (``STUBS_DROPPED_B`` 3) and its tracks lost every
-  layer.
+* ECO 3's spare flop (``target_odd_valid``) is on no scan chain, and its
+  goal on rerouted nets was raised from 100 to 250 after its first run
+  rerouted 207 (``runs/eco3.rst``).
 * The block has one level, so no flat-timing script across a hierarchy is
   needed.
 

@@ -69,3 +69,8 @@ signoff-18,b1b473f,sign-off trf_slice_fast without bench items (development buil
 signoff-19,fbf13fc,sign-off trf_slice_r16 --record (development build),0.042,0.000,0.009,,0,13135,make r16-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS with 30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; figures equal to signoff-17; own checks pass (clock; Vt; four-state; scan shift; views; spares; drop-in)
 signoff-20,9d2e0c3,sign-off (all six levels from a clean checkout),0.042,0.000,0.009,10,0,13135,make signoff SIGNOFF_ARGS=--record from a clean clone and an empty build folder in 2 h 34 min (02:12 to 04:47 UTC): SIGNOFF PASS at trf_slice (29 passed) trf_slice_eco1 trf_slice_spares trf_slice_eco2 and trf_slice_r16 (30 each); SIGNOFF OPEN at trf_slice_fast (26 passed; bench coverage mutants gatesim open on tb/pending); own checks pass; every view byte for byte; recorded figures of the five base levels equal the committed ones; fast rows renewed for 1.7
 release-1.6,9d2e0c3,release run of trf_slice_r16 (signoff-20 build),0.042,0.000,0.009,,0,13135,signoff run --release in 24 min (04:52 to 05:17 UTC): SIGNOFF PASS with 31 passed; record 26 of 26; release runs of the 1.1 to 1.4 levels not repeated on this build; none at trf_slice_fast (not signed off)
+eco3,663fb9f,ECO 3 on the spares of the routed 1.6 layout (GDS),0.042,0.000,0.009,,0,13135,make eco3-final: 27 spares of eight groups and the spare flop of group 14_4; 54 nets touched; worst slack through a touched net +121.6 ps routed; first mapping failed slew and setup on lane_oldest[0][0] (signoff-21)
+signoff-22,663fb9f,sign-off trf_slice_eco3 (development build),0.042,0.000,0.009,,0,13135,SIGNOFF FAIL: 28 passed; rtl (2-bit target_valid paired with one register); goals (207 rerouted nets against 100); record (no row)
+signoff-23,ebb3b4f,sign-off trf_slice_eco3 --only rtl equiv (development build),,,,,,,both pass with target_odd_valid named in the RTL
+ci-dry-ba5fe20,ba5fe20,CI dry run on a fresh clone,,,,,,,passed in 608 s alone; the run of ad212ab failed on a race of two parts writing build/eco2/src
+signoff-24,ba5fe20,sign-off trf_slice_eco3 and trf_slice_fast --record (clean clone),0.042,0.000,0.009,,0,13135,make eco3-signoff fast-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS at trf_slice_eco3 (30); SIGNOFF OPEN at trf_slice_fast (26; setup +7.8 ps; tb/pending calibration rows); own checks pass
