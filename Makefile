@@ -1406,6 +1406,167 @@ doc/eco3_spares.png: $(STAMPS)/eco3_picture.hash scripts/eco_cells_picture.py
 eco3-picture: doc/eco3_spares.png
 
 # ---------------------------------------------------------------------------
+# Release 1.10: the slot claim while one stub lane alone is synchronized, ECO 4
+# ---------------------------------------------------------------------------
+# The copy takes the 1.8 sources (those of 1.6 with the patches of
+# eco/eco3) and then the patches of eco/eco4; rtl/ stays as it is. While one
+# stub lane alone is synchronized, the store claims only the slot of that
+# lane's first event, and ID reads 0x54524606.
+ECO4_DIR := build/eco4
+ECO4_SRC := $(ECO4_DIR)/src
+ECO4_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard eco/eco4/*.patch))
+ECO4_CONFIG := signoff/trf_slice_eco4.toml
+
+.PHONY: eco4-src eco4-bench eco4-bench-ci eco4-synth eco4-early
+
+$(STAMPS)/eco4_src.hash: scripts/eco_design.py FORCE
+	$(call content_stamp,scripts/eco_design.py $(ECO4_PATCHES) $(ECO1_SOURCES))
+
+$(ECO4_DIR)/design.json: $(STAMPS)/eco4_src.hash
+	rm -rf $(ECO4_SRC)
+	mkdir -p $(ECO4_SRC)
+	cp -r rtl tb model design.json $(ECO4_SRC)/
+	for patch in $(ECO4_PATCHES); do patch -s -d $(ECO4_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO4_SRC)/design.json $(ECO4_SRC) > $@.new
+	mv $@.new $@
+
+eco4-src: $(ECO4_DIR)/design.json
+
+eco4-bench: $(ECO4_DIR)/design.json
+	signoff run $(ECO4_CONFIG) --only lock,design,bench --out build/signoff/eco4_bench
+
+eco4-bench-ci: $(ECO4_DIR)/design.json
+	signoff run $(ECO4_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco4_ci
+
+# Synthesis of the patched RTL, with the release's script and settings. It
+# is the reference of the equivalence check; the layout takes the change in
+# metal on the spares, not from this netlist.
+ECO4_SYNTH_DIR := $(ECO4_DIR)/synth
+
+$(ECO4_SYNTH_DIR)/files.txt: $(ECO4_DIR)/design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json,os; print("\n".join(os.path.abspath(f) for f in json.load(open("$<"))["files"]))' > $@
+
+$(STAMPS)/eco4_synth.hash: $(ECO4_SYNTH_DIR)/files.txt $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash FORCE
+	$(call content_stamp,$(ECO4_SYNTH_DIR)/files.txt $$(cat $(ECO4_SYNTH_DIR)/files.txt) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/platform.hash)
+
+$(ECO4_SYNTH_DIR)/trf_slice.v: $(STAMPS)/eco4_synth.hash | $(PLATFORM_COPY)/config.mk
+	rm -rf $(ECO4_SYNTH_DIR)/run
+	$(call synth_run,$(abspath $(PLATFORM_COPY)),$(abspath $(ECO4_SYNTH_DIR)/files.txt),$(abspath $(SYNTH_SDC)),$(abspath $(ECO4_SYNTH_DIR)/run),$(SYNTH_THREADS)) > $(ECO4_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO4_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(ECO4_SYNTH_DIR)/run/trf_slice.v $@
+
+eco4-synth: $(ECO4_SYNTH_DIR)/trf_slice.v
+
+eco4-early: $(ECO4_SYNTH_DIR)/trf_slice.v
+	signoff run $(ECO4_CONFIG) --early $< -j $(JOBS) --out build/signoff/eco4_early
+
+-include eco/eco4/bench.mk
+
+# The stage on the routed 1.8 database. It takes the spares of the committed
+# list and changes only wires and vias. Its result is the filled database of
+# the flow variant eco4, whose final report and GDS merge are the stock steps.
+ECO4_RESULTS := $(FLOW_WORK)/results/asap7/trf_slice/eco4
+ECO4_FINAL := $(ECO4_DIR)/final
+ECO4_REPORTS := $(FLOW_REPORTS)/eco4
+ECO4_TAKEN := eco/eco4/spares_taken.csv
+ECO4_INPUTS := flow/eco4.tcl $(SYNTH_SDC) $(ECO4_TAKEN)
+ECO4_THREADS := 8
+
+.PHONY: eco4-layout eco4-final
+
+$(STAMPS)/eco4_layout.hash: $(ECO4_INPUTS) $(ECO3_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(ECO4_INPUTS) $(ECO3_FINAL)/trf_slice.def)
+
+$(ECO4_RESULTS)/6_1_fill.odb: $(STAMPS)/eco4_layout.hash
+	rm -rf $(ECO4_RESULTS) $(ECO4_REPORTS)/stage
+	mkdir -p $(ECO4_RESULTS)
+	cp $(ECO3_RESULTS)/5_route.sdc $(ECO3_RESULTS)/6_1_fill.sdc $(ECO4_RESULTS)/
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO3_RESULTS)/6_final.odb ECO_SDC=$(SYNTH_SDC) ECO_OUT=$(ECO4_RESULTS)/eco.odb \
+	  ECO_REPORT=$(ECO4_REPORTS)/stage ECO_TAKEN=$(ECO4_TAKEN) ECO_THREADS=$(ECO4_THREADS) \
+	  $(call pnr_script,flow/eco4.tcl) > $(FLOW_WORK)/eco4.log 2>&1 \
+	  || { grep '^eco4:' $(FLOW_WORK)/eco4.log | tail -20; tail -5 $(FLOW_WORK)/eco4.log; exit 1; }
+	grep '^eco4:' $(FLOW_WORK)/eco4.log
+	mv $(ECO4_RESULTS)/eco.odb $@
+
+eco4-layout: $(ECO4_RESULTS)/6_1_fill.odb
+
+$(ECO4_FINAL)/trf_slice.def: $(ECO4_RESULTS)/6_1_fill.odb
+	rm -f $(ECO4_RESULTS)/6_final.* $(ECO4_FINAL)/trf_slice.*
+	$(call orfs_run,FLOW_VARIANT=eco4 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-6_final.sdc do-6_report)
+	$(call orfs_run,FLOW_VARIANT=eco4 SYNTH_NETLIST_FILES=$(R16_NETLIST) do-gds)
+	mkdir -p $(ECO4_FINAL)
+	cp $(ECO4_RESULTS)/6_final.gds $(ECO4_FINAL)/trf_slice.gds
+	cp $(ECO4_RESULTS)/6_final.def $@
+
+eco4-final: $(ECO4_FINAL)/trf_slice.def
+
+# Hand-off views of release 1.10, committed in views/eco4
+ECO4_HANDOFF_DIR := $(ECO4_DIR)/handoff
+ECO4_VIEWS_DIR := views/eco4
+
+.PHONY: eco4-handoff eco4-views eco4-check-clock eco4-check-vt eco4-check-views eco4-dropin-check eco4-picture
+
+eco4-handoff: $(ECO4_FINAL)/trf_slice.def $(BUDGET_SDC)
+	$(call handoff_views,$(ECO4_RESULTS),$(ECO4_FINAL),$(ECO4_HANDOFF_DIR))
+
+eco4-views: eco4-handoff
+	mkdir -p $(ECO4_VIEWS_DIR)
+	cp $(addprefix $(ECO4_HANDOFF_DIR)/,$(VIEW_FILES)) $(ECO4_VIEWS_DIR)/
+
+# The project's own checks on the ECO 3 layout
+eco4-check-clock: $(ECO4_FINAL)/trf_slice.def
+	PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO4_RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_SPEF=$(ECO4_RESULTS)/6_final.spef \
+	  REPORT_DIR=$(ECO4_REPORTS)/check_clock $(call pnr_script,flow/report_clock.tcl) > $(FLOW_WORK)/eco4_check_clock.log \
+	  || { tail -3 $(FLOW_WORK)/eco4_check_clock.log; exit 1; }
+	cat $(ECO4_REPORTS)/check_clock/clock.rpt
+
+eco4-check-vt: $(ECO4_FINAL)/trf_slice.def
+	tclsh scripts/vt_mix.tcl -min_rvt $(VT_MIN_RVT) -spares $<
+
+eco4-check-views: $(ECO4_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO4_REPORTS)/views
+	PLATFORM_DIR=$(LAYOUT_LIBS) VIEWS_DIR=$(ECO4_VIEWS_DIR) VIEWS_DB=$(ECO4_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(ECO4_RESULTS)/6_final.spef VIEWS_SDC=$(BUDGET_SDC) VIEWS_NETLIST=$(ECO4_HANDOFF_DIR)/trf_slice.v \
+	  $(call pnr_script,flow/check_views.tcl) > $(ECO4_REPORTS)/views/views.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_A-Z]+ +(pass|FAIL) |^  |^check_views' $(ECO4_REPORTS)/views/views.log; \
+	  test $$status -eq 0 || { tail -3 $(ECO4_REPORTS)/views/views.log; exit 1; }
+	$(PYTHON) scripts/die_bounds.py --lef $(ECO4_VIEWS_DIR)/trf_slice.lef --gds $(ECO4_FINAL)/trf_slice.gds
+
+# The abstract of 1.10 in the slot of 1.8
+eco4-dropin-check:
+	$(PYTHON) scripts/dropin_check.py --reference $(ECO3_VIEWS_DIR)/trf_slice.lef --candidate $(ECO4_VIEWS_DIR)/trf_slice.lef
+
+include tools/eco4_checks.mk
+include eco/eco4/checks.mk
+
+# Sign-off of ECO 3 at its own level
+ECO4_SIGNOFF_CHECKS := eco4-check-clock eco4-check-vt eco4-xcheck eco4-scan-shift eco4-check-views eco4-check \
+	eco4-check-case eco4-dropin-check
+
+.PHONY: eco4-signoff
+
+eco4-signoff: $(ECO4_SYNTH_DIR)/trf_slice.v eco4-final eco4-handoff
+	mkdir -p build/signoff
+	signoff run $(ECO4_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_eco4.log 2>&1; echo $$? > build/signoff/trf_slice_eco4.rc
+	tail -3 build/signoff/trf_slice_eco4.log
+	$(MAKE) -k $(ECO4_SIGNOFF_CHECKS); checks=$$?; \
+	  test "$$(cat build/signoff/trf_slice_eco4.rc)" = 0 && test $$checks = 0
+
+# Picture of the taken spares and the nets on them, straps and other wires
+# hidden
+$(STAMPS)/eco4_picture.hash: flow/cells_picture.tcl $(ECO4_FINAL)/trf_slice.def $(ECO4_TAKEN) FORCE
+	$(call content_stamp,flow/cells_picture.tcl $(ECO4_FINAL)/trf_slice.def $(ECO4_TAKEN))
+
+doc/eco4_spares.png: $(STAMPS)/eco4_picture.hash scripts/eco_cells_picture.py
+	mkdir -p $(ECO4_REPORTS)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(ECO4_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(ECO4_REPORTS)/layout.png) \
+	  PICTURE_CELLS='spare_*' PICTURE_NETS=$(abspath $(ECO4_TAKEN)) $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/eco4_picture.log 2>&1
+	$(PYTHON) scripts/eco_cells_picture.py $(ECO4_FINAL)/trf_slice.def $(ECO4_REPORTS)/layout.png $@ --prefix spare_ --names $(ECO4_TAKEN)
+
+eco4-picture: doc/eco4_spares.png
+
+
+# ---------------------------------------------------------------------------
 # Faster speed grade: the function of 1.8 at 921.9 MHz, release 1.9
 # ---------------------------------------------------------------------------
 # The grade is the routed 1.8 layout with Vt swaps alone: RVT and LVT cells
