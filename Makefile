@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/trf_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 ci-r16 ci-eco3 signoff clean
+.PHONY: all cases schedule schedule-check model-test lint bench bench-ci stale-drop-proof stale-drop-proof-case param-root-proof param-root-proof-case skip-range-proof skip-range-proof-case early ci ci-bench ci-sim ci-layout ci-eco ci-eco2 ci-r16 ci-eco3 ci-eco4 signoff clean
 
 all: bench
 
@@ -81,7 +81,8 @@ ci-layout: model-test schedule-check layout-ci scan-shift equiv scan-shift-case 
 ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset spares-early
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
 ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early
-ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco3-early \
+ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco3-early
+ci-eco4: eco4-bench-ci eco4-cases-check eco4-bench-old-rtl eco4-bench-lanes8 eco4-early \
 	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
 # The platform copy and the patched source copies come first, since several
@@ -93,18 +94,19 @@ ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory platform > $(CI_LOGS)/platform.log 2>&1 || { tail -20 $(CI_LOGS)/platform.log; exit 1; }
-	@$(MAKE) --no-print-directory eco1-src eco2-src r16-src eco3-src > $(CI_LOGS)/sources.log 2>&1 || { tail -20 $(CI_LOGS)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-src eco2-src r16-src eco3-src eco4-src > $(CI_LOGS)/sources.log 2>&1 || { tail -20 $(CI_LOGS)/sources.log; exit 1; }
 	@nice -n 10 $(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-r16 > $(CI_LOGS)/r16.log 2>&1 & r16=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco3 > $(CI_LOGS)/eco3.log 2>&1 & eco3=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco4 > $(CI_LOGS)/eco4.log 2>&1 & eco4=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
-	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; wait $$eco3; eco3_status=$$?; \
+	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; wait $$eco3; eco3_status=$$?; wait $$eco4; eco4_status=$$?; \
 	failed=0; \
-	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status r16:$$r16_status eco3:$$eco3_status \
+	for part in bench:$$bench_status sim:$$sim_status eco:$$eco_status eco2:$$eco2_status r16:$$r16_status eco3:$$eco3_status eco4:$$eco4_status \
 	  layout:$$layout_status; do \
 	  name=$${part%%:*}; status=$${part##*:}; \
 	  if [ $$status = 0 ]; then echo "== ci-$$name: pass"; tail -4 $(CI_LOGS)/$$name.log; \
@@ -441,7 +443,7 @@ endef
 # build/handoff, 1.2 into build/eco1/handoff, 1.3 into build/spares/handoff,
 # 1.4 into build/eco2/handoff, 1.6 into build/r16/handoff and the faster
 # grade, 1.7, into build/fast/handoff
-handoff: release-handoff eco1-handoff spares-handoff eco2-handoff r16-handoff eco3-handoff fast-handoff
+handoff: release-handoff eco1-handoff spares-handoff eco2-handoff r16-handoff eco3-handoff eco4-handoff fast-handoff
 
 release-handoff: $(FINAL_DIR)/trf_slice.def $(BUDGET_SDC)
 	$(call handoff_views,$(FLOW_RESULTS),$(FINAL_DIR),$(HANDOFF_DIR))
@@ -538,11 +540,13 @@ signoff: final release-handoff
 	$(MAKE) eco2-signoff; echo $$? > build/signoff/trf_slice_eco2.all
 	$(MAKE) r16-signoff; echo $$? > build/signoff/trf_slice_r16.all
 	$(MAKE) eco3-signoff; echo $$? > build/signoff/trf_slice_eco3.all
+	$(MAKE) eco4-signoff; echo $$? > build/signoff/trf_slice_eco4.all
 	$(MAKE) fast-signoff; echo $$? > build/signoff/trf_slice_fast.all
 	test "$$(cat build/signoff/trf_slice.rc)" = 0 && test "$$(cat build/signoff/trf_slice.checks)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco1.all)" = 0 && test "$$(cat build/signoff/trf_slice_spares.all)" = 0 \
 	  && test "$$(cat build/signoff/trf_slice_eco2.all)" = 0 && test "$$(cat build/signoff/trf_slice_r16.all)" = 0 \
-	  && test "$$(cat build/signoff/trf_slice_eco3.all)" = 0 && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
+	  && test "$$(cat build/signoff/trf_slice_eco3.all)" = 0 && test "$$(cat build/signoff/trf_slice_eco4.all)" = 0 \
+	  && test "$$(cat build/signoff/trf_slice_fast.all)" = 0
 
 # ---------------------------------------------------------------------------
 # ECO 1: counters keep the event of a clearing write's cycle, ID 0x54524602
@@ -1567,9 +1571,9 @@ eco4-picture: doc/eco4_spares.png
 
 
 # ---------------------------------------------------------------------------
-# Faster speed grade: the function of 1.8 at 921.9 MHz, release 1.9
+# Faster speed grade: the function of 1.10 at 921.9 MHz, release 1.11
 # ---------------------------------------------------------------------------
-# The grade is the routed 1.8 layout with Vt swaps alone: RVT and LVT cells
+# The grade is the routed 1.10 layout with Vt swaps alone: RVT and LVT cells
 # share footprint and pins, so every cell and wire stays where it is.
 FAST_DIR := build/fast
 FAST_CONFIG := signoff/trf_slice_fast.toml
@@ -1591,30 +1595,30 @@ FAST_CORE_PERIOD_NS := 1.0847
 
 .PHONY: fast-src fast-layout fast-final fast-early
 
-# The design file of 1.8 with the core clock at the grade's period, so that
+# The design file of 1.10 with the core clock at the grade's period, so that
 # the bench and the power workload run at 921.9 MHz
-$(FAST_DIR)/design.json: $(ECO3_DIR)/design.json scripts/grade_design.py
+$(FAST_DIR)/design.json: $(ECO4_DIR)/design.json scripts/grade_design.py
 	mkdir -p $(FAST_DIR)
 	$(PYTHON) scripts/grade_design.py $< --clock clk_core=$(FAST_CORE_PERIOD_NS) > $@.new
 	mv $@.new $@
 
 fast-src: $(FAST_DIR)/design.json
 
-$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO3_FINAL)/trf_slice.def FORCE
-	$(call content_stamp,$(FAST_INPUTS) $(ECO3_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
+$(STAMPS)/fast_layout.hash: $(FAST_INPUTS) $(ECO4_FINAL)/trf_slice.def FORCE
+	$(call content_stamp,$(FAST_INPUTS) $(ECO4_FINAL)/trf_slice.def,$(FAST_SETUP_MARGIN) $(FAST_HOLD_MARGIN) $(FAST_RECOVER_BAND) $(FAST_REGISTER_HOLD))
 
 # $(call fast_shift_hold,DATABASE,SPEF,REGISTER LIST,LOG)
 fast_shift_hold = PLATFORM_DIR=$(LAYOUT_LIBS) HOLD_DB=$(1) HOLD_SPEF=$(2) \
 	HOLD_SDC=constraints/trf_slice_fast.shift.sdc HOLD_OUT=$(3) $(call pnr_script,flow/fast_shift_hold.tcl) > $(4) 2>&1 \
 	|| { tail -5 $(4); exit 1; }
 
-# The metal change first (none when the port has no hold chain), on the 1.8
+# The metal change first (none when the port has no hold chain), on the 1.10
 # database, then the Vt swaps on its
 # extracted parasitics, then hold in shift again
 $(FAST_RESULTS)/6_1_fill.odb: $(STAMPS)/fast_layout.hash
 	rm -rf $(FAST_RESULTS) $(FAST_REPORTS)/stage
 	mkdir -p $(FAST_RESULTS) $(FAST_REPORTS)/stage
-	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO3_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(LAYOUT_LIBS) ECO_DB=$(ECO4_RESULTS)/6_final.odb ECO_SPEF=$(ECO4_RESULTS)/6_final.spef \
 	  ECO_SDC=$(FAST_SDC) ECO_OUT=$(FAST_RESULTS)/eco.odb ECO_REPORT=$(FAST_REPORTS)/stage \
 	  ECO_THREADS=$(FAST_THREADS) ECO_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
 	  $(call pnr_script,flow/fast_eco.tcl) > $(FLOW_WORK)/fast_eco.log 2>&1 \
@@ -1647,11 +1651,11 @@ $(FAST_FINAL)/trf_slice.def: $(FAST_RESULTS)/6_1_fill.odb
 
 fast-final: $(FAST_FINAL)/trf_slice.def
 
-# Constraints and taps before layout, on the synthesized netlist of 1.8
-fast-early: $(ECO3_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
+# Constraints and taps before layout, on the synthesized netlist of 1.10
+fast-early: $(ECO4_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json
 	signoff run $(FAST_CONFIG) --early $< -j $(JOBS) --out build/signoff/fast_early
 
-# Hand-off views of release 1.9, committed in views/fast
+# Hand-off views of release 1.11, committed in views/fast
 FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
 FAST_VIEWS_DIR := views/fast
 FAST_BUDGET_SDC := build/views/trf_slice_fast.func.sdc
@@ -1718,7 +1722,7 @@ FAST_SIGNOFF_CHECKS := fast-check-clock fast-check-vt fast-check-vt-case fast-sc
 
 .PHONY: fast-signoff
 
-fast-signoff: $(ECO3_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
+fast-signoff: $(ECO4_SYNTH_DIR)/trf_slice.v $(FAST_DIR)/design.json fast-final fast-handoff
 	mkdir -p build/signoff
 	signoff run $(FAST_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff/trf_slice_fast.log 2>&1; echo $$? > build/signoff/trf_slice_fast.rc
 	tail -3 build/signoff/trf_slice_fast.log
@@ -1766,7 +1770,7 @@ doc/fast_lvt.png: $(STAMPS)/fast_picture.hash scripts/vt_picture.py
 	mkdir -p $(FAST_REPORTS)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FAST_FINAL)/trf_slice.def) PICTURE_PNG=$(abspath $(FAST_REPORTS)/layout.png) \
 	  PICTURE_CELLS='none' PICTURE_NETS=/dev/null $(call view_script,flow/cells_picture.tcl) > $(FLOW_WORK)/fast_picture.log 2>&1
-	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO3_FINAL)/trf_slice.def
+	$(PYTHON) scripts/vt_picture.py $(FAST_FINAL)/trf_slice.def $(FAST_REPORTS)/layout.png $@ --start $(ECO4_FINAL)/trf_slice.def
 
 fast-picture: doc/fast_lvt.png
 
@@ -1797,3 +1801,17 @@ eco3-clock-insertion: $(ECO3_FINAL)/trf_slice.def $(BUDGET_SDC)
 	    || { tail -3 $(FLOW_WORK)/eco3_clock_insertion_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(HANDOFF_CORNERS),$(ECO3_REPORTS)/handoff/clock_insertion_$(corner).rpt)
+
+# Clock insertion delay of 1.10 at each corner, for the integration notes
+.PHONY: eco4-clock-insertion
+
+eco4-clock-insertion: $(ECO4_FINAL)/trf_slice.def $(BUDGET_SDC)
+	mkdir -p $(ECO4_REPORTS)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(LAYOUT_LIBS) REPORT_DB=$(ECO4_RESULTS)/6_final.odb REPORT_SDC=$(BUDGET_SDC) \
+	    REPORT_SPEF=$(ECO4_RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(ECO4_REPORTS)/handoff/clock_insertion_$$corner.rpt \
+	    $(call pnr_script,flow/clock_insertion.tcl) > $(FLOW_WORK)/eco4_clock_insertion_$$corner.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/eco4_clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(ECO4_REPORTS)/handoff/clock_insertion_$(corner).rpt)
