@@ -8,7 +8,8 @@
 # Cases. model/eco4_cases.py comes with eco/eco4/model.patch and runs on the
 # copy's model. In both, the late lane ends the event after its first one
 # before the other lane sends its first marker after the core reset: lane A
-# in reset_ahead_a and lane B in reset_ahead_b.
+# in reset_ahead_a and lane B in reset_ahead_b. They join the release 1.8
+# cases in the design file's core_reset run, so make eco4-bench runs them.
 
 ECO4_CASES := reset_ahead_a reset_ahead_b
 
