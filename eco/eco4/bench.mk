@@ -2,7 +2,7 @@
 # eco/eco3/bench.mk, whose case lists and list helpers they use, with the
 # simulator calls and 8-lane file list of release 1.6.
 
-.PHONY: eco4-cases eco4-cases-check eco4-bench-lanes8 eco4-bench-old-rtl
+.PHONY: eco4-cases eco4-cases-check eco4-bench-lanes8 eco4-bench-old-rtl eco4-bench-track-late
 
 # ---------------------------------------------------------------------------
 # Cases. model/eco4_cases.py comes with eco/eco4/model.patch and runs on the
@@ -136,3 +136,33 @@ eco4-bench-old-rtl: $(ECO3_DIR)/design.json
 	    || { echo "lanes8 $$name: does not pass on 1.8"; exit 1; }; \
 	done
 	for name in $(ECO4_OLD_FAILING); do grep -m1 -h "BENCH FAIL at" $(ECO4_OLD_DIR)/lanes8.$$name.log; done
+
+# ---------------------------------------------------------------------------
+# Bad case of the bench's check that the first track word after the core
+# reset is taken on the stub line that offers it. The copy takes the patches
+# of 1.10 and tests/cases/eco4_track_ready_late.patch, which holds
+# trk_in_ready low in the first cycle with a word offered after each reset.
+# Every output word and counter stays right, so each of the five cases at
+# 8 lanes must fail on that check alone.
+
+ECO4_LATE_DIR := build/eco4_track_late
+ECO4_LATE_SRC := $(ECO4_LATE_DIR)/src
+ECO4_LATE_PATCHES = $(ECO4_PATCHES) tests/cases/eco4_track_ready_late.patch
+
+eco4-bench-track-late:
+	rm -rf $(ECO4_LATE_DIR)
+	mkdir -p $(ECO4_LATE_SRC)
+	cp -r rtl tb model design.json $(ECO4_LATE_SRC)/
+	for patch in $(ECO4_LATE_PATCHES); do patch -s -d $(ECO4_LATE_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO4_LATE_SRC)/design.json $(ECO4_LATE_SRC) > $(ECO4_LATE_DIR)/design.json
+	$(call r16_lanes_files,$(ECO4_LATE_DIR)/design.json,$(ECO4_LATE_SRC),$(ECO4_LATE_DIR)/files.f)
+	$(call lanes8_sim,$(ECO4_LATE_DIR)/files.f,$(ECO4_LANES_TEST) $(call r16_period,$(ECO4_LATE_DIR)/design.json)) \
+	  > $(ECO4_LATE_DIR)/run.log 2>&1 || { echo "simulator exit $$?"; exit 1; }
+	grep -h "taken at stub line\|scenario .* done\|BENCH" $(ECO4_LATE_DIR)/run.log
+	! grep -q "^BENCH PASS$$" $(ECO4_LATE_DIR)/run.log
+	test "$$(grep -c "BENCH FAIL at" $(ECO4_LATE_DIR)/run.log)" = 5
+	for name in $(ECO3_CASES) $(ECO4_CASES); do \
+	  grep -q "scenario $$name done: 1 failed checks" $(ECO4_LATE_DIR)/run.log \
+	    && grep -q "BENCH FAIL at .*: $$name: the first track word after the reset taken at stub line" $(ECO4_LATE_DIR)/run.log \
+	    || { echo "$$name: no failure of the first track word alone"; exit 1; }; \
+	done
