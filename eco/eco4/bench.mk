@@ -41,7 +41,7 @@ eco4-bench-lanes8: $(ECO4_DIR)/design.json
 	grep -h "scenario .* done\|BENCH" $(ECO4_LANES_DIR)/run.log
 	test "$$(cat $(ECO4_LANES_DIR)/run.rc)" = 0
 	for name in $(ECO3_CASES) $(ECO4_CASES); do \
-	  grep -q "scenario $$name done: 0 failed checks" $(ECO4_LANES_DIR)/run.log || { echo "$$name: not done"; exit 1; }; \
+	  grep -q "scenario $$name done: 0 failed checks" $(ECO4_LANES_DIR)/run.log || { echo "$$name: failed checks, or no end of the case"; exit 1; }; \
 	done
 	! grep -q "BENCH FAIL" $(ECO4_LANES_DIR)/run.log
 	grep -q "^BENCH PASS$$" $(ECO4_LANES_DIR)/run.log
