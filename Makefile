@@ -82,7 +82,7 @@ ci-eco: eco1-bench-ci eco1-early eco1-bench-old-rtl eco1-bench-clear-beats-reset
 ci-eco2: eco2-bench-ci eco2-bench-old-rtl eco2-bench-address-check eco2-bench-address-held eco2-early
 ci-r16: r16-bench-ci r16-cases-check r16-bench-old-rtl r16-bench-lanes8 r16-skip-wrap-check r16-early
 ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco3-early
-ci-eco4: eco4-bench-ci eco4-cases-check eco4-bench-old-rtl eco4-bench-lanes8 eco4-early \
+ci-eco4: eco4-bench-ci eco4-cases-check eco4-bench-old-rtl eco4-bench-lanes8 eco4-bench-track-late eco4-early \
 	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
 # The platform copy and the patched source copies come first, since several
