@@ -45,7 +45,9 @@ requirement was eased. The last column names the testbench run
        mid-access, an access in the first cycle after each release), and on
        the 1.8 RTL ``reset_late_a``, ``reset_late_b`` and ``reset_in_step``
        (one stub lane an event late after a core reset, with either lane
-       synchronizing first)
+       synchronizing first), and on the 1.10 RTL ``reset_ahead_a`` and
+       ``reset_ahead_b`` (the late lane also ends the event after its first
+       before the other lane synchronizes)
    * - R3
      - serious
      - A lost or doubled end-of-event marker on one stream either stalls

@@ -11,14 +11,19 @@ straps are the block's supply pins. What the ports do is in
 ``doc/interface.rst``. These notes give what the top needs to place, feed,
 clock and time the block.
 
-Release 1.8, the base grade now handed off, is the routed layout of release
-1.6 with ECO 3 made in metal on 27 of its spare cells: the stub store's slot
-claim after a core reset, and ``ID`` revision 5 (``runs/eco3.rst``). No cell,
-pin or clock buffer moved. Its timing, drop, power, port figures and clock
-insertion are those of 1.6 to within 0.1 ps (signoff-22 and ``make
-eco3-clock-insertion``), so a figure given below for 1.6 holds for 1.8 as
-well, unless 1.8 is named. The clock tree has one sink more, the spare flop
-that ECO 3 takes, on the leaf of the register beside it.
+Release 1.10, the base grade now handed off, is the routed layout of
+release 1.8 with ECO 4 made in metal on seven more of its spare cells: the
+stub store claims one slot while one stub lane alone is synchronized, and
+``ID`` has revision 6 (``runs/eco4.rst``). Release 1.8 is the routed layout
+of release 1.6 with ECO 3 made in metal on 27 of its spare cells: the
+stub store's slot claim after a core reset, and ``ID`` revision 5
+(``runs/eco3.rst``). Neither moved a cell, pin or clock buffer. Their
+timing, drop, power, port figures and clock insertion are those of 1.6 to
+within 0.1 ps (signoff-22, signoff-27, ``make eco3-clock-insertion`` and
+``make eco4-clock-insertion``), but for the setup slack in ``shift``, so a
+figure given below for 1.6 holds for 1.8 and 1.10 as well, unless a release
+is named. From 1.8 on the clock tree has one sink more, the spare flop that
+ECO 3 takes, on the leaf of the register beside it.
 
 Release 1.6 is the function of 1.4 with four repairs to event framing and
 dispatch (``doc/specification.rst`` and ``runs/r16.rst``) and ``ID``
@@ -49,68 +54,70 @@ Speed grades
 ============
 
 The block comes in two speed grades that fit the same slot. In the current
-hand-off both have the function and ``ID`` of release 1.8, so software can't
-tell them apart, and both keep the outline, pins, supply straps and bumps of
-1.4. The abstracts of 1.4, 1.6, 1.8 and 1.9 are the same file byte for byte,
-and ``make r16-dropin-check``, ``make eco3-dropin-check`` and ``make
-fast-dropin-check`` check them against the slot of the release before.
+hand-off both have the function and ``ID`` of release 1.10, so software
+can't tell them apart, and both keep the outline, pins, supply straps and
+bumps of 1.4. The abstracts of 1.4 to 1.11 are the same file byte for byte,
+and ``make r16-dropin-check``, ``make eco3-dropin-check``, ``make
+eco4-dropin-check`` and ``make fast-dropin-check`` check them against the
+slot of the release before.
 
 ============ ================ ========================= ====================
 grade        core clock       level, release            views
 ============ ================ ========================= ====================
-base         841.7 MHz,       ``trf_slice_eco3``, 1.8   ``views/eco3/``
+base         841.7 MHz,       ``trf_slice_eco4``, 1.10  ``views/eco4/``
              1.188 ns
-faster       921.9 MHz,       ``trf_slice_fast``, 1.9   ``views/fast/``
+faster       921.9 MHz,       ``trf_slice_fast``, 1.11  ``views/fast/``
              1.0847 ns
 ============ ================ ========================= ====================
 
-A top that still takes release 1.6 (level ``trf_slice_r16``) or 1.4
-(``trf_slice_eco2``) finds its views in ``views/r16/`` or ``views/eco2/``.
-Releases 1.5 and 1.7, the faster grades of 1.4 and 1.6, are superseded by
-1.9, and their views are no longer in the repository. Commit ``80e66da``
-still builds 1.7 at level ``trf_slice_fast``.
+A top that still takes release 1.8 (level ``trf_slice_eco3``), 1.6
+(``trf_slice_r16``) or 1.4 (``trf_slice_eco2``) finds its views in
+``views/eco3/``, ``views/r16/`` or ``views/eco2/``. Releases 1.5, 1.7 and
+1.9, the faster grades of 1.4, 1.6 and 1.8, are superseded by 1.11, and
+their views are no longer in the repository. Commits ``80e66da`` and
+``15d0b9a`` still build 1.7 and 1.9 at level ``trf_slice_fast``.
 
 The faster grade runs the core clock at the bunch clock times 23, so an
 event of 18 bunch crossings is 414 core cycles instead of 378, room for 46
 tracks at 9 cycles each. The fabric clock, the port budgets (450 ps in and
 500 ps out on the core ports, in picoseconds, not a share of the period)
 and the reset and scan requirements are those of the base grade. Its
-layout is that of 1.8 with Vt swaps on the same footprints and no change
+layout is that of 1.10 with Vt swaps on the same footprints and no change
 in metal. The Vt stage of ``make fast-final`` moved 1,103 cells to LVT and
 162 LVT cells back to RVT, which leaves five LVT flops and an RVT share of
 92.5% (``build/reports/fast/stage/fast_vt.rpt`` and ``make
 fast-check-vt``). The metal change of 1.5, which fed the duplicate
 window's gate enables from ``trk_out_ready`` ahead of the port's hold
-buffers, has nothing to move on 1.8, where that port drives a single buffer
+buffers, has nothing to move on 1.10, where that port drives a single buffer
 (``build/reports/fast/stage/fast_eco.rpt``). The clock tree, the spares and
-the scan chains of 1.9 are therefore those of 1.8, and the steps of a
+the scan chains of 1.11 are therefore those of 1.10, and the steps of a
 metal-only change below hold for it too. Its Liberty views must be used
 with its own clock, because each view holds the reset bound and the
 crossing bounds of its grade.
 
-Release 1.9 is not signed off. The testbench calibrates its counter
+Release 1.11 is not signed off. The testbench calibrates its counter
 clears for 3.5 core cycles per fabric cycle and finds no calibration point
 at the grade's 3.83, so those runs stand in ``tb/pending``. The figures of
-1.9 in these notes come from signoff-24 at level ``trf_slice_fast``
+1.11 in these notes come from signoff-27 at level ``trf_slice_fast``
 (``build/signoff/trf_slice_fast/report.json``).
 
 The faster grade's insertion delays (``make fast-clock-insertion``) are
-those of 1.8 in the table under Clocks, at every corner and to the report's
+those of 1.10 in the table under Clocks, at every corner and to the report's
 0.1 ps. The top balances its tree on the same means as for the base grade,
 and puts back the views' missing on-chip variation with the same 5% cell
 delay derate each way on the block's instance (What the views leave out,
-below). Its power is given with that of 1.8 below, and its supply margin
+below). Its power is given with that of 1.10 below, and its supply margin
 is the smallest of any release (Supply).
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of every release below from its routed
-layout, into the folders of the table. ``make eco3-handoff``, ``make
-r16-handoff``, ``make fast-handoff``, ``make eco2-handoff``, ``make spares-handoff``, ``make
+layout, into the folders of the table. ``make eco4-handoff``, ``make
+eco3-handoff``, ``make r16-handoff``, ``make fast-handoff``, ``make eco2-handoff``, ``make spares-handoff``, ``make
 eco1-handoff`` and ``make release-handoff`` build one set each. The LEF
-abstract and the Liberty views are also committed, and ``make eco3-views``,
-``make r16-views``, ``make fast-views``, ``make eco2-views``, ``make spares-views``, ``make
+abstract and the Liberty views are also committed, and ``make eco4-views``,
+``make eco3-views``, ``make r16-views``, ``make fast-views``, ``make eco2-views``, ``make spares-views``, ``make
 eco1-views`` and ``make views`` renew them. ``make signoff`` builds the
 views before the sign-off command, which holds the committed files equal to
 the new ones (the ``[[rebuilt]]`` entries of each level's configuration in
@@ -121,17 +128,19 @@ byte, since no release from 1.1 on moves a pin.
 ================ ========================================== ===========================
 view             file                                       corner
 ================ ========================================== ===========================
-LEF abstract     ``views/eco3/trf_slice.lef``               \-
-Liberty          ``views/eco3/trf_slice_SS.lib``            SS, 0.63 V, 100 C
-Liberty          ``views/eco3/trf_slice_TT.lib``            TT, 0.70 V, 25 C
-Liberty          ``views/eco3/trf_slice_FF.lib``            FF, 0.77 V, 0 C
-GDS              ``build/eco3/handoff/trf_slice.gds``       \-
-netlist          ``build/eco3/handoff/trf_slice.v``         \-
-SPEF             ``build/eco3/handoff/trf_slice.spef``      the kit's one RC set
-SDC              ``build/eco3/handoff/trf_slice.func.sdc``, modes ``func`` and
-                 ``build/eco3/handoff/trf_slice.shift.sdc`` ``shift``
-1.9 views        ``views/fast/`` and                        as above, with the
+LEF abstract     ``views/eco4/trf_slice.lef``               \-
+Liberty          ``views/eco4/trf_slice_SS.lib``            SS, 0.63 V, 100 C
+Liberty          ``views/eco4/trf_slice_TT.lib``            TT, 0.70 V, 25 C
+Liberty          ``views/eco4/trf_slice_FF.lib``            FF, 0.77 V, 0 C
+GDS              ``build/eco4/handoff/trf_slice.gds``       \-
+netlist          ``build/eco4/handoff/trf_slice.v``         \-
+SPEF             ``build/eco4/handoff/trf_slice.spef``      the kit's one RC set
+SDC              ``build/eco4/handoff/trf_slice.func.sdc``, modes ``func`` and
+                 ``build/eco4/handoff/trf_slice.shift.sdc`` ``shift``
+1.11 views       ``views/fast/`` and                        as above, with the
                  ``build/fast/handoff/``                    faster grade's SDC
+1.8 views        ``views/eco3/`` and                        as above
+                 ``build/eco3/handoff/``
 1.6 views        ``views/r16/`` and                         as above
                  ``build/r16/handoff/``
 1.4 views        ``views/eco2/`` and                        as above
@@ -153,9 +162,10 @@ own timing under the same port budgets. On 1.6 the input hold figures agree
 within 0.01 ps, and the slow view's input setup and late clock-to-output
 figures are at most 1.03 ps (``ahb_haddr[9]``) and 1.28 ps
 (``trk_in_ready``) pessimistic, inside the check's 1.5 ps on that side
-(``build/reports/r16/views/views.log``). On 1.8 they are the same but for
-the least input slack, 11.8 ps instead of 12.1 ps, since ``haddr[2]`` also
-feeds ECO 3's ``ID`` gate (``make eco3-check-views``). ``make
+(``build/reports/r16/views/views.log``). On 1.8 and 1.10 they are the same
+but for the least input slack, 11.8 ps instead of 12.1 ps, since
+``haddr[2]`` also feeds the ``ID`` gate of ECO 3 (``make eco3-check-views``
+and ``make eco4-check-views``). ``make
 fast-check-views``, ``make eco2-check-views``, ``make spares-check-views``, ``make eco1-check-views``
 and ``make check-views`` read the views of the other releases back against
 their own layouts in the same way.
@@ -192,12 +202,12 @@ What the views leave out or estimate
 * The reset pins carry a setup arc against their clock, from the block's own
   one-cycle bound on the wire to its synchronizers (see Resets below).
 * The views have no leakage or switching power. At the bench workload
-  releases 1.6 and 1.8 draw 59.68 mW at TT, 43.08 mW of it in the SRAMs and
-  1.43 mW of it leakage (signoff-17 and signoff-22), and 1.9 draws 65.16
-  mW, 47.13 mW of it in the SRAMs (signoff-24). Releases 1.1 to 1.4 draw 57.9 mW (the
+  releases 1.6, 1.8 and 1.10 draw 59.68 mW at TT, 43.08 mW of it in the
+  SRAMs and 1.43 mW of it leakage (signoff-17, signoff-22 and signoff-27),
+  and 1.11 draws 65.16 mW, 47.13 mW of it in the SRAMs (signoff-27). Releases 1.1 to 1.4 draw 57.9 mW (the
   sign-off of route-13). All are estimates for the same reason as above.
 * The ``area`` of the Liberty cell is that of its cells and SRAMs, not of
-  the outline (28,294 um2). It is 18,424 um2 in the views of 1.6 to 1.9,
+  the outline (28,294 um2). It is 18,424 um2 in the views of 1.6 to 1.11,
   17,956 um2 in those of 1.3 and 1.4, 17,834 um2 in those of 1.2 and
   17,831 um2 in those of 1.1.
 * The abstract blocks M1 to M9 over the whole die, so the top routes nothing
@@ -236,8 +246,9 @@ Clocks
 ======
 
 The insertion delays below are the clock arrival at the block's sinks with
-an ideal edge at the clock pin, from ``make eco3-clock-insertion`` on the 1.8
-layout with each corner's libraries and the flow's SPEF. ``make
+an ideal edge at the clock pin, from ``make eco4-clock-insertion`` on the 1.10
+layout with each corner's libraries and the flow's SPEF (``make
+eco3-clock-insertion`` gives 1.8 the same figures). ``make
 r16-clock-insertion`` gives 1.6 the same figures to 0.1 ps, with one core
 register fewer. Min, mean and max
 are taken midway between the early and late arrival of each sink, which
@@ -265,7 +276,7 @@ Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. The chip's tree must therefore reach the
 block's ``clk_core`` pin (west edge, M4, 46.428 um) one mean insertion delay
 ahead of the neighbours' port registers, so that the mean arrival inside the
-block meets their clock. For 1.6, 1.8 and 1.9 that is 463.3 ps at SS, 333.9 ps at
+block meets their clock. For 1.6 to 1.11 that is 463.3 ps at SS, 333.9 ps at
 TT and 260.2 ps at FF. Releases 1.1 to 1.4 have the tree of route-13, whose
 means are 456.8, 328.9 and 255.8 ps for ``clk_core`` and 186.1, 131.6 and
 100.6 ps for ``clk_fab`` (``make clock-insertion``). The block's port
@@ -319,7 +330,7 @@ chains that run from ``scan_in[k]`` to ``scan_out[k]``, both on the west
 edge. Chain 0 holds the fabric registers and chains 1 to 15 the core
 registers, so no chain mixes clocks. The chains are stitched by location
 after a first global placement, so the new layout run of 1.6 has chains of
-its own, which 1.8 and 1.9 keep. The spare flop that ECO 3 takes for
+its own, which 1.8 to 1.11 keep. The spare flop that ECO 3 takes for
 ``target_odd_valid`` is on no chain, so its state and the logic in front
 of it can't be loaded or observed by scan. The kit's scan flop has an inverting output.
 ``make r16-scan-shift`` traces the length and the inversions of each chain
@@ -328,7 +339,7 @@ in simulation. The table gives them beside those of releases 1.1 to 1.4,
 traced on route-13.
 
 ===== ========= ====== ============== ====== ==============
-\     \         1.6 to 1.9            1.1 to 1.4
+\     \         1.6 to 1.11           1.1 to 1.4
 ----- --------- --------------------- ---------------------
 chain clock     flops  inversions     flops  inversions
 ===== ========= ====== ============== ====== ==============
@@ -380,8 +391,8 @@ changes. They stand on the grid of the specification's floorplan (group
 rows every 15.12 um, a column at the centre of every SRAM-row channel and
 of every SRAM), outside the SRAM halos and pin keep-outs. Release 1.6 places
 the same groups again on the same committed grid after its new layout run,
-with all 1,248 spares untaken. ECO 3 takes 27 of them in 1.8, and 1.9 keeps
-those of 1.8. On 1.6 every
+with all 1,248 spares untaken. ECO 3 takes 27 of them in 1.8, ECO 4 seven
+more in 1.10, and 1.11 keeps those of 1.10. On 1.6 every
 logic cell lies within 18.90 um of a group's centre. Kind by kind, the
 nearest spare buffer lies up to 20.52 um from one logic cell and the nearest
 spare flop up to 21.11 um from 11 of them, and every other kind lies within
@@ -412,7 +423,7 @@ state is never known and never read. The spares are RVT and hold
 standard-cell area of 1.2). The instance counts and the Vt share elsewhere
 in these notes leave them out, and the scan chains above do not hold them.
 
-A metal-only change on 1.3, 1.6, 1.8 or 1.9 finds a spare by name and place: the
+A metal-only change on 1.3 or a later release finds a spare by name and place: the
 groups nearest the loads, by the position of their cells. It takes the gates
 it needs and then, on the routed database:
 
@@ -434,7 +445,8 @@ leaf, so the port-register spread and hold must be checked again, and an
 ECO level's frozen clock tree must list it. ``make spares-check`` and the
 scan check read the spares that an ECO takes from a committed list
 (``eco/eco2/spares_taken.csv`` for ECO 2, ``eco/eco3/spares_taken.csv``
-for ECO 3), with the inputs that stay on
+for ECO 3, ``eco/eco4/spares_taken.csv`` for ECO 3 and ECO 4 together),
+with the inputs that stay on
 their tie. A taken spare must then be connected and untied, and every other
 spare must be as placed. ``runs/spares.rst`` gives ECO 1 mapped onto the
 groups in this way: its farthest gate lies 28 um from its flop and its
@@ -530,6 +542,38 @@ nearest free AOI22 and flop up to 31.9 and 31.4 um (``make eco3-check``,
 ``build/eco3/spares_left.csv``). ``doc/eco3_spares.png`` shows the taken
 spares and their nets.
 
+ECO 4 in release 1.10
+---------------------
+
+Release 1.10 takes seven more spare gates on the 1.8 layout, six of group
+14_3 and the OAI22 of group 14_4, beside the two claim registers. The
+layout stage ``flow/eco4.tcl`` ran the same steps on the routed 1.8
+database, with the router at a fixed eight threads:
+
+1. it read the list of taken spares, which holds those of ECO 3 as well,
+   and checked that the two claim registers are fed by the D gates of ECO 3
+   and that their claim inputs are ECO 3's claim nets,
+2. built each slot's new claim (the register's own output, or its old claim
+   while the other slot holds none or both lanes are valid) from a NOR2 of
+   both lanes' valid bits, a NOR2 and an AOI22 for each register held with
+   one lane alone, two OAI22 and two inverters, and moved the D gates'
+   claim inputs to the inverters,
+3. moved ECO 3's AOI22 and inverter of group 0_2 from ``ahb_hrdata[0]`` to
+   ``ahb_hrdata[1]``, whose AO32 shares the address bit and read term, and
+   put bit 0 back on its AO32,
+4. destroyed the wires of the 20 nets whose pins changed and routed them
+   incrementally, and stopped on a negative slack through any pin of a
+   touched net.
+
+No flop is taken, so the clock tree and the scan chains are those of 1.8.
+Of the groups that gave cells to ECO 4, group 14_4 keeps only its XOR2 and
+group 14_3 keeps two inverters, a buffer, two NAND2, an XOR2 and its flop.
+In all, 298 inverters, 73 buffers, 154 NAND2, 150 NOR2, 74 AOI22, 76 OAI22,
+78 XOR2 and 77 flops are left, in 69 whole groups and 9 partly taken ones
+(``make eco4-check``, ``build/eco4/spares_left.csv``). The nearest free
+AOI22 and OAI22 now lie up to 44.6 and 42.5 um from a logic cell.
+``doc/eco4_spares.png`` shows the taken spares of both ECOs and their nets.
+
 Supply
 ======
 
@@ -559,6 +603,8 @@ specification's 3% on each rail, given below in mV at 0.70 V.
 =========== ======== ======== ======== ============= ============= =======================
 release     per SRAM VDD drop VSS drop left on VDD   left on VSS   run
 =========== ======== ======== ======== ============= ============= =======================
+1.10        1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-27
+1.11        1.65 mW  2.53%    2.98%    0.47%, 3.3 mV 0.02%, 0.1 mV signoff-27
 1.8         1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-22
 1.9         1.65 mW  2.53%    2.98%    0.47%, 3.3 mV 0.02%, 0.1 mV signoff-24
 1.6         1.5 mW   2.31%    2.73%    0.69%, 4.8 mV 0.27%, 1.9 mV signoff-17
@@ -566,7 +612,7 @@ release     per SRAM VDD drop VSS drop left on VDD   left on VSS   run
 1.1 to 1.4  1.5 mW   2.25%    2.68%    0.75%, 5.2 mV 0.32%, 2.2 mV sign-off of route-13
 =========== ======== ======== ======== ============= ============= =======================
 
-On 1.6 to 1.9 VDD drops most at the stub SRAM
+On 1.6 to 1.11 VDD drops most at the stub SRAM
 ``u_stub_store/u_stub_ram_3`` and VSS at the queue SRAM, and on route-13
 both drop most at the queue SRAM. Under the faster grade the package and the
 chip grid are left almost nothing on VSS, and whether the chip can hold VSS
@@ -600,10 +646,11 @@ those allowed (none in the base grade, 20 in the faster one), and, with
 ``-min_rvt 30``, on an RVT share under 30%. The flow runs it after
 synthesis, after placement (``make check-vt``), after the Vt recovery that
 swaps LVT cells with slack back to RVT (``make vt``) and on the final layout
-(``make check-vt-final``, ``make r16-check-vt``, ``make eco3-check-vt``
-and ``make fast-check-vt``). On the 1.6 and 1.8 layouts it counts 79,687
+(``make check-vt-final``, ``make r16-check-vt``, ``make eco3-check-vt``,
+``make eco4-check-vt`` and ``make fast-check-vt``). On the 1.6, 1.8 and
+1.10 layouts it counts 79,687
 standard cells, 74,684 of them RVT (93.7%), 5,003 LVT and none SLVT, with
 the 1,248 spares counted apart and all RVT. The Vt recovery of the 1.6 run
-swapped no cell, since the share already met 30%. On 1.9 it counts 73,743
+swapped no cell, since the share already met 30%. On 1.11 it counts 73,743
 RVT (92.5%) and 5,944 LVT, five of them flops. ``make check-cases`` shows it refusing
 ``tests/cases/vt_slvt_netlist.v``, a netlist with one SLVT cell.

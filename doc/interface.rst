@@ -125,7 +125,7 @@ registers, for example, read 0 in bits 31:17 and not the sign of their
 ====== ================ ====== ========== ===========================================
 offset name             access reset      fields
 ====== ================ ====== ========== ===========================================
-0x000  ID               R      0x54524605 fabric; 31:8 block code 0x545246, 7:0 revision
+0x000  ID               R      0x54524606 fabric; 31:8 block code 0x545246, 7:0 revision
 0x004  STATUS           R      \-         fabric; bit 0 core in reset, bit 1 crossing busy:
                                           1 from a core access's address phase until at
                                           most 3 fabric cycles after the access completes,
@@ -157,9 +157,9 @@ offset name             access reset      fields
 ====== ================ ====== ========== ===========================================
 
 The revision in ``ID`` is 1 in releases 1.0 and 1.1, 2 in releases 1.2
-and 1.3, 3 in releases 1.4 and 1.5, 4 in releases 1.6 and 1.7 and 5 in
-releases 1.8 and 1.9, so software should recognise the block by the block
-code alone.
+and 1.3, 3 in releases 1.4 and 1.5, 4 in releases 1.6 and 1.7, 5 in
+releases 1.8 and 1.9 and 6 in releases 1.10 and 1.11, so software should
+recognise the block by the block code alone.
 
 A STATUS read whose address phase is sampled on the edge that completes a
 core access, or on one of the next two fabric edges, can read bit 1 as 1,

@@ -4,16 +4,19 @@ Neodesha-TRF sector slice: release notes
 
 Every release of ``trf_slice`` is a routed layout with its hand-off views,
 signed off at a level of its own. In the base grade (841.7 MHz) releases 1.2
-to 1.4 are changes on the routed layout of the release before, and 1.6 is a
-new layout run of the repaired RTL in the slot of 1.4. One checkout
-rebuilds and signs off 1.1 at level ``trf_slice``, 1.2 at
-``trf_slice_eco1``, 1.3 at ``trf_slice_spares``, 1.4 at ``trf_slice_eco2``
-and 1.6 at ``trf_slice_r16``, all with the same locked limits, and the
-faster grade (921.9 MHz) of 1.6, release 1.7, at ``trf_slice_fast``.
+to 1.4, 1.8 and 1.10 are changes on the routed layout of the release
+before, and 1.6 is a new layout run of the repaired RTL in the slot of 1.4.
+One checkout rebuilds and signs off 1.1 at level ``trf_slice``, 1.2 at
+``trf_slice_eco1``, 1.3 at ``trf_slice_spares``, 1.4 at ``trf_slice_eco2``,
+1.6 at ``trf_slice_r16``, 1.8 at ``trf_slice_eco3`` and 1.10 at
+``trf_slice_eco4``, all with the same locked limits, and the faster grade
+(921.9 MHz) of 1.10, release 1.11, at ``trf_slice_fast``.
 
 The RTL and the constraints are those of 1.0. The RTL of 1.2 is that of 1.0
 with ``eco/eco1/rtl.patch``, which 1.3 keeps, the RTL of 1.4 adds
-``eco/eco2/rtl.patch``, and that of 1.6 and 1.7 adds ``eco/r16/rtl.patch``.
+``eco/eco2/rtl.patch``, that of 1.6 adds ``eco/r16/rtl.patch``, that of 1.8
+adds ``eco/eco3/rtl.patch``, and that of 1.10 and 1.11 adds
+``eco/eco4/rtl.patch``.
 The RTL was frozen at ``8d0f1c5`` and changed after
 freeze for the second design review, the reset crossing and the area
 recovery (``runs/rtl-freeze.rst``). The run table is ``runs/runs.csv``,
@@ -26,6 +29,7 @@ Figures by release
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
 release commit      level                 setup    hold    port regs drop VDD/VSS power   cells
 ======= =========== ===================== ======== ======= ========= ============ ======= ======
+1.10    ``d0fdefa`` ``trf_slice_eco4``    +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.8     ``ba5fe20`` ``trf_slice_eco3``    +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.6     ``9d2e0c3`` ``trf_slice_r16``     +41.6 ps +8.9 ps 13.0 ps   2.31/2.73%   59.7 mW 79,687 and 1,248 spares
 1.4     ``cff2bc5`` ``trf_slice_eco2``    +60.3 ps +8.3 ps 10.3 ps   2.25/2.68%   57.9 mW 75,907 and 1,248 spares
@@ -38,11 +42,52 @@ release commit      level                 setup    hold    port regs drop VDD/VS
 Setup is taken at the slow corner and hold at the fast one, in both modes.
 Port registers gives their spread from the mean arrival, power is at the
 bench workload at TT, and cells counts the placed standard cells, with the
-spares of 1.3 apart. The figures of 1.8 come from signoff-24, those of 1.6 from signoff-19 and
+spares of 1.3 apart. The figures of 1.10 come from signoff-27, those of 1.8 from signoff-24, those of 1.6 from signoff-19 and
 signoff-20, those of 1.4 from signoff-13, those of 1.3
 from signoff-12 and signoff-13, those of 1.2 from signoff-11 and
 signoff-12, those of 1.1 from signoff-10, signoff-11 and signoff-12, and
 those of 1.0 from signoff-8.
+
+Release 1.11 (faster grade)
+===========================
+
+Release 1.11 is the function and ``ID`` of release 1.10 at 921.9 MHz, the
+routed 1.10 layout with 1,103 cells to LVT and 162 back and no cell moved,
+added or removed. signoff-27 ends SIGNOFF OPEN at ``trf_slice_fast`` (26
+passed: setup +7.8 ps, hold +8.9 ps, drop 2.53/2.98%, 65.2 mW), open on the
+same bench calibration rows as 1.5, 1.7 and 1.9 (``tb/pending``). It
+replaces 1.9.
+
+Release 1.10
+============
+
+Release 1.10 is the routed 1.8 layout with ECO 4 in metal alone on seven
+more spare gates of groups 14_3 and 14_4. While one stub lane alone is
+synchronized after a core reset, the stub store claims only the slot of
+that lane's first event and holds it until the other lane is synchronized,
+so a late lane costs the first event only its own layers even when it has
+closed the event after its first before the lane in step synchronizes.
+``ID`` reads 0x54524606, from the two spares of ECO 3's ``ID`` gate moved
+from bit 0 to bit 1 (``runs/eco4.rst``, ``doc/eco4_spares.png``). No cell
+moved, was added, removed or resized, no flop was taken, and 22 nets were
+rerouted. The tests ``reset_ahead_a`` and ``reset_ahead_b`` fail on the 1.8
+RTL at output word 9 and pass on 1.10, at 12 and 8 lanes, and the three
+core reset tests of 1.8 pass on both.
+
+Two hand-made streams of the bench, the stale drop of ``core_reset`` and
+the ``STUBS_DROPPED`` events of the counter tests, put the late lane one
+event behind the lane that synchronized first and counted its stubs of
+that event as stale. Under the stub store rule that 1.10 follows, those
+stubs now take the free slot and are kept, so the three runs failed on
+1.10. In the 1.10 copy of the bench (``eco/eco4/tb.patch``) that late lane
+synchronizes three events behind, where its first event's slot serves the
+other lane's first, and each run keeps its drops and counts. The input one
+event behind is the case of ``reset_ahead_a`` and ``reset_ahead_b``.
+
+signoff-27, ``make eco4-signoff fast-signoff SIGNOFF_ARGS=--record`` on a
+clean clone of ``d0fdefa``, passed at ``trf_slice_eco4`` (30 checks) with
+every own check. The figures of 1.10 are those of 1.8 but for the setup
+slack in ``shift`` (+4,070.6 ps against +4,073.1 ps).
 
 Release 1.9 (faster grade)
 ==========================
@@ -51,8 +96,9 @@ Release 1.9 is the function and ``ID`` of release 1.8 at 921.9 MHz, the
 routed 1.8 layout with 1,103 cells to LVT and 162 back and no cell moved,
 added or removed. signoff-24 ends SIGNOFF OPEN at ``trf_slice_fast`` (26
 passed: setup +7.8 ps, hold +8.9 ps, drop 2.53/2.98%, 65.2 mW), open on the
-same bench calibration rows as 1.5 and 1.7 (``tb/pending``). It replaces
-1.7, which commit ``80e66da`` still builds.
+same bench calibration rows as 1.5 and 1.7 (``tb/pending``). It replaced
+1.7, which commit ``80e66da`` still builds, and release 1.11 replaces it.
+Commit ``15d0b9a`` still builds 1.9.
 
 Release 1.8
 ===========
@@ -66,8 +112,11 @@ the first event only its own layers whichever lane synchronizes first, and
 tests ``reset_late_a`` and ``reset_late_b`` fail on the 1.6 RTL and pass on
 1.8, with ``reset_in_step`` as the control. signoff-24, a clean-clone
 ``make eco3-signoff fast-signoff SIGNOFF_ARGS=--record`` of ``ba5fe20``,
-passed at ``trf_slice_eco3`` (30 checks). Its release run has no recorded
-result.
+passed at ``trf_slice_eco3`` (30 checks), and ``signoff run --release`` at
+that level passed on the same build (SIGNOFF PASS, 31 checks, ended 11:55
+UTC). A late lane that closes the event after its first before the lane in
+step synchronizes still loses that lane's stubs of the first event, which
+release 1.10 mends.
 
 Release 1.7 (faster grade)
 ==========================
@@ -105,8 +154,8 @@ again on their grid, all untaken. Its abstract is that of 1.4 byte for byte
 levels of 1.1 to 1.4, and its release run passed on the same build
 (``runs/release-1.6.rst``).
 
-Open items at 1.6 to 1.9
-------------------------
+Open items at 1.6 to 1.11
+-------------------------
 
 * The long-edge pin orders (``doc/pin_tables.rst``) are the block's proposal
   to the owners of the track finder and the regionizer. No agreement with
@@ -120,8 +169,9 @@ Open items at 1.6 to 1.9
   bound: 17, 16, 14 and 13 cycles at 8 to 11 lanes, and 9 at 14 to 16 where
   the bound is 8 (``model/schedule.py`` prints both). The design uses 12
   lanes, the fewest that meet the track-interval target.
-* One mutant of the 30 drawn at level ``trf_slice_r16`` survives (20 of 20
-  caught in control logic): a root-sum bit of the parameter tree, which
+* One mutant of the 30 drawn at levels ``trf_slice_r16``, ``trf_slice_eco3``
+  and ``trf_slice_eco4`` survives (20 of 20 caught in control logic): a
+  root-sum bit of the parameter tree, which
   ``make param-root-proof`` proves equivalent at 12 lanes. The control draw
   also held a mutant that keeps ``stale_waiting`` of a stub buffer at 1 in
   its stale drop (``stub_buffer.sv:136``), which the sign-off command
@@ -181,9 +231,13 @@ Open items at 1.6 to 1.9
   cycles, and three of them brought a release 19 cycles after E+2's first
   stub in ``contract_bus``, still without a lost stub. It is documented, not
   prevented.
-* ECO 3's spare flop (``target_odd_valid``) is on no scan chain, and its
-  goal on rerouted nets was raised from 100 to 250 after its first run
-  rerouted 207 (``runs/eco3.rst``).
+* ECO 3's spare flop (``target_odd_valid``) is on no scan chain, which
+  1.10 keeps, and its goal on rerouted nets was raised from 100 to 250
+  after its first run rerouted 207 (``runs/eco3.rst``). ECO 4's bounds were
+  set before its first run and met (22 nets rerouted against 150).
+* On the RTL of the release before, the core reset tests of 1.8 and 1.10
+  stop at their first wrong output word, so the stubs that the older
+  release dropped are seen in the output but not in its counters.
 * The block has one level, so no flat-timing script across a hierarchy is
   needed.
 

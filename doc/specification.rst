@@ -33,10 +33,10 @@ clk_fab     clk_fab      4.158 ns (240.5 MHz)   4.158 ns (240.5 MHz)   10.0 ns  
 
 The block comes in two speed grades with the same RTL, function and ``ID``,
 and the same outline, pins and supply bumps, so either drops into the same
-slot and software can't tell them apart. In the base grade (release 1.8,
-level ``trf_slice_eco3``) the core clock is the bunch clock times 21, so an
+slot and software can't tell them apart. In the base grade (release 1.10,
+level ``trf_slice_eco4``) the core clock is the bunch clock times 21, so an
 event period of 18 bunch crossings is 378 core cycles. In the faster grade
-(release 1.9, level ``trf_slice_fast``) it is the bunch clock times 23, and
+(release 1.11, level ``trf_slice_fast``) it is the bunch clock times 23, and
 an event is 414 core cycles. Cycle counts in the rest
 of this document are those of the base grade. The faster grade keeps every
 per-track figure (one track per 9 cycles, a window latency of at most 32
@@ -173,8 +173,10 @@ the buffer catches up in the following cycles.
 
 A slot serves one event at a time. A lane that writes or closes event Y takes
 slot Y mod 2 if the slot is free, proceeds if the slot already serves Y, and
-otherwise holds Y's stubs in the write buffers until the slot is released. A
-slot is released after the reads of its event's last track, which happen when
+otherwise holds Y's stubs in the write buffers until the slot is released.
+While one lane alone is synchronized after a core reset, only the slot of
+its first event is taken, and its later events wait in the write buffers
+until both lanes are synchronized. A slot is released after the reads of its event's last track, which happen when
 the event's end-of-event token is dispatched, and a release clears the slot's
 write counts and lost flags.
 
@@ -959,10 +961,15 @@ release     level     content
 1.8         trf_slice ECO 3 in metal alone on the spares of 1.6: the slot
             _eco3     claim after a core reset, ``ID`` reads 0x54524605
 1.9         trf_slice the function of 1.8 at 921.9 MHz, the 1.8 layout with
-            _fast     Vt swaps alone
+            _fast     Vt swaps alone, not signed off
+1.10        trf_slice ECO 4 in metal alone on the spares of 1.8: one slot
+            _eco4     claimed while one lane alone is synchronized,
+                      ``ID`` reads 0x54524606
+1.11        trf_slice the function of 1.10 at 921.9 MHz, the 1.10 layout
+            _fast     with Vt swaps alone, not signed off
 =========== ========= ====================================================
 
-Releases 1.5, 1.7 and 1.9 share the level ``trf_slice_fast``, which a
+Releases 1.5, 1.7, 1.9 and 1.11 share the level ``trf_slice_fast``, which a
 checkout builds for the latest of them only.
 
 ECO 1
@@ -1059,8 +1066,8 @@ E + 1, the slot of E + 2 was taken before the lane in step had written event
 E, which needs the same slot, and every stub of E on that lane was dropped
 as stale. Release 1.8 claims only the slot of the oldest event while one lane
 alone is synchronized, and both slots once both lanes are, so the first
-event keeps the in-step lane's layers in either order. ``ID`` gets revision
-5. The RTL change is ``eco/eco3/rtl.patch``:
+event keeps the in-step lane's layers in either order while the late lane is
+still in its first event. ``ID`` gets revision 5. The RTL change is ``eco/eco3/rtl.patch``:
 
 .. code-block:: systemverilog
 
@@ -1080,3 +1087,41 @@ groups beside them. ``ID`` bit 0 loads 1 on an ``ID`` read through an AOI22
 and two inverters in the group nearest the bus registers. No cell is added,
 removed, moved or resized, and the clock tree gains the spare flop as its
 only new sink.
+
+ECO 4
+-----
+
+In release 1.8 the lane that is synchronized alone claims the slot of its
+oldest event, and that event moves on when the lane closes its first
+event. A late lane that closes its first event before the lane in step
+synchronizes therefore claims the slot of the event after it, which the
+lane in step needs for its first event. With lane A late, lane A
+synchronizes at its marker 33 and closes 34 before lane B's marker 32, so
+the odd slot goes to 35 and lane B's stubs of 33 are dropped as stale.
+Release 1.10 claims only the slot of the first event of the lane that is
+synchronized alone, holds that claim, and claims the other slot once both
+lanes are synchronized. The stubs of the lane's later events wait in the
+write buffers meanwhile. ``ID`` gets revision 6. The RTL change is
+``eco/eco4/rtl.patch``:
+
+.. code-block:: systemverilog
+
+   target_valid     <= target_valid || &lane_oldest_valid
+                       || |lane_oldest_valid && !oldest_event[0] && !target_odd_valid;
+   target_odd_valid <= target_odd_valid || &lane_oldest_valid
+                       || |lane_oldest_valid && oldest_event[0] && !target_valid;
+
+In the first cycle in which a lane's ``lane_oldest_valid`` is set, its
+oldest event is the event after its first marker, because the valid bit
+and the oldest event each pass two registers from the edge that takes that
+marker. Once both lanes are synchronized
+both claims are set, as in 1.8, and they stay set until the next reset.
+
+The change is made in metal alone on the 1.8 layout, with seven spare
+gates of groups 14_3 and 14_4 beside the two claim registers
+(``runs/eco4.rst``, ``eco/eco4/spares_taken.csv``). Each claim feeds back
+into its own D gate, and the AOI22 and inverter that ECO 3 put behind
+``ID`` bit 0 move behind bit 1, whose AO32 has the same address bit and
+read term, while bit 0 goes back to its AO32. No cell is added, removed,
+moved or resized, no flop is taken, and the clock tree and the scan chains
+are those of 1.8.

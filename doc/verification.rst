@@ -9,7 +9,7 @@ every level of both grades to GDS and signs it off, and runs outside CI.
 Continuous integration
 ======================
 
-``make ci`` runs six parts side by side, each with its own log in
+``make ci`` runs eight parts side by side, each with its own log in
 ``build/ci/``:
 
 * the testbench with coverage and mutants, through ``signoff run --only
@@ -30,16 +30,26 @@ Continuous integration
   that the committed cases of those tests are their generator's output, the
   dispatch test at 8 lanes in the simulator, the new tests on the 1.4 RTL,
   where they must fail beside two controls that pass there, the skip-wrap
-  check on the 1.6 stub store, ``signoff run --early`` at the 1.6 level and
-  at the faster grade's level, the faster grade's drop-in check of its
-  committed abstract against that of 1.4 with its bad case, the bad case of
-  its Vt check, the bad case of its hold comparison (a layout list with a
-  line that does not parse), and the patched bench of release 1.8 with its
-  core reset tests, in which one stub lane synchronizes an event late: the
-  check that their committed cases are their generator's output, the tests
-  at 8 lanes in the simulator, and the tests on the 1.6 RTL, where the two
-  in which the late lane synchronizes first must fail at their first wrong
-  output word and the control, in which the lane in step does, must pass
+  check on the 1.6 stub store, and ``signoff run --early`` at the 1.6 level
+* the patched bench of release 1.8 with coverage and mutants, whose runs
+  hold its core reset tests, in which one
+  stub lane synchronizes an event late: the check that their committed
+  cases are their generator's output, the tests at 8 lanes in the
+  simulator, the tests on the 1.6 RTL, where the two in which the late lane
+  synchronizes first must fail at their first wrong output word and the
+  control, in which the lane in step does, must pass, and ``signoff run
+  --early`` at the 1.8 level
+* the patched bench of release 1.10 with coverage and mutants, whose
+  core reset tests add two in which the late lane also ends the event after
+  its first before the other lane synchronizes: the check of their cases,
+  the five core reset tests at 8 lanes, the new tests on the 1.8 RTL, where
+  they must fail at their first wrong output word and the three tests of
+  1.8 pass, the check of the first track word after each reset on an RTL
+  that holds ``trk_in_ready`` low there, where it must fail, ``signoff run
+  --early`` at the 1.10 level and at the faster grade's level, the faster
+  grade's drop-in check of its committed abstract against that of 1.4 with
+  its bad case, the bad case of its Vt check and the bad case of its hold
+  comparison (a layout list with a line that does not parse)
 * the model self-check, the schedule check, the flow through global
   placement with its floorplan, pin-table, Vt and constraint checks, the
   abstract's shapes inside the die, the scan shift through all 16 chains,
@@ -68,11 +78,13 @@ stage on the spares layout, its views, the sign-off at level
 ``trf_slice_eco2`` and the own checks with the list of taken spares. For
 release 1.6 it synthesizes the patched RTL, runs the whole flow and the
 spare stage, builds its views, and runs the sign-off at level
-``trf_slice_r16`` and the own checks with the spare and drop-in checks. For
-the faster grade it runs the metal change (none on 1.6, whose port has no
-hold chain) and the Vt swaps on the 1.6 layout, its views, the sign-off at
-level ``trf_slice_fast`` and the own checks with the drop-in check. It runs
-all six levels before it reports a failure. After it, ``make fast-hold-list`` compares the hold endpoints under
+``trf_slice_r16`` and the own checks with the spare and drop-in checks.
+Releases 1.8 and 1.10 follow as ECO 2 does, each on the routed layout of
+the release before, at levels ``trf_slice_eco3`` and ``trf_slice_eco4``.
+For the faster grade it runs the metal change (none on 1.10, whose port has
+no hold chain) and the Vt swaps on the 1.10 layout, its views, the sign-off
+at level ``trf_slice_fast`` and the own checks with the drop-in check. It
+runs all eight levels before it reports a failure. After it, ``make fast-hold-list`` compares the hold endpoints under
 20 ps at FF of the layout timer with sign-off's, on the faster grade's
 sign-off parasitics (``runs/fast-hold.rst``); it reports figures and judges
 nothing.

@@ -74,3 +74,10 @@ signoff-22,663fb9f,sign-off trf_slice_eco3 (development build),0.042,0.000,0.009
 signoff-23,ebb3b4f,sign-off trf_slice_eco3 --only rtl equiv (development build),,,,,,,both pass with target_odd_valid named in the RTL
 ci-dry-ba5fe20,ba5fe20,CI dry run on a fresh clone,,,,,,,passed in 608 s alone; the run of ad212ab failed on a race of two parts writing build/eco2/src
 signoff-24,ba5fe20,sign-off trf_slice_eco3 and trf_slice_fast --record (clean clone),0.042,0.000,0.009,,0,13135,make eco3-signoff fast-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS at trf_slice_eco3 (30); SIGNOFF OPEN at trf_slice_fast (26; setup +7.8 ps; tb/pending calibration rows); own checks pass
+release-1.8,ba5fe20,release run of trf_slice_eco3 (signoff-24 build),0.042,0.000,0.009,,0,13135,signoff run --release ending 11:55 UTC: SIGNOFF PASS with 31 passed; none at trf_slice_fast (not signed off)
+eco4,cf27cb3,ECO 4 on the spares of the routed 1.8 layout (GDS),0.042,0.000,0.009,,0,13135,make eco4-final: seven spare gates of groups 14_3 and 14_4 and the ID gates of group 0_2 moved from bit 0 to bit 1; 20 nets touched; 0 router markers; worst slack through a touched net +224.5 ps routed
+signoff-25,760c4e1,sign-off trf_slice_eco4 --only (no bench) (development build),0.042,0.000,0.009,,0,13135,19 passed (frozen; equiv; rtl; slack; routing; clocks; sdc and the rest); goals failed only on the two bench figures that the run left out; 22 nets rerouted; 0 cells added removed moved or resized
+bench-eco4,832758b,sign-off's bench at trf_slice_eco4 (development build),,,,,,,16 of 16 runs pass; before the bench patch of the two hand-made stale drops 13 of 16 (core_reset; fab_reset counter_read_clear; registers counter_clear: the late lane one event behind keeps its stubs in 1.10)
+signoff-26,832758b,sign-off trf_slice_eco4 and trf_slice_fast --record (clean clone),,,,,,,stopped: the kernel killed the sign-off command for memory (exit 137) when a CI dry run started beside it; 16 checks had passed; no figure taken
+ci-dry-d0fdefa,d0fdefa,CI dry run on a fresh clone,,,,,,,passed in 1501 s; the first minutes beside signoff-26 until it was killed
+signoff-27,d0fdefa,sign-off trf_slice_eco4 and trf_slice_fast --record (clean clone),0.042,0.000,0.009,,0,13135,make eco4-signoff fast-signoff SIGNOFF_ARGS=--record from 16:59 to 18:10 UTC on the clone of signoff-26: SIGNOFF PASS at trf_slice_eco4 (30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; 22 nets rerouted); SIGNOFF OPEN at trf_slice_fast (26 passed; setup +7.8 ps; tb/pending calibration rows); own checks pass

@@ -81,6 +81,30 @@ trf_slice_eco3,setup_slack_ns,0.041558
 trf_slice_eco3,synth_cells,64830
 trf_slice_eco3,timed_endpoints,79912
 trf_slice_eco3,wire_length_um,569855
+trf_slice_eco4,bench_access_cycle_early_edge,6
+trf_slice_eco4,bench_access_cycle_late_edge,7
+trf_slice_eco4,bench_clear_to_read_and_clear_gap_early_edge,21
+trf_slice_eco4,bench_read_and_clear_cycle_early_edge,6
+trf_slice_eco4,bench_read_and_clear_cycle_late_edge,7
+trf_slice_eco4,bench_read_and_clear_to_clear_gap_early_edge,21
+trf_slice_eco4,bench_read_and_clear_to_clear_gap_late_edge,24
+trf_slice_eco4,bench_read_clear_gap_early_edge,21
+trf_slice_eco4,bench_read_clear_gap_late_edge,24
+trf_slice_eco4,bench_track_interval,9
+trf_slice_eco4,bench_window_latency,27
+trf_slice_eco4,cell_area_um2,13134.9
+trf_slice_eco4,core_area_um2,28129.3
+trf_slice_eco4,die_area_um2,28294.2
+trf_slice_eco4,excepted_endpoints,2638
+trf_slice_eco4,exceptions,16
+trf_slice_eco4,hold_slack_ns,0.008932
+trf_slice_eco4,max_delays_ns,6.188
+trf_slice_eco4,period_ns,1.188
+trf_slice_eco4,power_mw,59.679
+trf_slice_eco4,setup_slack_ns,0.041558
+trf_slice_eco4,synth_cells,65015
+trf_slice_eco4,timed_endpoints,79912
+trf_slice_eco4,wire_length_um,570002
 trf_slice_fast,bench_track_interval,9
 trf_slice_fast,bench_window_latency,27
 trf_slice_fast,cell_area_um2,13134.9
@@ -91,11 +115,11 @@ trf_slice_fast,exceptions,16
 trf_slice_fast,hold_slack_ns,0.008932
 trf_slice_fast,max_delays_ns,6.0847
 trf_slice_fast,period_ns,1.0847
-trf_slice_fast,power_mw,65.1554
+trf_slice_fast,power_mw,65.1556
 trf_slice_fast,setup_slack_ns,0.007821
-trf_slice_fast,synth_cells,64830
+trf_slice_fast,synth_cells,65015
 trf_slice_fast,timed_endpoints,79912
-trf_slice_fast,wire_length_um,569855
+trf_slice_fast,wire_length_um,570002
 trf_slice_r16,bench_access_cycle_early_edge,6
 trf_slice_r16,bench_access_cycle_late_edge,7
 trf_slice_r16,bench_clear_to_read_and_clear_gap_early_edge,21
