@@ -86,8 +86,10 @@ event behind is the case of ``reset_ahead_a`` and ``reset_ahead_b``.
 
 signoff-27, ``make eco4-signoff fast-signoff SIGNOFF_ARGS=--record`` on a
 clean clone of ``d0fdefa``, passed at ``trf_slice_eco4`` (30 checks) with
-every own check. The figures of 1.10 are those of 1.8 but for the setup
-slack in ``shift`` (+4,070.6 ps against +4,073.1 ps).
+every own check, and ``signoff run --release`` at that level passed on the
+same build (SIGNOFF PASS, 31 checks, record 26 of 26). The figures of 1.10
+are those of 1.8 but for the setup slack in ``shift`` (+4,070.6 ps against
++4,073.1 ps).
 
 Release 1.9 (faster grade)
 ==========================
