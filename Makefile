@@ -85,6 +85,10 @@ ci-eco3: eco3-bench-ci eco3-cases-check eco3-bench-old-rtl eco3-bench-lanes8 eco
 ci-eco4: eco4-bench-ci eco4-cases-check eco4-bench-old-rtl eco4-bench-lanes8 eco4-bench-track-late eco4-early \
 	fast-early fast-dropin-check fast-dropin-check-case fast-check-vt-case fast-hold-list-case
 
+# The ECO parts pass four jobs to each sign-off run: with eight, the parts'
+# simulator builds together reached 46 GB of the machine's 47 GB.
+CI_PART_JOBS := 4
+
 # The platform copy and the patched source copies come first, since several
 # parts read them and two makes must not write one copy at once.
 # Each ECO part runs three of its targets at a time, so that no part holds
@@ -97,11 +101,11 @@ ci:
 	@$(MAKE) --no-print-directory eco1-src eco2-src r16-src eco3-src eco4-src > $(CI_LOGS)/sources.log 2>&1 || { tail -20 $(CI_LOGS)/sources.log; exit 1; }
 	@nice -n 10 $(MAKE) --no-print-directory ci-bench > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-sim > $(CI_LOGS)/sim.log 2>&1 & sim=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-r16 > $(CI_LOGS)/r16.log 2>&1 & r16=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco3 > $(CI_LOGS)/eco3.log 2>&1 & eco3=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -j 3 ci-eco4 > $(CI_LOGS)/eco4.log 2>&1 & eco4=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 JOBS=$(CI_PART_JOBS) ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 JOBS=$(CI_PART_JOBS) ci-eco2 > $(CI_LOGS)/eco2.log 2>&1 & eco2=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 JOBS=$(CI_PART_JOBS) ci-r16 > $(CI_LOGS)/r16.log 2>&1 & r16=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 JOBS=$(CI_PART_JOBS) ci-eco3 > $(CI_LOGS)/eco3.log 2>&1 & eco3=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -j 3 JOBS=$(CI_PART_JOBS) ci-eco4 > $(CI_LOGS)/eco4.log 2>&1 & eco4=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
 	wait $$bench; bench_status=$$?; wait $$sim; sim_status=$$?; wait $$eco; eco_status=$$?; \
 	wait $$eco2; eco2_status=$$?; wait $$r16; r16_status=$$?; wait $$eco3; eco3_status=$$?; wait $$eco4; eco4_status=$$?; \
