@@ -82,3 +82,5 @@ signoff-26,832758b,sign-off trf_slice_eco4 and trf_slice_fast --record (clean cl
 ci-dry-d0fdefa,d0fdefa,CI dry run on a fresh clone,,,,,,,passed in 1501 s; the first minutes beside signoff-26 until it was killed
 signoff-27,d0fdefa,sign-off trf_slice_eco4 and trf_slice_fast --record (clean clone),0.042,0.000,0.009,,0,13135,make eco4-signoff fast-signoff SIGNOFF_ARGS=--record from 16:59 to 18:10 UTC on the clone of signoff-26: SIGNOFF PASS at trf_slice_eco4 (30 passed; coverage 98.7/97.0%; mutants 29 of 30 and 20 of 20; 22 nets rerouted); SIGNOFF OPEN at trf_slice_fast (26 passed; setup +7.8 ps; tb/pending calibration rows); own checks pass
 release-1.10,d0fdefa,release run of trf_slice_eco4 (signoff-27 build),0.042,0.000,0.009,,0,13135,signoff run --release from 18:14 to 18:54 UTC: SIGNOFF PASS with 31 passed; record 26 of 26; none at trf_slice_fast (not signed off)
+ci-dry-1bbd086,1bbd086,CI dry run on a fresh clone,,,,,,,passed in 1410 s alone; memory in use peaked at 46.3 GB of 47 GB with eight jobs in each ECO part
+ci-dry-cc68397,cc68397,CI dry run on a fresh clone,,,,,,,passed in 1342 s alone; memory in use peaked at 38.6 GB with four jobs in each ECO part
